@@ -167,8 +167,15 @@ carries one word of every track, in track order 0 to T-1, each with its
 ``32j - D(t)`` to ``32j - D(t) + 31``, where ``D(t)`` is the track's deskew
 delay in bits. Stream bits with a negative index read as 0 and their bytes
 are flagged erased. Output byte ``k`` is flagged when any stream bit that it
-carries lies in a byte whose sample carried a dropout flag, or when the slot
-follows an overrun (see "Formatter stalls").
+carries lies in an erased stream byte, or when the slot follows an overrun
+(see "Formatter stalls"). Stream byte ``q`` of a track holds samples
+``S0 + 8q`` to ``S0 + 8q + 7`` and is erased when any of them carried a
+dropout flag. The top keeps each track's erased bytes as up to four
+intervals of byte positions. An erased byte next to the newest interval
+extends it, and a fifth separate interval is merged into the newest, which
+then also covers the clean bytes between them. Output flags are exact while
+at most four separate erased runs lie within the 64 words of a track's
+buffer, and are a superset of the exact flags otherwise.
 
 ``fmt_valid`` stays low while the sample domain is in reset, during BIST and
 while DETECT_ENABLE is clear. A word held with ``fmt_valid`` high keeps its
@@ -209,8 +216,12 @@ four taps of its own table word ``{B, channel}``. Until it, the previous
 taps stay in use.
 
 The table serves a report only when the previous accepted report is at
-least ``SMIN = 16`` cycles older. A report that comes sooner is discarded,
-counted in SERVO_DROP_COUNT, and changes nothing. The taps that a switch
+least ``SMIN = 16`` cycles older (a report exactly 16 cycles later is
+accepted). A report that comes sooner is discarded, counted once in
+SERVO_DROP_COUNT, and changes nothing; it does not extend the busy time.
+``srv_bin`` is ignored while ``srv_valid`` is low. A report for the live bin
+is a full switch: it loads the live taps' integer parts, holds LMS around its
+switch sample and writes the bin back. The taps that a switch
 loads are the newest copy of the bin:
 
 .. list-table::
@@ -469,8 +480,9 @@ The link from a partition to the top uses credits. After reset the partition
 holds four credits. It sends a word (``dec_valid`` high for one cycle) only
 while it holds a credit, and spends one per word. The top writes each word
 into a four-word FIFO and returns one credit (``dec_credit`` for one cycle)
-for each word that leaves the FIFO. The four channels of a partition finish
-their words in the same cycle and are sent in channel order. A partition
+for each word that leaves the FIFO. The channels of a partition finish a
+decoded block of 64 samples in the same cycle. A block's words are sent word
+``2k`` of channels 0 to ``C-1``, then word ``2k+1`` of channels 0 to ``C-1``. A partition
 keeps eight words waiting; a word that finds no room is lost, ``dec_lost``
 pulses, and LINK_LOSS_COUNT counts it. With the top draining its FIFOs at the
 rate of the streams no word is lost.
