@@ -11,6 +11,106 @@ links, two deskew buffers, output packing, the AHB-Lite slave, memory BIST
 and the scan clocking. The ports and registers are given in the
 Dandelion-PRML interface note.
 
+RTL structure
+-------------
+
+Each unit below is one module or a small group of them.
+
+=========  ==================  ===============================================================
+level      unit                function
+=========  ==================  ===============================================================
+partition  input registers     samples, dropout flags, servo report, settings at the pins
+partition  branch metrics      16 expected values per channel, clipped squared errors
+partition  add-compare-select  8 states per channel, modulo path metrics, decision column
+partition  best state          compare tree per channel, tentative branch, traceback start
+partition  survivor write      decision register, write address, both survivor memories
+partition  traceback           two read pointers, decoded bits in reverse blocks of 64
+partition  decision packing    block reversal, 32-bit words, byte erasure flags
+partition  LMS                 four tap accumulators per channel, update hold
+partition  table controller    switch reads, shadow words, write-back copy, AHB port
+partition  link sender         eight-word queue, credit count, loss pulse
+partition  memory BIST         engine for the table and both survivor memories
+top        sample pipeline     samples and servo, pin registers, a stage beside each partition
+top        reset control       one synchronizer for ``rst_sample_n``, equal stages onward
+top        link receivers      four-word FIFO and credit return per partition
+top        deskew              write arbitration, two 512x32 buffers, delayed reads
+top        erasure intervals   four erased-byte intervals per track, output byte flags
+top        output packing      formatter track order, output FIFO, overrun drop and count
+top        AHB-Lite slave      ``clk_fabric`` slave, crossing, registers and counters
+top        memory BIST         engine for the deskew buffers, control of all five engines
+top        scan control        phase counter, five clock gates, clock muxes, scan enable
+=========  ==================  ===============================================================
+
+The SRAM wrappers, the clock gate, the clock mux and the synchronizer sit in
+``rtl/lib/``. An SRAM wrapper carries the ``BIST_EN`` entry and exit sequence
+and registers the read data at the macro pins.
+
+Clocks, resets and modes
+------------------------
+
+=================================  ===========  ========  ============  ==============================
+clock                              source       period    setup/hold    reaches
+=================================  ===========  ========  ============  ==============================
+``clk_sample``                     port         8.696 ns  0.25/0.05 ns  partitions, top sample logic
+``clk_fabric``                     port, async  10.0 ns   0.30/0.05 ns  AHB-Lite slave
+``clk_scan``                       port         8.0 ns    0.24/0.05 ns  phase counter and clock gates
+``scan_top``                       clock gate   40 ns     0.24/0.05 ns  top test domain
+``scan_part0`` to ``scan_part3``   clock gates  40 ns     0.24/0.05 ns  one partition each
+=================================  ===========  ========  ============  ==============================
+
+=======  =============  ===========  =============  ==========================================
+mode     ``test_mode``  ``scan_en``  ``bist_mode``  domain clocks
+=======  =============  ===========  =============  ==========================================
+func     0              0            0              ``clk_sample``, ``clk_fabric``
+bist     0              0            1              as func
+capture  1              0            0              all five domains on one edge, once a frame
+shift    1              1            0              one domain per ``clk_scan`` edge
+=======  =============  ===========  =============  ==========================================
+
+A clock mux per domain selects the functional or the test clock. Both top
+clocks take ``scan_top`` in test mode, so the top is one test domain. A
+partition sees a single port ``clk``, named ``clk`` in its own constraints,
+with 8.696 ns in func and bist and 40 ns in capture and shift.
+
+``rst_sample_n`` is released through one two-stage synchronizer in the top,
+and register stages of equal depth carry it to the four partitions, so all 16
+channels leave reset on the same cycle. The AHB slave uses ``rst_fabric_n``
+directly, because the fabric releases it synchronously and a synchronizer
+would keep the slave in reset after the master is out. Resets are held
+inactive in test mode.
+
+Scan
+~~~~
+
+Each partition has four chains and the top has four. Chain ``i`` runs from
+``scan_in[i]`` through partitions 0 to 3 and the top to ``scan_out[i]``. The
+domains shift in the reverse order, so at every hop the receiving domain
+shifts one ``clk_scan`` period before the sending one. That gives each hop
+about 8 ns of hold margin and 32 ns of setup without a lockup latch.
+
+The frame is five ``clk_scan`` cycles. The phase counter is one-hot, held at
+phase 0 while ``test_mode`` is low, self-correcting and off the chains. The
+five gates are ``sg13g2_lgcp_1``, which has no test override, so no test
+signal can open all five together.
+
+=====  ============  ==========================================
+phase  shift frame   capture frame
+=====  ============  ==========================================
+0      top           scan enable falls
+1      partition 3
+2      partition 2   all five domains capture
+3      partition 1   scan enable rises
+4      partition 0
+=====  ============  ==========================================
+
+``scan_phase`` marks phase 0 for the tester, and ``scan_en`` is sampled
+once per frame. Capture is on phase 2 so that the last shift before it
+(partition 0, phase 4) is three ``clk_scan`` periods earlier. We constrain
+the paths between a shift and a capture pulse at 24 ns, because the 40 ns
+domain clocks would otherwise allow a whole frame. The registered scan
+enable changes two periods ahead of the next pulse that it steers, so its
+paths are constrained at 16 ns.
+
 Detector arithmetic
 -------------------
 
@@ -32,7 +132,7 @@ A branch is the window ``j = 8 b(n) + 4 b(n-1) + 2 b(n-2) + b(n-3)``, 0 to
 15. For the taps in use for sample ``n``:
 
 - expected value ``e(j) = h0 a(n) + h1 a(n-1) + h2 a(n-2) + h3 a(n-3)``
-  (10-bit signed);
+  (11-bit signed, -508 to 512);
 - error ``r(j) = 4 x(n) - e(j)`` (11-bit signed), clipped to -128 to 127;
 - magnitude ``m(j) = min(|r(j)|, 127)``;
 - branch metric ``bm(j) = (m(j) * m(j)) >> 6``, 0 to 252 (8 bits).
@@ -82,8 +182,10 @@ the live bin) sets ``acc(i) = 256 v``. The update computed from sample ``n``
 uses the clipped error ``r = r(jb(n))`` of the tentative branch and its
 levels ``a(n-i)`` (the bits of ``jb(n)``):
 
-- ``u(i) = (256 a(n-i) r) >>> LMS_STEP`` (arithmetic shift, 16-bit);
-- ``acc(i) = clamp(acc(i) + u(i), -32768, 32767)``.
+- ``u(i) = (256 a(n-i) r) >>> LMS_STEP`` (arithmetic shift of the exact
+  product, 17-bit, since ``a = -1`` and ``r = -128`` give +32,768);
+- ``acc(i) = clamp(acc(i) + u(i), -32768, 32767)``, summed exactly before
+  the clamp, so it never wraps.
 
 An update computed from sample ``n`` first changes the taps in use for
 sample ``n + P``, ``P = 12``. It is skipped (held) when LMS_ENABLE is clear,
@@ -98,6 +200,36 @@ The decision for sample ``n`` is erased when sample ``n`` carried a dropout
 flag. A byte of a decision word is flagged when any of its eight samples is
 erased. The flag does not change the decision bit.
 
+Traceback geometry and latency
+------------------------------
+
+Both survivor memories take the same column at the same address in every
+cycle, and each pointer reads its own memory. A pass covers ``L + D = 124``
+columns and yields 64 bits. Passes start 64 cycles apart, so each pointer
+works 124 cycles in 128.
+
+Let ``E(n)`` be the cycle in which column ``n`` is written, and let the pass of
+block ``k`` read its first column ``t = S0 + 64k + 123`` in cycle
+``E(t) + 1 + d``. So ``d = 0`` is the earliest start, and ``d`` counts the
+cycles that the best-state tree and the pointer logic add. Reading one column
+per cycle, the pass reaches column ``t - 123 = S0 + 64k`` in cycle
+``E(t) + 124 + d``, when that column is ``123 + 124 + d = 247 + d`` cycles
+old. Column ``t + 124 + d`` is written in the same cycle, to a row that
+differs by ``247 + d`` modulo 256. The read never meets the row being written
+and never finds its column overwritten while ``247 + d < 256``, so ``d`` must
+be 8 or less. With ``L = 64`` the age would be ``255 + d``, with no room for
+any delay. The count includes column ``S0 + 64k``, which the block does not
+need, so the bound holds whether or not the RTL reads it.
+
+The pass decodes the newest bit of the block (``S0 + 64k + 63``) in its 61st
+read and the oldest in its last. The block's first word is complete
+``247 + d`` cycles after its oldest column is written, and its second word
+``183 + d`` cycles after its own. We send the second word 32 cycles after the
+first, so every word leaves the traceback ``247 + d`` cycles after its first
+column is written. The other stages have fixed depth, so the decision
+latency is fixed, and the byte erasure flags meet their bits through a plain
+shift register.
+
 Timing of the sample stream
 ---------------------------
 
@@ -110,3 +242,177 @@ arrives, loads them into the tap accumulators for the switch sample, and
 writes the old taps back in the four cycles after it. The controller is busy
 for ``SMIN = 16`` cycles from an accepted report, and a report within that
 time is discarded.
+
+Servo switch timeline
+---------------------
+
+Table requests are registered in front of the macro, and read data is
+registered at its pins. For a report accepted with the sample of cycle ``c``
+(new bin ``B``, old bin ``A``) the table controller works as follows.
+
+====================  =========================================================================
+cycle                 table controller
+====================  =========================================================================
+``c``                 report registered, ``B`` compared with the live and write-back bins
+``c+1`` to ``c+4``    switch reads of ``{B, 0..3}``, skipped where a register has the newest copy
+up to ``c+9``         read data into the shadow words, which AHB writes to ``B`` also update
+``c+10``              switch sample, shadow words to the taps, old taps to the write-back copy
+``c+11`` to ``c+14``  write-back of ``{A, 0..3}`` issued
+``c+15``              last write-back reaches the macro
+``c+16``              next report can be accepted
+====================  =========================================================================
+
+The busy time is ``SMIN = K + 4 + 2 = 16`` cycles: ``K`` to the switch
+sample, four for the write-back, and two of pipeline (the cycle that fills
+the write-back copy and the request register). The controller has one set of
+shadow words and one write-back copy, so a report within the busy time is
+discarded. Switches use at most 8 of every 16 table cycles, and AHB accesses
+take the rest.
+
+Deskew
+------
+
+Each track owns 64 words of its deskew buffer, used as a ring. A track's
+delay ``D(t)`` is a word delay ``W = D(t) div 32`` and a bit offset
+``D(t) mod 32``. Output slot ``j`` needs stream words ``j - W - 1`` and
+``j - W`` of the track.
+
+The writes may run one slot ahead of the slot being read. While slot ``j`` is
+read, a track can have written word ``j + 1`` and be writing word ``j + 2``,
+which takes the row of word ``j - 62``. Word ``j - W - 1`` is still held
+while ``j - W - 1 > j - 62``, so ``W`` is at most 60 and
+``DMAX = 60 x 32 + 31 = 1,951`` bits.
+
+While ``fmt_ready`` is low, the read stays at slot ``j`` and the writes move
+on. After ``s`` slots the row being written is that of word ``j + s - 62``,
+so a stall is absorbed without loss while ``s <= 60 - Wmax``, where ``Wmax``
+is the largest word delay of any track.
+
+Each buffer serves two reads per output word on its one read port. The
+formatter order alternates between the buffers every two tracks, so the
+output FIFO evens this out to one word per cycle.
+
+Erasure intervals
+-----------------
+
+Erasures cross the deskew as erased-byte intervals, four per track, each
+with a start and an end byte position. Byte positions are kept modulo 1,024,
+four times the 256 bytes that a track's ring holds, so every compare across
+the wrap is exact.
+
+=========================================  =========
+store                                      bits
+=========================================  =========
+intervals, 16 tracks x 4 x 2 x 10 bits     1,280
+valid bits, 16 tracks x 4                  64
+flags stored per byte, 16 tracks x 256     4,096
+=========================================  =========
+
+Budgets
+-------
+
+- Sample inputs have 8.696 - 3.7 - 0.25 = 4.75 ns to their first register,
+  at the pin. Formatter outputs leave a register at the pin with
+  8.696 - 4.2 - 0.25 = 4.25 ns for clock-to-output and wire.
+- The 128 add-compare-select loops close in one cycle. No other path may
+  need more than about 6.5 ns at the slow corner before placement.
+- The deskew read is about 6.6 ns at the slow corner and 6.93 ns with the 5%
+  derate. That leaves 8.696 - 0.25 - 6.93 = 1.52 ns for the capture
+  register's setup (about 0.3 ns), wire and clock skew, so about 1.2 ns for
+  wire and skew. It is the tightest path in the top.
+- Crossings between ``clk_sample`` and ``clk_fabric`` carry a
+  ``set_max_delay`` of at most 5 ns.
+- Hold buffers stay under 10% of cell area.
+
+Power
+-----
+
+Supply enters at five TopMetal2 taps per rail on the south edge. The top
+carries it north on vertical TopMetal2 straps over the partitions and the
+strip, tied by horizontal TopMetal1 in the strip and the channels. A
+partition has Metal1 rails, vertical Metal4 straps and horizontal TopMetal1
+straps, and brings its supplies out on TopMetal1, where the top's TopMetal2
+joins them by vias. Metal5 straps cross the SRAMs' vertical Metal4 supply
+pins. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
+side for over 50 um.
+
+The static IR limit is split between the levels, because their drops add.
+Our own scripts hold the functional power and the shift power, with every
+flop toggling, to this split at 1.25 times.
+
+=========  =================  ===================
+level      workload power     1.25 x that power
+=========  =================  ===================
+partition  0.6%               0.75%
+top        0.9%               1.125%
+sum        1.5%               1.875%, under 2%
+=========  =================  ===================
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The top strip runs along the whole north edge
+under the pins, and the four partitions sit side by side below it, all in
+R0, with channels of at most 30 um between them. The macro areas follow
+from the LEF sizes, 416.64 x 118.78 um (1P 256x32), 702.83 x 136.97 um
+(2P 256x32) and 685.49 x 219.77 um (2P 512x32). The other figures are
+estimates from the planned cell counts, and the first synthesis will correct
+them.
+
+=================================  ==============================================
+item                               estimate
+=================================  ==============================================
+partition cells                    about 400,000 um2 (19,000, of them about
+                                   3,000 scan flops at 64 um2, tree and repair)
+partition macros                   49,488 + 2 x 96,267 = 242,022 um2
+partition core at 52%              242,022 + 400,000 / 0.52 = 1,011,000 um2
+partition outline                  about 800 x 1,265 um
+die width                          4 x 800 + 3 x 30 + 2 x 20 = 3,330 um
+die height                         3,330 / 2 = 1,665 um
+top strip with its channel         1,665 - 1,265 - 2 x 20 = 360 um
+top strip content                  2 x 150,650 um2 SRAM, about 250,000 um2 cells
+=================================  ==============================================
+
+Utilization is standard-cell area over core area less macro area, on the
+final layout, without filler and decap.
+
+In each partition the two survivor memories lie flat along the south edge,
+one above the other, with their pin edges facing across a channel of about
+150 um. The decision register, the address counters, the read-data registers
+and the traceback sit in that channel, and the memories with the channel take
+about 425 um of the height. The add-compare-select array lies just north of
+the upper memory. Branch metrics, LMS, the table controller and the input
+registers fill the north part under the pins, and the target table lies in a
+north corner with its pins towards the branch-metric logic.
+
+In the top strip the deskew buffers sit near the decision pins with their
+pin edges towards the logic. The sample registers lie to the west, and the
+AHB slave, servo and test logic to the east.
+
+Pins
+~~~~
+
+Every top port is on the north edge, west to east in this order.
+
+==========  ===========================================================  ====
+group       ports                                                        pins
+==========  ===========================================================  ====
+front end   fe_sample 96, fe_dropout 16, clk_sample, rst_sample_n         114
+decisions   fmt_data 32, fmt_erasure 4, fmt_channel 4, fmt_valid,          42
+            fmt_ready
+AHB-Lite    hsel, haddr 16, htrans 2, hwrite, hsize 3, hburst 3, hprot    100
+            4, hmastlock, hready, hwdata 32, hreadyout, hresp, hrdata
+            32, clk_fabric, rst_fabric_n
+servo       servo_bin 6, servo_valid                                        7
+scan        scan_in 4, scan_out 4, scan_en, scan_bypass 4, test_mode,      16
+            scan_phase, clk_scan
+BIST        bist_mode, bist_done, bist_fail                                 3
+total                                                                     282
+==========  ===========================================================  ====
+
+On a 3,330 um edge, 282 pins average 11.8 um apart. We place them at an
+11 um pitch, which spans 281 x 11 = 3,091 um and leaves about 120 um clear
+at each corner. The front-end pins then cover the western 1,250 um, over
+partition 0 and part of partition 1, and the samples of partitions 2 and 3
+run up to about 3 mm along the strip. The top therefore registers them at
+the pins and again beside each partition.

@@ -1,0 +1,240 @@
+Dandelion-PRML design review
+============================
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the levels and corners, the clock and power plans, and the design's own
+hazards. Rows R1 to R16 are the faults found then, each shown by a failing
+case. Rows C1 to C5 were found in a later reading of the plan. Every fix is
+now in the plan or the interface note.
+
+A row is serious when data, a table word or a transfer is lost, or when
+sign-off would pass a chip that fails. It is moderate when the fault needs a
+rarer sequence or costs margin. A bench entry names the testbench and its
+run (bench prml_top_tb workload). None of the covering tests or runs has
+been made yet, so every row is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 15 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - R1
+     - All channels of a partition finish words in the same cycle, and two
+       partitions share a deskew write port. With valid/ready registered on
+       both sides the round trip is four cycles, so a refused partition
+       sends three more words that are lost.
+     - serious
+     - Credit flow control. Each partition holds four credits, and the top
+       keeps a four-word FIFO per link and returns a credit per word.
+     - bench prml_top_tb workload (partitions in lockstep, every word
+       checked), bench prml_part_tb credit
+     - planned
+   * - R2
+     - Firmware rewrites the table words of the bin in use. The channels keep
+       the taps loaded earlier, and the next switch writes them back over the
+       new words.
+     - serious
+     - An AHB write to the live bin or the bin awaiting write-back also
+       updates that register, and a read of the live bin returns the live
+       taps. Detection waits for DETECT_ENABLE after the tables are loaded.
+     - bench prml_part_tb table, bench prml_top_tb ahb
+     - planned
+   * - R3
+     - Resets are inactive in test mode, so the one-hot phase counter starts
+       in any state. 00000 pulses no domain and 00101 shifts two domains on
+       one edge. A ``scan_en`` change in mid-frame shifts some domains once
+       more than others.
+     - serious
+     - The counter is held at phase 0 while ``test_mode`` is low, corrects
+       itself and is kept off the chains. ``scan_en`` is sampled once per
+       frame.
+     - bench prml_top_tb scan, staggered shift simulation from power-up
+       with ``test_mode`` rising and ``scan_en`` changed at every phase
+     - planned
+   * - R4
+     - Survivor writes run every cycle, so entering or leaving BIST always
+       accesses a macro in the cycle before or after ``BIST_EN`` changes.
+       The datasheet forbids this and the kit model does not check it.
+     - serious
+     - Each wrapper drops the functional enable for a cycle, switches
+       ``BIST_EN`` and waits a cycle before the first access, in reverse on
+       exit. The pipelines are held in reset during BIST, and the tables are
+       reloaded after it.
+     - ``BIST_EN`` assertion in every SRAM wrapper, bench prml_part_tb bist,
+       bench prml_top_tb bist (entered in mid-traffic, traffic after reload)
+     - planned
+   * - R5
+     - With L = 64 and D = 64 the oldest survivor read is 255 + d cycles old
+       in a 256-row memory, so any pass delay d reads the row being written
+       or an overwritten column.
+     - serious
+     - L = 60 and D = 64, which allows d up to 8 (the plan, section
+       "Traceback geometry and latency").
+     - survivor read/write address assertion in the partition, over bench
+       prml_part_tb workload and bench prml_top_tb workload
+     - planned
+   * - R6
+     - The supply taps are on the south edge, but the top had only
+       horizontal TopMetal2, so the strip was fed through the partitions'
+       TopMetal1, which neither level's IR run sees. A split of 0.8% per
+       level is 2.0% at 1.25 times the power, not under 2%.
+     - serious
+     - Vertical TopMetal2 straps from the south edge over the partitions and
+       the strip, the partitions' TopMetal1 horizontal, and a split of 0.6%
+       partition and 0.9% top (1.875% at 1.25 times).
+     - signoff ir at both levels, our 1.25x IR scripts for the functional
+       and the shift power
+     - planned
+   * - R7
+     - The library has no enable flop, so 4,096 stored erasure flags with
+       hold muxes and read selects take about 386,000 um2, more than the
+       plan gave the whole top. Scan flops at 64 um2 put the partition at
+       57 to 69% on the planned core.
+     - serious
+     - Erasure intervals in the top (1,280 bits). The partition core is
+       re-derived at about 1.01 mm2 and the die at about 3,330 x 1,665 um.
+     - first synthesis cell counts, then the floorplan re-derived from them
+       in the plan
+     - planned
+   * - R8
+     - Bin A to B at cycle 0 and back to A at cycle 9. The second switch
+       reads bin A from the table before A's adapted taps are written back.
+     - moderate
+     - A switch to the live bin or the bin awaiting write-back takes its taps
+       from that register. Reports closer than SMIN = 16 cycles are
+       discarded and counted.
+     - bench prml_part_tb switch (A, B, A at spacings of 1 to 16 cycles),
+       bench prml_top_tb switch
+     - planned
+   * - R9
+     - A formatter stall longer than one track's spare depth drops a word of
+       that track only, which leaves it 32 bits out of step for good.
+     - moderate
+     - An overrun drops the oldest pending slot on all tracks, counts it in
+       OVERRUN_COUNT and flags the next slot erased. The delay is capped at
+       DMAX = 1,951 bits.
+     - bench prml_top_tb stall (unequal delays, stall past the limit,
+       alignment checked after it)
+     - planned
+   * - R10
+     - ``sg13g2_slgcp_1`` ORs its SCE pin into the enable. Tied to
+       ``scan_en`` it opens all five domain gates on every edge, so all
+       domains shift together at 125 MHz on bare skew, which the 40 ns clocks
+       of the constraints hide.
+     - moderate
+     - The five gates are ``sg13g2_lgcp_1``, which has no test override.
+     - staggered shift simulation on the netlist (one domain per
+       ``clk_scan`` edge), bench prml_top_tb scan
+     - planned
+   * - R11
+     - A synchronizer on ``rst_fabric_n`` keeps the slave in reset two
+       cycles after the master while ``hreadyout`` is high, so a write in
+       the first cycle completes OKAY and is lost.
+     - moderate
+     - The slave uses ``rst_fabric_n`` directly, because the fabric releases
+       it synchronously.
+     - bench prml_top_tb reset_fabric (an access in the first cycle after
+       release), bench prml_top_tb reset_min
+     - planned
+   * - R12
+     - Four reset synchronizers can release one cycle apart, so a servo
+       report reaches some partitions still in reset and the 16 channels no
+       longer switch on one sample.
+     - moderate
+     - One synchronizer, with register stages of equal depth to every
+       partition.
+     - bench prml_top_tb reset_sample (release at random phases, a report in
+       the first cycle, one switch sample in all 16 channels)
+     - planned
+   * - R13
+     - With a 3-bit deskew offset, a dropout bit in stored byte 0 lands in
+       output byte 1, which carries the clean flag of stored byte 1.
+     - moderate
+     - An output byte is flagged when any stream bit that it carries lies in
+       an erased interval.
+     - bench prml_top_tb deskew (dropouts at every bit of a byte, offsets 0
+       to 7), bench prml_part_tb dropout
+     - planned
+   * - R14
+     - LMS updates from samples before a switch land on the new bin's taps,
+       and the old bin's write-back misses them, so the RTL and the model
+       disagree.
+     - moderate
+     - Updates from samples S - 12 to S + 3 are skipped, and the write-back
+       carries the taps as used for the sample before S.
+     - bench prml_part_tb lms, bench prml_part_tb switch (taps and
+       write-backs compared bit for bit)
+     - planned
+   * - R15
+     - Upright survivor memories turn their Metal4 supply pins east-west,
+       parallel to the Metal5 straps, so the pins never reach the grid.
+     - moderate
+     - The survivors lie flat, facing each other across a logic channel,
+       with Metal5 straps across their supply pins.
+     - signoff macros and grid at the partition
+     - planned
+   * - R16
+     - The 2P 512x32 read is 6.56 to 6.70 ns at the slow corner, about 6.9 ns
+       with derate, not the 5.3 ns of the 256-word macros. It leaves about
+       1.2 ns for wire and skew.
+     - moderate
+     - The read data is captured by a register at the macro pins with no
+       logic before it, and the buffers' clock arrives no later than that
+       register's.
+     - slow-corner setup at the top, with the deskew read path in a run
+       record
+     - planned
+   * - C1
+     - An AHB write to the incoming bin between the switch read and the
+       switch sample updates only the table. The switch loads the old word
+       from the shadow taps, and the later write-back puts it over the new
+       one.
+     - serious
+     - The shadow word is a third newest copy. An AHB write to the incoming
+       bin also updates it, and a read returns it.
+     - bench prml_part_tb table, bench prml_top_tb ahb
+     - planned
+   * - C2
+     - After a sample-domain reset alone the live taps are zero, and the
+       next switch writes them back over good table words.
+     - serious
+     - A valid bit on the live taps, cleared by reset and BIST. While it is
+       clear a switch skips the write-back, and detection waits for the
+       first switch sample.
+     - bench prml_part_tb reset, bench prml_top_tb reset_sample
+     - planned
+   * - C3
+     - BIST reset the partitions but not the top's end of the links. An AHB
+       table access could wait for a partition in BIST for good, and words
+       in the link FIFOs and deskew buffers were lost or sent stale.
+     - serious
+     - During BIST the link FIFOs, deskew pointers, erasure intervals and
+       output packing are held in reset. Table accesses get ERROR, including
+       one in flight when BIST starts.
+     - bench prml_top_tb bist
+     - planned
+   * - C4
+     - The capture pulse could follow the last shift (partition 0) by one
+       ``clk_scan`` period, 8 ns, while the constraints allowed 40 ns, and
+       the scan enable reached the flops untimed.
+     - serious
+     - Capture is on phase 2. The registered scan enable falls at phase 0
+       and rises at phase 3. Paths between a shift and a capture pulse are
+       constrained at 24 ns and the enable at 16 ns.
+     - capture and shift constraints timed by signoff at both levels,
+       staggered shift simulation
+     - planned
+   * - C5
+     - The tester could not see the scan phase, so it could not place
+       ``scan_in``, ``scan_en`` and ``scan_out`` in the frame.
+     - moderate
+     - A registered ``scan_phase`` output marks phase 0, and the scan ports
+       are specified against it.
+     - bench prml_top_tb scan, staggered shift simulation
+     - planned
