@@ -1,6 +1,74 @@
 include = "signoff/prml_top.limits.toml"
 design = "designs/prml_top.json"
 
+[[mode]]
+name = "func"
+sdc = ["sdc/prml_top.sdc"]
+vars = { PRML_MODE = "func" }
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/prml_top.sdc"]
+vars = { PRML_MODE = "bist" }
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/prml_top.sdc"]
+vars = { PRML_MODE = "capture" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/prml_top.sdc"]
+vars = { PRML_MODE = "shift" }
+
+# The AHB bus reset is released on a clk_fabric edge, so it takes the bus's budget.
+[[timing.port]]
+name = ["rst_fabric_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow replaces the top's flops by scan flops and stitches its chain segments after synthesis; outside test mode the registered scan enable is held low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+to = ["u_bist_sync.stage"]
+reason = "the test controller drives bist_mode with no clock; two stages in clk_sample"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+to = ["u_reset_tree.u_sync.stage"]
+reason = "asserted at any time and released through one two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_registers.acknowledge", "u_registers.sample_up"]
+reason = "request and acknowledge levels of the AHB handshake, and the sample side's ready flag, each through two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_mask", "u_ahb.request_data"]
+to = ["u_registers.address", "u_registers.write", "u_registers.mask", "u_registers.data"]
+reason = "held from the rise of the request until its acknowledge, and used only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_registers.response_data", "u_registers.response_error"]
+to = ["u_ahb.response_data_copy", "u_ahb.response_error_copy"]
+reason = "held from the rise of the acknowledge until the request falls, and used only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["scan_in", "scan_bypass"]
+to = ["part[*].bypass"]
+reason = "chain input and bypass select, which only the test clocks use; their paths are cut outside test mode"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -9,3 +77,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
