@@ -1,0 +1,249 @@
+// Slot read sequencer, word alignment and erasure marking for the formatter.
+module prml_deskew_read (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         clear,
+
+    input  wire         ready,
+    input  wire [7:0]   slot,
+    input  wire [5:0]   slot_early,
+    input  wire         slot_mark,
+    output wire         issue,
+
+    input  wire [175:0] delays,
+    input  wire [63:0]  interval_valid,
+    input  wire [639:0] interval_start,
+    input  wire [639:0] interval_stop,
+
+    output reg          read_enable0,
+    output reg  [8:0]   read_address0,
+    input  wire [31:0]  read_data0,
+    output reg          read_enable1,
+    output reg  [8:0]   read_address1,
+    input  wire [31:0]  read_data1,
+
+    output reg          push,
+    output reg  [35:0]  push_word,
+    input  wire         accepted
+);
+
+    localparam CREDITS = 5'd17;            // output FIFO plus output register
+
+    // SEQUENCER
+    // A slot takes 18 steps. Buffer 0 reads in steps 0 to 15 and buffer 1
+    // two steps later, each in groups of four: the low words of two tracks,
+    // then their high words. From step 2 on every step completes one output
+    // word, in track order.
+    //
+    // A slot starts only when all 16 of its words fit in the output FIFO.
+    // A burst that waited for the formatter would leave its words in the
+    // buffers unprotected while an overrun drops later slots.
+    reg         active;
+    reg  [4:0]  step;
+    reg  [7:0]  slot_q;
+    reg  [5:0]  early_q;
+    reg         mark_q;
+    reg  [4:0]  credits;
+    wire [4:0]  step1;
+    wire        produces;
+    wire        op0;
+    wire        op1;
+    wire [2:0]  local0;
+    wire [2:0]  local1;
+    wire        high0;
+    wire        high1;
+    wire [3:0]  track0;
+    wire [3:0]  track1;
+    wire [3:0]  track_out;
+    wire [10:0] delay0;
+    wire [10:0] delay1;
+    wire [10:0] delay_out;
+    wire [5:0]  word0;
+    wire [5:0]  word1;
+
+    assign issue = ~active & ready & ~clear & (credits >= 5'd16);
+    assign produces = (step >= 5'd2);
+
+    assign step1 = step - 5'd2;
+    assign op0 = active & (step < 5'd16);
+    assign op1 = active & produces;
+    assign local0 = {step[3:2], step[0]};
+    assign local1 = {step1[3:2], step1[0]};
+    assign high0 = step[1];
+    assign high1 = step1[1];
+    assign track0 = {local0[2:1], 1'b0, local0[0]};
+    assign track1 = {local1[2:1], 1'b1, local1[0]};
+    assign track_out = (op0 & high0) ? track0 : track1;
+
+    assign delay0 = delays[11*track0 +: 11];
+    assign delay1 = delays[11*track1 +: 11];
+    assign delay_out = (op0 & high0) ? delay0 : delay1;
+
+    // Low word j - W - 1, high word j - W, with W the word delay.
+    assign word0 = slot_q[5:0] - delay0[10:5] - 6'd1 + {5'd0, high0};
+    assign word1 = slot_q[5:0] - delay1[10:5] - 6'd1 + {5'd0, high1};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            step <= 5'd0;
+            credits <= CREDITS;
+        end else if (clear) begin
+            active <= 1'b0;
+            step <= 5'd0;
+            credits <= CREDITS;
+        end else begin
+            if (issue) begin
+                active <= 1'b1;
+                step <= 5'd0;
+            end else if (active) begin
+                active <= (step != 5'd17);
+                step <= step + 5'd1;
+            end
+            credits <= credits - {4'd0, op1} + {4'd0, accepted};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue) begin
+            slot_q <= slot;
+            early_q <= slot_early;
+            mark_q <= slot_mark;
+        end
+    end
+
+    // READ PORTS
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_enable0 <= 1'b0;
+            read_enable1 <= 1'b0;
+        end else begin
+            read_enable0 <= op0 & ~clear;
+            read_enable1 <= op1 & ~clear;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_address0 <= {local0, word0};
+        read_address1 <= {local1, word1};
+    end
+
+    // WORD TAG
+    wire [11:0] negative_bits;
+    wire [3:0]  negative;
+    wire [9:0]  first_byte;
+    wire        straddle;
+
+    // Stream bits before the first decision read as 0 and flag their bytes.
+    assign negative_bits = {1'b0, delay_out} - {1'b0, early_q, 5'd0};
+    assign negative[0] = ($signed(negative_bits) > 0);
+    assign negative[1] = ($signed(negative_bits) > 8);
+    assign negative[2] = ($signed(negative_bits) > 16);
+    assign negative[3] = ($signed(negative_bits) > 24);
+    assign straddle = (delay_out[2:0] != 3'd0);
+    assign first_byte = {slot_q, 2'b00} - {2'b00, delay_out[10:3]} - {9'd0, straddle};
+
+    reg         valid1;
+    reg         valid2;
+    reg         valid3;
+    reg  [3:0]  track_1;
+    reg  [4:0]  offset_1;
+    reg  [4:0]  offset_2;
+    reg  [4:0]  offset_3;
+    reg  [1:0]  zero_1;
+    reg  [1:0]  zero_2;
+    reg  [1:0]  zero_3;
+    reg  [3:0]  forced_1;
+    reg  [3:0]  forced_2;
+    reg  [3:0]  forced_3;
+    reg  [9:0]  first_byte_1;
+    reg         straddle_1;
+    reg  [3:0]  erased_2;
+    reg  [3:0]  erased_3;
+    reg         source_1;
+    reg         source_2;
+    reg         source_3;
+    wire [3:0]  erased_1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid1 <= 1'b0;
+            valid2 <= 1'b0;
+            valid3 <= 1'b0;
+        end else if (clear) begin
+            valid1 <= 1'b0;
+            valid2 <= 1'b0;
+            valid3 <= 1'b0;
+        end else begin
+            valid1 <= op1;
+            valid2 <= valid1;
+            valid3 <= valid2;
+        end
+    end
+
+    always @(posedge clk) begin
+        track_1 <= track_out;
+        offset_1 <= delay_out[4:0];
+        zero_1 <= {(early_q < delay_out[10:5]), (early_q <= delay_out[10:5])};
+        forced_1 <= negative | {4{mark_q}};
+        first_byte_1 <= first_byte;
+        straddle_1 <= straddle;
+        source_1 <= ~(op0 & high0);
+        offset_2 <= offset_1;
+        zero_2 <= zero_1;
+        forced_2 <= forced_1;
+        erased_2 <= erased_1;
+        source_2 <= source_1;
+        offset_3 <= offset_2;
+        zero_3 <= zero_2;
+        forced_3 <= forced_2;
+        erased_3 <= erased_2;
+        source_3 <= source_2;
+    end
+
+    // ERASURE INTERVALS
+    prml_erasure_check u_check (
+        .valid      (interval_valid[4*track_1 +: 4]),
+        .start      (interval_start[40*track_1 +: 40]),
+        .stop       (interval_stop[40*track_1 +: 40]),
+        .first_byte (first_byte_1),
+        .straddle   (straddle_1),
+        .flags      (erased_1)
+    );
+
+    // ALIGNMENT
+    // Each buffer keeps its last two reads, so a high word meets the low
+    // word read two steps before it. A burst never pauses, so two reads
+    // back is two cycles back.
+    reg  [31:0] previous0;
+    reg  [31:0] older0;
+    reg  [31:0] previous1;
+    reg  [31:0] older1;
+    wire [31:0] high_word;
+    wire [31:0] low_word;
+    wire [63:0] shifted;
+
+    always @(posedge clk) begin
+        previous0 <= read_data0;
+        older0 <= previous0;
+        previous1 <= read_data1;
+        older1 <= previous1;
+    end
+
+    assign high_word = zero_3[1] ? 32'd0 : (source_3 ? read_data1 : read_data0);
+    assign low_word = zero_3[0] ? 32'd0 : (source_3 ? older1 : older0);
+    assign shifted = {high_word, low_word} << offset_3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            push <= 1'b0;
+        end else begin
+            push <= valid3 & ~clear;
+        end
+    end
+
+    always @(posedge clk) begin
+        push_word <= {erased_3 | forced_3, shifted[63:32]};
+    end
+
+endmodule
