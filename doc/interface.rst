@@ -1,13 +1,14 @@
 Dandelion-PRML interface
 ========================
 
-Dandelion-PRML is the 16-track PRML read detector of the tape drive
-controller. This note gives what is seen at the ports of both levels and at
+Dandelion-PRML is the PRML read detector of the tape drive controller,
+built for 12 tracks. This note gives what is seen at the ports of both levels and at
 the AHB-Lite registers, enough to verify the block from. The arithmetic and
 the cycle timing of the detector are in the plan (Dandelion-PRML plan,
 sections "Detector arithmetic" and "Timing of the sample stream").
 
-``T`` is the number of tracks, ``4 * CHANNELS`` (16 as built). Track ``t``
+``T`` is the number of tracks, ``4 * CHANNELS``. The first synthesis set
+``CHANNELS`` to 3, so ``T`` is 12 (see the plan, section "Sizing"). Track ``t``
 is detected in partition ``t mod 4``, channel ``t div 4``. Cycle numbers
 below count ``clk_sample`` rising edges unless a clock is named.
 
@@ -332,11 +333,11 @@ ERROR is the two-cycle AHB response. It is given:
    * - 0x0040 + 4t
      - DESKEW_DELAY(t)
      - RW
-     - [10:0] delay ``D(t)`` in bits, reset 0; a value over DMAX = 1,951 is stored as 1,951
+     - [10:0] delay ``D(t)`` in bits for ``t`` below ``T``, reset 0; a value over DMAX = 1,951 is stored as 1,951
    * - 0x1000 + 0x400 p + 16 B + 4 c
      - TABLE(p, B, c)
      - RW
-     - target table word of partition ``p``, bin ``B``, channel ``c``
+     - target table word of partition ``p``, bin ``B``, channel ``c``; words with ``c`` of ``CHANNELS`` or more are plain storage
 
 Partition ports (``prml_part``)
 -------------------------------
@@ -547,6 +548,7 @@ frame and are specified against phase 0: the tester drives ``scan_in`` and
 0, partition 3 on phase 1, partition 2 on 2, partition 1 on 3 and partition
 0 on 4. In a capture frame all five domains capture on phase 2. The
 registered scan enable falls at phase 0 of a capture frame and rises again
-at phase 3. The phase counter is held at phase 0 while ``test_mode`` is low
-and starts 4 ``clk_scan`` cycles after the synchronized rise of
-``test_mode``.
+at phase 3. The phase counter is held at phase 0 while ``test_mode`` is low.
+Counting the first rising edge of ``clk_scan`` that samples ``test_mode``
+high as edge 1, the first frame's phase 0 ends on edge 7 (two synchronizer
+stages, four cycles of start delay and the phase-0 register).

@@ -1,10 +1,10 @@
 Dandelion-PRML plan
 ===================
 
-Dandelion-PRML detects 16 tape tracks in parallel, each with an 8-state
+Dandelion-PRML detects 12 tape tracks in parallel, each with an 8-state
 Viterbi channel against an adaptive 4-tap target, at a 115 MHz sample clock
 in IHP SG13G2. The block is built on two levels. The partition ``prml_part``
-holds ``CHANNELS`` channels (4 as built), its target table and two survivor
+holds ``CHANNELS`` channels (3 as built, see "Sizing"), its target table and two survivor
 memories, and is hardened once and placed four times. The top ``prml_top``
 holds the four partitions, the sample and servo pipelines, the decision
 links, two deskew buffers, output packing, the AHB-Lite slave, memory BIST

@@ -1,6 +1,6 @@
 // Detector partition: CHANNELS Viterbi channels with their target table and survivor memories.
 module prml_part #(
-  parameter CHANNELS = 4
+  parameter CHANNELS = 3
 ) (
   input  wire                    clk,
   input  wire                    rst_n,

@@ -1,5 +1,7 @@
 // AHB-Lite slave in the fabric clock with its side of the register handshake.
-module prml_ahb_slave (
+module prml_ahb_slave #(
+    parameter TRACKS = 12
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_enable,
@@ -71,7 +73,7 @@ module prml_ahb_slave (
     assign access = hsel & hready & htrans[1];
     assign word = haddr[15:2];
     assign is_id = (word == 14'd0);
-    assign mapped = (word <= 14'd5) | (word[13:4] == 10'd1) | (word[13:10] == 4'd1);
+    assign mapped = (word <= 14'd5) | ((word[13:4] == 10'd1) & (word[3:0] < TRACKS)) | (word[13:10] == 4'd1);
 
     always @* begin
         case (hsize)

@@ -1,27 +1,30 @@
 // Decision links, deskew buffers, erasure intervals and output packing.
-module prml_deskew (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         detect_enable,
-    input  wire         bist_run,
-    input  wire         scan_enable,
-    input  wire [175:0] delays,
+module prml_deskew #(
+    parameter  CHANNELS = 3,
+    localparam TRACKS = 4 * CHANNELS
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 detect_enable,
+    input  wire                 bist_run,
+    input  wire                 scan_enable,
+    input  wire [11*TRACKS-1:0] delays,
 
-    input  wire [3:0]   dec_valid,
-    input  wire [127:0] dec_data,
-    input  wire [15:0]  dec_erasure,
-    input  wire [7:0]   dec_channel,
-    output wire [3:0]   dec_credit,
+    input  wire [3:0]           dec_valid,
+    input  wire [127:0]         dec_data,
+    input  wire [15:0]          dec_erasure,
+    input  wire [7:0]           dec_channel,
+    output wire [3:0]           dec_credit,
 
-    output wire [31:0]  fmt_data,
-    output wire [3:0]   fmt_erasure,
-    output wire [3:0]   fmt_channel,
-    output wire         fmt_valid,
-    input  wire         fmt_ready,
+    output wire [31:0]          fmt_data,
+    output wire [3:0]           fmt_erasure,
+    output wire [3:0]           fmt_channel,
+    output wire                 fmt_valid,
+    input  wire                 fmt_ready,
 
-    output reg          overrun,
-    output wire         bist_done,
-    output wire         bist_fail
+    output reg                  overrun,
+    output wire                 bist_done,
+    output wire                 bist_fail
 );
 
     // A track may run this many words ahead of the next slot, counted with
@@ -70,20 +73,20 @@ module prml_deskew (
     endgenerate
 
     // TRACK STATE
-    reg  [127:0] written_count;            // words written, per track
-    reg  [95:0]  available;                // words written ahead of the next slot
-    reg  [15:0]  at_limit;                 // available words plus word delay at the limit
-    wire [63:0]  interval_valid;
-    wire [639:0] interval_start;
-    wire [639:0] interval_stop;
-    wire [31:0]  interval_newest;
-    reg  [7:0]   slot;                     // next slot to read
-    reg  [5:0]   slot_early;               // slot count, saturating at 63
-    reg          drop_mark;
-    wire         issue;
-    wire         drop;
-    wire         slot_step;
-    wire [1:0]   over;
+    reg  [8*TRACKS-1:0]  written_count;    // words written, per track
+    reg  [6*TRACKS-1:0]  available;        // words written ahead of the next slot
+    reg  [TRACKS-1:0]    at_limit;         // available words plus word delay at the limit
+    wire [4*TRACKS-1:0]  interval_valid;
+    wire [40*TRACKS-1:0] interval_start;
+    wire [40*TRACKS-1:0] interval_stop;
+    wire [2*TRACKS-1:0]  interval_newest;
+    reg  [7:0]           slot;             // next slot to read
+    reg  [5:0]           slot_early;       // slot count, saturating at 63
+    reg                  drop_mark;
+    wire                 issue;
+    wire                 drop;
+    wire                 slot_step;
+    wire [1:0]           over;
 
     // WRITE STAGE, ONE PER BUFFER
     wire [1:0]   word_valid;
@@ -146,7 +149,7 @@ module prml_deskew (
             assign horizon = bound_difference[9] ? ring_bound : read_bound;
 
             // The interval update takes a second cycle. Words of one track
-            // are at least four link words apart, so it never meets itself.
+            // are CHANNELS link words apart or more, so it never meets itself.
             reg         update_enable;
             reg  [3:0]  update_track;
             reg  [7:0]  update_count;
@@ -243,13 +246,13 @@ module prml_deskew (
     end
 
     // PER-TRACK UPDATE
-    wire [15:0] track_written;
-    wire [15:0] track_updated;
-    wire [15:0] track_started;
+    wire [TRACKS-1:0] track_written;
+    wire [TRACKS-1:0] track_updated;
+    wire [TRACKS-1:0] track_started;
 
     genvar t;
     generate
-        for (t = 0; t < 16; t = t + 1) begin : track
+        for (t = 0; t < TRACKS; t = t + 1) begin : track
             localparam BUFFER = t % 4 / 2;
             wire [5:0] count_written;
             wire [5:0] count_stepped;
@@ -331,7 +334,9 @@ module prml_deskew (
     wire [35:0] push_word;
     wire        accepted;
 
-    prml_deskew_read u_read (
+    prml_deskew_read #(
+        .CHANNELS (CHANNELS)
+    ) u_read (
         .clk            (clk),
         .rst_n          (rst_n),
         .clear          (clear),
@@ -421,7 +426,9 @@ module prml_deskew (
     // OUTPUT
     wire [35:0] fmt_word;
 
-    prml_output_fifo u_output (
+    prml_output_fifo #(
+        .TRACKS (TRACKS)
+    ) u_output (
         .clk         (clk),
         .rst_n       (rst_n),
         .clear       (clear),

@@ -1,71 +1,80 @@
 // Slot read sequencer, word alignment and erasure marking for the formatter.
-module prml_deskew_read (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         clear,
+module prml_deskew_read #(
+    parameter  CHANNELS = 3,
+    localparam TRACKS = 4 * CHANNELS
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 clear,
 
-    input  wire         ready,
-    input  wire [7:0]   slot,
-    input  wire [5:0]   slot_early,
-    input  wire         slot_mark,
-    output wire         issue,
+    input  wire                 ready,
+    input  wire [7:0]           slot,
+    input  wire [5:0]           slot_early,
+    input  wire                 slot_mark,
+    output wire                 issue,
 
-    input  wire [175:0] delays,
-    input  wire [63:0]  interval_valid,
-    input  wire [639:0] interval_start,
-    input  wire [639:0] interval_stop,
+    input  wire [11*TRACKS-1:0] delays,
+    input  wire [4*TRACKS-1:0]  interval_valid,
+    input  wire [40*TRACKS-1:0] interval_start,
+    input  wire [40*TRACKS-1:0] interval_stop,
 
-    output reg          read_enable0,
-    output reg  [8:0]   read_address0,
-    input  wire [31:0]  read_data0,
-    output reg          read_enable1,
-    output reg  [8:0]   read_address1,
-    input  wire [31:0]  read_data1,
+    output reg                  read_enable0,
+    output reg  [8:0]           read_address0,
+    input  wire [31:0]          read_data0,
+    output reg                  read_enable1,
+    output reg  [8:0]           read_address1,
+    input  wire [31:0]          read_data1,
 
-    output reg          push,
-    output reg  [35:0]  push_word,
-    input  wire         accepted
+    output reg                  push,
+    output reg  [35:0]          push_word,
+    input  wire                 accepted
 );
 
-    localparam CREDITS = 5'd17;            // output FIFO plus output register
-
     // SEQUENCER
-    // A slot takes 18 steps. Buffer 0 reads in steps 0 to 15 and buffer 1
-    // two steps later, each in groups of four: the low words of two tracks,
-    // then their high words. From step 2 on every step completes one output
-    // word, in track order.
+    // A slot takes TRACKS + 2 steps. Buffer 0 reads in steps 0 to
+    // TRACKS - 1 and buffer 1 two steps later, each in groups of four: the
+    // low words of two tracks, then their high words. From step 2 on every
+    // step completes one output word, in track order.
     //
-    // A slot starts only when all 16 of its words fit in the output FIFO.
-    // A burst that waited for the formatter would leave its words in the
-    // buffers unprotected while an overrun drops later slots.
-    reg         active;
-    reg  [4:0]  step;
-    reg  [7:0]  slot_q;
-    reg  [5:0]  early_q;
-    reg         mark_q;
-    reg  [4:0]  credits;
-    wire [4:0]  step1;
-    wire        produces;
-    wire        op0;
-    wire        op1;
-    wire [2:0]  local0;
-    wire [2:0]  local1;
-    wire        high0;
-    wire        high1;
-    wire [3:0]  track0;
-    wire [3:0]  track1;
-    wire [3:0]  track_out;
-    wire [10:0] delay0;
-    wire [10:0] delay1;
-    wire [10:0] delay_out;
-    wire [5:0]  word0;
-    wire [5:0]  word1;
+    // A slot starts only when all its words fit in the output FIFO. A burst
+    // that waited for the formatter would leave its words in the buffers
+    // unprotected while an overrun drops later slots.
+    localparam STEP_BITS = $clog2(TRACKS + 2);
+    localparam [STEP_BITS-1:0] LAG = 2;                  // buffer 1 behind buffer 0
+    localparam [STEP_BITS-1:0] READ_END = TRACKS;        // reads of each buffer in a slot
+    localparam [STEP_BITS-1:0] LAST_STEP = TRACKS + 1;
+    localparam CREDIT_BITS = $clog2(TRACKS + 2);
+    localparam [CREDIT_BITS-1:0] SLOT_WORDS = TRACKS;
+    localparam [CREDIT_BITS-1:0] CREDITS = TRACKS + 1;   // output FIFO plus output register
 
-    assign issue = ~active & ready & ~clear & (credits >= 5'd16);
-    assign produces = (step >= 5'd2);
+    reg                    active;
+    reg  [STEP_BITS-1:0]   step;
+    reg  [7:0]             slot_q;
+    reg  [5:0]             early_q;
+    reg                    mark_q;
+    reg  [CREDIT_BITS-1:0] credits;
+    wire [STEP_BITS-1:0]   step1;
+    wire                   produces;
+    wire                   op0;
+    wire                   op1;
+    wire [2:0]             local0;
+    wire [2:0]             local1;
+    wire                   high0;
+    wire                   high1;
+    wire [3:0]             track0;
+    wire [3:0]             track1;
+    wire [3:0]             track_out;
+    wire [10:0]            delay0;
+    wire [10:0]            delay1;
+    wire [10:0]            delay_out;
+    wire [5:0]             word0;
+    wire [5:0]             word1;
 
-    assign step1 = step - 5'd2;
-    assign op0 = active & (step < 5'd16);
+    assign issue = ~active & ready & ~clear & (credits >= SLOT_WORDS);
+    assign produces = (step >= LAG);
+
+    assign step1 = step - LAG;
+    assign op0 = active & (step < READ_END);
     assign op1 = active & produces;
     assign local0 = {step[3:2], step[0]};
     assign local1 = {step1[3:2], step1[0]};
@@ -86,21 +95,21 @@ module prml_deskew_read (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
-            step <= 5'd0;
+            step <= 0;
             credits <= CREDITS;
         end else if (clear) begin
             active <= 1'b0;
-            step <= 5'd0;
+            step <= 0;
             credits <= CREDITS;
         end else begin
             if (issue) begin
                 active <= 1'b1;
-                step <= 5'd0;
+                step <= 0;
             end else if (active) begin
-                active <= (step != 5'd17);
-                step <= step + 5'd1;
+                active <= (step != LAST_STEP);
+                step <= step + 1;
             end
-            credits <= credits - {4'd0, op1} + {4'd0, accepted};
+            credits <= credits - op1 + accepted;
         end
     end
 

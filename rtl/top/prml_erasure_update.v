@@ -29,6 +29,7 @@ module prml_erasure_update (
     reg  [1:0]  free_index;
     reg         free_found;
     integer     i;
+    integer     k;
 
     // EXPIRY AND CLAMP
     // Bytes before the horizon will never be read again. Clamping the start
@@ -74,6 +75,11 @@ module prml_erasure_update (
     // A run that starts at byte 0 and follows the newest interval extends
     // it. Otherwise a run takes a free entry, and with none left it merges
     // into the newest, which only widens the marking.
+    //
+    // Entries are picked by comparing each index, not by a part-select with
+    // a variable index on the left. Yosys writes that form as a select with
+    // a negative base, which Verilator reads as zero, so a netlist written
+    // from it would not simulate like this code.
     always @* begin
         valid_next = alive;
         start_next = start_clamped;
@@ -88,11 +94,19 @@ module prml_erasure_update (
         free_index = free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
         if (has_first) begin
             if (extend || !free_found) begin
-                stop_next[10*newest +: 10] = {word_index, first_high};
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (k == newest) begin
+                        stop_next[10*k +: 10] = {word_index, first_high};
+                    end
+                end
             end else begin
-                valid_next[free_index] = 1'b1;
-                start_next[10*free_index +: 10] = {word_index, first_low};
-                stop_next[10*free_index +: 10] = {word_index, first_high};
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (k == free_index) begin
+                        valid_next[k] = 1'b1;
+                        start_next[10*k +: 10] = {word_index, first_low};
+                        stop_next[10*k +: 10] = {word_index, first_high};
+                    end
+                end
                 newest_next = free_index;
             end
         end
@@ -102,11 +116,19 @@ module prml_erasure_update (
         free_index = free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
         if (has_second) begin
             if (!free_found) begin
-                stop_next[10*newest_next +: 10] = {word_index, second_high};
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (k == newest_next) begin
+                        stop_next[10*k +: 10] = {word_index, second_high};
+                    end
+                end
             end else begin
-                valid_next[free_index] = 1'b1;
-                start_next[10*free_index +: 10] = {word_index, second_low};
-                stop_next[10*free_index +: 10] = {word_index, second_high};
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (k == free_index) begin
+                        valid_next[k] = 1'b1;
+                        start_next[10*k +: 10] = {word_index, second_low};
+                        stop_next[10*k +: 10] = {word_index, second_high};
+                    end
+                end
                 newest_next = free_index;
             end
         end

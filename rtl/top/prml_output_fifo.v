@@ -1,5 +1,7 @@
 // Output FIFO to the formatter, one slot deep behind the output register.
-module prml_output_fifo (
+module prml_output_fifo #(
+    parameter TRACKS = 12
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        clear,
@@ -13,30 +15,38 @@ module prml_output_fifo (
     output wire        accepted
 );
 
-    reg  [3:0]  write_pointer;
-    reg  [3:0]  read_pointer;
-    reg  [4:0]  count;
-    wire        load;
-    wire        load_ready;
-    wire        load_idle;
-    wire [4:0]  count_pushed;
-    wire [3:0]  read_next;
-    wire [575:0] entries;
+    localparam POINTER_BITS = $clog2(TRACKS);
+    localparam COUNT_BITS = $clog2(TRACKS + 1);
+    localparam [POINTER_BITS-1:0] LAST_ENTRY = TRACKS - 1;
+    localparam [COUNT_BITS-1:0] FULL = TRACKS;
+    localparam [3:0] LAST_CHANNEL = TRACKS - 1;
+
+    reg  [POINTER_BITS-1:0] write_pointer;
+    reg  [POINTER_BITS-1:0] read_pointer;
+    reg  [COUNT_BITS-1:0]   count;
+    wire                    load;
+    wire                    load_ready;
+    wire                    load_idle;
+    wire [COUNT_BITS-1:0]   count_pushed;
+    wire [POINTER_BITS-1:0] write_next;
+    wire [POINTER_BITS-1:0] read_next;
+    wire [36*TRACKS-1:0]    entries;
 
     assign accepted = fmt_valid & fmt_ready;
     // fmt_ready arrives late in the cycle, so both outcomes are prepared
     // and it only selects between them.
-    assign load_ready = (count != 5'd0);
-    assign load_idle = (count != 5'd0) & ~fmt_valid;
+    assign load_ready = (count != 0);
+    assign load_idle = (count != 0) & ~fmt_valid;
     assign load = fmt_ready ? load_ready : load_idle;
-    assign count_pushed = count + {4'b0000, push};
-    assign read_next = read_pointer + 4'd1;
+    assign count_pushed = count + push;
+    assign write_next = (write_pointer == LAST_ENTRY) ? 0 : write_pointer + 1;
+    assign read_next = (read_pointer == LAST_ENTRY) ? 0 : read_pointer + 1;
 
     // STORAGE
     // Each entry has its own clock gate in place of a hold multiplexer.
     genvar e;
     generate
-        for (e = 0; e < 16; e = e + 1) begin : entry
+        for (e = 0; e < TRACKS; e = e + 1) begin : entry
             wire        entry_clk;
             reg  [35:0] word;
 
@@ -56,17 +66,17 @@ module prml_output_fifo (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 4'd0;
-            read_pointer <= 4'd0;
-            count <= 5'd0;
+            write_pointer <= 0;
+            read_pointer <= 0;
+            count <= 0;
         end else if (clear) begin
-            write_pointer <= 4'd0;
-            read_pointer <= 4'd0;
-            count <= 5'd0;
+            write_pointer <= 0;
+            read_pointer <= 0;
+            count <= 0;
         end else begin
-            write_pointer <= write_pointer + {3'b000, push};
+            write_pointer <= push ? write_next : write_pointer;
             read_pointer <= load ? read_next : read_pointer;
-            count <= load ? count_pushed - 5'd1 : count_pushed;
+            count <= load ? count_pushed - 1 : count_pushed;
         end
     end
 
@@ -87,7 +97,7 @@ module prml_output_fifo (
                 fmt_valid <= 1'b0;
             end
             if (accepted) begin
-                fmt_channel <= fmt_channel + 4'd1;
+                fmt_channel <= (fmt_channel == LAST_CHANNEL) ? 4'd0 : fmt_channel + 4'd1;
             end
         end
     end
@@ -107,7 +117,7 @@ module prml_output_fifo (
     // The read sequencer starts a slot only when all its words fit.
     always @(posedge clk) begin
         if (rst_n && !clear) begin
-            assert (!(push && !load && count == 5'd16));
+            assert (!(push && !load && count == FULL));
         end
     end
 

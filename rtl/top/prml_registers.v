@@ -1,38 +1,40 @@
 // Sample-side register file, error counters and table access for the AHB slave.
-module prml_registers (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         scan_enable,
+module prml_registers #(
+    parameter TRACKS = 12
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_enable,
 
-    input  wire         request,
-    input  wire [13:0]  request_address,
-    input  wire         request_write,
-    input  wire [3:0]   request_mask,
-    input  wire [31:0]  request_data,
-    output reg          acknowledge,
-    output reg          reject,
-    output reg  [31:0]  response_data,
-    output reg          sample_up,
+    input  wire                 request,
+    input  wire [13:0]          request_address,
+    input  wire                 request_write,
+    input  wire [3:0]           request_mask,
+    input  wire [31:0]          request_data,
+    output reg                  acknowledge,
+    output reg                  reject,
+    output reg  [31:0]          response_data,
+    output reg                  sample_up,
 
-    output reg          detect_enable,
-    output reg          lms_enable,
-    output reg  [3:0]   lms_step,
-    output wire [175:0] delays,
+    output reg                  detect_enable,
+    output reg                  lms_enable,
+    output reg  [3:0]           lms_step,
+    output wire [11*TRACKS-1:0] delays,
 
-    input  wire         running,
-    input  wire         bist_run,
-    input  wire         bist_done,
-    input  wire         bist_fail,
-    input  wire         servo_drop,
-    input  wire         overrun,
-    input  wire [3:0]   link_lost,
+    input  wire                 running,
+    input  wire                 bist_run,
+    input  wire                 bist_done,
+    input  wire                 bist_fail,
+    input  wire                 servo_drop,
+    input  wire                 overrun,
+    input  wire [3:0]           link_lost,
 
-    output reg  [3:0]   table_request,
-    output wire         table_write,
-    output wire [7:0]   table_address,
-    output wire [31:0]  table_wdata,
-    input  wire [3:0]   table_ack,
-    input  wire [31:0]  table_rdata
+    output reg  [3:0]           table_request,
+    output wire                 table_write,
+    output wire [7:0]           table_address,
+    output wire [31:0]          table_wdata,
+    input  wire [3:0]           table_ack,
+    input  wire [31:0]          table_rdata
 );
 
     localparam [10:0] DMAX = 11'd1951;
@@ -206,7 +208,7 @@ module prml_registers (
     // multiplexers.
     genvar t;
     generate
-        for (t = 0; t < 16; t = t + 1) begin : delay
+        for (t = 0; t < TRACKS; t = t + 1) begin : delay
             wire       delay_clk;
             reg [10:0] value;
 

@@ -1,41 +1,44 @@
 // Top level of Dandelion-PRML around its four detector partitions.
-module prml_top (
-    input  wire        clk_sample,
-    input  wire        rst_sample_n,
-    input  wire [95:0] fe_sample,
-    input  wire [15:0] fe_dropout,
-    output wire [31:0] fmt_data,
-    output wire [3:0]  fmt_erasure,
-    output wire [3:0]  fmt_channel,
-    output wire        fmt_valid,
-    input  wire        fmt_ready,
-    input  wire        clk_fabric,
-    input  wire        rst_fabric_n,
-    input  wire        hsel,
-    input  wire [15:0] haddr,
-    input  wire [1:0]  htrans,
-    input  wire        hwrite,
-    input  wire [2:0]  hsize,
-    input  wire [2:0]  hburst,
-    input  wire [3:0]  hprot,
-    input  wire        hmastlock,
-    input  wire        hready,
-    input  wire [31:0] hwdata,
-    output wire        hreadyout,
-    output wire        hresp,
-    output wire [31:0] hrdata,
-    input  wire [5:0]  servo_bin,
-    input  wire        servo_valid,
-    input  wire        clk_scan,
-    input  wire        test_mode,
-    input  wire        scan_en,
-    input  wire [3:0]  scan_bypass,
-    input  wire [3:0]  scan_in,
-    output wire [3:0]  scan_out,
-    output wire        scan_phase,
-    input  wire        bist_mode,
-    output reg         bist_done,
-    output reg         bist_fail
+module prml_top #(
+    localparam CHANNELS = 3,                     // the prml_part default, at which the partition is hardened
+    localparam TRACKS = 4 * CHANNELS
+) (
+    input  wire                clk_sample,
+    input  wire                rst_sample_n,
+    input  wire [6*TRACKS-1:0] fe_sample,
+    input  wire [TRACKS-1:0]   fe_dropout,
+    output wire [31:0]         fmt_data,
+    output wire [3:0]          fmt_erasure,
+    output wire [3:0]          fmt_channel,
+    output wire                fmt_valid,
+    input  wire                fmt_ready,
+    input  wire                clk_fabric,
+    input  wire                rst_fabric_n,
+    input  wire                hsel,
+    input  wire [15:0]         haddr,
+    input  wire [1:0]          htrans,
+    input  wire                hwrite,
+    input  wire [2:0]          hsize,
+    input  wire [2:0]          hburst,
+    input  wire [3:0]          hprot,
+    input  wire                hmastlock,
+    input  wire                hready,
+    input  wire [31:0]         hwdata,
+    output wire                hreadyout,
+    output wire                hresp,
+    output wire [31:0]         hrdata,
+    input  wire [5:0]          servo_bin,
+    input  wire                servo_valid,
+    input  wire                clk_scan,
+    input  wire                test_mode,
+    input  wire                scan_en,
+    input  wire [3:0]          scan_bypass,
+    input  wire [3:0]          scan_in,
+    output wire [3:0]          scan_out,
+    output wire                scan_phase,
+    input  wire                bist_mode,
+    output reg                 bist_done,
+    output reg                 bist_fail
 );
 
     // SCAN CLOCKS
@@ -104,10 +107,10 @@ module prml_top (
     assign rst_fabric_active_n = rst_fabric_n | test_mode;
 
     // SAMPLE AND SERVO PINS
-    reg  [95:0] fe_sample_q;
-    reg  [15:0] fe_dropout_q;
-    reg  [5:0]  servo_bin_q;
-    reg         servo_valid_q;
+    reg  [6*TRACKS-1:0] fe_sample_q;
+    reg  [TRACKS-1:0]   fe_dropout_q;
+    reg  [5:0]          servo_bin_q;
+    reg                 servo_valid_q;
 
     always @(posedge clk_top_sample) begin
         fe_sample_q <= fe_sample;
@@ -136,14 +139,14 @@ module prml_top (
     end
 
     // SETTINGS AND TABLE REQUESTS
-    wire         detect_enable;
-    wire         lms_enable;
-    wire [3:0]   lms_step;
-    wire [175:0] delays;
-    wire [3:0]   table_request;
-    wire         table_write;
-    wire [7:0]   table_address;
-    wire [31:0]  table_wdata;
+    wire                 detect_enable;
+    wire                 lms_enable;
+    wire [3:0]           lms_step;
+    wire [11*TRACKS-1:0] delays;
+    wire [3:0]           table_request;
+    wire                 table_write;
+    wire [7:0]           table_address;
+    wire [31:0]          table_wdata;
 
     // PARTITIONS
     wire [3:0]   srv_drop;
@@ -173,21 +176,23 @@ module prml_top (
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : part
-            wire [23:0] sample_in;
-            wire [3:0]  dropout_in;
-            wire [23:0] sample;
-            wire [3:0]  dropout;
-            wire [5:0]  bin;
-            wire        valid;
-            reg  [3:0]  bypass;
+            wire [6*CHANNELS-1:0] sample_in;
+            wire [CHANNELS-1:0]   dropout_in;
+            wire [6*CHANNELS-1:0] sample;
+            wire [CHANNELS-1:0]   dropout;
+            wire [5:0]            bin;
+            wire                  valid;
+            reg  [3:0]            bypass;
 
             // Track t goes to partition t mod 4 as channel t div 4.
-            for (c = 0; c < 4; c = c + 1) begin : channel
+            for (c = 0; c < CHANNELS; c = c + 1) begin : channel
                 assign sample_in[6*c +: 6] = fe_sample_q[6*(4*c+p) +: 6];
                 assign dropout_in[c] = fe_dropout_q[4*c+p];
             end
 
-            prml_sample_stage u_stage (
+            prml_sample_stage #(
+                .CHANNELS (CHANNELS)
+            ) u_stage (
                 .clk        (clk_top_sample),
                 .sample_in  (sample_in),
                 .dropout_in (dropout_in),
@@ -289,7 +294,9 @@ module prml_top (
     wire deskew_bist_done;
     wire deskew_bist_fail;
 
-    prml_deskew u_deskew (
+    prml_deskew #(
+        .CHANNELS (CHANNELS)
+    ) u_deskew (
         .clk           (clk_top_sample),
         .rst_n         (rst_top_n),
         .detect_enable (detect_enable),
@@ -339,7 +346,9 @@ module prml_top (
     wire        reject;
     wire [31:0] response_data;
 
-    prml_ahb_slave u_ahb (
+    prml_ahb_slave #(
+        .TRACKS (TRACKS)
+    ) u_ahb (
         .clk             (clk_top_fabric),
         .rst_n           (rst_fabric_active_n),
         .scan_enable     (scan_enable),
@@ -364,7 +373,9 @@ module prml_top (
         .response_data   (response_data)
     );
 
-    prml_registers u_registers (
+    prml_registers #(
+        .TRACKS (TRACKS)
+    ) u_registers (
         .clk             (clk_top_sample),
         .rst_n           (rst_top_n),
         .scan_enable     (scan_enable),
