@@ -25,6 +25,7 @@ module prml_erasure_update (
     reg  [1:0]  second_high;
     reg  [9:0]  newest_stop;
     reg         extend;
+    reg         merge;
     reg  [3:0]  free;
     reg  [1:0]  free_index;
     reg         free_found;
@@ -92,45 +93,36 @@ module prml_erasure_update (
         free = ~alive;
         free_found = |free;
         free_index = free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
-        if (has_first) begin
-            if (extend || !free_found) begin
-                for (k = 0; k < 4; k = k + 1) begin
-                    if (k == newest) begin
-                        stop_next[10*k +: 10] = {word_index, first_high};
-                    end
-                end
-            end else begin
-                for (k = 0; k < 4; k = k + 1) begin
-                    if (k == free_index) begin
-                        valid_next[k] = 1'b1;
-                        start_next[10*k +: 10] = {word_index, first_low};
-                        stop_next[10*k +: 10] = {word_index, first_high};
-                    end
-                end
-                newest_next = free_index;
+        merge = extend | ~free_found;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (has_first && merge && k[1:0] == newest) begin
+                stop_next[10*k +: 10] = {word_index, first_high};
             end
+            if (has_first && !merge && k[1:0] == free_index) begin
+                valid_next[k] = 1'b1;
+                start_next[10*k +: 10] = {word_index, first_low};
+                stop_next[10*k +: 10] = {word_index, first_high};
+            end
+        end
+        if (has_first && !merge) begin
+            newest_next = free_index;
         end
 
         free = ~valid_next;
         free_found = |free;
         free_index = free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
-        if (has_second) begin
-            if (!free_found) begin
-                for (k = 0; k < 4; k = k + 1) begin
-                    if (k == newest_next) begin
-                        stop_next[10*k +: 10] = {word_index, second_high};
-                    end
-                end
-            end else begin
-                for (k = 0; k < 4; k = k + 1) begin
-                    if (k == free_index) begin
-                        valid_next[k] = 1'b1;
-                        start_next[10*k +: 10] = {word_index, second_low};
-                        stop_next[10*k +: 10] = {word_index, second_high};
-                    end
-                end
-                newest_next = free_index;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (has_second && !free_found && k[1:0] == newest_next) begin
+                stop_next[10*k +: 10] = {word_index, second_high};
             end
+            if (has_second && free_found && k[1:0] == free_index) begin
+                valid_next[k] = 1'b1;
+                start_next[10*k +: 10] = {word_index, second_low};
+                stop_next[10*k +: 10] = {word_index, second_high};
+            end
+        end
+        if (has_second && free_found) begin
+            newest_next = free_index;
         end
     end
 
