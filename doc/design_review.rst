@@ -11,8 +11,9 @@ now in the plan or the interface note.
 A row is serious when data, a table word or a transfer is lost, or when
 sign-off would pass a chip that fails. It is moderate when the fault needs a
 rarer sequence or costs margin. A bench entry names the testbench and its
-run (bench prml_top_tb workload). None of the covering tests or runs has
-been made yet, so every row is planned.
+run (bench prml_top_tb workload). A row "passes" when its bench runs and RTL
+assertions pass at both levels on the current RTL (``signoff run --only
+lock,design,bench``). Layout runs of later steps are marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ been made yet, so every row is planned.
        keeps a four-word FIFO per link and returns a credit per word.
      - bench prml_top_tb workload (partitions in lockstep, every word
        checked), bench prml_part_tb credit
-     - planned
+     - passes
    * - R2
      - Firmware rewrites the table words of the bin in use. The channels keep
        the taps loaded earlier, and the next switch writes them back over the
@@ -44,7 +45,7 @@ been made yet, so every row is planned.
        updates that register, and a read of the live bin returns the live
        taps. Detection waits for DETECT_ENABLE after the tables are loaded.
      - bench prml_part_tb table, bench prml_top_tb ahb
-     - planned
+     - passes
    * - R3
      - Resets are inactive in test mode, so the one-hot phase counter starts
        in any state. 00000 pulses no domain and 00101 shifts two domains on
@@ -56,7 +57,7 @@ been made yet, so every row is planned.
        frame.
      - bench prml_top_tb scan, staggered shift simulation from power-up
        with ``test_mode`` rising and ``scan_en`` changed at every phase
-     - planned
+     - bench passes; shift simulation planned
    * - R4
      - Survivor writes run every cycle, so entering or leaving BIST always
        accesses a macro in the cycle before or after ``BIST_EN`` changes.
@@ -68,7 +69,7 @@ been made yet, so every row is planned.
        reloaded after it.
      - ``BIST_EN`` assertion in every SRAM wrapper, bench prml_part_tb bist,
        bench prml_top_tb bist (entered in mid-traffic, traffic after reload)
-     - planned
+     - passes
    * - R5
      - With L = 64 and D = 64 the oldest survivor read is 255 + d cycles old
        in a 256-row memory, so any pass delay d reads the row being written
@@ -78,7 +79,7 @@ been made yet, so every row is planned.
        "Traceback geometry and latency").
      - survivor read/write address assertion in the partition, over bench
        prml_part_tb workload and bench prml_top_tb workload
-     - planned
+     - passes
    * - R6
      - The supply taps are on the south edge, but the top had only
        horizontal TopMetal2, so the strip was fed through the partitions'
@@ -101,7 +102,7 @@ been made yet, so every row is planned.
        re-derived at about 1.01 mm2 and the die at about 3,330 x 1,665 um.
      - first synthesis cell counts, then the floorplan re-derived from them
        in the plan
-     - planned
+     - counted; floorplan re-derived
    * - R8
      - Bin A to B at cycle 0 and back to A at cycle 9. The second switch
        reads bin A from the table before A's adapted taps are written back.
@@ -111,7 +112,7 @@ been made yet, so every row is planned.
        discarded and counted.
      - bench prml_part_tb switch (A, B, A at spacings of 1 to 16 cycles),
        bench prml_top_tb switch
-     - planned
+     - passes
    * - R9
      - A formatter stall longer than one track's spare depth drops a word of
        that track only, which leaves it 32 bits out of step for good.
@@ -121,7 +122,7 @@ been made yet, so every row is planned.
        DMAX = 1,951 bits.
      - bench prml_top_tb stall (unequal delays, stall past the limit,
        alignment checked after it)
-     - planned
+     - passes
    * - R10
      - ``sg13g2_slgcp_1`` ORs its SCE pin into the enable. Tied to
        ``scan_en`` it opens all five domain gates on every edge, so all
@@ -141,17 +142,17 @@ been made yet, so every row is planned.
        it synchronously.
      - bench prml_top_tb reset_fabric (an access in the first cycle after
        release), bench prml_top_tb reset_min
-     - planned
+     - passes
    * - R12
      - Four reset synchronizers can release one cycle apart, so a servo
-       report reaches some partitions still in reset and the 16 channels no
+       report reaches some partitions still in reset and the 12 channels no
        longer switch on one sample.
      - moderate
      - One synchronizer, with register stages of equal depth to every
        partition.
      - bench prml_top_tb reset_sample (release at random phases, a report in
-       the first cycle, one switch sample in all 16 channels)
-     - planned
+       the first cycle, one switch sample in all 12 channels)
+     - passes
    * - R13
      - With a 3-bit deskew offset, a dropout bit in stored byte 0 lands in
        output byte 1, which carries the clean flag of stored byte 1.
@@ -160,7 +161,7 @@ been made yet, so every row is planned.
        an erased interval.
      - bench prml_top_tb deskew (dropouts at every bit of a byte, offsets 0
        to 7), bench prml_part_tb dropout
-     - planned
+     - passes
    * - R14
      - LMS updates from samples before a switch land on the new bin's taps,
        and the old bin's write-back misses them, so the RTL and the model
@@ -170,7 +171,7 @@ been made yet, so every row is planned.
        carries the taps as used for the sample before S.
      - bench prml_part_tb lms, bench prml_part_tb switch (taps and
        write-backs compared bit for bit)
-     - planned
+     - passes
    * - R15
      - Upright survivor memories turn their Metal4 supply pins east-west,
        parallel to the Metal5 straps, so the pins never reach the grid.
@@ -178,7 +179,7 @@ been made yet, so every row is planned.
      - The survivors lie flat, facing each other across a logic channel,
        with Metal5 straps across their supply pins.
      - signoff macros and grid at the partition
-     - planned
+     - floorplan placed; grid run planned
    * - R16
      - The 2P 512x32 read is 6.56 to 6.70 ns at the slow corner, about 6.9 ns
        with derate, not the 5.3 ns of the 256-word macros. It leaves about
@@ -189,7 +190,7 @@ been made yet, so every row is planned.
        register's.
      - slow-corner setup at the top, with the deskew read path in a run
        record
-     - planned
+     - seen at placement; routed run planned
    * - C1
      - An AHB write to the incoming bin between the switch read and the
        switch sample updates only the table. The switch loads the old word
@@ -199,7 +200,7 @@ been made yet, so every row is planned.
      - The shadow word is a third newest copy. An AHB write to the incoming
        bin also updates it, and a read returns it.
      - bench prml_part_tb table, bench prml_top_tb ahb
-     - planned
+     - passes
    * - C2
      - After a sample-domain reset alone the live taps are zero, and the
        next switch writes them back over good table words.
@@ -208,7 +209,7 @@ been made yet, so every row is planned.
        clear a switch skips the write-back, and detection waits for the
        first switch sample.
      - bench prml_part_tb reset, bench prml_top_tb reset_sample
-     - planned
+     - passes
    * - C3
      - BIST reset the partitions but not the top's end of the links. An AHB
        table access could wait for a partition in BIST for good, and words
@@ -218,7 +219,7 @@ been made yet, so every row is planned.
        output packing are held in reset. Table accesses get ERROR, including
        one in flight when BIST starts.
      - bench prml_top_tb bist
-     - planned
+     - passes
    * - C4
      - The capture pulse could follow the last shift (partition 0) by one
        ``clk_scan`` period, 8 ns, while the constraints allowed 40 ns, and
@@ -229,7 +230,7 @@ been made yet, so every row is planned.
        constrained at 24 ns and the enable at 16 ns.
      - capture and shift constraints timed by signoff at both levels,
        staggered shift simulation
-     - planned
+     - early constraint runs pass; shift simulation planned
    * - C5
      - The tester could not see the scan phase, so it could not place
        ``scan_in``, ``scan_en`` and ``scan_out`` in the frame.
@@ -237,4 +238,4 @@ been made yet, so every row is planned.
      - A registered ``scan_phase`` output marks phase 0, and the scan ports
        are specified against it.
      - bench prml_top_tb scan, staggered shift simulation
-     - planned
+     - bench passes; shift simulation planned

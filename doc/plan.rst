@@ -73,7 +73,7 @@ partition sees a single port ``clk``, named ``clk`` in its own constraints,
 with 8.696 ns in func and bist and 40 ns in capture and shift.
 
 ``rst_sample_n`` is released through one two-stage synchronizer in the top,
-and register stages of equal depth carry it to the four partitions, so all 16
+and register stages of equal depth carry it to the four partitions, so all 12
 channels leave reset on the same cycle. The AHB slave uses ``rst_fabric_n``
 directly, because the fabric releases it synchronously and a synchronizer
 would keep the slave in reset after the master is out. Resets are held
@@ -303,9 +303,9 @@ the wrap is exact.
 =========================================  =========
 store                                      bits
 =========================================  =========
-intervals, 16 tracks x 4 x 2 x 10 bits     1,280
-valid bits, 16 tracks x 4                  64
-flags stored per byte, 16 tracks x 256     4,096
+intervals, 12 tracks x 4 x 2 x 10 bits       960
+valid bits, 12 tracks x 4                  48
+flags stored per byte, 12 tracks x 256     3,072
 =========================================  =========
 
 Budgets
@@ -397,7 +397,7 @@ Every top port is on the north edge, west to east in this order.
 ==========  ===========================================================  ====
 group       ports                                                        pins
 ==========  ===========================================================  ====
-front end   fe_sample 96, fe_dropout 16, clk_sample, rst_sample_n         114
+front end   fe_sample 72, fe_dropout 12, clk_sample, rst_sample_n          86
 decisions   fmt_data 32, fmt_erasure 4, fmt_channel 4, fmt_valid,          42
             fmt_ready
 AHB-Lite    hsel, haddr 16, htrans 2, hwrite, hsize 3, hburst 3, hprot    100
@@ -407,7 +407,7 @@ servo       servo_bin 6, servo_valid                                        7
 scan        scan_in 4, scan_out 4, scan_en, scan_bypass 4, test_mode,      16
             scan_phase, clk_scan
 BIST        bist_mode, bist_done, bist_fail                                 3
-total                                                                     282
+total                                                                     254
 ==========  ===========================================================  ====
 
 On a 3,330 um edge, 282 pins average 11.8 um apart. We place them at an

@@ -1,6 +1,9 @@
 include = "signoff/prml_top.limits.toml"
 design = "designs/prml_top.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/prml_top.sdc"]
@@ -20,6 +23,14 @@ vars = { PRML_MODE = "capture" }
 name = "shift"
 sdc = ["sdc/prml_top.sdc"]
 vars = { PRML_MODE = "shift" }
+
+# The test ports keep the test controller's budget in the functional modes,
+# where their paths are cut in the SDC but the ports stay constrained.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
 
 # The AHB bus reset is released on a clk_fabric edge, so it takes the bus's budget.
 [[timing.port]]
@@ -47,20 +58,19 @@ reason = "asserted at any time and released through one two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request", "u_registers.acknowledge", "u_registers.sample_up"]
-reason = "request and acknowledge levels of the AHB handshake, and the sample side's ready flag, each through two stages"
+from = ["u_ahb.request", "u_registers.acknowledge", "u_registers.reject", "u_registers.sample_up"]
+reason = "request, acknowledge and reject levels of the AHB handshake, and the sample side's ready flag, each through two stages"
 
 [[crossing]]
 scheme = "other"
 from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_mask", "u_ahb.request_data"]
-to = ["u_registers.address", "u_registers.write", "u_registers.mask", "u_registers.data"]
 reason = "held from the rise of the request until its acknowledge, and used only after the synchronized request"
 
 [[crossing]]
 scheme = "other"
-from = ["u_registers.response_data", "u_registers.response_error"]
-to = ["u_ahb.response_data_copy", "u_ahb.response_error_copy"]
-reason = "held from the rise of the acknowledge until the request falls, and used only after the synchronized acknowledge"
+from = ["u_registers.response_data"]
+to = ["u_ahb.hrdata"]
+reason = "held from the rise of the acknowledge until the request falls, and taken into hrdata only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"
@@ -68,6 +78,12 @@ modes = ["func", "bist"]
 from = ["scan_in", "scan_bypass"]
 to = ["part[*].bypass"]
 reason = "chain input and bypass select, which only the test clocks use; their paths are cut outside test mode"
+
+[[macro]]
+name = "prml_part"
+lef = "$results/prml_part/base/prml_part.lef"
+gds = "$results/prml_part/base/6_final.gds"
+lib = { slow = "$results/prml_part/base/prml_part_slow.lib", typical = "$results/prml_part/base/prml_part_typ.lib", fast = "$results/prml_part/base/prml_part_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,0 +1,151 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+# The flow runs pinned to eight cores, so runs repeat and leave the rest of
+# the machine free.
+ORFS = TMPDIR=/tmp taskset -c 0-7 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_part/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_top/config.mk
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Its stamp holds the hash of its inputs, the upstream stamps among them.
+hash = cat $(sort $(1)) | sha256sum | cut -c1-64
+unchanged = test -f $@ && test "$$($(call hash,$(1)))" = "$$(cat $@)" && echo "$(notdir $@): inputs unchanged"
+stamp = $(call hash,$(1)) > $@
+
+.PHONY: all part top place abstract reports ci-flow check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+all: place abstract reports
+
+SYNTH_FLOW := flow/common.mk flow/synth.tcl
+FLOORPLAN_FLOW := flow/common.mk flow/derates.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl \
+  flow/scan_replace.tcl flow/pin_order.tcl flow/layer_directions.tcl doc/interface.rst
+PLACE_FLOW := flow/common.mk flow/derates.tcl flow/place_repair.tcl
+
+# PARTITION
+PART_RTL := $(wildcard rtl/part/*.v) $(wildcard rtl/lib/*.v)
+PART_SYNTH_IN := $(PART_RTL) sdc/prml_part.sdc flow/prml_part/config.mk $(SYNTH_FLOW)
+PART_FLOORPLAN_IN := $(STAMPS)/part-synth flow/prml_part/config.mk flow/prml_part/core_size.tcl \
+  flow/prml_part/floorplan.tcl flow/prml_part/pdn.tcl $(FLOORPLAN_FLOW)
+PART_PLACE_IN := $(STAMPS)/part-floorplan flow/prml_part/config.mk $(PLACE_FLOW)
+PART_ABSTRACT_IN := $(STAMPS)/part-place flow/abstract.tcl sdc/prml_part.sdc
+
+$(STAMPS)/part-synth: $(PART_SYNTH_IN) FORCE
+	@mkdir -p $(STAMPS)
+	@$(call unchanged,$(PART_SYNTH_IN)) || { \
+	  $(PART) clean_synth && \
+	  $(PART) do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(call stamp,$(PART_SYNTH_IN)); }
+
+$(STAMPS)/part-floorplan: $(PART_FLOORPLAN_IN) FORCE
+	@$(call unchanged,$(PART_FLOORPLAN_IN)) || { \
+	  $(PART) clean_floorplan && \
+	  $(PART) do-floorplan && \
+	  $(call stamp,$(PART_FLOORPLAN_IN)); }
+
+$(STAMPS)/part-place: $(PART_PLACE_IN) FORCE
+	@$(call unchanged,$(PART_PLACE_IN)) || { \
+	  $(PART) clean_place && \
+	  $(PART) do-place && \
+	  $(call stamp,$(PART_PLACE_IN)); }
+
+# One corner a session, from an SDC without set_driving_cell, so that no
+# view carries another corner's clock-to-output or the port driver's delay.
+$(STAMPS)/part-abstract: $(PART_ABSTRACT_IN) FORCE
+	@$(call unchanged,$(PART_ABSTRACT_IN)) || { \
+	  grep -v set_driving_cell sdc/prml_part.sdc > $(BUILD)/prml_part_abstract.sdc && \
+	  for corner in slow typ fast; do \
+	    $(PART) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	      CORNERS=$$corner ABSTRACT_SDC=$(CURDIR)/$(BUILD)/prml_part_abstract.sdc || exit 1; \
+	  done && \
+	  $(call stamp,$(PART_ABSTRACT_IN)); }
+
+# TOP
+TOP_RTL := $(wildcard rtl/top/*.v) $(PART_RTL)
+TOP_SYNTH_IN := $(TOP_RTL) sdc/prml_top.sdc flow/prml_top/config.mk $(SYNTH_FLOW)
+TOP_FLOORPLAN_IN := $(STAMPS)/top-synth $(STAMPS)/part-abstract flow/prml_top/config.mk \
+  flow/prml_top/die_size.tcl flow/prml_top/floorplan.tcl flow/prml_top/pdn.tcl \
+  flow/prml_top/supply_pins.tcl $(FLOORPLAN_FLOW)
+TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/read_registers.tcl $(PLACE_FLOW)
+
+$(STAMPS)/top-synth: $(TOP_SYNTH_IN) FORCE
+	@mkdir -p $(STAMPS)
+	@$(call unchanged,$(TOP_SYNTH_IN)) || { \
+	  $(TOP) clean_synth && \
+	  $(TOP) do-yosys-canonicalize do-yosys && \
+	  $(call stamp,$(TOP_SYNTH_IN)); }
+
+# The first database of the top holds the partition's LEF as it was read,
+# so it is built with the floorplan, after the partition views.
+$(STAMPS)/top-floorplan: $(TOP_FLOORPLAN_IN) FORCE
+	@$(call unchanged,$(TOP_FLOORPLAN_IN)) || { \
+	  $(TOP) clean_floorplan && \
+	  $(TOP) do-1_synth do-floorplan && \
+	  $(call stamp,$(TOP_FLOORPLAN_IN)); }
+
+$(STAMPS)/top-place: $(TOP_PLACE_IN) FORCE
+	@$(call unchanged,$(TOP_PLACE_IN)) || { \
+	  $(TOP) clean_place && \
+	  $(TOP) do-place && \
+	  $(call stamp,$(TOP_PLACE_IN)); }
+
+part: $(STAMPS)/part-place
+top: $(STAMPS)/top-place
+place: part top
+abstract: $(STAMPS)/part-abstract
+
+# REPORTS
+# Placed timing at the slow corner, which fails beyond 5% of the period, the
+# floorplan check, global routing for overflow and a picture of each level.
+LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+reports: $(BUILD)/prml_part_placed.rpt $(BUILD)/prml_top_placed.rpt check-floorplan \
+  $(BUILD)/prml_part_congestion.log $(BUILD)/prml_top_congestion.log \
+  runs/prml_part_placed.png runs/prml_top_placed.png
+
+$(BUILD)/prml_part_placed.rpt: $(STAMPS)/part-place scripts/placed_timing.tcl
+	$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	  CORNERS=slow TIMING_REPORT=$(CURDIR)/$@
+
+$(BUILD)/prml_top_placed.rpt: $(STAMPS)/top-place scripts/placed_timing.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	  CORNERS=slow TIMING_REPORT=$(CURDIR)/$@
+
+$(BUILD)/prml_%_congestion.log: $(STAMPS)/%-place scripts/placed_congestion.tcl
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/placed_congestion.tcl RUN_LOG_NAME_STEM=placed_congestion \
+	  CONGESTION_REPORT=$(CURDIR)/$(BUILD)/prml_$*_congestion > $@
+
+runs/prml_%_placed.png: $(STAMPS)/%-place scripts/layout_picture.py
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/write_def.tcl RUN_LOG_NAME_STEM=picture DEF_OUT=$(CURDIR)/$(BUILD)/prml_$*_placed.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/prml_$*_placed.def \
+	  -rd lefs=$(LEFS),$$($(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk print-ADDITIONAL_LEFS | sed 's/^ADDITIONAL_LEFS: *//; s/ \+/,/g; s/,$$//') \
+	  -rd png=$(CURDIR)/$@
+
+check-floorplan: $(STAMPS)/part-place $(STAMPS)/top-place
+	$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=3_place.odb
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=3_place.odb
+
+# CI
+# The partition through global placement, held to its constraints, macros,
+# supplies and floorplan targets. The floorplan check must also fail on the
+# floorplan before the rows are cut around the macros.
+ci-flow: $(STAMPS)/part-floorplan
+	$(PART) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_ODB=3_3_place_gp.odb
+	$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_gp \
+	  CHECK_ODB=3_3_place_gp.odb
+	! $(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_uncut \
+	  CHECK_ODB=2_1_floorplan.odb
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+include ci.mk

@@ -1,0 +1,54 @@
+export PLATFORM = ihp-sg13g2
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export WORK_HOME = $(PROJECT_DIR)/build/flow
+export INTERFACE_DOC = $(PROJECT_DIR)/doc/interface.rst
+export NUM_CORES = 8
+export PLATFORM_TCL = $(FLOW_DIR)/derates.tcl
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB_DIR = $(PLATFORM_DIR)/lib
+sram_lefs = $(foreach m,$(1),$(SRAM_DIR)/lef/$(m).lef)
+sram_gds = $(foreach m,$(1),$(SRAM_DIR)/gds/$(m).gds)
+sram_libs = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_$(2).lib)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8696
+export CLOCK_GATE_CELL = sg13g2_slgcp_1 GATE:CLK:GCLK
+export CLOCK_GATE_TEST_PIN = SCE
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# FLOORPLAN
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+# FOOTPRINT_TCL places our macros and pins, not a pad ring, so the platform
+# must not add its pad views.
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/layer_directions.tcl
+
+# The top's floorplan shapes the partition: four partitions in a row, their
+# channels and the strip above them make a 2:1 die. The strip carries every
+# net that runs across the top, under and over the deskew buffers, so it is
+# kept well above the buffers' height.
+export PARTITION_SPACING = 20
+export TOP_STRIP_HEIGHT = 520
+
+# PLACEMENT
+# The library allows 2.5 ns of slew and 0.3 pF, far more than a path at
+# 115 MHz can carry, so design repair works to 1 ns and 0.15 pF.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export OR_SEED = 1
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 50
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 20

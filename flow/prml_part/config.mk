@@ -1,0 +1,28 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = prml_part
+export DESIGN_NICKNAME = prml_part
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.v)) $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v))
+export SDC_FILE = $(PROJECT_DIR)/sdc/prml_part.sdc
+
+MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(call sram_lefs,$(MACROS))
+export ADDITIONAL_GDS = $(call sram_gds,$(MACROS))
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_libs,$(MACROS),slow_1p08V_125C)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_libs,$(MACROS),fast_1p32V_m55C)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_libs,$(MACROS),typ_1p20V_25C)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/prml_part/core_size.tcl
+export PARTITION_UTILIZATION = 52
+export CELL_AREA_GROWTH = 1.15
+export SURVIVOR_SIDE_GAP = 40
+export FOOTPRINT_TCL = $(FLOW_DIR)/prml_part/floorplan.tcl
+export MACRO_ROW_HALO = 10
+export SURVIVOR_CHANNEL = 150
+export PDN_TCL = $(FLOW_DIR)/prml_part/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

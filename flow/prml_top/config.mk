@@ -1,0 +1,38 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = prml_top
+export DESIGN_NICKNAME = prml_top
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.v)) $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v)) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.v))
+export SDC_FILE = $(PROJECT_DIR)/sdc/prml_top.sdc
+export SYNTH_BLACKBOXES = prml_part
+
+# PARTITION VIEWS
+# Written from the placed partition, one corner a session.
+PARTITION_DIR = $(WORK_HOME)/results/ihp-sg13g2/prml_part/base
+MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(call sram_lefs,$(MACROS)) $(PARTITION_DIR)/prml_part.lef
+export ADDITIONAL_GDS = $(call sram_gds,$(MACROS))
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_libs,$(MACROS),slow_1p08V_125C) \
+  $(PARTITION_DIR)/prml_part_slow.lib
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_libs,$(MACROS),fast_1p32V_m55C) \
+  $(PARTITION_DIR)/prml_part_fast.lib
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_libs,$(MACROS),typ_1p20V_25C) \
+  $(PARTITION_DIR)/prml_part_typ.lib
+# Synthesis reads the partition's RTL as a black box, but elaborates every
+# memory wrapper, so it needs all three memories' views.
+export LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(call sram_libs,$(MACROS) RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,slow_1p08V_125C)
+export CORNERS = slow fast
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/prml_top/die_size.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/prml_top/floorplan.tcl
+export MACRO_ROW_HALO = 10
+export DESKEW_GAP = 150
+export PDN_TCL = $(FLOW_DIR)/prml_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/prml_top/supply_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prml_top/read_registers.tcl
