@@ -410,9 +410,37 @@ BIST        bist_mode, bist_done, bist_fail                                 3
 total                                                                     254
 ==========  ===========================================================  ====
 
-On a 3,330 um edge, 282 pins average 11.8 um apart. We place them at an
-11 um pitch, which spans 281 x 11 = 3,091 um and leaves about 120 um clear
-at each corner. The front-end pins then cover the western 1,250 um, over
+On the 3,804 um north edge of the placed die (run top-4), 254 pins at an
+11 um pitch span 253 x 11 = 2,783 um and leave about 510 um clear at each
+corner. The front-end pins then cover the western 1,250 um, over
 partition 0 and part of partition 1, and the samples of partitions 2 and 3
 run up to about 3 mm along the strip. The top therefore registers them at
 the pins and again beside each partition.
+
+Sizing
+------
+
+The first synthesis corrected the estimate. Logic cells are the standard
+cells less the mapper's buffers and the SRAMs (record
+``runs/prml_part_channels.rst``):
+
+========  ===========  =====  ==========================
+channels  logic cells  flops  cell area without buffers
+========  ===========  =====  ==========================
+4         38,129       4,519  about 533,000 um2
+3         30,243       3,562  about 420,000 um2
+========  ===========  =====  ==========================
+
+Both are well over the 19,000 cells of the first estimate, and 3 channels
+come nearer, so the partition is built with ``CHANNELS = 3``. The block then
+detects 12 tracks at 12 bits per cycle, which the requirements accept. The
+top came out at about 10,800 cells at 12 tracks.
+
+The flow now derives the floorplan from each synthesis
+(``flow/prml_part/core_size.tcl`` and ``flow/prml_top/die_size.tcl``): the
+cell area without buffers, plus scan flops, plus 15% for the tree and
+repair, at 52% of the free core, with the macros on top, and four
+partitions with 30 um channels under a 515 um strip in a 2:1 die. Run
+part-4 gave a partition core of 909.60 x 1,357.02 um at 49.2% utilization
+after placement, and run top-4 a die of 3,804.48 x 1,902.24 um.
+
