@@ -336,12 +336,17 @@ def top_bursts(rng, lines, track):
 
 
 def deskew_bursts(rng, lines, track):
-    """One dropout per run, at every bit position of a byte across the runs."""
+    """One dropout per run, at another bit position of its byte in each run and group of four tracks. The first
+    two runs also erase the byte two further on, so that one word holds two separate erased runs. The gap after
+    them keeps at most four separate runs within any 64 words, where the flags are exact."""
     start = 12
     bursts = []
-    for run in range(7):
-        position = (run + 4 * (track // 8)) % 8
-        bursts.append((start + 8 * (37 + 82 * run + track) + position, 1 if run < 5 else 3))
+    for run, byte in enumerate((37, 119, 337, 419, 501, 583)):
+        position = (run + 2 * (track // 4)) % 8
+        first = start + 8 * (byte + track) + position
+        bursts.append((first, 3 if run >= 4 else 1))
+        if run < 2:
+            bursts.append((first + 16, 1))
     return bursts
 
 
