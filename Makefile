@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/ihp-sg13g2
 
 # The flow runs pinned to eight cores, so runs repeat and leave the rest of
 # the machine free.
