@@ -15,9 +15,9 @@ hash = cat $(sort $(1)) | sha256sum | cut -c1-64
 unchanged = test -f $@ && test "$$($(call hash,$(1)))" = "$$(cat $@)" && echo "$(notdir $@): inputs unchanged"
 stamp = $(call hash,$(1)) > $@
 
-.PHONY: all part top place abstract reports ci-flow check-floorplan clean FORCE
+.PHONY: all part top place abstract handoff proof reports ci-flow check-floorplan clean FORCE
 .DELETE_ON_ERROR:
-all: place abstract reports
+all: part top handoff
 
 SYNTH_FLOW := flow/common.mk flow/synth.tcl
 FLOORPLAN_FLOW := flow/common.mk flow/derates.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl \
@@ -30,7 +30,12 @@ PART_SYNTH_IN := $(PART_RTL) sdc/prml_part.sdc flow/prml_part/config.mk $(SYNTH_
 PART_FLOORPLAN_IN := $(STAMPS)/part-synth flow/prml_part/config.mk flow/prml_part/core_size.tcl \
   flow/prml_part/floorplan.tcl flow/prml_part/pdn.tcl $(FLOORPLAN_FLOW)
 PART_PLACE_IN := $(STAMPS)/part-floorplan flow/prml_part/config.mk $(PLACE_FLOW)
-PART_ABSTRACT_IN := $(STAMPS)/part-place flow/abstract.tcl sdc/prml_part.sdc
+CTS_FLOW := flow/common.mk flow/derates.tcl flow/post_cts.tcl
+ROUTE_FLOW := flow/common.mk flow/derates.tcl flow/fastroute.tcl
+PART_CTS_IN := $(STAMPS)/part-place flow/prml_part/config.mk sdc/prml_part.sdc $(CTS_FLOW)
+PART_ROUTE_IN := $(STAMPS)/part-cts flow/prml_part/config.mk $(ROUTE_FLOW)
+PART_FINAL_IN := $(STAMPS)/part-route flow/prml_part/config.mk
+PART_ABSTRACT_IN := $(STAMPS)/part-final flow/abstract.tcl sdc/prml_part.sdc
 
 $(STAMPS)/part-synth: $(PART_SYNTH_IN) FORCE
 	@mkdir -p $(STAMPS)
@@ -51,6 +56,24 @@ $(STAMPS)/part-place: $(PART_PLACE_IN) FORCE
 	  $(PART) do-place && \
 	  $(call stamp,$(PART_PLACE_IN)); }
 
+$(STAMPS)/part-cts: $(PART_CTS_IN) FORCE
+	@$(call unchanged,$(PART_CTS_IN)) || { \
+	  $(PART) clean_cts && \
+	  $(PART) do-cts && \
+	  $(call stamp,$(PART_CTS_IN)); }
+
+$(STAMPS)/part-route: $(PART_ROUTE_IN) FORCE
+	@$(call unchanged,$(PART_ROUTE_IN)) || { \
+	  $(PART) clean_route && \
+	  $(PART) do-route && \
+	  $(call stamp,$(PART_ROUTE_IN)); }
+
+$(STAMPS)/part-final: $(PART_FINAL_IN) FORCE
+	@$(call unchanged,$(PART_FINAL_IN)) || { \
+	  $(PART) clean_finish && \
+	  $(PART) do-finish do-gds && \
+	  $(call stamp,$(PART_FINAL_IN)); }
+
 # One corner a session, from an SDC without set_driving_cell, so that no
 # view carries another corner's clock-to-output or the port driver's delay.
 $(STAMPS)/part-abstract: $(PART_ABSTRACT_IN) FORCE
@@ -69,6 +92,9 @@ TOP_FLOORPLAN_IN := $(STAMPS)/top-synth $(STAMPS)/part-abstract flow/prml_top/co
   flow/prml_top/die_size.tcl flow/prml_top/floorplan.tcl flow/prml_top/pdn.tcl \
   flow/prml_top/supply_pins.tcl $(FLOORPLAN_FLOW)
 TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/read_registers.tcl $(PLACE_FLOW)
+TOP_CTS_IN := $(STAMPS)/top-place flow/prml_top/config.mk sdc/prml_top.sdc flow/test_hold.tcl $(CTS_FLOW)
+TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/partition_antennas.tcl $(ROUTE_FLOW)
+TOP_FINAL_IN := $(STAMPS)/top-route flow/prml_top/config.mk
 
 $(STAMPS)/top-synth: $(TOP_SYNTH_IN) FORCE
 	@mkdir -p $(STAMPS)
@@ -91,9 +117,65 @@ $(STAMPS)/top-place: $(TOP_PLACE_IN) FORCE
 	  $(TOP) do-place && \
 	  $(call stamp,$(TOP_PLACE_IN)); }
 
-part: $(STAMPS)/part-place
-top: $(STAMPS)/top-place
-place: part top
+# The test modes' hold repair runs between the tree and the copy that
+# global routing starts from, one session per mode.
+$(STAMPS)/top-cts: $(TOP_CTS_IN) FORCE
+	@$(call unchanged,$(TOP_CTS_IN)) || { \
+	  $(TOP) clean_cts && \
+	  $(TOP) do-4_1_cts && \
+	  for mode in $$($(TOP) print-TEST_HOLD_MODES | sed 's/^TEST_HOLD_MODES: *//'); do \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$$mode \
+	      TEST_HOLD_MODE=$$mode || exit 1; \
+	  done && \
+	  $(TOP) do-4_cts && \
+	  $(call stamp,$(TOP_CTS_IN)); }
+
+$(STAMPS)/top-route: $(TOP_ROUTE_IN) FORCE
+	@$(call unchanged,$(TOP_ROUTE_IN)) || { \
+	  $(TOP) clean_route && \
+	  $(TOP) do-route && \
+	  $(call stamp,$(TOP_ROUTE_IN)); }
+
+$(STAMPS)/top-final: $(TOP_FINAL_IN) FORCE
+	@$(call unchanged,$(TOP_FINAL_IN)) || { \
+	  $(TOP) clean_finish && \
+	  $(TOP) do-finish do-gds && \
+	  $(call stamp,$(TOP_FINAL_IN)); }
+
+TOP_ABSTRACT_IN := $(STAMPS)/top-final flow/abstract.tcl sdc/prml_top.sdc
+
+$(STAMPS)/top-abstract: $(TOP_ABSTRACT_IN) FORCE
+	@$(call unchanged,$(TOP_ABSTRACT_IN)) || { \
+	  grep -v set_driving_cell sdc/prml_top.sdc > $(BUILD)/prml_top_abstract.sdc && \
+	  for corner in slow typ fast; do \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	      CORNERS=$$corner ABSTRACT_SDC=$(CURDIR)/$(BUILD)/prml_top_abstract.sdc || exit 1; \
+	  done && \
+	  $(call stamp,$(TOP_ABSTRACT_IN)); }
+
+part: $(STAMPS)/part-final
+top: $(STAMPS)/top-final
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pin order and
+# chain description of each level.
+HANDOFF := build/handoff
+
+handoff: $(STAMPS)/part-abstract $(STAMPS)/top-abstract scripts/write_pins.tcl
+	@for level in prml_part prml_top; do \
+	  from=$(RESULTS)/$$level/base; to=$(HANDOFF)/$$level; \
+	  mkdir -p $$to && \
+	  cp $$from/6_final.gds $$to/$$level.gds && \
+	  cp $$from/6_final.v $$to/$$level.v && \
+	  cp $$from/6_final.spef $$to/$$level.spef && \
+	  cp $$from/$$level.lef $$from/$$level.chains $$to/ && \
+	  for corner in slow typ fast; do cp $$from/$${level}_$$corner.lib $$to/ || exit 1; done && \
+	  cp sdc/$$level.sdc $$to/ && \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk run RUN_SCRIPT=$(CURDIR)/scripts/write_pins.tcl \
+	    RUN_LOG_NAME_STEM=pins PINS_OUT=$(CURDIR)/$$to/$$level.pins || exit 1; \
+	done
+	@ls -l $(HANDOFF)/*
+place: $(STAMPS)/part-place $(STAMPS)/top-place
 abstract: $(STAMPS)/part-abstract
 
 # REPORTS
@@ -125,7 +207,7 @@ runs/prml_%_placed.png: $(STAMPS)/%-place scripts/layout_picture.py
 	  -rd lefs=$(LEFS),$$($(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk print-ADDITIONAL_LEFS | sed 's/^ADDITIONAL_LEFS: *//; s/ \+/,/g; s/,$$//') \
 	  -rd png=$(CURDIR)/$@
 
-check-floorplan: $(STAMPS)/part-place $(STAMPS)/top-place
+check-floorplan: place
 	$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=3_place.odb
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -143,6 +225,23 @@ ci-flow: $(STAMPS)/part-floorplan
 	  CHECK_ODB=3_3_place_gp.odb
 	! $(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_uncut \
 	  CHECK_ODB=2_1_floorplan.odb
+
+# PROOFS
+# The capture-mode multicycle on the registered scan enable rests on this
+# proof, with a cover of the capture edge. It must also fail on a copy of the
+# phase counter whose enable rises on the capture edge.
+PROOF := build/proof
+
+proof:
+	rm -rf $(PROOF) && mkdir -p $(PROOF)/bad
+	cd formal && sby -f --prefix $(CURDIR)/$(PROOF)/scan_enable scan_enable.sby
+	sed 's/end else if (phase\[3\]) begin/end else if (phase[2]) begin/' rtl/top/prml_scan_clock.v > $(PROOF)/bad/prml_scan_clock.v
+	! cmp -s rtl/top/prml_scan_clock.v $(PROOF)/bad/prml_scan_clock.v
+	sed 's#^\.\./rtl/top/prml_scan_clock.v#$(CURDIR)/$(PROOF)/bad/prml_scan_clock.v#; s#^\.\./#$(CURDIR)/#; s#^\([a-z_0-9]*\.s\?v\)$$#$(CURDIR)/formal/\1#' \
+	  formal/scan_enable.sby > $(PROOF)/bad/scan_enable.sby
+	cd $(PROOF)/bad && ! sby -f scan_enable.sby prove > sby.log 2>&1
+	grep -q "DONE (FAIL" $(PROOF)/bad/scan_enable_prove/status 2>/dev/null || grep -q "failed assertion" $(PROOF)/bad/sby.log
+	@echo "proof: scan enable passes, and fails on the changed copy as it must"
 
 clean:
 	rm -rf $(BUILD)

@@ -6,7 +6,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-bench ci-early
 
-ci: ci-model ci-bench ci-flow ci-early
+ci: ci-model proof ci-bench ci-flow ci-early
 
 ci-model:
 	python3 model/test_model.py

@@ -1,11 +1,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# The clocks are still ideal, so the arcs carry no tree latency yet.
+# Views come from the routed block, with the tree's latency in every arc
+# and the budgets counted from the registers' mean clock arrival. A placed
+# partition gives early views with ideal clocks, for the top's floorplan.
+set stage [env_var_or_empty ABSTRACT_STAGE]
+if { $stage eq "" } {
+  set stage 6_final
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+if { $stage eq "6_final" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(ABSTRACT_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_sdc $::env(ABSTRACT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
 set corner $::env(CORNERS)
-write_timing_model -library_name prml_part_$corner $::env(RESULTS_DIR)/prml_part_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/prml_part.lef
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef

@@ -52,3 +52,26 @@ export SLEW_MARGIN = 60
 export CAP_MARGIN = 50
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 20
+
+# SCAN
+# The chains are stitched by location after the first global placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# IHP's Liberty limits every net to a fanout of 8, clock nets too, so the
+# leaf clusters hold 8 sinks at most and the trunk is buffered every 100 um.
+# Timing repair waits for the SDC to be read again over the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
+# Decap cells placed after routing broke spacing to the wires, so the filler
+# is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export DETAILED_ROUTE_END_ITERATION = 40
+export SKIP_REPORT_METRICS = 1

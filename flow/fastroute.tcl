@@ -1,6 +1,9 @@
-# Metal2 carries most pin access, so it is derated hardest.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+# Metal2 carries most pin access, so it is derated hardest. Derated further,
+# the partition's nets between the array north of the upper survivor memory
+# and the traceback channel below it could not all pass the side gaps, and
+# global routing kept 63 gcells of overflow.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

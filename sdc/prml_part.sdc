@@ -1,8 +1,11 @@
 # The mode comes from PRML_MODE (func, bist, capture or shift). A session
-# that sets nothing, such as the flow's synthesis and placement, gets func.
+# that sets nothing, such as the flow's, gets func with the scan enable left
+# free, so that the shift paths between chain flops get hold repair.
 set mode func
+set flow 1
 if {[info exists ::env(PRML_MODE)] && $::env(PRML_MODE) ne ""} {
     set mode $::env(PRML_MODE)
+    set flow 0
 }
 if {$mode ni {func bist capture shift}} {
     error "PRML_MODE is $mode, not one of func, bist, capture, shift"
@@ -44,14 +47,14 @@ if {$test} {
 # frame. It falls and rises inside a capture frame, so it stays timed there.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
-} elseif {!$test} {
+} elseif {!$test && !$flow} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
 # PORT DRIVE AND LOAD
 set inputs [get_ports {rst_n smp_* srv_bin* srv_valid tbl_req tbl_write tbl_addr* tbl_wdata* cfg_* dec_credit bist_run scan_in*}]
 set outputs [get_ports {srv_drop tbl_ack tbl_rdata* dec_data* dec_erasure* dec_channel* dec_valid dec_lost run bist_done bist_fail scan_out*}]
-if {$mode eq "capture"} {
+if {$mode eq "capture" || $flow} {
     lappend inputs {*}[get_ports scan_en]
 }
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,8 +1,11 @@
 # The mode comes from PRML_MODE (func, bist, capture or shift). A session
-# that sets nothing, such as the flow's synthesis and placement, gets func.
+# that sets nothing, such as the flow's, gets func with the scan enable left
+# free, so that the shift paths between chain flops get hold repair.
 set mode func
+set flow 1
 if {[info exists ::env(PRML_MODE)] && $::env(PRML_MODE) ne ""} {
     set mode $::env(PRML_MODE)
+    set flow 0
 }
 if {$mode ni {func bist capture shift}} {
     error "PRML_MODE is $mode, not one of func, bist, capture, shift"
@@ -87,7 +90,7 @@ if {$test} {
 # capture it is taken at each frame start, so it stays timed there.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
-} elseif {!$test} {
+} elseif {!$test && !$flow} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -201,13 +204,17 @@ set_false_path -hold -from [get_ports {rst_sample_n bist_mode}]
 # The registered scan enable falls on the edge that closes phase 0 and is
 # next sampled by the capture on phase 2, and rises on the edge that closes
 # phase 3 ahead of the top's shift on phase 0. Both leave 16 ns, two
-# clk_scan periods, so setup moves back one launch edge and hold stays on the
-# launch edge. The enable reaches the domains only once the flow has put in
-# the scan flops, and the exception is set from then on.
+# clk_scan periods, so setup moves back one launch edge. The enable never
+# changes on the capture edge itself, and its next change comes one period
+# after it, so hold is checked against that later launch edge. Without it
+# the check fell on the capture edge and asked the enable to outlast the
+# domain trees' 4 ns of insertion delay. The enable reaches the domains only
+# once the flow has put in the scan flops, and the exception is set from then
+# on.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
 if {$mode eq "capture" && [llength $scan_flops]} {
     set enable [get_cells {u_scan_clock.enable_q*}]
     set domains [get_clocks {scan_top scan_part*}]
     set_multicycle_path 2 -setup -start -from $enable -to $domains
-    set_multicycle_path 1 -hold -start -from $enable -to $domains
+    set_multicycle_path 2 -hold -start -from $enable -to $domains
 }

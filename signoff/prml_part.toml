@@ -1,5 +1,13 @@
-include = "signoff/prml_part.limits.toml"
+include = ["signoff/prml_part.limits.toml", "signoff/prml_part.coverage.toml"]
 design = "designs/prml_part.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2"
+
+[files]
+synth = "$results/prml_part/base/1_2_yosys.v"
+odb = "$results/prml_part/base/6_final.odb"
+gds = "$results/prml_part/base/6_final.gds"
 
 [[mode]]
 name = "func"

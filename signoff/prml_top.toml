@@ -1,8 +1,13 @@
-include = "signoff/prml_top.limits.toml"
+include = ["signoff/prml_top.limits.toml", "signoff/prml_top.coverage.toml"]
 design = "designs/prml_top.json"
 
 [vars]
 results = "build/flow/results/ihp-sg13g2"
+
+[files]
+synth = "$results/prml_top/base/1_2_yosys.v"
+odb = "$results/prml_top/base/6_final.odb"
+gds = "$results/prml_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,6 +4,7 @@ export DESIGN_NAME = prml_part
 export DESIGN_NICKNAME = prml_part
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.v)) $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v))
 export SDC_FILE = $(PROJECT_DIR)/sdc/prml_part.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(call sram_lefs,$(MACROS))

@@ -5,6 +5,7 @@ export DESIGN_NICKNAME = prml_top
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.v)) $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v)) \
   $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.v))
 export SDC_FILE = $(PROJECT_DIR)/sdc/prml_top.sdc
+export FLOW_SDC = $(SDC_FILE)
 export SYNTH_BLACKBOXES = prml_part
 
 # PARTITION VIEWS
@@ -12,7 +13,7 @@ export SYNTH_BLACKBOXES = prml_part
 PARTITION_DIR = $(WORK_HOME)/results/ihp-sg13g2/prml_part/base
 MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(call sram_lefs,$(MACROS)) $(PARTITION_DIR)/prml_part.lef
-export ADDITIONAL_GDS = $(call sram_gds,$(MACROS))
+export ADDITIONAL_GDS = $(call sram_gds,$(MACROS)) $(PARTITION_DIR)/6_final.gds
 export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_libs,$(MACROS),slow_1p08V_125C) \
   $(PARTITION_DIR)/prml_part_slow.lib
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_libs,$(MACROS),fast_1p32V_m55C) \
@@ -36,3 +37,18 @@ export POST_PDN_TCL = $(FLOW_DIR)/prml_top/supply_pins.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prml_top/read_registers.tcl
+
+# CLOCK TREE
+export TEST_HOLD_MODES = shift capture
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/prml_top/partition_antennas.tcl
+
+# SCAN
+# The top's segment of each chain follows the partitions' segments and their
+# bypass registers, whose selected output arrives on the scan output net.
+# The scan clock's phase counter stays off the chains.
+export SCAN_HEAD_PORT = scan_out
+export SCAN_ENABLE_PIN = part[0].u_part/scan_en
+export SCAN_EXCLUDE = u_scan_clock.* part?*.bypass*
+export SCAN_SYNC_FIRST_STAGE = *sync.stage?0?*

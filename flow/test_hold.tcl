@@ -1,0 +1,25 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# TEST-MODE HOLD
+# The flow repairs the functional clocks only. In test mode the top's flops
+# take the scan domain clocks through the clock muxes, so chain hops and
+# capture paths see other branches of the tree. Hold is repaired once more
+# under each test mode's own constraints.
+set ::env(PRML_MODE) $::env(TEST_HOLD_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
