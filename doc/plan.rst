@@ -109,7 +109,30 @@ once per frame. Capture is on phase 2 so that the last shift before it
 the paths between a shift and a capture pulse at 24 ns, because the 40 ns
 domain clocks would otherwise allow a whole frame. The registered scan
 enable changes two periods ahead of the next pulse that it steers, so its
-paths are constrained at 16 ns.
+paths are constrained at 16 ns. It never changes on a capture edge, and its
+next change comes one period after one, so its hold is checked against that
+later edge. A proof of the phase counter (``make proof``) shows both, and
+fails on a copy whose enable rises on the capture edge.
+
+Every flop of both levels is a scan flop. The flow stitches the chains after
+the first global placement, by location. Each chain takes an equal share of
+the flops from west to east, runs south over the west half of its share and
+back north over the east half, since both of its ports are on the north
+edge. The phase counter and the bypass registers stay off the chains. A
+synchronizer's two stages are stitched together, first stage first, so no
+chain ends on a first stage. The functional clock gates (``sg13g2_slgcp_1``)
+open on the scan enable. The flow writes each level's chains, flop by flop,
+to ``<level>.chains`` beside its results.
+
+=========  ==========  ======================  ==========================
+level      scan flops  chain lengths           scan enable
+=========  ==========  ======================  ==========================
+partition  3,806       952, 952, 951, 951      ``scan_en`` port
+top        3,745       937, 936, 936, 936      registered ``scan_enable``
+=========  ==========  ======================  ==========================
+
+A chain at the block ports is therefore four partition segments of 951 or
+952 flops, or a bypass register each, and a top segment of 936 or 937.
 
 Detector arithmetic
 -------------------

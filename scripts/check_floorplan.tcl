@@ -187,19 +187,101 @@ if { $design eq "prml_top" } {
 }
 
 # SCAN
-set scan 0
+# Every flop is a scan flop. Each scan output is traced back through the
+# chain, across buffers, to the point where the chain enters the level: the
+# scan input at a partition, the bypass select at the top. The four chains
+# differ by one flop at most, none ends on a synchronizer's first stage, and
+# a flop on no chain has its scan enable tied low.
+set scan_flops {}
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if { [string match sg13g2_sdf* $name] } {
-    incr scan
+    lappend scan_flops $inst
   } elseif { [string match sg13g2_df* $name] } {
     fail "flop [$inst getName] ($name) has no scan input"
   }
 }
-if { $scan == 0 } {
+if { [llength $scan_flops] == 0 } {
   fail "no scan flops"
 }
-puts "Scan flops: $scan"
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
+    fail "scan_out\[$chain\] is missing or unconnected"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last {}
+  while { 1 } {
+    if { [llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT" } {
+      break
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      fail "chain $chain: net [$net getName] has no driver"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_sdf* $master] } {
+      if { [dict exists $on_chain $inst] } {
+        fail "chain $chain: flop [$inst getName] is on a chain twice"
+        break
+      }
+      dict set on_chain $inst $chain
+      if { $last eq {} } {
+        set last [string map {\\ {}} [$inst getName]]
+      }
+      incr length
+      set net [[$inst findITerm SCD] getNet]
+    } elseif { [string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+    if { $net eq "NULL" } {
+      fail "chain $chain: [$inst getName] has an open input"
+      break
+    }
+  }
+  if { [string match {*sync.stage?0?*} $last] } {
+    fail "chain $chain ends on the synchronizer first stage $last"
+  }
+  lappend lengths $length
+}
+if { [llength $lengths] == 4 } {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if { $shortest == 0 || $longest - $shortest > 1 } {
+    fail "chain lengths $lengths are not within one flop"
+  }
+}
+set off_chain 0
+foreach inst $scan_flops {
+  if { [dict exists $on_chain $inst] } {
+    continue
+  }
+  incr off_chain
+  set enable [[$inst findITerm SCE] getNet]
+  set driver [expr {$enable eq "NULL" ? "NULL" : [driver_of $enable]}]
+  if { $driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]] } {
+    fail "flop [$inst getName] is on no chain and its scan enable is not tied low"
+  }
+}
+puts "Scan flops: [llength $scan_flops], chains $lengths, off the chains $off_chain"
 
 if { [llength $failures] > 0 } {
   puts "CHECK FLOORPLAN FAIL: [llength $failures] problems"

@@ -1,5 +1,6 @@
 include = ["signoff/prml_part.limits.toml", "signoff/prml_part.coverage.toml"]
 design = "designs/prml_part.json"
+patience = 3
 
 [vars]
 results = "build/flow/results/ihp-sg13g2"

@@ -1,5 +1,6 @@
 include = ["signoff/prml_top.limits.toml", "signoff/prml_top.coverage.toml"]
 design = "designs/prml_top.json"
+patience = 3
 
 [vars]
 results = "build/flow/results/ihp-sg13g2"

@@ -3,19 +3,19 @@
 # on a partition input, or on a gate that a partition output drives, can
 # break the antenna rule in the GDS while check_antennas passes. Each such
 # pin gets a diode beside it before routing.
+# The flow sources this inside a procedure, so the diode count is global.
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(2 * $dbu)}]
-set diodes 0
+set ::partition_diodes 0
 
 proc add_partition_diode { net x y } {
-  global block diode diodes
-  set inst [odb::dbInst_create $block $diode "partition_antenna_$diodes"]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inst [odb::dbInst_create [ord::get_db_block] $master "partition_antenna_$::partition_diodes"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
-  incr diodes
+  incr ::partition_diodes
 }
 
 foreach part [$block getInsts] {
@@ -41,7 +41,7 @@ foreach part [$block getInsts] {
     }
   }
 }
-puts "Partition antenna diodes: $diodes"
+puts "Partition antenna diodes: $::partition_diodes"
 
 global_connect
 detailed_placement
