@@ -48,7 +48,8 @@
       "+test=table",
       "+test=reset",
       "+test=bist",
-      "+test=credit"
+      "+test=credit",
+      "+test=abort"
     ]
   },
   "spec": "doc/interface.rst",

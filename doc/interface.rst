@@ -448,7 +448,8 @@ this order.
    * - ``bist_run``
      - in
      - 1
-     - run memory BIST; the pipelines are held in reset
+     - run memory BIST; the pipelines are held in reset, and stay in reset
+       until the memories have left BIST, up to three cycles after it falls
    * - ``bist_done``
      - out
      - 1

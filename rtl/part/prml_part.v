@@ -70,10 +70,16 @@ module prml_part #(
   end
 
   // RESETS
-  // The pipelines are held in reset while BIST runs. The BIST engine and the
-  // memory wrappers follow rst_n alone.
+  // The pipelines are held in reset while BIST runs, and until every memory
+  // wrapper has handed its port back. Stopped before bist_done, BIST takes up
+  // to three cycles to leave the memories, and a table write in that time
+  // was lost. The BIST engine and the memory wrappers follow rst_n alone.
+  wire table_bist_active;
+  wire survivor0_bist_active;
+  wire survivor1_bist_active;
   wire reset = !rst_n_q;
-  wire pipeline_reset = reset || bist_run_q;
+  wire memories_in_bist = table_bist_active || survivor0_bist_active || survivor1_bist_active;
+  wire pipeline_reset = reset || bist_run_q || memories_in_bist;
   wire detect_clear = pipeline_reset || !cfg_enable_q;
 
   // TABLE CONTROL
@@ -209,18 +215,15 @@ module prml_part #(
   wire [7:0]  bist_address;
   wire [31:0] bist_data;
   wire        table_bist_ready;
-  wire        table_bist_active;
   wire        survivor0_bist_ready;
-  wire        survivor0_bist_active;
   wire        survivor1_bist_ready;
-  wire        survivor1_bist_active;
 
   prml_memory_bist memory_bist (
     .clk            (clk),
     .reset          (reset),
     .run            (bist_run_q),
     .ready          (table_bist_ready && survivor0_bist_ready && survivor1_bist_ready),
-    .active         (table_bist_active || survivor0_bist_active || survivor1_bist_active),
+    .active         (memories_in_bist),
     .table_data     (table_read_data),
     .survivor0_data (survivor0_read_data),
     .survivor1_data (survivor1_read_data),
