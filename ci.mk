@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION
-# Sign-off of sources, benches and mutants at both levels, the model's own
+# Sign-off of sources, benches, mutants and coverage at both levels, the model's own
 # checks, the partition flow through global placement with its checks, and
 # the early constraint runs of both levels.
 CI_OUT := build/ci
@@ -14,8 +14,8 @@ ci-model:
 
 ci-bench:
 	rm -rf $(CI_OUT)/prml_part $(CI_OUT)/prml_top
-	signoff run signoff/prml_part.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/prml_part
-	signoff run signoff/prml_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/prml_top
+	signoff run signoff/prml_part.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/prml_part
+	signoff run signoff/prml_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/prml_top
 
 # The top is judged on its synthesized netlist, with the partition's views
 # from the placed partition.

@@ -276,9 +276,12 @@ WORKLOAD_DELAYS = [0, 0, 3, 5, 8, 13, 21, 32, 37, 64, 70, 100]
 DESKEW_DELAYS = [0, 1, 34, 1051, 68, 517, 1030, 1951, 8, 1545, 1950, 2047]
 SWITCH_DELAYS = [0, 2, 0, 9, 31, 32, 33, 0, 5, 40, 63, 1]
 STALLS = [(150, 10), (260, 40), (400, 150), (800, 2100), (4900, 300), (5600, 20)]
+SWITCH_SILENCES = [(1600, 320)]
+SECOND_RUN_BYTES = [(3,), (1, 3), (2, 3)]    # per group of four tracks, for flags 1001, 1011 and 1101
+EDGE_TAPS = [(127, -128, 0, 0), (-128, 127, 0, 0), (127, -128, 127, -128)]
 
 
-def top_case(out, name, seed, lines, lms_step, delays, reports_of, bursts_of, stalls=()):
+def top_case(out, name, seed, lines, lms_step, delays, reports_of, bursts_of, stalls=(), silences=(), edge_bin=False):
     rng = random.Random(seed)
     targets = make_targets(rng, TOP_TRACKS)
     table = []
@@ -292,6 +295,12 @@ def top_case(out, name, seed, lines, lms_step, delays, reports_of, bursts_of, st
     reports = reports_of(rng, lines)
     schedule = bin_schedule(lines, reports)
 
+    # The first bin's taps sit at the ends of their range, so that LMS drives the accumulators into both clamps.
+    if edge_bin:
+        for p in range(model.PARTITIONS):
+            for channel, taps in enumerate(EDGE_TAPS[:PART_CHANNELS]):
+                table[256 * p + 4 * reports[0][1] + channel] = model.pack_taps(taps)
+
     samples = []
     flags = []
     for track in range(TOP_TRACKS):
@@ -299,6 +308,14 @@ def top_case(out, name, seed, lines, lms_step, delays, reports_of, bursts_of, st
         values, _ = track_samples(rng, lines, schedule, targets[track], track_flags)
         samples.append(values)
         flags.append(track_flags)
+
+    # Zero samples make every pair of complementary paths tie, and such paths never merge, so the decoded bits
+    # there depend on the exact start state of each traceback.
+    for start, length in silences:
+        for track in range(TOP_TRACKS):
+            for sample in range(start, min(lines, start + length)):
+                samples[track][sample] = 0
+                flags[track][sample] = 1
 
     top = model.Top(table, PART_CHANNELS, True, lms_step, delays)
     top.run(stimulus_lines(samples, flags, reports), TAIL)
@@ -337,16 +354,19 @@ def top_bursts(rng, lines, track):
 
 def deskew_bursts(rng, lines, track):
     """One dropout per run, at another bit position of its byte in each run and group of four tracks. The first
-    two runs also erase the byte two further on, so that one word holds two separate erased runs. The gap after
-    them keeps at most four separate runs within any 64 words, where the flags are exact."""
+    two runs also erase later bytes, so that one word holds two separate erased runs: the byte two further on in
+    the first run, and in the second the bytes that SECOND_RUN_BYTES gives for the group. The gap after them keeps
+    at most four separate runs within any 64 words, where the flags are exact."""
     start = 12
     bursts = []
     for run, byte in enumerate((37, 119, 337, 419, 501, 583)):
-        position = (run + 2 * (track // 4)) % 8
+        group = track // 4
+        position = (run + 2 * group) % 8
         first = start + 8 * (byte + track) + position
         bursts.append((first, 3 if run >= 4 else 1))
         if run < 2:
-            bursts.append((first + 16, 1))
+            for offset in SECOND_RUN_BYTES[group] if run == 1 else (2,):
+                bursts.append((first + 8 * offset, 1))
     return bursts
 
 
@@ -361,7 +381,9 @@ def generate(out):
     partition_case(out, "static", 6, 2000, False, 0, static_reports, no_bursts, static=True)
     top_case(out, "workload", 11, 6000, 10, WORKLOAD_DELAYS, workload_reports, top_bursts)
     top_case(out, "deskew", 12, 5000, 10, DESKEW_DELAYS, sparse_reports, deskew_bursts)
-    top_case(out, "switch", 13, 3000, 8, SWITCH_DELAYS, close_reports, top_bursts)
+    # LMS step 3 is fast, so that a single changed tentative decision moves the taps by a whole step
+    top_case(out, "switch", 13, 3000, 3, SWITCH_DELAYS, close_reports, top_bursts,
+             silences=SWITCH_SILENCES, edge_bin=True)
     top_case(out, "stall", 11, 6000, 10, WORKLOAD_DELAYS, workload_reports, top_bursts, STALLS)
 
 
