@@ -34,7 +34,8 @@ CTS_FLOW := flow/common.mk flow/derates.tcl flow/post_cts.tcl
 ROUTE_FLOW := flow/common.mk flow/derates.tcl flow/fastroute.tcl
 PART_CTS_IN := $(STAMPS)/part-place flow/prml_part/config.mk sdc/prml_part.sdc $(CTS_FLOW)
 PART_ROUTE_IN := $(STAMPS)/part-cts flow/prml_part/config.mk $(ROUTE_FLOW)
-PART_FINAL_IN := $(STAMPS)/part-route flow/prml_part/config.mk
+PART_ECO_IN := $(STAMPS)/part-route flow/prml_part/config.mk flow/eco_extract.tcl flow/eco.tcl
+PART_FINAL_IN := $(STAMPS)/part-eco flow/prml_part/config.mk
 PART_ABSTRACT_IN := $(STAMPS)/part-final flow/abstract.tcl sdc/prml_part.sdc
 
 $(STAMPS)/part-synth: $(PART_SYNTH_IN) FORCE
@@ -67,6 +68,15 @@ $(STAMPS)/part-route: $(PART_ROUTE_IN) FORCE
 	  $(PART) clean_route && \
 	  $(PART) do-route && \
 	  $(call stamp,$(PART_ROUTE_IN)); }
+
+# The last setup misses are repaired on the routed database, against its
+# own extraction, and the ECO's database takes the place of the routed one.
+$(STAMPS)/part-eco: $(PART_ECO_IN) FORCE
+	@$(call unchanged,$(PART_ECO_IN)) || { \
+	  $(PART) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(PART) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(RESULTS)/prml_part/base/5_4_eco.odb $(RESULTS)/prml_part/base/5_route.odb && \
+	  $(call stamp,$(PART_ECO_IN)); }
 
 $(STAMPS)/part-final: $(PART_FINAL_IN) FORCE
 	@$(call unchanged,$(PART_FINAL_IN)) || { \

@@ -473,7 +473,8 @@ this order.
    * - ``test_mode``
      - in
      - 1
-     - test mode (static)
+     - test mode (static), not read inside the partition, since the top
+       holds ``rst_n`` inactive and selects the partition's clock
 
 Decision link
 -------------

@@ -15,6 +15,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
+# The five domain gates drive their clock muxes over long wires. Those nets
+# carry no clock in the flow's constraints, so the tree builder leaves them
+# bare, with up to 1.8 ns of slew at the top gate's output.
+repair_clock_nets -max_wire_length 300
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

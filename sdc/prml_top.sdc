@@ -162,23 +162,60 @@ if {!$test} {
     set_false_path -from $scan_inputs
     set_false_path -to $scan_outputs
 } else {
-    # Every port is timed against clk_scan in test mode.
+    # Every port is timed with 3.2 ns each way in test mode, counted from the
+    # mean arrival of the domain clock whose registers it meets. The domain
+    # clocks arrive about 3 ns after clk_scan's own registers, behind their
+    # gates and clock muxes, so a budget counted from clk_scan would ask the
+    # tester for that much hold on every port.
     set scan [at_mean_arrival clk_scan]
+    set top [at_mean_arrival scan_top]
     set clock_ports [get_ports {clk_sample clk_fabric clk_scan}]
     set held_ports [get_ports {test_mode bist_mode}]
-    if {$mode eq "shift"} {
-        lappend held_ports {*}[get_ports scan_en]
-    }
+    set scan_ports [get_ports {scan_en scan_in* scan_bypass* scan_out* scan_phase}]
+    set reset_ports [get_ports rst_sample_n]
     set inputs {}
     foreach port [all_inputs] {
-        if {$port ni $clock_ports && $port ni $held_ports} {
+        if {$port ni $clock_ports && $port ni $held_ports && $port ni $scan_ports && $port ni $reset_ports} {
             lappend inputs $port
         }
     }
-    set_input_delay {*}$scan -max 3.2 $inputs
-    set_input_delay {*}$scan -min 0.0 $inputs
-    set_output_delay {*}$scan -max 3.2 [all_outputs]
-    set_output_delay {*}$scan -min 0.0 [all_outputs]
+    set_input_delay {*}$top -max 3.2 $inputs
+    set_input_delay {*}$top -min 0.0 $inputs
+    set outputs {}
+    foreach port [all_outputs] {
+        if {$port ni $scan_ports} {
+            lappend outputs $port
+        }
+    }
+    set_output_delay {*}$top -max 3.2 $outputs
+    set_output_delay {*}$top -min 0.0 $outputs
+
+    # Chain ports
+    # scan_in enters partition 0's segment and bypass registers. Bypass
+    # select p steers the hop into the next domain, partition p + 1 or the
+    # top. scan_out leaves the top's segment, and scan_phase the counter.
+    set chain [at_mean_arrival scan_part0]
+    set_input_delay {*}$chain -max 3.2 [get_ports scan_in*]
+    set_input_delay {*}$chain -min 0.0 [get_ports scan_in*]
+    set next_domain {0 scan_part1 1 scan_part2 2 scan_part3 3 scan_top}
+    foreach {bit domain} $next_domain {
+        set steered [at_mean_arrival $domain]
+        set_input_delay {*}$steered -max 3.2 [get_ports "scan_bypass\[$bit\]"]
+        set_input_delay {*}$steered -min 0.0 [get_ports "scan_bypass\[$bit\]"]
+    }
+    set_output_delay {*}$top -max 3.2 [get_ports scan_out*]
+    set_output_delay {*}$top -min 0.0 [get_ports scan_out*]
+    set_output_delay {*}$scan -max 3.2 [get_ports scan_phase]
+    set_output_delay {*}$scan -min 0.0 [get_ports scan_phase]
+    if {$mode eq "capture"} {
+        set_input_delay {*}$scan -max 3.2 [get_ports scan_en]
+        set_input_delay {*}$scan -min 0.0 [get_ports scan_en]
+    }
+
+    # The sample reset is bounded from the pin below, and a reference pin
+    # deep in a domain tree would add that tree's latency to the bound.
+    set_input_delay {*}$scan -max 3.2 $reset_ports
+    set_input_delay {*}$scan -min 0.0 $reset_ports
 }
 
 # CROSSINGS AND ASYNCHRONOUS INPUTS

@@ -54,6 +54,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops by scan flops and stitches the four chains after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port belongs to the partition's test interface, but the top holds the partition's reset inactive and selects its clock in test mode, so no partition logic reads it"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

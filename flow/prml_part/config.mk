@@ -27,3 +27,7 @@ export PDN_TCL = $(FLOW_DIR)/prml_part/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# ECO
+# Setup margin of the repair on the extracted routed database
+export ECO_SETUP_MARGIN = 0.1
