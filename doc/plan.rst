@@ -134,6 +134,37 @@ top        3,745       937, 936, 936, 936      registered ``scan_enable``
 A chain at the block ports is therefore four partition segments of 951 or
 952 flops, or a bypass register each, and a top segment of 936 or 937.
 
+Clock trees
+~~~~~~~~~~~
+
+IHP's Liberty limits every net to a fanout of 8, clock nets too. Both levels
+therefore build their trees from ``sg13g2_buf_16`` with leaf clusters of at
+most 8 sinks within 60 um and a buffer every 100 um of trunk. The trees are
+built under the flow's constraints (func, scan enable free). Timing repair
+waits until the constraints are read again over the built tree, since the
+port budgets count from the registers' mean clock arrival.
+
+In the partition, ``clk`` feeds one tree for the 3,223 flops and one for
+the SRAMs and clock gates. Run part-8's sign-off read a mean latency of
+1.67 ns and a skew of 0.49 ns at the slow corner, with 131 ps of clock slew
+at the typical one. The partition's timing views carry its tree as clock
+tree paths (1.62 ns rise at the slow corner).
+
+In the top, every tree starts at a clock mux: ``u_sample_clock_mux`` and
+``u_fabric_clock_mux`` for the top's own flops and SRAMs, and
+``part_clock[k].u_mux`` for partition ``k``. The tree builder counts the
+partitions' clock tree paths as the latency of their clock pins and
+balances the top's trees to them, which took 138 delay buffers on
+``clk_sample`` and 6 on ``clk_fabric`` in run top-8.
+
+The test clocks take another path. ``clk_scan`` clocks the phase counter
+and the five domain gates, and each gate drives the test input of its
+clock muxes. In the flow's constraints ``clk_scan`` is held at 0, so these
+nets carry no clock and the tree builder leaves them bare. After the tree,
+``flow/test_hold.tcl`` buffers them every 300 um and repairs hold under the
+capture and the shift constraints, one session each (run record
+``runs/prml_top_test_clocks.rst``).
+
 Detector arithmetic
 -------------------
 

@@ -7,3 +7,11 @@ part-4,prml_part,place,1.00,0.00,-0.59,0,,488487,3 channels; strip of 520 um in 
 top-2,prml_top,place,-0.54,-7.59,-0.65,,,,12 tracks; first database held the stale 4-channel partition LEF; 14-buffer rebuffer chain on the worst path
 top-3,prml_top,detail place,,,,,,,failed: check_placement crashed (vector range check) with a fence around the deskew read registers
 top-4,prml_top,place,0.84,0.00,-0.66,0,,388924,12 tracks; die 3804.48 x 1902.24 um; strip 515 um; read registers moved under the SRAM pins; no rebuffering
+part-5,prml_part,global route,0.655,,0.10,63,,,clock tree built (319 hold buffers); global route stopped with 63 gcells of overflow at the upper survivor; layer adjustments 0.65 / 0.5 / 0.15; earlier machine
+part-6,prml_part,detailed route,0.126,,,0,,,layer adjustments 0.5 / 0.4 / 0.1; slack after global route; stopped for the BIST abort RTL fix; earlier machine
+part-7,prml_part,detailed route,,,,,,,died with the earlier machine
+top-5,prml_top,global route,0.006,,-1.416,0,,,placed with early partition views; shift hold left at -1.416 ns after test-mode repair; earlier machine
+top-6,prml_top,detailed route,,,,,,,died with the earlier machine
+part-8,prml_part,GDS,-0.600,-8.632,0.000,0,504,549630,first whole sign-off run: setup missed at slow in func and bist (19 endpoints); TV1.a and TV1.b 252 each in the grid; structure (unread test_mode); figures from signoff
+top-7,prml_top,detailed route,0.051,,-1.145,,,,routed partition views; test-mode hold left at -1.145 ns (port budgets counted from clk_scan; bare domain gate nets); stopped in detailed routing
+part-9,prml_part,global route,,,,2,,,grid straps on the TopVia1 cut grid; global route stopped with 2 gcells of Metal2 overflow in the gaps beside the upper survivor (adjustment 0.5)

@@ -28,6 +28,12 @@ export PDN_TCL = $(FLOW_DIR)/prml_part/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
+# ROUTING
+# The nets between the array and the traceback channel pass the gaps beside
+# the upper survivor memory, where Metal2 kept two gcells of overflow at an
+# adjustment of 0.5 once the grid's straps moved onto the cut grid.
+export GRT_METAL2_ADJUSTMENT = 0.45
+
 # ECO
 # Setup margin of the repair on the extracted routed database
 export ECO_SETUP_MARGIN = 0.1
