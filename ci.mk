@@ -17,9 +17,20 @@ ci-bench:
 	signoff run signoff/prml_part.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/prml_part
 	signoff run signoff/prml_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/prml_top
 
-# The top is judged on its synthesized netlist, with the partition's views
-# from the placed partition.
-ci-early: ci-flow $(STAMPS)/part-abstract $(STAMPS)/top-synth
-	rm -rf $(CI_OUT)/prml_part.early $(CI_OUT)/prml_top.early
+# The top is judged on its synthesized netlist, with early partition views
+# written from the partition's global placement into a results tree of
+# their own, so that the routed partition's views are never replaced.
+EARLY_RESULTS := build/ci/early
+EARLY_VIEWS := $(EARLY_RESULTS)/prml_part/base
+
+ci-early: ci-flow $(STAMPS)/top-synth
+	rm -rf $(CI_OUT)/prml_part.early $(CI_OUT)/prml_top.early $(EARLY_RESULTS)
+	mkdir -p $(EARLY_VIEWS)
+	grep -v set_driving_cell sdc/prml_part.sdc > $(EARLY_RESULTS)/prml_part_abstract.sdc
+	for corner in slow typ fast; do \
+	  $(PART) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_early_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=3_3_place_gp ABSTRACT_OUT=$(CURDIR)/$(EARLY_VIEWS) \
+	    ABSTRACT_SDC=$(CURDIR)/$(EARLY_RESULTS)/prml_part_abstract.sdc || exit 1; \
+	done
 	signoff run signoff/prml_part.toml --early $(RESULTS)/prml_part/base/3_3_place_gp.odb --out $(CI_OUT)/prml_part.early
-	signoff run signoff/prml_top.toml -D results=$(RESULTS) --early $(RESULTS)/prml_top/base/1_2_yosys.v --out $(CI_OUT)/prml_top.early
+	signoff run signoff/prml_top.toml -D results=$(EARLY_RESULTS) --early $(RESULTS)/prml_top/base/1_2_yosys.v --out $(CI_OUT)/prml_top.early

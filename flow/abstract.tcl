@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # Views come from the routed block, with the tree's latency in every arc
 # and the budgets counted from the registers' mean clock arrival. A placed
-# partition gives early views with ideal clocks, for the top's floorplan.
+# partition gives early views with ideal clocks, for the early runs of the top.
 set stage [env_var_or_empty ABSTRACT_STAGE]
 if { $stage eq "" } {
   set stage 6_final
@@ -22,5 +22,9 @@ if { $stage eq "6_final" } {
 
 set corner $::env(CORNERS)
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+set out [env_var_or_empty ABSTRACT_OUT]
+if { $out eq "" } {
+  set out $::env(RESULTS_DIR)
+}
+write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $out/$name.lef
