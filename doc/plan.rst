@@ -443,6 +443,27 @@ In the top strip the deskew buffers sit near the decision pins with their
 pin edges towards the logic. The sample registers lie to the west, and the
 AHB slave, servo and test logic to the east.
 
+Routing
+~~~~~~~
+
+Both levels route signals on Metal2 to Metal5. Global routing keeps back
+part of each layer for pin access and detailed routing (``flow/fastroute.tcl``):
+0.45 of Metal2 in the partition and 0.5 in the top, 0.4 of Metal3 and 0.1
+above. The partition's nets between the array and the traceback channel
+pass the gaps beside the upper survivor memory, which set its Metal2 figure
+(record ``runs/prml_part_routing.rst``).
+
+A partition's abstract carries no antenna figures, so the top places an
+``sg13g2_antennanp`` beside each partition input and beside each gate that
+a partition output drives, before global routing (765 diodes in run
+top-8). The filler is plain, since decap cells placed after routing broke
+spacing to the wires.
+
+The partition's setup is repaired once more on the routed database by an
+ECO stage (``flow/eco_extract.tcl``, ``flow/eco.tcl``). It extracts the
+layout with the kit's rules, repairs setup and hold against that
+extraction at the slow and fast corners, and routes the touched nets again.
+
 Pins
 ~~~~
 

@@ -2,9 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 # TIMING FROM EXTRACTED PARASITICS
-# Setup at the slow corner reads up to 0.6 ns worse on the extracted layout
-# than the global-route estimate that the flow repaired against, so the last
-# misses are repaired here, against the extraction of the routed database.
+# Setup at the slow corner read 0.6 to 1.4 ns worse on the extracted layout
+# than the global-route estimate that the flow repaired against, and hold at
+# the fast corner up to 0.03 ns short, so the last misses are repaired here,
+# against the extraction of the routed database.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -42,7 +43,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
 
@@ -82,9 +84,22 @@ puts "ECO: [dict size $touched] nets touched, $count wires removed"
 global_route -end_incremental
 
 # ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas
+# The rerouted nets can break antenna rules again, so diodes are added and
+# the touched nets routed once more, up to three rounds.
+proc route_eco {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+route_eco
+set round 0
+while { [check_antennas] && $round < 3 } {
+  repair_antennas
+  route_eco
+  incr round
+}
+if { [check_antennas] } {
+  error "the ECO left antenna violations after $round rounds of repair"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
