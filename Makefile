@@ -69,8 +69,9 @@ $(STAMPS)/part-route: $(PART_ROUTE_IN) FORCE
 	  $(PART) do-route && \
 	  $(call stamp,$(PART_ROUTE_IN)); }
 
-# The last setup misses are repaired on the routed database, against its
-# own extraction, and the ECO's database takes the place of the routed one.
+# The last setup, hold and antenna misses are repaired on the routed
+# database, against its own extraction, and the ECO's database takes the
+# place of the routed one.
 $(STAMPS)/part-eco: $(PART_ECO_IN) FORCE
 	@$(call unchanged,$(PART_ECO_IN)) || { \
 	  $(PART) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
@@ -104,7 +105,8 @@ TOP_FLOORPLAN_IN := $(STAMPS)/top-synth $(STAMPS)/part-abstract flow/prml_top/co
 TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/read_registers.tcl $(PLACE_FLOW)
 TOP_CTS_IN := $(STAMPS)/top-place flow/prml_top/config.mk sdc/prml_top.sdc flow/test_hold.tcl $(CTS_FLOW)
 TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/partition_antennas.tcl $(ROUTE_FLOW)
-TOP_FINAL_IN := $(STAMPS)/top-route flow/prml_top/config.mk
+TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl
+TOP_FINAL_IN := $(STAMPS)/top-eco flow/prml_top/config.mk
 
 $(STAMPS)/top-synth: $(TOP_SYNTH_IN) FORCE
 	@mkdir -p $(STAMPS)
@@ -145,6 +147,13 @@ $(STAMPS)/top-route: $(TOP_ROUTE_IN) FORCE
 	  $(TOP) clean_route && \
 	  $(TOP) do-route && \
 	  $(call stamp,$(TOP_ROUTE_IN)); }
+
+$(STAMPS)/top-eco: $(TOP_ECO_IN) FORCE
+	@$(call unchanged,$(TOP_ECO_IN)) || { \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(RESULTS)/prml_top/base/5_4_eco.odb $(RESULTS)/prml_top/base/5_route.odb && \
+	  $(call stamp,$(TOP_ECO_IN)); }
 
 $(STAMPS)/top-final: $(TOP_FINAL_IN) FORCE
 	@$(call unchanged,$(TOP_FINAL_IN)) || { \

@@ -292,7 +292,7 @@ puts "Clock gates on the scan enable: [llength $gates]"
 
 if { [llength $off_chain] > 0 } {
   set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_tie_low]
-  set low_net [odb::dbNet_create $block scan_tie_low]
+  set low_net [odb::dbNet_create $block scan_low]
   [$low findITerm L_LO] connect $low_net
   foreach inst $off_chain {
     scan_connect [$inst findITerm SCD] $low_net

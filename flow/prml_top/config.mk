@@ -52,3 +52,7 @@ export SCAN_HEAD_PORT = scan_out
 export SCAN_ENABLE_PIN = part[0].u_part/scan_en
 export SCAN_EXCLUDE = u_scan_clock.* part?*.bypass*
 export SCAN_SYNC_FIRST_STAGE = *sync.stage?0?*
+
+# ECO
+# Setup margin of the repair on the extracted routed database
+export ECO_SETUP_MARGIN = 0.1
