@@ -247,6 +247,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if { $old ne $head_net } {
     scan_sweep $old
   }
+
+  # Where the chain enters on the net that left scan_out, that net keeps
+  # the port's name, and the netlist writer would then join it to the port.
+  if { [$head_net getName] eq [$tail getName] } {
+    $head_net rename "scan_head_$chain"
+  }
 }
 
 # STITCH
