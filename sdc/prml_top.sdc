@@ -172,10 +172,9 @@ if {!$test} {
     set clock_ports [get_ports {clk_sample clk_fabric clk_scan}]
     set held_ports [get_ports {test_mode bist_mode}]
     set scan_ports [get_ports {scan_en scan_in* scan_bypass* scan_out* scan_phase}]
-    set reset_ports [get_ports rst_sample_n]
     set inputs {}
     foreach port [all_inputs] {
-        if {$port ni $clock_ports && $port ni $held_ports && $port ni $scan_ports && $port ni $reset_ports} {
+        if {$port ni $clock_ports && $port ni $held_ports && $port ni $scan_ports} {
             lappend inputs $port
         }
     }
@@ -212,10 +211,6 @@ if {!$test} {
         set_input_delay {*}$scan -min 0.0 [get_ports scan_en]
     }
 
-    # The sample reset is bounded from the pin below, and a reference pin
-    # deep in a domain tree would add that tree's latency to the bound.
-    set_input_delay {*}$scan -max 3.2 $reset_ports
-    set_input_delay {*}$scan -min 0.0 $reset_ports
 }
 
 # CROSSINGS AND ASYNCHRONOUS INPUTS
@@ -233,9 +228,29 @@ if {!$test} {
 # rst_sample_n is asserted at any time and released through a synchronizer.
 # bist_mode comes from the test controller with no clock and passes a
 # two-stage synchronizer in clk_sample. Both are bounded from the pin and
-# have no hold check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_sample_n bist_mode}]
-set_false_path -hold -from [get_ports {rst_sample_n bist_mode}]
+# have no hold check. In test mode the tester holds rst_sample_n with the
+# other inputs and the resets are held inactive, so there it is timed as
+# one of them.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports bist_mode]
+set_false_path -hold -from [get_ports bist_mode]
+if {!$test} {
+    set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_sample_n]
+    set_false_path -hold -from [get_ports rst_sample_n]
+}
+
+# In shift mode the registered scan enable holds every chain flop's SCE at
+# 1, so each takes its scan input, and the partitions' functional outputs
+# reach only the D inputs of the top's chain flops. The library times D
+# whatever SCE is, so paths from those outputs are cut in shift.
+if {$mode eq "shift"} {
+    set functional_outputs {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == prml_part" *] -filter "direction == output"] {
+        if {![string match */scan_out* [get_full_name $pin]]} {
+            lappend functional_outputs $pin
+        }
+    }
+    set_false_path -from $functional_outputs
+}
 
 # SCAN ENABLE
 # The registered scan enable falls on the edge that closes phase 0 and is
