@@ -50,6 +50,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow replaces the top's flops by scan flops and stitches its chain segments after synthesis; outside test mode the registered scan enable is held low"
 
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "the AHB-Lite slave serves bursts as single transfers and has no protected or locked accesses, so it reads neither the burst type nor the protection and lock signals"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["bist_mode"]
