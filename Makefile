@@ -197,6 +197,51 @@ handoff: $(STAMPS)/part-abstract $(STAMPS)/top-abstract scripts/write_pins.tcl
 place: $(STAMPS)/part-place $(STAMPS)/top-place
 abstract: $(STAMPS)/part-abstract
 
+# SIGN-OFF
+# Both levels from a clean checkout to GDS with their hand-off views, the
+# sign-off command at each level, then the project's own checks, each also
+# on a bad input that it must reject. Every step runs, and the target fails
+# at the end if any step failed or a level is not SIGNOFF PASS.
+SIGNOFF_OUT := build/signoff
+OWN := build/own
+own = { $(2) > $(OWN)/$(1).log 2>&1 && echo "PASS  $(1)" || { echo "FAIL  $(1), see $(OWN)/$(1).log"; echo $(1) >> $(OWN)/failed; }; }
+rejects = { ! $(2) > $(OWN)/$(1).log 2>&1 && grep -q -E '$(3)' $(OWN)/$(1).log && echo "PASS  $(1) (rejected)" || { echo "FAIL  $(1): the bad input was not rejected, see $(OWN)/$(1).log"; echo $(1) >> $(OWN)/failed; }; }
+PART_ODB := $(RESULTS)/prml_part/base/6_final.odb
+TOP_ODB := $(RESULTS)/prml_top/base/6_final.odb
+
+.PHONY: signoff
+signoff: all
+	@rm -rf $(OWN) && mkdir -p $(OWN) && touch $(OWN)/failed
+	@for level in prml_part prml_top; do \
+	  signoff run signoff/$$level.toml -j 8 --out $(SIGNOFF_OUT)/$$level > $(OWN)/signoff_$$level.log 2>&1; \
+	  tail -n 1 $(OWN)/signoff_$$level.log; \
+	  tail -n 1 $(OWN)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || echo signoff_$$level >> $(OWN)/failed; \
+	done
+	@$(call own,shift,scripts/netlist_sim.sh shift)
+	@$(call own,bist,scripts/netlist_sim.sh bist)
+	@$(call own,xcheck,scripts/netlist_sim.sh xcheck)
+	@$(call rejects,shift_gate,scripts/netlist_sim.sh shift --inject gate,^NETLIST SIM FAIL)
+	@$(call rejects,shift_chain,scripts/netlist_sim.sh shift --inject chain,^NETLIST SIM FAIL)
+	@$(call rejects,bist_table,scripts/netlist_sim.sh bist --inject table,^NETLIST SIM FAIL)
+	@$(call rejects,bist_survivor,scripts/netlist_sim.sh bist --inject survivor,^NETLIST SIM FAIL)
+	@$(call rejects,bist_deskew,scripts/netlist_sim.sh bist --inject deskew,^NETLIST SIM FAIL)
+	@$(call rejects,xcheck_reset,scripts/netlist_sim.sh xcheck --inject reset,^NETLIST SIM FAIL)
+	@$(call own,flat,scripts/flat_sta.sh $(OWN)/flat)
+	@$(call rejects,flat_bad,scripts/flat_sta.sh --inject $(OWN)/flat_bad,^FLAT TIMING FAIL)
+	@for level in prml_part prml_top; do for mode in func shift; do \
+	  odb=$(RESULTS)/$$level/base/6_final.odb; \
+	  $(call own,ir_$${level}_$$mode,scripts/ir_drop.sh $$level $$mode $$odb $(OWN)/ir); \
+	done; done
+	@$(call rejects,ir_bad,scripts/ir_drop.sh --inject prml_part func $(PART_ODB) $(OWN)/ir_bad,^IR DROP FAIL)
+	@$(call own,tm2,$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/prml_top/base/6_final.gds)
+	@$(call rejects,tm2_bad,$(PYTHON_EXE) scripts/tm2_spacing.py --inject $(OWN)/tm2_bad.gds,^TM2 SPACING FAIL)
+	@for level in prml_part prml_top; do \
+	  $(call own,layout_$$level,$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout LAYOUT_ODB=$(CURDIR)/$(RESULTS)/$$level/base/6_final.odb); \
+	done
+	@$(call rejects,layout_bad,$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_bad LAYOUT_ODB=$(CURDIR)/$(PART_ODB) LAYOUT_INJECT=1,^CHECK LAYOUT .* FAIL)
+	@echo "The SDC sets no slew limit on clock paths, so no clock-tree slew script runs."
+	@! test -s $(OWN)/failed || { echo "make signoff: failed: $$(tr '\n' ' ' < $(OWN)/failed)"; exit 1; }
+
 # REPORTS
 # Placed timing at the slow corner, which fails beyond 5% of the period, the
 # floorplan check, global routing for overflow and a picture of each level.

@@ -57,7 +57,10 @@ lock,design,bench``). Layout runs of later steps are marked planned.
        frame.
      - bench prml_top_tb scan, staggered shift simulation from power-up
        with ``test_mode`` rising and ``scan_en`` changed at every phase
-     - bench passes; shift simulation planned
+       (``scripts/netlist_sim.sh shift`` on the final netlists of runs
+       part-10 and top-8)
+     - passes: first phase 0 on edge 7, one domain per edge, ``scan_en``
+       changed in each of the five phases, all four chains intact
    * - R4
      - Survivor writes run every cycle, so entering or leaving BIST always
        accesses a macro in the cycle before or after ``BIST_EN`` changes.
@@ -90,8 +93,9 @@ lock,design,bench``). Layout runs of later steps are marked planned.
        the strip, the partitions' TopMetal1 horizontal, and a split of 0.6%
        partition and 0.9% top (1.875% at 1.25 times).
      - signoff ir at both levels, our 1.25x IR scripts for the functional
-       and the shift power
-     - planned
+       and the shift power (``scripts/ir_drop.sh``)
+     - signoff ir at the partition passes (0.13%, run part-10); the top's
+       signoff ir and the 1.25x scripts: see ``signoff/pending``
    * - R7
      - The library has no enable flop, so 4,096 stored erasure flags with
        hold muxes and read selects take about 386,000 um2, more than the
@@ -132,7 +136,7 @@ lock,design,bench``). Layout runs of later steps are marked planned.
      - The five gates are ``sg13g2_lgcp_1``, which has no test override.
      - staggered shift simulation on the netlist (one domain per
        ``clk_scan`` edge), bench prml_top_tb scan
-     - planned
+     - passes on the final netlists of runs part-10 and top-8
    * - R11
      - A synchronizer on ``rst_fabric_n`` keeps the slave in reset two
        cycles after the master while ``hreadyout`` is high, so a write in
@@ -179,7 +183,7 @@ lock,design,bench``). Layout runs of later steps are marked planned.
      - The survivors lie flat, facing each other across a logic channel,
        with Metal5 straps across their supply pins.
      - signoff macros and grid at the partition
-     - floorplan placed; grid run planned
+     - passes in run part-10 (grid 7 of 7, macros 11 of 11)
    * - R16
      - The 2P 512x32 read is 6.56 to 6.70 ns at the slow corner, about 6.9 ns
        with derate, not the 5.3 ns of the 256-word macros. It leaves about
@@ -189,8 +193,8 @@ lock,design,bench``). Layout runs of later steps are marked planned.
        logic before it, and the buffers' clock arrives no later than that
        register's.
      - slow-corner setup at the top, with the deskew read path in a run
-       record
-     - seen at placement; routed run planned
+       record (``runs/prml_top_signoff.rst``)
+     - misses by 0.095 ns in run top-8, listed in ``signoff/pending``
    * - C1
      - An AHB write to the incoming bin between the switch read and the
        switch sample updates only the table. The switch loads the old word

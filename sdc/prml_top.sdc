@@ -249,7 +249,7 @@ if {$mode eq "shift"} {
             lappend functional_outputs $pin
         }
     }
-    set_false_path -from $functional_outputs
+    set_false_path -through $functional_outputs
 }
 
 # SCAN ENABLE

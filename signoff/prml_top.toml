@@ -52,8 +52,8 @@ reason = "the flow replaces the top's flops by scan flops and stitches its chain
 
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hmastlock"]
-reason = "the AHB-Lite slave serves bursts as single transfers and has no protected or locked accesses, so it reads neither the burst type nor the protection and lock signals"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the AHB-Lite slave serves bursts as single transfers and has no protected or locked accesses, so it reads neither the burst type nor the protection and lock signals, and of htrans only bit 1, which tells an active transfer from IDLE and BUSY"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,8 +87,8 @@ reason = "held from the rise of the acknowledge until the request falls, and tak
 scheme = "other"
 modes = ["func", "bist"]
 from = ["scan_in", "scan_bypass"]
-to = ["part[*].bypass"]
-reason = "chain input and bypass select, which only the test clocks use; their paths are cut outside test mode"
+to = ["part[*].u_part.scan_in"]
+reason = "chain input and bypass select, which reach the partitions' chain inputs and which only the test clocks use; their paths are cut outside test mode"
 
 [[macro]]
 name = "prml_part"
