@@ -15,3 +15,6 @@ top-6,prml_top,detailed route,,,,,,,died with the earlier machine
 part-8,prml_part,GDS,-0.600,-8.632,0.000,0,504,549630,first whole sign-off run: setup missed at slow in func and bist (19 endpoints); TV1.a and TV1.b 252 each in the grid; structure (unread test_mode); figures from signoff
 top-7,prml_top,detailed route,0.051,,-1.145,,,,routed partition views; test-mode hold left at -1.145 ns (port budgets counted from clk_scan; bare domain gate nets); stopped in detailed routing
 part-9,prml_part,global route,,,,2,,,grid straps on the TopVia1 cut grid; global route stopped with 2 gcells of Metal2 overflow in the gaps beside the upper survivor (adjustment 0.5)
+part-10,prml_part,GDS,0.043,0.000,0.052,0,0,548744,Metal2 adjustment 0.45; ECO on the routed database (setup -1.375 to +0.112 ns and hold -0.024 to +0.058 ns by its own extraction; 3 antenna nets repaired); sign-off OPEN with mutants the only open item; figures from signoff
+top-8,prml_top,GDS,-0.095,-0.415,,0,,,routed partition views of part-8; domain gate nets buffered; test-mode hold +0.063 (shift) and +0.082 (capture) after repair; final with part-10's GDS; tie and chain head nets renamed in the final database; sign-off figures from run 2 in runs/prml_top_signoff.rst
+top-9,prml_top,ECO,0.141,,0.053,,,,ECO on top-8 by its own extraction (9 cells resized, 8 hold buffers, antenna net repaired); database lost when the session stopped on an edited script line
