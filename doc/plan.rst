@@ -519,3 +519,14 @@ partitions with 30 um channels under a 515 um strip in a 2:1 die. Run
 part-4 gave a partition core of 909.60 x 1,357.02 um at 49.2% utilization
 after placement, and run top-4 a die of 3,804.48 x 1,902.24 um.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``77812d9``, the first RTL that went to GDS at
+both levels. Later RTL changes need a reason from a report, a review or a
+failing test. At 52% partition utilization the floorplan gives partitions
+of 930.24 x 1,372.14 um and a die of 3,802.56 x 1,901.28 um, 7.23 mm2, with
+a strip of 514.02 um and channels of 20 um (run top-8). The routed
+partition reached 55.3% (run part-10), since the tree, the repairs and
+the ECO added more than the 15% that the core allows for.
