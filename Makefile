@@ -206,8 +206,6 @@ SIGNOFF_OUT := build/signoff
 OWN := build/own
 own = { $(2) > $(OWN)/$(1).log 2>&1 && echo "PASS  $(1)" || { echo "FAIL  $(1), see $(OWN)/$(1).log"; echo $(1) >> $(OWN)/failed; }; }
 rejects = { ! $(2) > $(OWN)/$(1).log 2>&1 && grep -q -E '$(3)' $(OWN)/$(1).log && echo "PASS  $(1) (rejected)" || { echo "FAIL  $(1): the bad input was not rejected, see $(OWN)/$(1).log"; echo $(1) >> $(OWN)/failed; }; }
-PART_ODB := $(RESULTS)/prml_part/base/6_final.odb
-TOP_ODB := $(RESULTS)/prml_top/base/6_final.odb
 
 .PHONY: signoff
 signoff: all
@@ -226,19 +224,20 @@ signoff: all
 	@$(call rejects,bist_survivor,scripts/netlist_sim.sh bist --inject survivor,^NETLIST SIM FAIL)
 	@$(call rejects,bist_deskew,scripts/netlist_sim.sh bist --inject deskew,^NETLIST SIM FAIL)
 	@$(call rejects,xcheck_reset,scripts/netlist_sim.sh xcheck --inject reset,^NETLIST SIM FAIL)
-	@$(call own,flat,scripts/flat_sta.sh $(OWN)/flat)
-	@$(call rejects,flat_bad,scripts/flat_sta.sh --inject $(OWN)/flat_bad,^FLAT TIMING FAIL)
-	@for level in prml_part prml_top; do for mode in func shift; do \
-	  odb=$(RESULTS)/$$level/base/6_final.odb; \
-	  $(call own,ir_$${level}_$$mode,scripts/ir_drop.sh $$level $$mode $$odb $(OWN)/ir); \
-	done; done
-	@$(call rejects,ir_bad,scripts/ir_drop.sh --inject prml_part func $(PART_ODB) $(OWN)/ir_bad,^IR DROP FAIL)
+	@$(call own,flat,env FLAT_JOBS=3 scripts/flat_sta.sh $(OWN)/flat)
+	@$(call rejects,flat_bad,env FLAT_JOBS=3 scripts/flat_sta.sh --inject $(OWN)/flat_bad,^FLAT TIMING FAIL)
+	@for level in prml_part prml_top; do \
+	  odb=$(SIGNOFF_OUT)/$$level/layout/final.odb; \
+	  $(call own,ir_$${level}_func,scripts/ir_drop.sh $$level func $$odb $(OWN)/ir $(SIGNOFF_OUT)/$$level/power/instances.tsv); \
+	  $(call own,ir_$${level}_shift,scripts/ir_drop.sh $$level shift $$odb $(OWN)/ir); \
+	done
+	@$(call rejects,ir_bad,scripts/ir_drop.sh --inject prml_part shift $(SIGNOFF_OUT)/prml_part/layout/final.odb $(OWN)/ir_bad,^IR DROP FAIL)
 	@$(call own,tm2,$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/prml_top/base/6_final.gds)
 	@$(call rejects,tm2_bad,$(PYTHON_EXE) scripts/tm2_spacing.py --inject $(OWN)/tm2_bad.gds,^TM2 SPACING FAIL)
 	@for level in prml_part prml_top; do \
-	  $(call own,layout_$$level,$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout LAYOUT_ODB=$(CURDIR)/$(RESULTS)/$$level/base/6_final.odb); \
+	  $(call own,layout_$$level,env LAYOUT_ODB=$(RESULTS)/$$level/base/6_final.odb openroad -no_init -threads 3 -exit scripts/check_layout.tcl); \
+	  $(call rejects,layout_$${level}_bad,env LAYOUT_INJECT=1 LAYOUT_ODB=$(RESULTS)/$$level/base/6_final.odb openroad -no_init -threads 3 -exit scripts/check_layout.tcl,^CHECK LAYOUT .* FAIL); \
 	done
-	@$(call rejects,layout_bad,$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_bad LAYOUT_ODB=$(CURDIR)/$(PART_ODB) LAYOUT_INJECT=1,^CHECK LAYOUT .* FAIL)
 	@echo "The SDC sets no slew limit on clock paths, so no clock-tree slew script runs."
 	@! test -s $(OWN)/failed || { echo "make signoff: failed: $$(tr '\n' ' ' < $(OWN)/failed)"; exit 1; }
 
