@@ -94,8 +94,9 @@ lock,design,bench``). Layout runs of later steps are marked planned.
        partition and 0.9% top (1.875% at 1.25 times).
      - signoff ir at both levels, our 1.25x IR scripts for the functional
        and the shift power (``scripts/ir_drop.sh``)
-     - signoff ir at the partition passes (0.13%, run part-10); the top's
-       signoff ir and the 1.25x scripts: see ``signoff/pending``
+     - partition passes (signoff ir 0.13%, run part-10; 0.17% at 1.25
+       times); the top fails (signoff ir 2.01%, 2.51% at 1.25 times, run
+       top-8), listed in ``signoff/pending``
    * - R7
      - The library has no enable flop, so 4,096 stored erasure flags with
        hold muxes and read selects take about 386,000 um2, more than the

@@ -37,10 +37,12 @@ Liberty views at all three corners.
 | top setup and hold, every mode, slow and fast | slack >= 0 | setup -0.095 ns in func and bist at slow (deskew read, 8 endpoints); capture and shift met; hold met in every mode | top-8 |
 | partition utilization | 52% | 55.3% (548,744 um2 of cells in 991,672 um2 of core less macros) | part-10 |
 | die | 2:1 outline, channels at most 30 um | 3,802.56 x 1,901.28 um, channels 20 um | top-8 |
-| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | IR_FIGURES | part-10, top-8 |
+| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.17% (func) and 0.16% (shift), top 2.51% and 2.36%, the top over its share; `signoff ir` at 1x: partition 0.13%, top 2.01% | part-10, top-8 |
 | hold buffers | under 10% of cell area | partition 0.96%, top 5.91% of cell area | part-10, top-8 |
 | chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 937, 936, 936, 936 | part-10, top-8 |
 | staggered shift and BIST on the final netlists | pass | shift and BIST pass; the four-state check fails on scan_out (listed) | top-8 |
+| flat timing of both levels together, every mode and corner | slack >= 0 | setup -0.212 ns (func and bist, slow), hold -0.063 ns (func and bist, fast), -0.024 ns (capture and shift, fast) | part-10, top-8 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide (the top's straps are 4 um) | top-8 |
 | DRC, LVS, antennas | clean | partition DRC, LVS and antennas clean; top LVS clean, one antenna net (ratio 284.5), DRC: see `signoff/pending` | part-10, top-8 |
 | benches | every run passes | partition 11 of 11, top 10 of 10 | `signoff run` |
 | coverage | 90% of lines and branches | partition 99.5%, top 100% lines and 99.8% branches | `signoff run` |
