@@ -81,3 +81,39 @@ survivor, where the nets between the array and the traceback channel pass::
 
 The partition's Metal2 adjustment is now 0.45 (``GRT_METAL2_ADJUSTMENT``),
 and the top keeps 0.5.
+
+Run part-10
+-----------
+
+With the Metal2 adjustment at 0.45 the partition routed with no overflow.
+The placer reads the adjustment too, and the new placement came out slower
+on the extracted layout than part-8. The ECO's own timing read::
+
+    worst slack max -1.375
+    worst slack min -0.024
+    tns max -39.007
+
+It resized 24 cells, swapped pins on 8, inserted 2 hold buffers, and
+removed and routed again 25 wires. The rerouted nets broke antenna rules on
+three nets, which two rounds of diodes and routing cleared. The ECO's own
+timing then read +0.112 ns for setup and +0.058 ns for hold. An earlier ECO
+of the same run, without hold repair, was stopped for that reason.
+
+Sign-off of part-10:
+
+==============================  =============  =============
+figure                          part-8         part-10
+==============================  =============  =============
+setup slack, worst mode         -0.600 ns      +0.043 ns
+hold slack, worst mode          +0.000 ns      +0.052 ns
+DRC                             504 markers    clean
+clock skew, slow                0.49 ns        0.35 ns
+static IR drop                  0.13%          0.13%
+cell area                       549,630 um2    548,744 um2
+verdict                         FAIL           OPEN (mutants)
+==============================  =============  =============
+
+The partition's own checks on part-10 pass: utilization 55.3%, chains 952,
+952, 951 and 951 with 3,802 links traced in the layout, hold buffers 0.96%
+of the cell area, and IR drop at 1.25 times the functional and the shift
+power 0.17% and 0.16% against its 0.75% share.
