@@ -43,7 +43,7 @@ Liberty views at all three corners.
 | staggered shift and BIST on the final netlists | pass | shift and BIST pass; the four-state check fails on scan_out (listed) | top-8 |
 | flat timing of both levels together, every mode and corner | slack >= 0 | setup -0.212 ns (func and bist, slow), hold -0.063 ns (func and bist, fast), -0.024 ns (capture and shift, fast) | part-10, top-8 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide (the top's straps are 4 um) | top-8 |
-| DRC, LVS, antennas | clean | partition DRC, LVS and antennas clean; top LVS clean, one antenna net (ratio 284.5), DRC: see `signoff/pending` | part-10, top-8 |
+| DRC, LVS, antennas | clean | partition DRC, LVS and antennas clean; top LVS clean, one antenna net (ratio 284.5), DRC clean in all decks that finished, two extra decks not finished (listed) | part-10, top-8 |
 | benches | every run passes | partition 11 of 11, top 10 of 10 | `signoff run` |
 | coverage | 90% of lines and branches | partition 99.5%, top 100% lines and 99.8% branches | `signoff run` |
 | mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | `signoff run` |
