@@ -49,7 +49,8 @@
       "+test=reset",
       "+test=bist",
       "+test=credit",
-      "+test=abort"
+      "+test=abort",
+      "+test=bist_fault +memory_fault=survivor1,165,21,1"
     ]
   },
   "spec": "doc/interface.rst",

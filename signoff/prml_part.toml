@@ -61,6 +61,8 @@ reason = "the port belongs to the partition's test interface, but the top holds 
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
