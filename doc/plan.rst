@@ -120,7 +120,10 @@ the flops from west to east, runs south over the west half of its share and
 back north over the east half, since both of its ports are on the north
 edge. The phase counter and the bypass registers stay off the chains. A
 synchronizer's two stages are stitched together, first stage first, so no
-chain ends on a first stage. The functional clock gates (``sg13g2_slgcp_1``)
+chain ends on a first stage. In the top, whose chains end on ``scan_out``,
+the last flop of each chain is one with a reset, so that the port is known
+after a functional reset. The nearest such flop from the chain's end is
+moved there. The functional clock gates (``sg13g2_slgcp_1``)
 open on the scan enable. The flow writes each level's chains, flop by flop,
 to ``<level>.chains`` beside its results.
 
@@ -157,13 +160,33 @@ partitions' clock tree paths as the latency of their clock pins and
 balances the top's trees to them, which took 138 delay buffers on
 ``clk_sample`` and 6 on ``clk_fabric`` in run top-8.
 
+The deskew buffers must be clocked no later than their read registers.
+The tree builder puts SRAMs on the macro tree with the partitions' clock
+pins, and in run top-8 it clocked the buffers 0.71 ns after their
+registers. Their clock pins are therefore taken off the net before the tree
+is built (``flow/prml_top/pre_cts.tcl``). Afterwards each buffer gets a
+``sg13g2_buf_8`` of its own, fed from its read registers' tree. The tap
+climbs from the registers' leaf until the buffer's clock arrives at least
+0.05 ns before the earliest of its registers' at the slow corner
+(``flow/prml_top/post_cts.tcl``).
+
 The test clocks take another path. ``clk_scan`` clocks the phase counter
 and the five domain gates, and each gate drives the test input of its
 clock muxes. In the flow's constraints ``clk_scan`` is held at 0, so these
 nets carry no clock and the tree builder leaves them bare. After the tree,
 ``flow/test_hold.tcl`` buffers them every 300 um and repairs hold under the
 capture and the shift constraints, one session each (run record
-``runs/prml_top_test_clocks.rst``).
+``runs/prml_top_test_clocks.rst``). Before the repair,
+``flow/prml_top/test_clocks.tcl`` does two more things in the first session:
+
+- ``clk_scan``'s sinks get a tree of their own, a root buffer at the port
+  and one ``sg13g2_buf_8`` for each group of at most 8 sinks. In run top-8
+  they hung on a ``sg13g2_buf_1`` from design repair, with 177 ps of slew.
+- In test mode ``scan_top`` reaches the AHB registers through the fabric
+  tree, which is about 2 ns shorter than the sample tree, and run top-8 had
+  1.98 ns of port skew. ``sg13g2_buf_2`` stages ahead of the fabric mux's
+  test input bring the mean arrival of the two trees within 0.1 ns at the
+  slow corner. The functional clocks are not changed.
 
 Detector arithmetic
 -------------------
@@ -383,7 +406,12 @@ Power
 
 Supply enters at five TopMetal2 taps per rail on the south edge. The top
 carries it north on vertical TopMetal2 straps over the partitions and the
-strip, tied by horizontal TopMetal1 in the strip and the channels. A
+strip, tied by horizontal TopMetal1 in the strip and the channels. Nearly
+all of the top's own current is drawn in the strip, so it flows the whole
+height of the die in TopMetal2. Run top-8 dropped 2.0% through straps of
+4 um at a pitch of 100.8 um per rail. The straps are now 12 um wide at
+50.4 um, six times the conductance, for a TopMetal2 density of 48% (the
+kit allows 25 to 70%). A
 partition has Metal1 rails, vertical Metal4 straps and horizontal TopMetal1
 straps, and brings its supplies out on TopMetal1, where the top's TopMetal2
 joins them by vias. Metal5 straps cross the SRAMs' vertical Metal4 supply

@@ -36,6 +36,20 @@ proc scan_center { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A flop without a reset has its reset pin tied high.
+proc scan_has_reset { inst } {
+  set pin [$inst findITerm RESET_B]
+  if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+    return 0
+  }
+  foreach iterm [[$pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Serpentine order over bands of rows, south or north.
 proc scan_serpentine { units direction band } {
   set keyed {}
@@ -271,6 +285,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [concat \
     [scan_serpentine [lrange $sorted 0 $half-1] south $band] \
     [scan_serpentine [lrange $sorted $half end] north $band]]
+
+  # Where the chain's last flop drives a block output, it is one with a
+  # reset, so that the output is known after a functional reset. The
+  # nearest such flop from the chain's end is moved there.
+  if { [env_var_or_empty SCAN_END_RESET] eq "1" } {
+    set last [expr {[llength $order] - 1}]
+    set index $last
+    while { $index >= 0 && ![scan_has_reset [lindex [dict get [lindex $order $index] flops] end]] } {
+      incr index -1
+    }
+    if { $index < 0 } {
+      error "chain $chain has no flop with a reset to end on"
+    }
+    if { $index != $last } {
+      set unit [lindex $order $index]
+      set order [linsert [lreplace $order $index $index] end $unit]
+      puts "Chain $chain: [scan_name [lindex [dict get $unit flops] end]] moved to the end, [expr {$last - $index}] places"
+    }
+  }
 
   set net [lindex $heads $chain]
   set position 0

@@ -20,6 +20,9 @@ report_worst_slack -min -digits 3
 # bare, with up to 1.8 ns of slew at the top gate's output.
 repair_clock_nets -max_wire_length 300
 estimate_parasitics -placement
+if { [env_var_exists_and_non_empty TEST_CLOCKS_TCL] } {
+  source $::env(TEST_CLOCKS_TCL)
+}
 report_worst_slack -min -digits 3
 
 set_dont_use $::env(DONT_USE_CELLS)

@@ -39,7 +39,10 @@ export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prml_top/read_registers.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/prml_top/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/prml_top/post_cts.tcl
 export TEST_HOLD_MODES = shift capture
+export TEST_CLOCKS_TCL = $(FLOW_DIR)/prml_top/test_clocks.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/prml_top/partition_antennas.tcl
@@ -52,6 +55,7 @@ export SCAN_HEAD_PORT = scan_out
 export SCAN_ENABLE_PIN = part[0].u_part/scan_en
 export SCAN_EXCLUDE = u_scan_clock.* part?*.bypass*
 export SCAN_SYNC_FIRST_STAGE = *sync.stage?0?*
+export SCAN_END_RESET = 1
 
 # ECO
 # Setup margin of the repair on the extracted routed database

@@ -16,15 +16,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 [[ord::get_db_tech] findLayer TopMetal2] setDirection VERTICAL
 
 # CORE GRID
-# TopMetal2 lines stay at 4 um, under the 5 um above which TM2.bR asks for
-# 5 um of space beside a long parallel line.
+# Nearly all of the top's current runs north over the partitions to the
+# strip, so the TopMetal2 straps carry it the whole height of the die. Run
+# top-8 dropped 2.0% through 4 um straps at a 100.8 um pitch. Straps of
+# 12 um at 50.4 um give six times the conductance and 48% TopMetal2
+# density, inside the kit's 25 to 70%. Being wider than 5 um, they keep
+# 13.2 um apart, over the 5 um that TM2.bR asks.
 set pitch 50.4
 set offset 15.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.84 -pitch $pitch -offset 12.0 -spacing 4.0
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch $pitch -offset $offset -spacing 5.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 100.8 -offset 30.0 -spacing 10.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -pitch $pitch -offset 10.0 -spacing 13.2 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal1}
