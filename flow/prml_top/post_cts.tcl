@@ -120,5 +120,13 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net scan_phase \
   -location [list [expr {[$port xMin] / double($dbu)}] [expr {([$die yMax] - 10 * $dbu) / double($dbu)}]] \
   -buffer_name scan_phase_buffer -net_name scan_phase_driver
 
+# TEST MODE NET
+# test_mode is held by case analysis in every mode, so design repair passes
+# over its net. In run top-10 a buf_1 drove three clock mux selects 1.5 mm
+# away with 3 ns of slew. The net is repaired with the case analysis
+# lifted, and the constraints are read again below.
+unset_case_analysis [get_ports test_mode]
+repair_design
+
 global_connect
 source $::env(FLOW_DIR)/post_cts.tcl

@@ -16,11 +16,12 @@ proc pin_name { iterm } {
 }
 
 # insert_buffer stops with inconsistent parasitics after the edits below,
-# so buffers are put in through the database.
+# so buffers are put in through the database. A net must not share its
+# buffer's name, which the netlist readers take as a clash.
 proc add_buffer { master name net loads x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_out]
   $out setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
