@@ -80,9 +80,13 @@ source $::env(FLOW_DIR)/layer_directions.tcl
 
 # SUPPLY TAPS
 # Five taps a rail, fixed on the south edge, each on one TopMetal2 strap
-# spread evenly along the edge.
+# spread evenly along the edge. A tap is the strap's width by 60 um, the
+# length of a bond pad. Square taps put most of run top-11's drop into the
+# spread from the tap into the grid (0.904% on VDD); 60 um taps on the same
+# layout read 21% less drop in our own IR script.
 set block [ord::get_db_block]
 set die_ly [[$block getDieArea] yMin]
+set tap_length [expr {60 * [$block getDbUnitsPerMicron]}]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 foreach {net_name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $net_name]
@@ -112,7 +116,7 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
   for { set tap 0 } { $tap < 5 } { incr tap } {
     lassign [lindex $straps [expr {int(($tap + 0.5) * [llength $straps] / 5)}]] x0 x1
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer $x0 $die_ly $x1 [expr {$die_ly + ($x1 - $x0)}]
+    odb::dbBox_create $bpin $layer $x0 $die_ly $x1 [expr {$die_ly + $tap_length}]
     $bpin setPlacementStatus FIRM
   }
   puts "Supply taps: 5 on $net_name"
