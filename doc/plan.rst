@@ -411,7 +411,11 @@ all of the top's own current is drawn in the strip, so it flows the whole
 height of the die in TopMetal2. Run top-8 dropped 2.0% through straps of
 4 um at a pitch of 100.8 um per rail. The straps are now 12 um wide at
 50.4 um, six times the conductance, for a TopMetal2 density of 48% (the
-kit allows 25 to 70%). A
+kit allows 25 to 70%). Each tap is its strap's width by 60 um, the length
+of a bond pad, because most of the remaining drop lies in the spread from
+the taps into the grid. Where pdngen adds a narrow strap in a channel
+between partitions, it is moved to 5.1 um from the wide strap of the other
+net. A
 partition has Metal1 rails, vertical Metal4 straps and horizontal TopMetal1
 straps, and brings its supplies out on TopMetal1, where the top's TopMetal2
 joins them by vias. Metal5 straps cross the SRAMs' vertical Metal4 supply

@@ -18,3 +18,7 @@ part-9,prml_part,global route,,,,2,,,grid straps on the TopVia1 cut grid; global
 part-10,prml_part,GDS,0.043,0.000,0.052,0,0,548744,Metal2 adjustment 0.45; ECO on the routed database (setup -1.375 to +0.112 ns and hold -0.024 to +0.058 ns by its own extraction; 3 antenna nets repaired); sign-off OPEN with mutants the only open item; figures from signoff
 top-8,prml_top,GDS,-0.095,-0.415,,0,,,routed partition views of part-8; domain gate nets buffered; test-mode hold +0.063 (shift) and +0.082 (capture) after repair; final with part-10's GDS; tie and chain head nets renamed in the final database; sign-off figures from run 2 in runs/prml_top_signoff.rst
 top-9,prml_top,ECO,0.141,,0.053,,,,ECO on top-8 by its own extraction (9 cells resized, 8 hold buffers, antenna net repaired); database lost when the session stopped on an edited script line
+part-10b,prml_part,sign-off,0.043,0.000,0.052,0,0,548744,second whole sign-off run on the part-10 layout after the bench gained a stuck-cell BIST run (own SRAM models): SIGNOFF PASS with 28 checks passed
+top-10,prml_top,GDS,,,,0,0,,rebuilt from the floorplan with part-10 views; TopMetal2 12 um at 50.4 um; read registers at the pins; deskew clocks tapped from the registers' tree; clk_scan tree and fabric test delay; ECO setup -0.150 ns to above 0; sign-off stopped on buffer and net names that clash
+top-11,prml_top,sign-off,0.139,0.000,0.137,0,,,as top-10 with the names apart and test_mode's net repaired; sign-off: slack clocks electrical gatesim lvs pass; ir 0.904% on VDD (at most 0.9); TM2.bR 4.04 um at a channel strap (own script); figures at func slow from signoff
+top-12,prml_top,detailed route,,,,,,,channel strap moved to 5.1 um; stopped in detailed routing for the tap change
