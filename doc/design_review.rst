@@ -13,7 +13,8 @@ sign-off would pass a chip that fails. It is moderate when the fault needs a
 rarer sequence or costs margin. A bench entry names the testbench and its
 run (bench prml_top_tb workload). A row "passes" when its bench runs and RTL
 assertions pass at both levels on the current RTL (``signoff run --only
-lock,design,bench``). Layout runs of later steps are marked planned.
+lock,design,bench``). A layout or test-mode row names the runs whose
+sign-off or netlist simulation shows it.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,7 @@ lock,design,bench``). Layout runs of later steps are marked planned.
      - bench prml_top_tb scan, staggered shift simulation from power-up
        with ``test_mode`` rising and ``scan_en`` changed at every phase
        (``scripts/netlist_sim.sh shift`` on the final netlists of runs
-       part-10 and top-8)
+       part-11 and top-14)
      - passes: first phase 0 on edge 7, one domain per edge, ``scan_en``
        changed in each of the five phases, all four chains intact
    * - R4
@@ -94,9 +95,9 @@ lock,design,bench``). Layout runs of later steps are marked planned.
        partition and 0.9% top (1.875% at 1.25 times).
      - signoff ir at both levels, our 1.25x IR scripts for the functional
        and the shift power (``scripts/ir_drop.sh``)
-     - partition passes (signoff ir 0.13%, run part-10; 0.17% at 1.25
-       times); the top fails (signoff ir 2.01%, 2.51% at 1.25 times, run
-       top-8), listed in ``signoff/pending``
+     - passes: signoff ir 0.13% at the partition (run part-11) and 0.72%
+       at the top (run top-14); at 1.25 times, 0.17% and 0.90% for the
+       functional power and 0.16% and 0.88% for the shift power
    * - R7
      - The library has no enable flop, so 4,096 stored erasure flags with
        hold muxes and read selects take about 386,000 um2, more than the
@@ -137,7 +138,7 @@ lock,design,bench``). Layout runs of later steps are marked planned.
      - The five gates are ``sg13g2_lgcp_1``, which has no test override.
      - staggered shift simulation on the netlist (one domain per
        ``clk_scan`` edge), bench prml_top_tb scan
-     - passes on the final netlists of runs part-10 and top-8
+     - passes on the final netlists of runs part-11 and top-14
    * - R11
      - A synchronizer on ``rst_fabric_n`` keeps the slave in reset two
        cycles after the master while ``hreadyout`` is high, so a write in
@@ -184,7 +185,7 @@ lock,design,bench``). Layout runs of later steps are marked planned.
      - The survivors lie flat, facing each other across a logic channel,
        with Metal5 straps across their supply pins.
      - signoff macros and grid at the partition
-     - passes in run part-10 (grid 7 of 7, macros 11 of 11)
+     - passes in runs part-10 and part-11 (grid 7 of 7, macros 11 of 11)
    * - R16
      - The 2P 512x32 read is 6.56 to 6.70 ns at the slow corner, about 6.9 ns
        with derate, not the 5.3 ns of the 256-word macros. It leaves about
@@ -195,7 +196,8 @@ lock,design,bench``). Layout runs of later steps are marked planned.
        register's.
      - slow-corner setup at the top, with the deskew read path in a run
        record (``runs/prml_top_signoff.rst``)
-     - misses by 0.095 ns in run top-8, listed in ``signoff/pending``
+     - passes with 1.168 ns of slack at the slow corner in run top-14
+       (0.095 ns short in run top-8, record ``runs/prml_top_rebuild.rst``)
    * - C1
      - An AHB write to the incoming bin between the switch read and the
        switch sample updates only the table. The switch loads the old word
@@ -235,7 +237,8 @@ lock,design,bench``). Layout runs of later steps are marked planned.
        constrained at 24 ns and the enable at 16 ns.
      - capture and shift constraints timed by signoff at both levels,
        staggered shift simulation
-     - early constraint runs pass; shift simulation planned
+     - passes (slack in capture and shift at both levels, runs part-11
+       and top-14, and the shift simulation on their netlists)
    * - C5
      - The tester could not see the scan phase, so it could not place
        ``scan_in``, ``scan_en`` and ``scan_out`` in the frame.
@@ -243,4 +246,5 @@ lock,design,bench``). Layout runs of later steps are marked planned.
      - A registered ``scan_phase`` output marks phase 0, and the scan ports
        are specified against it.
      - bench prml_top_tb scan, staggered shift simulation
-     - bench passes; shift simulation planned
+     - passes (bench, and the shift simulation on the netlists of runs
+       part-11 and top-14)

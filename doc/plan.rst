@@ -487,8 +487,8 @@ pass the gaps beside the upper survivor memory, which set its Metal2 figure
 
 A partition's abstract carries no antenna figures, so the top places an
 ``sg13g2_antennanp`` beside each partition input and beside each gate that
-a partition output drives, before global routing (765 diodes in run
-top-8). The filler is plain, since decap cells placed after routing broke
+a partition output drives, before global routing (701 diodes in run
+top-14). The filler is plain, since decap cells placed after routing broke
 spacing to the wires.
 
 The partition's setup is repaired once more on the routed database by an
@@ -559,6 +559,7 @@ The RTL is frozen at commit ``77812d9``, the first RTL that went to GDS at
 both levels. Later RTL changes need a reason from a report, a review or a
 failing test. At 52% partition utilization the floorplan gives partitions
 of 930.24 x 1,372.14 um and a die of 3,802.56 x 1,901.28 um, 7.23 mm2, with
-a strip of 514.02 um and channels of 20 um (run top-8). The routed
-partition reached 55.3% (run part-10), since the tree, the repairs and
-the ECO added more than the 15% that the core allows for.
+a strip of 514.02 um and channels of 20 um (runs top-8 and top-14). The
+routed partition reached 55.3% (runs part-10 and part-11), since the
+tree, the repairs and the ECO added more than the 15% that the core allows
+for.
