@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/ihp-sg13g2

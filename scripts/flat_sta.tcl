@@ -16,8 +16,14 @@ if { ![dict exists $memory_corners $corner] } {
   error "corner $corner is not one of [dict keys $memory_corners]"
 }
 set memory_corner [dict get $memory_corners $corner]
+# The cells' views are the flow's, which the sign-off reads too. The copy
+# under the kit's libs.ref is another release, whose delays ran 2.7% longer
+# on a partition path (-0.212 ns against +0.043 ns).
+if { ![info exists ::env(FLOW_HOME)] } {
+  error "FLOW_HOME is not set"
+}
+read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty [require $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
 foreach memory {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty [require $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib]
 }
