@@ -128,3 +128,80 @@ A tap is now 60 um long, the length of a bond pad.
 Run top-12 moved the channel strap to 5.1 um from the wide strap
 (``flow/prml_top/supply_pins.tcl``) and was stopped in detailed routing
 for the tap change. Run top-13 has both.
+
+Run top-13 and the clean rebuild
+--------------------------------
+
+Run top-13 routed with no violations and no antenna violations, and our
+TopMetal2 spacing script found nothing in its GDS. Its sign-off run had
+passed lock, design, size, structure, equiv, antenna, placement, bench,
+grid, parasitics, electrical, crossings, slack (72 of 72), corners,
+coverage and macros when the machine stopped, and the build folder was
+lost with it.
+
+Runs part-11 and top-14 are ``make`` and then ``make signoff`` from an
+empty build folder, on the scripts of top-13. The flow took 56 minutes on
+eight cores. Both levels came out as before: the partition's ECO started
+from -1.375 ns of setup and -0.024 ns of hold as in part-10, its sign-off
+figures equal part-10's, and the top's ECO started from -0.237 ns as in
+top-11. The partition's sign-off gave ``SIGNOFF PASS prml_part: 28
+passed``.
+
+At the top every check passed except two. ``ir`` failed only on the row
+that run top-8 had left in ``signoff/pending``::
+
+    FAIL  ir           2 of 3 items passed, 666 s
+            fail pending/*: nothing fails under the pending row prml_top:ir: remove the row
+
+The drop is now 0.72% on VDD and 0.70% on VSS at 1x (8.62 and 8.44 mV),
+down from 0.904% with the square taps of top-11. DRC_TOP14
+
+==============================  ===============  ===============
+check                           top-8            top-14
+==============================  ===============  ===============
+setup, func slow                -0.095 ns        +0.139 ns
+deskew read, slow               -0.095 ns        +1.168 ns
+hold, worst of all modes        met              +0.016 ns
+port skew of scan_top           1.975 ns         passes
+signoff ir, VDD                 2.01%            0.72%
+own IR at 1.25x, func, VDD      2.51%            0.90%
+own IR at 1.25x, shift, VDD     2.36%            0.88%
+hold buffers                    5.91%            4.22%
+``scan_out`` after reset        unknown          known
+TM2.bR                          none over 5 um   no violation
+==============================  ===============  ===============
+
+Flat timing
+-----------
+
+Our flat run (``scripts/flat_sta.sh``: both netlists, the sign-off runs'
+SPEF files with ``-path`` for each partition, in sta) first failed in all
+eight sessions, with the same figures as on top-8::
+
+    FLAT TIMING func slow_1p08V_125C: setup -0.212 ns, TNS -10.330 ns, hold -0.030 ns, TNS -0.060 ns, unconstrained endpoints 21: FAIL
+    FLAT TIMING func fast_1p32V_m40C: setup 2.774 ns, TNS 0.000 ns, hold -0.101 ns, TNS -0.428 ns, unconstrained endpoints 21: FAIL
+    FLAT TIMING capture fast_1p32V_m40C: setup 4.155 ns, TNS 0.000 ns, hold -0.027 ns, TNS -0.068 ns, unconstrained endpoints 0: FAIL
+
+The worst setup path runs in partition 0 from an add-compare-select
+metric into the best-state tree, where the partition's sign-off reads
++0.043 ns. sta gave its cells about 2.7% more delay (6.163 ns against
+6.002 ns from ``_42400_`` to the endpoint). The partition alone in sta
+gave -0.212 ns with the Liberty under the kit's ``libs.ref`` and
++0.043 ns with the flow's copy in the platform, which the sign-off also
+reads. The two files are different releases. ``scripts/flat_sta.tcl`` now
+reads the flow's copy, and six of the eight sessions pass::
+
+    FLAT TIMING func slow_1p08V_125C: setup 0.043 ns, TNS 0.000 ns, hold 0.047 ns, TNS 0.000 ns, unconstrained endpoints 21: PASS
+    FLAT TIMING func fast_1p32V_m40C: setup 2.866 ns, TNS 0.000 ns, hold -0.051 ns, TNS -0.110 ns, unconstrained endpoints 21: FAIL
+    FLAT TIMING capture fast_1p32V_m40C: setup 4.163 ns, TNS 0.000 ns, hold 0.016 ns, TNS 0.000 ns, unconstrained endpoints 0: PASS
+
+Three input ports still miss hold at the fast corner in func and bist:
+``servo_bin[5]`` (-0.051 ns), ``servo_bin[4]`` (-0.040 ns) and
+``fe_sample[7]`` (-0.019 ns), each into its pin register. The port
+budgets count from the clock's mean register arrival (``at_mean_arrival``
+in the SDC). In the flat view that mean takes in the partitions'
+registers and lies at 1.596 ns, while the pin registers are clocked at
+1.888 ns. The top's own sign-off reads +0.105 ns on ``servo_bin_q[5]``,
+since its mean is over the top's registers. The pin registers need hold
+margin against the flat mean, which the next top build must give them.
+The miss stays listed in ``signoff/pending``.

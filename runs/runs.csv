@@ -22,3 +22,6 @@ part-10b,prml_part,sign-off,0.043,0.000,0.052,0,0,548744,second whole sign-off r
 top-10,prml_top,GDS,,,,0,0,,rebuilt from the floorplan with part-10 views; TopMetal2 12 um at 50.4 um; read registers at the pins; deskew clocks tapped from the registers' tree; clk_scan tree and fabric test delay; ECO setup -0.150 ns to above 0; sign-off stopped on buffer and net names that clash
 top-11,prml_top,sign-off,0.139,0.000,0.137,0,,,as top-10 with the names apart and test_mode's net repaired; sign-off: slack clocks electrical gatesim lvs pass; ir 0.904% on VDD (at most 0.9); TM2.bR 4.04 um at a channel strap (own script); figures at func slow from signoff
 top-12,prml_top,detailed route,,,,,,,channel strap moved to 5.1 um; stopped in detailed routing for the tap change
+top-13,prml_top,sign-off,0.139,0.000,,0,,,channel strap at 5.1 um and 60 um taps; routed with no violations and no antenna violations; own TopMetal2 spacing passed; sign-off had passed 16 checks (slack 72 of 72 among them) when the machine stopped and the build folder was lost
+part-11,prml_part,sign-off,0.043,0.000,0.052,0,0,548744,make and make signoff from an empty build folder on the scripts of top-13; figures equal part-10's; SIGNOFF PASS with 28 checks passed
+top-14,prml_top,sign-off,0.139,0.000,0.016,0,DRC14,484443,make and make signoff from an empty build folder on the scripts of top-13 (ECO from -0.237 ns as top-11); every sign-off check passes but ir (only its stale top-8 pending row; 0.72% VDD) and drc (EXTRA04); own checks pass but flat timing (hold -0.051 ns on three input ports at fast once it read the flow's Liberty; -0.212 ns setup before)

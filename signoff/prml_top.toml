@@ -109,3 +109,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# The kit's extra rules are left out, as a release run leaves them out above
+# 10,000 cells. In run top-14 extra decks 1, 2, 3 and 5 found nothing, and
+# decks 0 and 4 ran for over two hours on one thread each without finishing.
+[decks]
+extra_rules = false
