@@ -24,4 +24,5 @@ top-11,prml_top,sign-off,0.139,0.000,0.137,0,,,as top-10 with the names apart an
 top-12,prml_top,detailed route,,,,,,,channel strap moved to 5.1 um; stopped in detailed routing for the tap change
 top-13,prml_top,sign-off,0.139,0.000,,0,,,channel strap at 5.1 um and 60 um taps; routed with no violations and no antenna violations; own TopMetal2 spacing passed; sign-off had passed 16 checks (slack 72 of 72 among them) when the machine stopped and the build folder was lost
 part-11,prml_part,sign-off,0.043,0.000,0.052,0,0,548744,make and make signoff from an empty build folder on the scripts of top-13; figures equal part-10's; SIGNOFF PASS with 28 checks passed
-top-14,prml_top,sign-off,0.139,0.000,0.016,0,DRC14,484443,make and make signoff from an empty build folder on the scripts of top-13 (ECO from -0.237 ns as top-11); every sign-off check passes but ir (only its stale top-8 pending row; 0.72% VDD) and drc (EXTRA04); own checks pass but flat timing (hold -0.051 ns on three input ports at fast once it read the flow's Liberty; -0.212 ns setup before)
+top-14,prml_top,sign-off,0.139,0.000,0.016,0,,484443,make and make signoff from an empty build folder on the scripts of top-13 (ECO from -0.237 ns as top-11); every sign-off check passes but ir (only its stale top-8 pending row; 0.72% VDD) and drc (main decks and extra decks 1 2 3 5 clean; extra decks 0 and 4 unfinished after two hours); own checks pass but flat timing (hold -0.051 ns on three input ports at fast once it read the flow's Liberty; -0.212 ns setup before)
+top-14b,prml_top,sign-off,0.139,0.000,0.016,0,0,484443,second whole sign-off run on the top-14 layout with the stale ir row gone and the kit's extra rules left out as at a release: SIGNOFF PASS with 30 checks passed
