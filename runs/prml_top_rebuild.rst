@@ -171,6 +171,12 @@ command prints so on every run. A second whole run on the same layout
 The density rules are not turned on at either level, since the flow adds
 no metal fill.
 
+For information only, we ran extra deck 0 once more outside the command,
+on the GDS that run top-14 had checked, in KLayout's deep mode on four
+threads. It finished in 44 minutes with no marker. Extra deck 4 ran the
+same way for over 90 minutes without finishing. Neither counts as
+sign-off.
+
 ==============================  ===============  ===============
 check                           top-8            top-14
 ==============================  ===============  ===============

@@ -58,15 +58,15 @@ Both levels pass their own sign-off:
 - The partition is SIGNOFF PASS (run part-11, 28 checks passed, and again
   in `make signoff`).
 - The top is SIGNOFF PASS on the top-14 layout (run top-14b, 30 checks
-  passed). The
-  first whole run on that layout (top-14) passed every check but two. `ir`
-  failed only on a stale row of run top-8 in `signoff/pending` (the drop is
-  now 0.72%), and `drc` had not finished: the main decks and the kit's
-  extra decks 1, 2, 3 and 5 found nothing, but extra decks 0 and 4 ran for
-  over two hours on one thread each. The top's configuration now leaves
-  out the kit's extra rules, as a release run does above 10,000 cells, and
-  the command prints so on every run. Neither level's configuration turns
-  on the kit's density rules, so density is not checked.
+  passed). The first whole run on that layout (top-14) passed every check
+  but two. `ir` failed only on a stale row of run top-8 in
+  `signoff/pending` (the drop is now 0.72%), and `drc` had not finished.
+  Its main decks and the kit's extra decks 1, 2, 3 and 5 found nothing,
+  but extra decks 0 and 4 ran for over two hours on one thread each. The
+  top's configuration now leaves out the kit's extra rules, as a release
+  run does above 10,000 cells, and the command prints so on every run.
+- Neither level's configuration turns on the kit's density rules, so
+  density is not checked.
 
 The project's own checks all pass except flat timing, which is listed in
 `signoff/pending` with its figures. In the flat view three input ports
