@@ -55,8 +55,7 @@ kit's Liberty views at all three corners.
 Not signed off, because flat timing misses hold on three input ports.
 Both levels pass their own sign-off:
 
-- The partition is SIGNOFF PASS (run part-11, 28 checks passed, and again
-  in `make signoff`).
+- The partition is SIGNOFF PASS (run part-11, 28 checks passed).
 - The top is SIGNOFF PASS on the top-14 layout (run top-14b, 30 checks
   passed). The first whole run on that layout (top-14) passed every check
   but two. `ir` failed only on a stale row of run top-8 in
@@ -67,6 +66,14 @@ Both levels pass their own sign-off:
   run does above 10,000 cells, and the command prints so on every run.
 - Neither level's configuration turns on the kit's density rules, so
   density is not checked.
+- A last `make signoff` on the committed configuration gave SIGNOFF PASS
+  at both levels (29 and 31 checks, the record check counted), and its
+  netlist shift, BIST and four-state simulations passed, each also
+  rejecting its injected faults. The session ended while it ran flat
+  timing, so its IR, TopMetal2 and layout checks were not reached. Those
+  scripts had passed earlier in the session, run by hand with the same
+  commands on the same layouts, and the IR, TopMetal2 and layout
+  injections were last seen to fail in earlier passes.
 
 The project's own checks all pass except flat timing, which is listed in
 `signoff/pending` with its figures. In the flat view three input ports
