@@ -35,12 +35,14 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/layer_directions.tcl
 
-# The top's floorplan shapes the partition: four partitions in a row, their
-# channels and the strip above them make a 2:1 die. The strip carries every
-# net that runs across the top, under and over the deskew buffers, so it is
-# kept well above the buffers' height.
+# The die is locked at 3,802.56 x 1,901.28 um. Four partitions in a row
+# with their channels fill its width, and the strip above them takes what
+# their height leaves. The strip carries every net that runs across the
+# top, under and over the deskew buffers (219.77 um high). At 358 um it
+# failed global routing in run top-1, so it is kept above 400 um.
+export DIE_WIDTH = 3802.56
 export PARTITION_SPACING = 20
-export TOP_STRIP_HEIGHT = 520
+export TOP_STRIP_MIN_HEIGHT = 400
 
 # PLACEMENT
 # The library allows 2.5 ns of slew and 0.3 pF, far more than a path at

@@ -18,7 +18,7 @@ set failures 0
 # LIMITS
 # The band around the utilization target is ours.
 set utilization_target 52.0
-set utilization_band 5.0
+set utilization_band 1.0
 set channel_limit 30.0
 set chain_count 4
 set hold_area_limit 10.0
@@ -107,6 +107,30 @@ if { $free_area <= 0.0 } {
 } else {
   puts [format "Utilization: %.1f%% (%d cells, %.0f um2, in %.0f um2 of core less %.0f um2 of macros; no target at the top)" \
     [expr {100.0 * $cell_area / $free_area}] $cell_count $cell_area $free_area $macro_area]
+
+  # Top strip density, for the record
+  set strip_bottom [$core yMin]
+  set strip_macros 0.0
+  foreach inst $macros {
+    if { [[$inst getMaster] getName] eq "prml_part" } {
+      set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  foreach inst $macros {
+    if { [[$inst getBBox] yMin] >= $strip_bottom } {
+      set strip_macros [expr {$strip_macros + [area_um2 [$inst getBBox]]}]
+    }
+  }
+  set strip_cells 0.0
+  foreach inst [$block getInsts] {
+    if { [is_standard_cell [$inst getMaster]] && [[$inst getBBox] yMin] >= $strip_bottom } {
+      set strip_cells [expr {$strip_cells + [master_area [$inst getMaster]]}]
+    }
+  }
+  set strip_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - $strip_bottom}]]}]
+  puts [format "Top strip: %.2f um high, %.0f um2 of cells in %.0f um2 less %.0f um2 of macros, density %.1f%% (no target)" \
+    [um [expr {[$core yMax] - $strip_bottom}]] $strip_cells $strip_area $strip_macros \
+    [expr {100.0 * $strip_cells / ($strip_area - $strip_macros)}]]
 }
 
 # CHANNELS

@@ -18,7 +18,9 @@ export CORNERS = slow fast
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/prml_part/core_size.tcl
 export PARTITION_UTILIZATION = 52
-export CELL_AREA_GROWTH = 1.15
+# The placed cell area grew 1.226 times from the synthesized netlist with
+# scan flops to the final layout of run part-11 (447,676 to 548,744 um2).
+export CELL_AREA_GROWTH = 1.226
 export SURVIVOR_SIDE_GAP = 40
 export FOOTPRINT_TCL = $(FLOW_DIR)/prml_part/floorplan.tcl
 export MACRO_ROW_HALO = 10

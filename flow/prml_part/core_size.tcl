@@ -35,33 +35,23 @@ foreach inst [$block getInsts] {
 set placed_area [expr {($cell_area + $scan_area) * $::env(CELL_AREA_GROWTH)}]
 set core_area [expr {$placed_area / ($::env(PARTITION_UTILIZATION) / 100.0) + $macro_area}]
 
-# Four partitions side by side under the top strip make a 2:1 die, which
-# fixes the partition's width for its area. The survivor memories set the
-# least width.
+# Four partitions side by side under the top strip fill the die's locked
+# width, so the partition takes its width from the die and its height from
+# its area. The strip above them keeps the rest of the 2:1 die.
 set margin_x 10.56
 set margin_y 7.56
-proc die_excess { width } {
-  upvar core_area core_area margin_x margin_x margin_y margin_y
-  set height [expr {$core_area / $width}]
-  set top_width [expr {4 * ($width + 2 * $margin_x) + 3 * $::env(PARTITION_SPACING)}]
-  set top_height [expr {$height + 2 * $margin_y + $::env(TOP_STRIP_HEIGHT)}]
-  return [expr {$top_width - 2 * $top_height}]
-}
-set low 100.0
-set high 5000.0
-while { $high - $low > 0.1 } {
-  set middle [expr {($low + $high) / 2}]
-  if { [die_excess $middle] > 0 } {
-    set high $middle
-  } else {
-    set low $middle
-  }
-}
+set partition_width [expr {($::env(DIE_WIDTH) - 2 * $margin_x - 3 * $::env(PARTITION_SPACING)) / 4}]
+set core_width [expr {floor(($partition_width - 2 * $margin_x) / 0.48) * 0.48}]
 set survivor [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set least_width [expr {[$survivor getWidth] / double($dbu) + 2 * $::env(SURVIVOR_SIDE_GAP)}]
-set core_width [expr {max($low, $least_width)}]
-set core_width [expr {ceil($core_width / 0.48) * 0.48}]
+if { $core_width < $least_width } {
+  error [format "Core size: %.2f um is narrower than the survivor memories need (%.2f um)" $core_width $least_width]
+}
 set core_height [expr {ceil($core_area / $core_width / 3.78) * 3.78}]
+set strip_height [expr {$::env(DIE_WIDTH) / 2 - 4 * $margin_y - $core_height}]
+if { $strip_height < $::env(TOP_STRIP_MIN_HEIGHT) } {
+  error [format "Core size: the top strip would be %.2f um high, under %s um" $strip_height $::env(TOP_STRIP_MIN_HEIGHT)]
+}
 
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -71,5 +61,5 @@ set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {$core_width + 2 * $margin_x}]
 puts [format "Core size: cells %.0f um2 without buffers, %d flops adding %.0f um2 as scan flops" \
   $cell_area $flops $scan_area]
 puts [format "Core size: %.0f um2 expected when placed and repaired, macros %.0f um2" $placed_area $macro_area]
-puts [format "Core size: %.2f x %.2f um at %s%%, die %s" $core_width $core_height \
-  $::env(PARTITION_UTILIZATION) $::env(DIE_AREA)]
+puts [format "Core size: %.2f x %.2f um at %s%%, die %s, top strip %.2f um" $core_width $core_height \
+  $::env(PARTITION_UTILIZATION) $::env(DIE_AREA) $strip_height]
