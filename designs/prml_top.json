@@ -55,6 +55,7 @@
       "+test=reset_fabric",
       "+test=reset_min",
       "+test=bist",
+      "+test=bist_fault +memory_fault=part[2].u_part.survivor1,165,21,1",
       "+test=scan"
     ]
   },

@@ -98,9 +98,11 @@ lib = { slow = "$results/prml_part/base/prml_part_slow.lib", typical = "$results
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
