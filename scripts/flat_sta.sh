@@ -1,18 +1,19 @@
 #!/bin/bash
 set -u
 
-inject=0
-if [ "${1:-}" = "--inject" ]; then
-  inject=1
-  shift
-fi
+inject=none
+case "${1:-}" in
+  --inject) inject=derate; shift ;;
+  --inject-endpoint) inject=endpoint; shift ;;
+esac
 if [ $# -ne 1 ]; then
-  echo "usage: $0 [--inject] REPORT_DIR" >&2
+  echo "usage: $0 [--inject | --inject-endpoint] REPORT_DIR" >&2
   exit 2
 fi
 reports=$1
 root=$(pwd)
 script=$root/scripts/flat_sta.tcl
+allowed=$root/scripts/flat_unconstrained.tsv
 jobs=${FLAT_JOBS:-1}
 
 fail() {
@@ -21,9 +22,10 @@ fail() {
 }
 command -v sta > /dev/null || fail "no sta"
 [ -f "$root/sdc/prml_top.sdc" ] || fail "no sdc/prml_top.sdc, run from the project root"
+[ -f "$allowed" ] || fail "no list of unconstrained endpoints $allowed"
 mkdir -p "$reports" || fail "cannot make $reports"
 reports=$(cd "$reports" && pwd)
-rm -f "$reports"/*.summary
+rm -f "$reports"/*.summary "$reports"/*.unconstrained "$reports"/*.entries
 
 # INPUTS
 # The sign-off run of a level holds its netlist and one SPEF per corner.
@@ -88,7 +90,8 @@ run() {
   PRML_MODE=$mode FLAT_CORNER=$corner FLAT_INJECT=$inject \
     FLAT_PART_NETLIST=$netlist_prml_part FLAT_TOP_NETLIST=$netlist_prml_top \
     FLAT_PART_SPEF=${!spef_part} FLAT_TOP_SPEF=${!spef_top} \
-    FLAT_REPORT=$reports/${mode}_$corner.rpt \
+    FLAT_REPORT=$reports/${mode}_$corner.rpt FLAT_ALLOWED=$allowed \
+    FLAT_UNCONSTRAINED=$reports/${mode}_$corner.unconstrained FLAT_ENTRIES=$reports/${mode}_$corner.entries \
     timeout 3600 sta -no_init -no_splash -threads 1 -exit "$script" > "$log" 2>&1
   local status=$?
   local summary
@@ -112,7 +115,7 @@ run() {
   echo "$summary" > "$reports/${mode}_$corner.summary"
 }
 export -f run
-export inject root script reports netlist_prml_part netlist_prml_top ${!spef_*}
+export inject root script allowed reports netlist_prml_part netlist_prml_top ${!spef_*}
 
 for corner in $corners; do
   for mode in func bist capture shift; do
@@ -126,12 +129,24 @@ for corner in $corners; do
     summary=$(cat "$reports/${mode}_$corner.summary" 2> /dev/null)
     summary=${summary:-"FLAT TIMING $mode $corner: ERROR no summary"}
     echo "$summary"
+    grep -E '^(Not listed|Entry on line)' "$reports/${mode}_$corner.log" 2> /dev/null | head -5 | sed 's/^/  /'
     [[ "$summary" == *": PASS" ]] || failed=$((failed + 1))
   done
 done
 
-if [ $failed -ne 0 ]; then
-  echo "FLAT TIMING FAIL: $failed of 8 sessions"
+# STALE ENTRIES
+# An entry that no session needs fails, so that the list names only what is
+# unconstrained today.
+stale=0
+if [ "$(ls "$reports"/*.entries 2> /dev/null | wc -l)" -eq 8 ]; then
+  for number in $(cat "$reports"/*.entries | awk '{ sum[$1] += $2 } END { for (n in sum) if (sum[n] == 0) print n }' | sort -n); do
+    echo "Entry on line $number of ${allowed#$root/} matches no endpoint in any session"
+    stale=$((stale + 1))
+  done
+fi
+
+if [ $failed -ne 0 ] || [ $stale -ne 0 ]; then
+  echo "FLAT TIMING FAIL: $failed of 8 sessions, $stale stale list entries"
   exit 1
 fi
 echo "FLAT TIMING PASS"

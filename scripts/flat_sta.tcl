@@ -98,12 +98,17 @@ sta::set_gated_clk_checks_enabled 1
 # once its parasitics are read again.
 read_all_parasitics
 
-# BAD INPUT
-# Data cells three times slower for setup and ten times faster for hold.
-if { $::env(FLAT_INJECT) eq "1" } {
+# BAD INPUTS
+# Data cells three times slower for setup and ten times faster for hold, or
+# a pin register with its clock held, which leaves its D input unconstrained.
+if { $::env(FLAT_INJECT) eq "derate" } {
   set_timing_derate -data -cell_delay -late 3.0
   set_timing_derate -data -cell_delay -early 0.1
   puts "Injected: data cell delays derated 3.0 late and 0.1 early"
+} elseif { $::env(FLAT_INJECT) eq "endpoint" } {
+  set injected [get_pins {fe_sample_q[0]$_DFF_P_/CLK}]
+  set_case_analysis 0 $injected
+  puts "Injected: [get_full_name $injected] held at 0"
 }
 
 # ANNOTATION
@@ -162,11 +167,95 @@ report_tns -min -digits 3 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $report
-check_setup -verbose -unconstrained_endpoints >> $report
 
-set file [open $report r]
+# UNCONSTRAINED ENDPOINTS
+# Every endpoint without a timed path must match an entry of the list for
+# this mode. In a pattern, * stands for a decimal index and nothing else.
+with_output_to_variable check { check_setup -verbose -unconstrained_endpoints }
+set file [open $report a]
+puts $file $check
+close $file
+
+set endpoints {}
 set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} [read $file] -> unconstrained
+foreach line [split $check "\n"] {
+  if { [regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> unconstrained] } {
+    continue
+  }
+  if { [regexp {^  (\S+)$} $line -> name] } {
+    lappend endpoints $name
+  } elseif { [string trim $line] ne "" } {
+    error "unparsed check_setup line: $line"
+  }
+}
+if { [llength $endpoints] != $unconstrained } {
+  error "check_setup counts $unconstrained unconstrained endpoints and lists [llength $endpoints]"
+}
+
+set file [open [require $::env(FLAT_ALLOWED)] r]
+set entries {}
+set number 0
+while { [gets $file line] >= 0 } {
+  incr number
+  if { $number == 1 } {
+    if { $line ne "modes\tendpoint\tmost\treason" } {
+      error "$::env(FLAT_ALLOWED) line 1 is not the header modes, endpoint, most, reason"
+    }
+    continue
+  }
+  set fields [split $line "\t"]
+  lassign $fields modes pattern most reason
+  set known [expr {[llength [split $modes ,]] > 0}]
+  foreach listed [split $modes ,] {
+    if { $listed ni {func bist capture shift} } {
+      set known 0
+    }
+  }
+  if { [llength $fields] != 4 || !$known || ![regexp {^[1-9]\d*$} $most] || [regexp -all {\S+} $reason] < 5 } {
+    error "$::env(FLAT_ALLOWED) line $number is not modes, endpoint, at most how many, reason: $line"
+  }
+  set expression "^[string map {\\* {[0-9]+}} [regsub -all {[][\\$.^(){}|+?*]} $pattern {\\&}]]\$"
+  lappend entries [list $number [split $modes ,] $expression $most]
+}
+close $file
+
+# Each endpoint goes to the report folder with the list line that takes it.
+set matched [dict create]
+set unlisted {}
+set file [open $::env(FLAT_UNCONSTRAINED) w]
+foreach name $endpoints {
+  set found "not listed"
+  foreach entry $entries {
+    lassign $entry number modes expression most
+    if { $mode in $modes && [regexp $expression $name] } {
+      dict incr matched $number
+      set found "line $number"
+      break
+    }
+  }
+  if { $found eq "not listed" } {
+    lappend unlisted $name
+  }
+  puts $file "$name\t$found"
+}
+close $file
+foreach name [lrange $unlisted 0 19] {
+  puts "Not listed: $name"
+}
+
+set over 0
+set file [open $::env(FLAT_ENTRIES) w]
+foreach entry $entries {
+  lassign $entry number modes expression most
+  if { $mode in $modes } {
+    set count [expr {[dict exists $matched $number] ? [dict get $matched $number] : 0}]
+    puts $file "$number $count"
+    if { $count > $most } {
+      puts "Entry on line $number matches $count endpoints, at most $most"
+      incr over [expr {$count - $most}]
+    }
+  }
+}
 close $file
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -181,8 +270,11 @@ foreach slack [list $setup $hold] {
     set verdict FAIL
   }
 }
-puts [format "FLAT TIMING %s %s: setup %.3f ns, TNS %.3f ns, hold %.3f ns, TNS %.3f ns, unconstrained endpoints %d: %s" \
-  $mode $corner $setup $setup_tns $hold $hold_tns $unconstrained $verdict]
+if { [llength $unlisted] + $over > 0 } {
+  set verdict FAIL
+}
+puts [format "FLAT TIMING %s %s: setup %.3f ns, TNS %.3f ns, hold %.3f ns, TNS %.3f ns, unconstrained endpoints %d, not listed %d: %s" \
+  $mode $corner $setup $setup_tns $hold $hold_tns $unconstrained [expr {[llength $unlisted] + $over}] $verdict]
 if { $verdict ne "PASS" } {
   exit 1
 }

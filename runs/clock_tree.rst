@@ -1,0 +1,152 @@
+Clock skew and insertion delay
+==============================
+
+In the partition ``clk`` feeds one tree for the flops and one for the
+memories and clock gates. In the top every tree starts at a clock mux, and
+each partition's trees continue the top's from its ``clk`` pin. We measured
+both levels on the netlists and SPEF files of the sign-off runs part-11 and
+top-14b with ``scripts/clock_tree.sh``. The partition is read alone with its
+own constraints. The top is read flat (the top netlist with the four
+partitions, each partition's SPEF read by ``-path``), as the flat timing
+script reads it, because the sign-off command sees only one level's
+registers. Every session sources the project's SDC with ``PRML_MODE`` set,
+propagates the clocks and reads the parasitics at the slow or the fast
+corner.
+
+A register's insertion delay is the latency of its active clock edge,
+midway between the earliest early and the latest late arrival, so that the
+5% derates cancel. This is the figure whose mean the port budgets count
+from. The skew is the largest less the smallest insertion delay of a clock's
+flops. The memories' clock pins are given apart, since they are balanced
+on trees of their own. The pin registers are the flops that
+``fe_sample``, ``servo_bin``, ``servo_valid`` and ``fmt_ready`` reach with
+no register between: 79 input registers of the samples and the servo
+report, and 17 flops behind ``fmt_ready``.
+
+Partition
+---------
+
+The partition has one clock, ``clk``, and the same tree in every mode, so
+all four modes give the same figures (run part-11).
+
+======  =====  =========  ========  =========  ========  =========
+corner  group  registers  min (ns)  mean (ns)  max (ns)  skew (ns)
+======  =====  =========  ========  =========  ========  =========
+slow    flops  3,806      1.569     1.699      1.918     0.349
+slow    SRAM   5 pins     1.703     1.890      2.113     0.410
+fast    flops  3,806      0.679     0.750      0.893     0.214
+fast    SRAM   5 pins     0.737     0.838      0.921     0.184
+======  =====  =========  ========  =========  ========  =========
+
+The mean and the skew of the flops agree with the sign-off's own figures
+for run part-11 (``clock_latency_ns`` 1.699, ``clock_skew_ns`` 0.349).
+
+Top, flat view
+--------------
+
+In func and bist (identical figures, runs part-11 and top-14b), in ns:
+
+===========  ===============  =========  =============  =============  =============  =============
+clock        registers        count      min            mean           max            skew
+                                         slow / fast    slow / fast    slow / fast    slow / fast
+===========  ===============  =========  =============  =============  =============  =============
+clk_sample   all              18,875     3.374 / 1.503  3.773 / 1.681  4.693 / 2.034  1.319 / 0.530
+clk_sample   top's own        3,651      3.609 / 1.597  4.233 / 1.845  4.693 / 2.034  1.084 / 0.437
+clk_sample   partition 0      3,806      3.374 / 1.503  3.511 / 1.576  3.732 / 1.719  0.358 / 0.216
+clk_sample   partition 1      3,806      3.635 / 1.607  3.772 / 1.679  3.993 / 1.823  0.358 / 0.216
+clk_sample   partition 2      3,806      3.544 / 1.577  3.680 / 1.649  3.901 / 1.792  0.358 / 0.216
+clk_sample   partition 3      3,806      3.550 / 1.589  3.687 / 1.662  3.907 / 1.806  0.357 / 0.217
+clk_sample   pin registers    96         4.015 / 1.758  4.141 / 1.816  4.631 / 2.020  0.616 / 0.262
+clk_sample   SRAM pins        24         3.508 / 1.561  3.882 / 1.735  4.179 / 1.849  0.672 / 0.288
+clk_fabric   top's own        110        1.301 / 0.543  1.321 / 0.552  1.335 / 0.559  0.034 / 0.017
+===========  ===============  =========  =============  =============  =============  =============
+
+In capture and shift (identical figures), in ns. Each partition domain
+also clocks that partition's four bypass registers in the top:
+
+===========  ===============  =========  =============  =============  =============  =============
+clock        registers        count      min            mean           max            skew
+                                         slow / fast    slow / fast    slow / fast    slow / fast
+===========  ===============  =========  =============  =============  =============  =============
+clk_scan     top's own        12         0.416 / 0.172  0.419 / 0.174  0.428 / 0.178  0.012 / 0.006
+scan_top     top's own        3,745      4.054 / 1.700  4.279 / 1.801  4.732 / 1.988  0.678 / 0.288
+scan_top     pin registers    96         4.054 / 1.713  4.181 / 1.770  4.670 / 1.974  0.616 / 0.262
+scan_part0   all              3,810      4.542 / 1.956  4.679 / 2.028  4.900 / 2.172  0.358 / 0.216
+scan_part0   bypass           4          4.777 / 2.049  4.778 / 2.050  4.778 / 2.050  0.001 / 0.001
+scan_part1   all              3,810      4.081 / 1.749  4.218 / 1.822  4.645 / 1.985  0.565 / 0.236
+scan_part1   bypass           4          4.643 / 1.983  4.644 / 1.984  4.645 / 1.985  0.002 / 0.001
+scan_part2   all              3,810      3.400 / 1.463  3.537 / 1.535  3.844 / 1.678  0.444 / 0.216
+scan_part2   bypass           4          3.842 / 1.647  3.843 / 1.648  3.844 / 1.648  0.002 / 0.001
+scan_part3   all              3,810      3.058 / 1.298  3.195 / 1.372  3.625 / 1.541  0.567 / 0.242
+scan_part3   bypass           4          3.624 / 1.540  3.624 / 1.540  3.625 / 1.541  0.001 / 0.001
+===========  ===============  =========  =============  =============  =============  =============
+
+The top's own means agree with the top's sign-off (run top-14b: 4.233 ns
+for ``clk_sample`` and 1.321 ns for ``clk_fabric`` at slow, 4.279 ns for
+``scan_top``). For a partition domain the sign-off sees only the bypass
+registers, and its 4.778 ns for ``scan_part0`` at slow lies 0.10 ns after
+the mean of the partition's own 3,806 flops.
+
+Sample input hold
+-----------------
+
+In the flat view the sample clock's mean lies at 1.681 ns at the fast
+corner, pulled early by the partitions' flops (1.576 to 1.679 ns), while
+the top's own flops average 1.845 ns. The pin registers average 1.816 ns
+and reach 2.020 ns. The budgets of the sample inputs take the register
+nearest the mean as their reference pin, so the flat hold check of
+``servo_bin[5]`` reads::
+
+     1.596    1.596   clock network delay (propagated)
+     0.000    1.596 v input external delay
+    ...
+     1.888    1.888   clock network delay (propagated)
+    -0.051   slack (VIOLATED)
+
+The 0.292 ns between the two clocks has two parts. Our script measures
+the pin register ``servo_bin_q[5]`` at 1.798 ns and the reference, a flop
+of partition 1's LMS, at 1.681 ns, so the register lies 0.117 ns after the
+reference. The report's times are these with the late and the early
+derate, which add 0.175 ns more. The early 0.95 applies to the whole of
+the reference's clock path and the late 1.05 to the whole of the pin
+register's, and the reference's path enters as an input delay, which
+earns no common-path credit. A pin register therefore needs hold margin
+for its own offset from the flat mean (up to 0.339 ns) plus about 5% of
+both insertion delays. The top's own sign-off counts from its own mean of
+1.845 ns, after the pin registers' 1.816 ns, and it passes.
+
+Partition setup
+---------------
+
+The five worst setup paths at slow in func (``setup.rpt`` of run part-11)
+all start at ``detector[1].channel_unit.acs.add_compare_select[7].metric[2]``
+and end in the best-state tree of channel 1. Their capture registers are
+clocked later than the launch register, so the skew adds margin rather
+than costing it:
+
+==================  ======  ===========  ============  ======  =========  =========
+endpoint            slack   launch (ns)  capture (ns)  CRPR    skew term  nominal
+                    (ns)    late         early                 (ns)       skew (ns)
+==================  ======  ===========  ============  ======  =========  =========
+high_metric[4]      0.043   1.810        1.789         0.101   +0.080     +0.160
+high_metric[0]      0.065   1.810        1.788         0.101   +0.080     +0.159
+high_metric[6]      0.073   1.810        1.790         0.101   +0.081     +0.161
+high_state[0]       0.077   1.810        1.784         0.101   +0.075     +0.155
+high_metric[7]      0.080   1.810        1.778         0.077   +0.045     +0.148
+==================  ======  ===========  ============  ======  =========  =========
+
+The skew term is the capture arrival less the launch arrival plus the
+reconvergence credit, as the timer counts it. The nominal skew takes the
+derates out (launch over 1.05, capture over 0.95). The tree clocks the
+best-state registers about 0.16 ns after the metric register, and the
+derates on the six buffers of each branch below the common point take back
+half of that. With equal clock arrivals the worst path would miss by about
+0.036 ns.
+
+Not measured
+------------
+
+The typical corner and the clock slew were not measured. The partition's
+own figures come from the partition alone, with its ``clk`` port driven as
+its constraints say. In the flat view each copy is driven by its clock mux
+instead, and its skew reads 0.358 ns at slow against 0.349 ns alone.
