@@ -100,13 +100,13 @@ $(STAMPS)/part-abstract: $(PART_ABSTRACT_IN) FORCE
 # TOP
 TOP_RTL := $(wildcard rtl/top/*.v) $(PART_RTL)
 TOP_SYNTH_IN := $(TOP_RTL) sdc/prml_top.sdc flow/prml_top/config.mk $(SYNTH_FLOW)
-TOP_FLOORPLAN_IN := $(STAMPS)/top-synth $(STAMPS)/part-abstract flow/prml_top/config.mk \
+TOP_FLOORPLAN_IN := $(STAMPS)/top-synth $(STAMPS)/part-abstract flow/prml_top/config.mk flow/prml_top/fastroute.tcl \
   flow/prml_top/die_size.tcl flow/prml_top/floorplan.tcl flow/prml_top/pdn.tcl \
   flow/prml_top/supply_pins.tcl $(FLOORPLAN_FLOW)
 TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/read_registers.tcl $(PLACE_FLOW)
 TOP_CTS_IN := $(STAMPS)/top-place flow/prml_top/config.mk sdc/prml_top.sdc flow/test_hold.tcl \
   flow/prml_top/pre_cts.tcl flow/prml_top/post_cts.tcl flow/prml_top/test_clocks.tcl $(CTS_FLOW)
-TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/partition_antennas.tcl $(ROUTE_FLOW)
+TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/fastroute.tcl flow/prml_top/partition_antennas.tcl $(ROUTE_FLOW)
 TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl
 TOP_FINAL_IN := $(STAMPS)/top-eco flow/prml_top/config.mk
 
@@ -177,25 +177,8 @@ $(STAMPS)/top-abstract: $(TOP_ABSTRACT_IN) FORCE
 part: $(STAMPS)/part-final
 top: $(STAMPS)/top-final
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pin order and
-# chain description of each level.
-HANDOFF := build/handoff
+include flow/handoff.mk
 
-handoff: $(STAMPS)/part-abstract $(STAMPS)/top-abstract scripts/write_pins.tcl
-	@for level in prml_part prml_top; do \
-	  from=$(RESULTS)/$$level/base; to=$(HANDOFF)/$$level; \
-	  mkdir -p $$to && \
-	  cp $$from/6_final.gds $$to/$$level.gds && \
-	  cp $$from/6_final.v $$to/$$level.v && \
-	  cp $$from/6_final.spef $$to/$$level.spef && \
-	  cp $$from/$$level.lef $$from/$$level.chains $$to/ && \
-	  for corner in slow typ fast; do cp $$from/$${level}_$$corner.lib $$to/ || exit 1; done && \
-	  cp sdc/$$level.sdc $$to/ && \
-	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk run RUN_SCRIPT=$(CURDIR)/scripts/write_pins.tcl \
-	    RUN_LOG_NAME_STEM=pins PINS_OUT=$(CURDIR)/$$to/$$level.pins || exit 1; \
-	done
-	@ls -l $(HANDOFF)/*
 place: $(STAMPS)/part-place $(STAMPS)/top-place
 abstract: $(STAMPS)/part-abstract
 
@@ -228,6 +211,9 @@ signoff: all
 	@$(call rejects,xcheck_reset,scripts/netlist_sim.sh xcheck --inject reset,^NETLIST SIM FAIL)
 	@$(call own,flat,env FLAT_JOBS=3 scripts/flat_sta.sh $(OWN)/flat)
 	@$(call rejects,flat_bad,env FLAT_JOBS=3 scripts/flat_sta.sh --inject $(OWN)/flat_bad,^FLAT TIMING FAIL)
+	@$(call rejects,flat_endpoint,env FLAT_JOBS=3 scripts/flat_sta.sh --inject-endpoint $(OWN)/flat_endpoint,^  Not listed: )
+	@$(call own,clock_tree,env CLOCK_JOBS=3 scripts/clock_tree.sh $(OWN)/clock_tree)
+	@$(call rejects,clock_tree_bad,env CLOCK_JOBS=3 scripts/clock_tree.sh --inject $(OWN)/clock_tree_bad,^CLOCK TREE FAIL: .*missing file)
 	@for level in prml_part prml_top; do \
 	  odb=$(SIGNOFF_OUT)/$$level/layout/final.odb; \
 	  $(call own,ir_$${level}_func,scripts/ir_drop.sh $$level func $$odb $(OWN)/ir $(SIGNOFF_OUT)/$$level/power/instances.tsv); \
@@ -264,6 +250,10 @@ $(BUILD)/prml_%_congestion.log: $(STAMPS)/%-place scripts/placed_congestion.tcl
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/placed_congestion.tcl RUN_LOG_NAME_STEM=placed_congestion \
 	  CONGESTION_REPORT=$(CURDIR)/$(BUILD)/prml_$*_congestion > $@
+
+# The README's picture of the routed die
+runs/prml_top_die.png: $(STAMPS)/top-final scripts/die_picture.py
+	klayout -zz -r scripts/die_picture.py -rd gds=$(RESULTS)/prml_top/base/6_final.gds -rd png=$(CURDIR)/$@
 
 runs/prml_%_placed.png: $(STAMPS)/%-place scripts/layout_picture.py
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk run \

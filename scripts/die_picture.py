@@ -1,0 +1,68 @@
+import pya
+
+# Die outline, partitions, SRAMs and the TopMetal2 straps, redrawn as boxes
+# in a layout of their own, so that no cell inside a partition or an SRAM
+# is drawn.
+source = pya.Layout()
+source.read(gds)
+top = source.top_cell()
+
+picture = pya.Layout()
+picture.dbu = source.dbu
+die = picture.create_cell(top.name)
+outline = picture.layer(1, 0)
+partitions = picture.layer(2, 0)
+memories = picture.layer(3, 0)
+straps = picture.layer(4, 0)
+
+die.shapes(outline).insert(top.bbox())
+counts = {"partitions": 0, "memories": 0}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name == "prml_part":
+        die.shapes(partitions).insert(instance.bbox())
+        counts["partitions"] += 1
+        for inner in instance.cell.each_inst():
+            if inner.cell.name.endswith("_bm_bist"):
+                die.shapes(memories).insert(inner.bbox().transformed(instance.cplx_trans))
+                counts["memories"] += 1
+    elif name.endswith("_bm_bist"):
+        die.shapes(memories).insert(instance.bbox())
+        counts["memories"] += 1
+top_metal2 = source.layer(134, 0)
+die.shapes(straps).insert(top.shapes(top_metal2))
+if counts != {"partitions": 4, "memories": 14}:
+    raise RuntimeError(f"expected 4 partitions and 14 SRAMs in {gds}, found {counts}")
+
+view = pya.LayoutView()
+index = view.show_layout(picture, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.clear_layers()
+
+# Later layers are drawn over earlier ones. The straps cover the partitions
+# and the SRAMs as they do on the die, and the outlines are drawn again on
+# top of them.
+for layer, fill, frame, pattern, line in (
+        (partitions, 0xc6d9f1, 0xc6d9f1, 0, 1),
+        (memories, 0x385723, 0x385723, 0, 1),
+        (straps, 0xf4b183, 0xf4b183, 0, 1),
+        (partitions, 0xffffff, 0x1f3864, 1, 2),
+        (outline, 0xffffff, 0x000000, 1, 2)):
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{picture.get_info(layer).layer}/0@{index + 1}"
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    properties.transparent = True
+    properties.width = line
+    view.insert_layer(view.end_layers(), properties)
+
+box = die.dbbox()
+width = int(globals().get("width", 1000))
+view.zoom_box(box.enlarged(box.width() * 0.005))
+view.save_image(png, width, int(width * box.height() / box.width()))
+print(f"{png}: {counts['partitions']} partitions, {counts['memories']} SRAMs, "
+      f"{top.shapes(top_metal2).size()} TopMetal2 shapes")
