@@ -480,15 +480,17 @@ Routing
 
 Both levels route signals on Metal2 to Metal5. Global routing keeps back
 part of each layer for pin access and detailed routing (``flow/fastroute.tcl``):
-0.45 of Metal2 in the partition and 0.5 in the top, 0.4 of Metal3 and 0.1
-above. The partition's nets between the array and the traceback channel
+0.45 of Metal2 in the partition and 0.5 in the top, 0.4 of Metal3 in the
+partition and 0.2 in the top, and 0.1 above. Under the west deskew buffer
+the top's horizontal nets did not fit at 0.4 once the strip came down to
+442 um (record ``runs/prml_closure.rst``). The partition's nets between the array and the traceback channel
 pass the gaps beside the upper survivor memory, which set its Metal2 figure
 (record ``runs/prml_part_routing.rst``).
 
 A partition's abstract carries no antenna figures, so the top places an
 ``sg13g2_antennanp`` beside each partition input and beside each gate that
 a partition output drives, before global routing (701 diodes in run
-top-14). The filler is plain, since decap cells placed after routing broke
+top-14, 679 in run top-16). The filler is plain, since decap cells placed after routing broke
 spacing to the wires.
 
 The partition's setup is repaired once more on the routed database by an
@@ -543,13 +545,31 @@ come nearer, so the partition is built with ``CHANNELS = 3``. The block then
 detects 12 tracks at 12 bits per cycle, which the requirements accept. The
 top came out at about 10,800 cells at 12 tracks.
 
-The flow now derives the floorplan from each synthesis
-(``flow/prml_part/core_size.tcl`` and ``flow/prml_top/die_size.tcl``): the
-cell area without buffers, plus scan flops, plus 15% for the tree and
-repair, at 52% of the free core, with the macros on top, and four
-partitions with 30 um channels under a 515 um strip in a 2:1 die. Run
-part-4 gave a partition core of 909.60 x 1,357.02 um at 49.2% utilization
-after placement, and run top-4 a die of 3,804.48 x 1,902.24 um.
+The flow derives the floorplan from each synthesis
+(``flow/prml_part/core_size.tcl`` and ``flow/prml_top/die_size.tcl``). The
+die's width is locked at 3,802.56 um, so four partitions with 20 um
+channels and the top's margins of 10.56 um set the partition's width, and
+its core is 909.12 um wide. The free core holds the cell area without
+buffers, plus scan flops, grown 1.226 times for the tree, repair and ECO,
+at 52%, and the macros come on top. That gives the core's height, and the
+strip takes the rest of the 1,901.28 um die height, at least 400 um.
+
+=====================================  ====================================
+item                                   run part-12 and top-16
+=====================================  ====================================
+cells from synthesis, with scan flops  392,431 + 55,245 = 447,676 um2
+expected placed cells (x 1.226)        548,851 um2
+partition core                         548,851 / 0.52 + 242,022 um2, so
+                                       909.12 x 1,428.84 um
+partition outline                      930.24 x 1,443.96 um
+top strip                              1,901.28 - 4 x 7.56 - 1,428.84
+                                       = 442.20 um
+final cells, partition                 548,059 um2, 51.9% of the free core
+=====================================  ====================================
+
+The growth of 1.226 is that of run part-11, from its synthesis to its
+final layout. Run part-4 had been sized with 15% and reached 55.3% on the
+final layout (runs part-10 and part-11).
 
 
 RTL freeze
@@ -557,9 +577,7 @@ RTL freeze
 
 The RTL is frozen at commit ``77812d9``, the first RTL that went to GDS at
 both levels. Later RTL changes need a reason from a report, a review or a
-failing test. At 52% partition utilization the floorplan gives partitions
-of 930.24 x 1,372.14 um and a die of 3,802.56 x 1,901.28 um, 7.23 mm2, with
-a strip of 514.02 um and channels of 20 um (runs top-8 and top-14). The
-routed partition reached 55.3% (runs part-10 and part-11), since the
-tree, the repairs and the ECO added more than the 15% that the core allows
-for.
+failing test. The die outline is locked at 3,802.56 x 1,901.28 um,
+7.23 mm2. At 52% partition utilization on the final layout the floorplan
+gives partitions of 930.24 x 1,443.96 um under a strip of 442.20 um, with
+channels of 20 um (runs part-12 and top-16, see "Sizing").

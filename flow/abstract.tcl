@@ -28,3 +28,20 @@ if { $out eq "" } {
 }
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $out/$name.lef
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# The block's port budgets count from the mean clock arrival of all its
+# registers, the partitions' among them, which the top's session cannot see
+# through the views. Each clock's register count and mean arrival go beside
+# the view for the top's hold repair.
+if { $stage eq "6_final" } {
+  set arrivals [open $out/${name}_$corner.clock w]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] clock_name registers means
+    if { [dict size $registers] == 0 } {
+      continue
+    }
+    puts $arrivals [list $clock_name [dict size $registers] [mean_clock_arrival $clock_name]]
+  }
+  close $arrivals
+}

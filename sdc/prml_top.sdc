@@ -127,15 +127,22 @@ if {!$test} {
     set sample [at_mean_arrival clk_sample]
     set fabric [at_mean_arrival clk_fabric]
 
+    # The flow repairs hold at the sample inputs against the whole block's
+    # mean clock arrival, which its tree step finds earlier than the top's.
+    set sample_hold 0.0
+    if {$flow && [info exists ::sample_hold_offset]} {
+        set sample_hold [expr {-$::sample_hold_offset}]
+    }
+
     # Front end and servo
     set_input_delay {*}$sample -max 3.7 [get_ports {fe_sample* fe_dropout*}]
-    set_input_delay {*}$sample -min 0.0 [get_ports {fe_sample* fe_dropout*}]
+    set_input_delay {*}$sample -min $sample_hold [get_ports {fe_sample* fe_dropout*}]
     set_input_delay {*}$sample -max 4.6 [get_ports {servo_bin* servo_valid}]
-    set_input_delay {*}$sample -min 0.0 [get_ports {servo_bin* servo_valid}]
+    set_input_delay {*}$sample -min $sample_hold [get_ports {servo_bin* servo_valid}]
 
     # Formatter
     set_input_delay {*}$sample -max 4.2 [get_ports fmt_ready]
-    set_input_delay {*}$sample -min 0.0 [get_ports fmt_ready]
+    set_input_delay {*}$sample -min $sample_hold [get_ports fmt_ready]
     set_output_delay {*}$sample -max 4.2 [get_ports {fmt_data* fmt_erasure* fmt_channel* fmt_valid}]
     set_output_delay {*}$sample -min 0.0 [get_ports {fmt_data* fmt_erasure* fmt_channel* fmt_valid}]
 

@@ -18,6 +18,7 @@ export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(
   $(PARTITION_DIR)/prml_part_slow.lib
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_libs,$(MACROS),fast_1p32V_m55C) \
   $(PARTITION_DIR)/prml_part_fast.lib
+export PARTITION_CLOCKS = $(PARTITION_DIR)/prml_part_slow.clock $(PARTITION_DIR)/prml_part_fast.clock
 export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_libs,$(MACROS),typ_1p20V_25C) \
   $(PARTITION_DIR)/prml_part_typ.lib
 # Synthesis reads the partition's RTL as a black box, but elaborates every
@@ -45,6 +46,7 @@ export TEST_HOLD_MODES = shift capture
 export TEST_CLOCKS_TCL = $(FLOW_DIR)/prml_top/test_clocks.tcl
 
 # ROUTING
+export FASTROUTE_TCL = $(FLOW_DIR)/prml_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/prml_top/partition_antennas.tcl
 
 # SCAN

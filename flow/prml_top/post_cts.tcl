@@ -89,17 +89,144 @@ foreach name $macros {
     $name $level $leaf $arrival $earliest]
 }
 
-# Tree buffers that fed only the deskew buffers now drive nothing.
+# PORT REGISTER CLOCKS
+# The port budgets count from the mean clock arrival, and a port register
+# may lie at most 0.5 ns from it. In run top-16 the tree fed the leaf of
+# the fmt_channel and fmt_valid registers, between the deskew buffers,
+# from a branch east of buffer 1, and the clock nets' repair strung seven
+# buffers around the buffer: 5.51 ns against a mean of 4.1 ns at the slow
+# corner. A leaf whose port registers arrive more than 0.25 ns after the
+# mean is fed instead from the nearest net of the same tree that brings
+# them near the mean. Port buffers stand between some ports and their
+# registers.
+proc port_registers { block } {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set direction [$bterm getIoType]
+    for { set level 0 } { $level < 4 && $net ne "NULL" } { incr level } {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] isBlock] || [$iterm isOutputSignal] != ($direction eq "OUTPUT") } {
+          continue
+        }
+        if { [$inst findITerm CLK] ne "NULL" } {
+          if { $inst ni $registers } {
+            lappend registers $inst
+          }
+        } elseif { [$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL" } {
+          set next [[$inst findITerm [expr {$direction eq "OUTPUT" ? "A" : "X"}]] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $registers
+}
+
+estimate_parasitics -placement
+set sample_registers {}
+set total 0.0
+foreach register [port_registers $block] {
+  set pin [get_pins "[$register getName]/CLK"]
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne "clk_sample" } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] || abs($arrival) > 1e3 } {
+    continue
+  }
+  lappend sample_registers [list $register $arrival]
+  set total [expr {$total + $arrival}]
+}
+set mean [expr {$total / [llength $sample_registers]}]
+set leaves {}
+foreach entry $sample_registers {
+  lassign $entry register arrival
+  set leaf [[$register findITerm CLK] getNet]
+  if { ![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $arrival } {
+    dict set leaves $leaf $arrival
+  }
+}
+proc tree_root { net } {
+  while { 1 } {
+    set driver [tree_driver $net]
+    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set retapped 0
+dict for {leaf arrival} $leaves {
+  if { $arrival <= $mean + 0.25 } {
+    continue
+  }
+  set late_driver [tree_driver $leaf]
+  set root [tree_root $leaf]
+  set leaf_delay [expr {$arrival - [pin_arrival $late_driver A]}]
+  lassign [[$late_driver findITerm X] getAvgXY] found late_x late_y
+  set tap ""
+  set distance 1e12
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || $net eq [[$late_driver findITerm A] getNet] ||
+         [llength [$net getITerms]] > 7 } {
+      continue
+    }
+    set driver [tree_driver $net]
+    if { $driver eq "" || $driver eq $late_driver || [$driver findITerm X] eq "NULL" ||
+         [tree_root $net] ne $root } {
+      continue
+    }
+    if { abs([pin_arrival $driver X] + $leaf_delay - $mean) > 0.25 } {
+      continue
+    }
+    lassign [[$driver findITerm X] getAvgXY] found x y
+    set gap [expr {abs($x - $late_x) + abs($y - $late_y)}]
+    if { $gap < $distance } {
+      set distance $gap
+      set tap $net
+    }
+  }
+  if { $tap eq "" } {
+    error "Port register clocks: no net of the tree of [$leaf getName] to feed it from"
+  }
+  set input [$late_driver findITerm A]
+  $input disconnect
+  $input connect $tap
+  incr retapped
+  puts [format "Port register clocks: %s fed from %s, %.0f um away (its registers at %.3f ns, mean %.3f ns)" \
+    [$late_driver getName] [$tap getName] [expr {$distance / double($dbu)}] $arrival $mean]
+}
+if { $retapped > 0 } {
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach entry $sample_registers {
+    set worst [expr {max($worst, [get_property [get_pins "[[lindex $entry 0] getName]/CLK"] arrival_max_rise] - $mean)}]
+  }
+  puts [format "Port register clocks: %d leaves fed again, latest port register now %.3f ns after the mean" \
+    $retapped $worst]
+}
+
+# Tree and wire buffers that fed only the deskew buffers or the leaves fed
+# again now drive nothing.
 set unloaded 0
 set removed 1
 while { $removed } {
   set removed 0
   foreach inst [$block getInsts] {
-    if { ![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]] } {
+    if { ![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]] &&
+         ![string match wire* [$inst getName]] || [$inst findITerm X] eq "NULL" } {
       continue
     }
     set out [[$inst findITerm X] getNet]
-    if { $out eq "NULL" || [llength [$out getITerms]] == 1 } {
+    if { $out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0) } {
       odb::dbInst_destroy $inst
       if { $out ne "NULL" } {
         odb::dbNet_destroy $out
@@ -109,7 +236,7 @@ while { $removed } {
     }
   }
 }
-puts "Deskew clocks: $unloaded tree buffers without loads removed"
+puts "Clock tree: $unloaded buffers without loads removed"
 
 # PORT BUFFERS
 # buffer_ports skips scan_phase, whose driver is constant under the flow's
@@ -127,6 +254,46 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net scan_phase \
 # lifted, and the constraints are read again below.
 unset_case_analysis [get_ports test_mode]
 repair_design
+
+# SAMPLE INPUT HOLD
+# The sample inputs' budgets count from the mean clock arrival of every
+# register in the block. In the top's own session the partitions' registers
+# are hidden in their views, so the mean is the top's alone, which the tree
+# puts later than the partitions' (0.16 ns at the fast corner in run top-14).
+# The flat mean is rebuilt here from the partitions' clock pins and the
+# register count and mean arrival that each view's session wrote, and hold
+# at the sample inputs is repaired against the earlier of the two.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set sample [sta::find_clock clk_sample]
+lassign [::clock_arrival::measure $sample] name top_registers top_means
+set partitions [get_cells -filter "ref_name == prml_part" *]
+set ::sample_hold_offset 0.0
+foreach file $::env(PARTITION_CLOCKS) {
+  set corner [lindex [split [file rootname [file tail $file]] _] end]
+  set stream [open $file]
+  set found [lsearch -inline -index 0 [split [string trim [read $stream]] \n] clk]
+  close $stream
+  if { $found eq "" || ![dict exists $top_means $corner] } {
+    error "Sample input hold: no clk arrival in $file, or no $corner corner in this session"
+  }
+  lassign $found clock_name partition_registers partition_mean
+  set count [dict size $top_registers]
+  set sum [expr {[dict get $top_means $corner] * $count}]
+  foreach partition $partitions {
+    set pin [sta::find_pin "[get_full_name $partition]/clk"]
+    set pin_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_sample $corner]
+    set sum [expr {$sum + $partition_registers * ($pin_arrival + [sta::time_ui_sta $partition_mean])}]
+    incr count $partition_registers
+  }
+  set top_mean [sta::time_sta_ui [dict get $top_means $corner]]
+  set block_mean [sta::time_sta_ui [expr {$sum / $count}]]
+  set ::sample_hold_offset [expr {max($::sample_hold_offset, $top_mean - $block_mean)}]
+  puts [format "Sample input hold: %s corner, top registers %.3f ns, whole block %.3f ns (%d registers)" \
+    $corner $top_mean $block_mean $count]
+}
+puts [format "Sample input hold: repaired %.3f ns beyond the budget" $::sample_hold_offset]
 
 global_connect
 source $::env(FLOW_DIR)/post_cts.tcl
