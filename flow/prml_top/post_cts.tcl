@@ -94,11 +94,12 @@ foreach name $macros {
 # may lie at most 0.5 ns from it. In run top-16 the tree fed the leaf of
 # the fmt_channel and fmt_valid registers, between the deskew buffers,
 # from a branch east of buffer 1, and the clock nets' repair strung seven
-# buffers around the buffer: 5.51 ns against a mean of 4.1 ns at the slow
-# corner. A leaf whose port registers arrive more than 0.25 ns after the
-# mean is fed instead from the nearest net of the same tree that brings
-# them near the mean. Port buffers stand between some ports and their
-# registers.
+# buffers around the buffer: 5.25 ns against a mean of 4.10 ns at the slow
+# corner. A port register more than 0.25 ns after the mean moves to the
+# nearest net of its tree that brings it near the mean. Its leaf's other
+# registers stay, since moving the whole leaf in run top-17 took the late
+# clock from paths that needed it. Port buffers stand between some ports
+# and their registers.
 proc port_registers { block } {
   set registers {}
   foreach bterm [$block getBTerms] {
@@ -128,6 +129,16 @@ proc port_registers { block } {
   return $registers
 }
 
+proc tree_root { net } {
+  while { 1 } {
+    set driver [tree_driver $net]
+    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 estimate_parasitics -placement
 set sample_registers {}
 set total 0.0
@@ -145,77 +156,58 @@ foreach register [port_registers $block] {
   set total [expr {$total + $arrival}]
 }
 set mean [expr {$total / [llength $sample_registers]}]
-set leaves {}
+
+set moved 0
 foreach entry $sample_registers {
   lassign $entry register arrival
-  set leaf [[$register findITerm CLK] getNet]
-  if { ![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $arrival } {
-    dict set leaves $leaf $arrival
-  }
-}
-proc tree_root { net } {
-  while { 1 } {
-    set driver [tree_driver $net]
-    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-set retapped 0
-dict for {leaf arrival} $leaves {
   if { $arrival <= $mean + 0.25 } {
     continue
   }
-  set late_driver [tree_driver $leaf]
+  set clock_pin [$register findITerm CLK]
+  set leaf [$clock_pin getNet]
   set root [tree_root $leaf]
-  set leaf_delay [expr {$arrival - [pin_arrival $late_driver A]}]
-  lassign [[$late_driver findITerm X] getAvgXY] found late_x late_y
+  set wire_delay [expr {$arrival - [pin_arrival [tree_driver $leaf] X]}]
+  lassign [$clock_pin getAvgXY] found register_x register_y
   set tap ""
   set distance 1e12
   foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" || $net eq [[$late_driver findITerm A] getNet] ||
-         [llength [$net getITerms]] > 7 } {
+    if { [$net getSigType] ne "CLOCK" || $net eq $leaf || [llength [$net getITerms]] > 7 } {
       continue
     }
     set driver [tree_driver $net]
-    if { $driver eq "" || $driver eq $late_driver || [$driver findITerm X] eq "NULL" ||
-         [tree_root $net] ne $root } {
+    if { $driver eq "" || [$driver findITerm X] eq "NULL" || [tree_root $net] ne $root } {
       continue
     }
-    if { abs([pin_arrival $driver X] + $leaf_delay - $mean) > 0.25 } {
+    if { abs([pin_arrival $driver X] + $wire_delay - $mean) > 0.25 } {
       continue
     }
     lassign [[$driver findITerm X] getAvgXY] found x y
-    set gap [expr {abs($x - $late_x) + abs($y - $late_y)}]
+    set gap [expr {abs($x - $register_x) + abs($y - $register_y)}]
     if { $gap < $distance } {
       set distance $gap
       set tap $net
     }
   }
   if { $tap eq "" } {
-    error "Port register clocks: no net of the tree of [$leaf getName] to feed it from"
+    error "Port register clocks: no net of the tree of [$register getName] brings it near the mean"
   }
-  set input [$late_driver findITerm A]
-  $input disconnect
-  $input connect $tap
-  incr retapped
-  puts [format "Port register clocks: %s fed from %s, %.0f um away (its registers at %.3f ns, mean %.3f ns)" \
-    [$late_driver getName] [$tap getName] [expr {$distance / double($dbu)}] $arrival $mean]
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  incr moved
+  puts [format "Port register clocks: %s moved to %s, %.0f um away (at %.3f ns, mean %.3f ns)" \
+    [$register getName] [$tap getName] [expr {$distance / double($dbu)}] $arrival $mean]
 }
-if { $retapped > 0 } {
+if { $moved > 0 } {
   estimate_parasitics -placement
   set worst 0.0
   foreach entry $sample_registers {
     set worst [expr {max($worst, [get_property [get_pins "[[lindex $entry 0] getName]/CLK"] arrival_max_rise] - $mean)}]
   }
-  puts [format "Port register clocks: %d leaves fed again, latest port register now %.3f ns after the mean" \
-    $retapped $worst]
+  puts [format "Port register clocks: %d registers moved, latest now %.3f ns after the mean" $moved $worst]
 }
 
-# Tree and wire buffers that fed only the deskew buffers or the leaves fed
-# again now drive nothing.
+# Tree and wire buffers that fed only the deskew buffers or the moved
+# registers now drive nothing.
 set unloaded 0
 set removed 1
 while { $removed } {
