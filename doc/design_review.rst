@@ -59,7 +59,7 @@ sign-off or netlist simulation shows it.
      - bench prml_top_tb scan, staggered shift simulation from power-up
        with ``test_mode`` rising and ``scan_en`` changed at every phase
        (``scripts/netlist_sim.sh shift`` on the final netlists of runs
-       part-11 and top-14)
+       part-13 and top-19)
      - passes: first phase 0 on edge 7, one domain per edge, ``scan_en``
        changed in each of the five phases, all four chains intact
    * - R4
@@ -95,9 +95,10 @@ sign-off or netlist simulation shows it.
        partition and 0.9% top (1.875% at 1.25 times).
      - signoff ir at both levels, our 1.25x IR scripts for the functional
        and the shift power (``scripts/ir_drop.sh``)
-     - passes: signoff ir 0.13% at the partition (run part-11) and 0.72%
-       at the top (run top-14); at 1.25 times, 0.17% and 0.90% for the
-       functional power and 0.16% and 0.88% for the shift power
+     - passes: signoff ir 0.15% at the partition (run part-13) and 0.70%
+       at the top (run top-19); at 1.25 times, 0.19% and 0.88% for the
+       functional power and 0.24% and 1.11% for the shift power (worst
+       rail, shares 0.75% and 1.125%)
    * - R7
      - The library has no enable flop, so 4,096 stored erasure flags with
        hold muxes and read selects take about 386,000 um2, more than the
@@ -107,8 +108,11 @@ sign-off or netlist simulation shows it.
      - Erasure intervals in the top (1,280 bits). The partition core is
        re-derived at about 1.01 mm2 and the die at about 3,330 x 1,665 um.
      - first synthesis cell counts, then the floorplan re-derived from them
-       in the plan
-     - counted; floorplan re-derived
+       in the plan; the partition's utilization on the final layout
+       (``scripts/check_layout.tcl``, 52% within one point)
+     - passes: 51.9% on the final layout of run part-13, with the core
+       sized from the growth of run part-11 (record
+       ``runs/prml_closure.rst``); run part-11 read 55.3%
    * - R8
      - Bin A to B at cycle 0 and back to A at cycle 9. The second switch
        reads bin A from the table before A's adapted taps are written back.
@@ -138,7 +142,7 @@ sign-off or netlist simulation shows it.
      - The five gates are ``sg13g2_lgcp_1``, which has no test override.
      - staggered shift simulation on the netlist (one domain per
        ``clk_scan`` edge), bench prml_top_tb scan
-     - passes on the final netlists of runs part-11 and top-14
+     - passes on the final netlists of runs part-13 and top-19
    * - R11
      - A synchronizer on ``rst_fabric_n`` keeps the slave in reset two
        cycles after the master while ``hreadyout`` is high, so a write in
@@ -185,7 +189,8 @@ sign-off or netlist simulation shows it.
      - The survivors lie flat, facing each other across a logic channel,
        with Metal5 straps across their supply pins.
      - signoff macros and grid at the partition
-     - passes in runs part-10 and part-11 (grid 7 of 7, macros 11 of 11)
+     - passes in runs part-10, part-11 and part-13 (grid 7 of 7, macros 11
+       of 11)
    * - R16
      - The 2P 512x32 read is 6.56 to 6.70 ns at the slow corner, about 6.9 ns
        with derate, not the 5.3 ns of the 256-word macros. It leaves about
@@ -196,8 +201,9 @@ sign-off or netlist simulation shows it.
        register's.
      - slow-corner setup at the top, with the deskew read path in a run
        record (``runs/prml_top_signoff.rst``)
-     - passes with 1.168 ns of slack at the slow corner in run top-14
-       (0.095 ns short in run top-8, record ``runs/prml_top_rebuild.rst``)
+     - passes with 1.284 ns of slack at the slow corner in run top-19
+       (1.168 ns in run top-14, 0.095 ns short in run top-8, records
+       ``runs/prml_top_rebuild.rst`` and ``runs/prml_closure.rst``)
    * - C1
      - An AHB write to the incoming bin between the switch read and the
        switch sample updates only the table. The switch loads the old word
@@ -237,8 +243,8 @@ sign-off or netlist simulation shows it.
        constrained at 24 ns and the enable at 16 ns.
      - capture and shift constraints timed by signoff at both levels,
        staggered shift simulation
-     - passes (slack in capture and shift at both levels, runs part-11
-       and top-14, and the shift simulation on their netlists)
+     - passes (slack in capture and shift at both levels, runs part-13
+       and top-19, and the shift simulation on their netlists)
    * - C5
      - The tester could not see the scan phase, so it could not place
        ``scan_in``, ``scan_en`` and ``scan_out`` in the frame.
@@ -247,4 +253,4 @@ sign-off or netlist simulation shows it.
        are specified against it.
      - bench prml_top_tb scan, staggered shift simulation
      - passes (bench, and the shift simulation on the netlists of runs
-       part-11 and top-14)
+       part-13 and top-19)

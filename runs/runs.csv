@@ -26,3 +26,7 @@ top-13,prml_top,sign-off,0.139,0.000,,0,,,channel strap at 5.1 um and 60 um taps
 part-11,prml_part,sign-off,0.043,0.000,0.052,0,0,548744,make and make signoff from an empty build folder on the scripts of top-13; figures equal part-10's; SIGNOFF PASS with 28 checks passed
 top-14,prml_top,sign-off,0.139,0.000,0.016,0,,484443,make and make signoff from an empty build folder on the scripts of top-13 (ECO from -0.237 ns as top-11); every sign-off check passes but ir (only its stale top-8 pending row; 0.72% VDD) and drc (main decks and extra decks 1 2 3 5 clean; extra decks 0 and 4 unfinished after two hours); own checks pass but flat timing (hold -0.051 ns on three input ports at fast once it read the flow's Liberty; -0.212 ns setup before)
 top-14b,prml_top,sign-off,0.139,0.000,0.016,0,0,484443,second whole sign-off run on the top-14 layout with the stale ir row gone and the kit's extra rules left out as at a release: SIGNOFF PASS with 30 checks passed
+part-12,prml_part,sign-off,0.814,0.000,0.054,0,0,548059,core sized from part-11's growth (1.226) inside the locked die width: 909.12 x 1428.84 um core and 51.9% on the final layout; SIGNOFF PASS with 28 checks passed (run with --record)
+top-15,prml_top,global route,,,,1152,,,442.20 um strip on the part-12 views; global routing did not converge (clock nets' non-default rules dropped one by one) and was stopped after 12 minutes; a study route with three extra iterations kept 195 gcells of Metal3 and 951 of Metal5 overflow under and over the west deskew buffer; with Metal3 derated 0.2 or 0.1 in place of 0.4 the same database routed with none
+top-16,prml_top,sign-off,0.211,0.000,0.055,0,0,480616,Metal3 derated 0.2 in the top and sample input hold repaired 0.179 ns against the whole block's mean; global route with no overflow; sign-off failed clocks (five fmt_channel and fmt_valid registers 1.15 ns after the mean behind seven wire buffers) and gatesim (the scan run's new capture-frame BIST started from shifted state); 28 checks passed (run with --record)
+top-17,prml_top,ECO,-0.377,-1.020,0.055,0,,,the late port registers' whole leaf fed from another net: the erasure flag registers on it lost their late clock and setup missed by 0.38 ns; the ECO's repair_timing crashed with signal 11
