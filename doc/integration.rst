@@ -8,11 +8,13 @@ strip above them. All 254 signal pins are on the north edge in Metal2, and
 the supplies enter at five TopMetal2 taps per rail on the south edge. The
 block covers every metal layer over its outline.
 
-The figures below name their run. Run part-11 is the partition, run top-14
-the top's layout and run top-14b the sign-off run on that layout. The
-hand-off views (``make handoff``) hold the GDS, LEF, Liberty at three
-corners, netlist, SPEF, constraints, pin list and chain description of both
-levels.
+The figures below name their run. Run part-12 is the partition and run
+top-18 the top, each signed off on its final layout (SIGNOFF PASS, with 28
+and 31 checks passed). Run top-18 built the top's clock tree, routing and
+ECO again on the placement of run top-16. The hand-off views
+(``make handoff``) hold the GDS, LEF, Liberty at three corners, netlist,
+SPEF, constraints, pin list and chain description of both levels (see
+"Hand-off views").
 
 Outline and placement
 ---------------------
@@ -21,27 +23,25 @@ The origin is the lower left corner of the outline, and the LEF gives
 ``SIZE 3802.56 BY 1901.28`` with ``FOREIGN prml_top 0 0``. The block was
 built and signed off in R0, with the pin edge north and the tap edge south.
 
-The die outline is locked. The partition height, and with it the strip
-height, change in the partition rebuild now in progress (run part-12). The
-table keeps every figure that moves with it, so that it can be updated in
-one place. The part-12 figures come from its floorplan stage and are not
-signed off.
+The die outline is locked. The partition was sized for 52% utilization on
+its final layout inside the locked die width, and the strip takes the rest
+of the die height. Placements and outlines below are read from the top-18
+database.
 
-===============================  ==================================  ============================
-item                             runs part-11 and top-14             run part-12, in progress
-===============================  ==================================  ============================
-die outline                      3,802.56 x 1,901.28 um (locked)     3,802.56 x 1,901.28 um
-top core                         (10.56, 7.56) to (3,792.00,         the same, set by the die
-                                 1,890.00)
-partition outline                930.24 x 1,372.14 um                930.24 x 1,443.96 um
-partition core                   909.12 x 1,357.02 um                909.12 x 1,428.84 um
-strip height                     514.02 um                           442.20 um
-partition origins, y 7.56 um     x 10.56, 960.80, 1,911.04,          not built yet
-                                 2,861.28 um
-channels between partitions      20.00 um                            20 um
-deskew buffers (685.49 x         (1,140.48, 1,666.98) and            not built yet
+===============================  =========================================  ========
+item                             figure                                     run
+===============================  =========================================  ========
+die outline                      3,802.56 x 1,901.28 um (locked)            top-18
+top core                         (10.56, 7.56) to (3,792.00, 1,890.00)      top-18
+partition outline                930.24 x 1,443.96 um                       part-12
+partition core                   909.12 x 1,428.84 um                       part-12
+partition utilization            51.9% on the final layout                  part-12
+strip height                     442.20 um                                  top-18
+partition origins, y 7.56 um     x 10.56, 960.80, 1,911.04, 2,861.28 um     top-18
+channels between partitions      20.00 um                                   top-18
+deskew buffers (685.49 x         (1,140.48, 1,666.98) and                   top-18
 219.77 um, R0)                   (1,976.64, 1,666.98)
-===============================  ==================================  ============================
+===============================  =========================================  ========
 
 The strip height is the die height less the partition outline and two
 margins of 7.56 um.
@@ -52,10 +52,10 @@ Pins
 The pins follow the port table of the Dandelion-PRML interface note
 (section "Top ports"), west to east, each bus bit 0 first. Every pin is a
 Metal2 shape of 0.20 x 1.00 um at y 1,900.28 to 1,901.28 um. The table
-gives pin centres from the top-14 layout. The two gaps lie over the deskew
-buffers.
+gives pin centres from the top-18 database. The two gaps lie over the
+deskew buffers.
 
-.. list-table:: North edge pins, run top-14
+.. list-table:: North edge pins, run top-18
    :header-rows: 1
 
    * - group
@@ -106,7 +106,7 @@ Each rail has five taps on TopMetal2, each its strap's width (12 um) by
 60 um, the length of a bond pad, from the south edge (y 0 to 60 um). The
 flow places them on every fifteenth of the 75 straps of the rail
 (``flow/prml_top/supply_pins.tcl``). The positions below are read from the
-top-14 layout and agree with its LEF.
+top-18 database.
 
 ====  =========================  =========================
 tap   VDD, x (um)                VSS, x (um)
@@ -125,13 +125,13 @@ Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
 ==========  ==========================================================  ===============================
-layer       use in the block                                            wire in the top (top-14b)
+layer       use in the block                                            wire in the top (top-18)
 ==========  ==========================================================  ===============================
 Metal1      cell rails (0.44 um)                                        none routed
-Metal2      signals, the 254 pins                                       495,637 um
-Metal3      signals                                                     862,598 um
-Metal4      signals, vertical supply straps of 1.84 um                  133,240 um
-Metal5      signals, supply straps of 3 um across the SRAM supply pins  696,600 um
+Metal2      signals, the 254 pins                                       459,277 um
+Metal3      signals                                                     1,009,284 um
+Metal4      signals, vertical supply straps of 1.84 um                  120,251 um
+Metal5      signals, supply straps of 3 um across the SRAM supply pins  675,112 um
 TopMetal1   horizontal supply straps of 5 um at 50.4 um per rail in     supply only
             the strip and channels, the partitions' supply pins
 TopMetal2   vertical supply straps of 12 um at 50.4 um per rail, 75     supply only
@@ -141,7 +141,7 @@ TopMetal2   vertical supply straps of 12 um at 50.4 um per rail, 75     supply o
 No layer is left to the chip over the block. The abstract obstructs
 Metal1 to TopMetal2 from x 10.56 to 3,792.00 um over the whole height,
 which leaves only the west and east margins of 10.56 um open. We note these
-keep-outs for the chip, with figures from the top-14 layout:
+keep-outs for the chip, with figures from the top-18 database:
 
 - Signals reach the pins from the north only, on Metal2.
 - Supplies reach the taps from the south, on TopMetal2.
@@ -150,9 +150,8 @@ keep-outs for the chip, with figures from the top-14 layout:
   chip wider than 5 um must keep 5 um from them where it runs beside them
   for over 50 um (TM2.bR). The outermost straps stand 14.56 um (VSS, west)
   and 21.20 um (VDD, east) inside the outline.
-- The block has one narrow TopMetal2 strap of 2 um (VDD, x 2,854.06 um,
-  y 30.06 to 1,395.86 um) in the channel between partitions 2 and 3. It
-  was moved to 5.1 um from the wide VSS strap beside it.
+- Every TopMetal2 strap of the block is 12 um wide. The grid of run top-18
+  added no narrow strap in the channels between partitions.
 
 Clocks
 ------
@@ -166,100 +165,80 @@ selects the domain clock in test mode. ``clk_scan`` has a tree of its own
 for the phase counter and the five domain gates. The partitions' trees are
 behind their ``clk`` pins.
 
-The tables below give what the sign-off reports show. A script that
-measures insertion delay across the hierarchy is being written, and its
-figures will replace the first table. The sign-off's ``max_skew.rpt`` is
-empty in runs part-11 and top-14b, so the first table is taken from the per-register
-clock arrivals in the sign-off's timing tables. Each register's arrival is
-the midpoint of its early and late arrival, as the port budgets count it.
-Skew is the spread from the earliest to the latest register. The last
-column is the spread of the port registers from the mean, as the ``clocks``
-check reports it.
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Insertion delay from the clock port to the top's own registers, run top-14b
-   :header-rows: 1
+The figures below are from our clock tree script (``scripts/clock_tree.sh``)
+on the netlists and SPEF files of the sign-off runs part-12 and top-18, at
+the slow and fast corners. The top is read flat, with the four partitions'
+netlists and parasitics, because the sign-off sees only one level's
+registers. A register's insertion delay is the latency of its active clock
+edge from the clock port, midway between its early and late arrival so
+that the 5% derates cancel. The mean of these is the figure that the port
+budgets count from. Skew is the spread from the earliest to the latest
+register. The pin registers are the 96 flops that ``fe_sample``,
+``servo_bin``, ``servo_valid`` and ``fmt_ready`` reach with no register
+between. The SRAM clock pins are given apart, since they are balanced on
+trees of their own.
 
-   * - port and clock
-     - modes
-     - registers
-     - corner
-     - min, mean, max (ns)
-     - skew (ns)
-     - port registers from mean (ns)
-   * - ``clk_sample``
-     - func, bist
-     - 3,651
-     - slow / typical / fast
-     - 3.609, 4.233, 4.693 / 2.306, 2.692, 2.978 / 1.597, 1.845, 2.034
-     - 1.084 / 0.672 / 0.437
-     - 0.398 / 0.249 / 0.175 (at most 0.5)
-   * - ``clk_fabric``
-     - func, bist
-     - 110
-     - slow / typical / fast
-     - 1.301, 1.321, 1.335 / 0.816, 0.833, 0.843 / 0.543, 0.552, 0.559
-     - 0.034 / 0.027 / 0.017
-     - 0.020 / 0.012 / 0.009 (at most 0.5)
-   * - ``clk_scan``, its own registers
-     - capture, shift
-     - 12
-     - slow / typical / fast
-     - 0.416, 0.419, 0.428 / 0.258, 0.260, 0.266 / 0.172, 0.174, 0.178
-     - 0.012 / 0.008 / 0.006
-     - 0.003 / 0.002 / 0.001 (at most 0.5)
-   * - ``clk_scan`` through ``scan_top``
-     - capture, shift
-     - 3,745
-     - slow / typical / fast
-     - 4.054, 4.279, 4.732 / 2.540, 2.682, 2.965 / 1.700, 1.801, 1.988
-     - 0.678 / 0.425 / 0.288
-     - 0.391 / 0.245 / 0.173 (at most 1.2)
-   * - ``clk_scan`` through ``scan_part0`` to ``scan_part3`` (bypass registers)
-     - capture, shift
-     - 4 each
-     - slow / typical / fast
-     - means 4.778, 4.644, 3.843, 3.624 / 3.008, 2.919, 2.417, 2.275 / 2.050, 1.984, 1.648, 1.540
-     - 0.002 or less
-     - 0.002 or less (at most 1.2)
+In func and bist (identical figures), in ns:
 
-The partitions' registers are not in that table, since the top's sign-off
-times each partition by its Liberty view. Their arrival is the arrival at
-the partition's ``clk`` pin plus the partition's own tree. The pin
-arrivals below were read with sta on run top-14b's sign-off database,
-parasitics and constraints, as early and late arrival over the four
-partitions. The partition's tree is from its own sign-off (run part-11),
-with 3,806 registers and the same figures in every mode.
+==============  =============  ======  =============  =============  =============  =============
+clock           registers      count   min            mean           max            skew
+                                       slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  ======  =============  =============  =============  =============
+``clk_sample``  all            18,875  3.294 / 1.465  3.783 / 1.675  5.130 / 2.189  1.836 / 0.724
+``clk_sample``  top's own      3,651   3.437 / 1.527  4.059 / 1.761  5.130 / 2.189  1.693 / 0.663
+``clk_sample``  partition 0    3,806   3.294 / 1.465  3.530 / 1.584  3.696 / 1.698  0.402 / 0.233
+``clk_sample``  partition 1    3,806   3.634 / 1.591  3.869 / 1.710  4.035 / 1.824  0.402 / 0.233
+``clk_sample``  partition 2    3,806   3.544 / 1.556  3.779 / 1.675  3.945 / 1.789  0.402 / 0.233
+``clk_sample``  partition 3    3,806   3.455 / 1.526  3.690 / 1.646  3.856 / 1.760  0.401 / 0.234
+``clk_sample``  pin registers  96      3.910 / 1.702  3.972 / 1.729  4.295 / 1.865  0.385 / 0.163
+``clk_sample``  SRAM pins      24      3.447 / 1.537  3.820 / 1.695  4.084 / 1.813  0.636 / 0.276
+``clk_fabric``  top's own      110     1.269 / 0.534  1.294 / 0.541  1.305 / 0.546  0.036 / 0.012
+==============  =============  ======  =============  =============  =============  =============
 
-.. list-table:: Partition clock pins and the partition's own tree
-   :header-rows: 1
+In capture and shift (identical figures), in ns. Each partition domain
+also clocks that partition's four bypass registers in the top:
 
-   * - figure
-     - slow (ns)
-     - typical (ns)
-     - fast (ns)
-   * - ``clk_sample`` at ``part[0..3].u_part/clk``, func and bist (top-14b)
-     - 1.949 to 2.431
-     - 1.247 to 1.543
-     - 0.849 to 1.050
-   * - ``scan_part0`` at ``part[0].u_part/clk``, capture and shift (top-14b)
-     - 3.059 to 3.384
-     - 1.913 to 2.117
-     - 1.279 to 1.417
-   * - ``scan_part3`` at ``part[3].u_part/clk``, capture and shift (top-14b)
-     - 1.654 to 1.829
-     - 1.021 to 1.129
-     - 0.661 to 0.731
-   * - partition ``clk`` pin to its registers: min, mean, max (part-11)
-     - 1.569, 1.699, 1.918
-     - 1.003, 1.086, 1.259
-     - 0.679, 0.750, 0.893
-   * - partition skew (part-11)
-     - 0.349
-     - 0.256
-     - 0.214
+==============  =============  =====  =============  =============  =============  =============
+clock           registers      count  min            mean           max            skew
+                                      slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  =====  =============  =============  =============  =============
+``clk_scan``    its own        12     0.387 / 0.163  0.391 / 0.165  0.395 / 0.168  0.008 / 0.005
+``scan_top``    top's own      3,745  4.040 / 1.707  4.250 / 1.791  5.313 / 2.218  1.274 / 0.511
+``scan_top``    pin registers  96     4.093 / 1.730  4.155 / 1.757  4.478 / 1.893  0.385 / 0.163
+``scan_top``    SRAM pins      4      3.961 / 1.668  3.968 / 1.673  3.976 / 1.679  0.015 / 0.011
+``scan_part0``  all            3,810  4.736 / 1.976  4.972 / 2.095  5.138 / 2.209  0.402 / 0.233
+``scan_part0``  bypass         4      4.880 / 2.038  4.880 / 2.038  4.880 / 2.038  0.001 / 0.000
+``scan_part1``  all            3,810  4.112 / 1.731  4.348 / 1.850  4.583 / 1.963  0.471 / 0.233
+``scan_part1``  bypass         4      4.582 / 1.930  4.582 / 1.930  4.583 / 1.931  0.001 / 0.000
+``scan_part2``  all            3,810  3.301 / 1.408  3.537 / 1.528  3.781 / 1.641  0.480 / 0.233
+``scan_part2``  bypass         4      3.781 / 1.611  3.781 / 1.611  3.781 / 1.611  0.000 / 0.000
+``scan_part3``  all            3,810  2.808 / 1.198  3.044 / 1.318  3.287 / 1.432  0.479 / 0.234
+``scan_part3``  bypass         4      3.286 / 1.404  3.287 / 1.404  3.287 / 1.405  0.001 / 0.000
+==============  =============  =====  =============  =============  =============  =============
 
-``scan_part1`` and ``scan_part2`` arrive between the two rows shown
-(2.620 to 2.899 ns and 1.974 to 2.183 ns at the slow corner).
+The partition read alone, with its ``clk`` port driven as its constraints
+say, gives the same figures in all four modes (run part-12), in ns:
+
+=======  =========  =====  =============  =============  =============  =============
+clock    registers  count  min            mean           max            skew
+                           slow / fast    slow / fast    slow / fast    slow / fast
+=======  =========  =====  =============  =============  =============  =============
+``clk``  flops      3,806  1.466 / 0.627  1.696 / 0.745  1.861 / 0.858  0.395 / 0.231
+``clk``  SRAM pins  5      1.619 / 0.699  1.812 / 0.797  1.916 / 0.849  0.297 / 0.150
+=======  =========  =====  =============  =============  =============  =============
+
+The top's own means agree with the top's sign-off, and the partition's
+with its own (1.696 ns at slow in run part-12). The sign-off's ``clocks``
+check finds every port register within its limit of the clock's mean
+(0.5 ns for the functional clocks and ``clk_scan``, 1.2 ns for the domain
+clocks). The farthest are ``u_deskew.u_output.fmt_channel[1]``, 0.236 ns
+after the ``clk_sample`` mean, and ``u_ahb.hreadyout``, 0.023 ns before
+the ``clk_fabric`` mean, at the slow corner in run top-18. In the
+partition the farthest port register lies 0.086 ns from the mean in func
+(run part-12).
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -272,29 +251,49 @@ partition's views (Dandelion-PRML plan, section "Clock trees").
 =====================================  ==============================  ==============================  ==============================
 view and pin                           slow, min / max (ns)            typical, min / max (ns)         fast, min / max (ns)
 =====================================  ==============================  ==============================  ==============================
-``prml_top`` ``clk_sample`` (top-14)   1.757, 1.853 / 4.363, 4.561     1.184, 1.255 / 2.850, 3.015     0.857, 0.896 / 2.009, 2.101
-``prml_top`` ``clk_fabric`` (top-14)   1.127, 1.160 / 1.159, 1.256     0.725, 0.752 / 0.753, 0.816     0.501, 0.509 / 0.519, 0.553
-``prml_part`` ``clk`` (part-11)        1.271, 1.266 / 1.788, 1.875     0.854, 0.857 / 1.197, 1.268     0.616, 0.614 / 0.871, 0.908
+``prml_part`` ``clk`` (part-12)        1.163, 1.156 / 1.602, 1.689     0.783, 0.783 / 1.079, 1.150     0.564, 0.562 / 0.803, 0.833
+``prml_top`` ``clk_sample`` (top-19)   1.787, 1.883 / 4.756, 4.944     1.203, 1.279 / 3.107, 3.259     0.870, 0.914 / 2.186, 2.267
+``prml_top`` ``clk_fabric`` (top-19)   1.082, 1.118 / 1.126, 1.214     0.700, 0.729 / 0.732, 0.794     0.486, 0.496 / 0.503, 0.540
 =====================================  ==============================  ==============================  ==============================
 
 Each cell gives rise and fall. The views are written under the flow's
 constraints, which are those of func, so ``clk_scan`` has no arc in
-``prml_top``'s views and no test-mode timing is in them.
+``prml_top``'s views and no test-mode timing is in them. The top's views
+are those of run top-19, the clean rebuild whose database is identical
+to run top-18's.
 
 What the chip's tree must balance to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival of the block's
 registers (``at_mean_arrival`` in the constraints). In the top's sign-off
-that mean is over the top's own registers: 4.233, 2.692 and 1.845 ns after
-the ``clk_sample`` pin and 1.321, 0.833 and 0.552 ns after the
-``clk_fabric`` pin at the slow, typical and fast corners (run top-14b).
+that mean is over the top's own registers of each clock, and for a
+partition domain over its four bypass registers. The table gives it after
+the clock pin, from the sign-off of run top-18.
+
+==============  ===================  =========  ============  =========
+clock           counted over         slow (ns)  typical (ns)  fast (ns)
+==============  ===================  =========  ============  =========
+``clk_sample``  top's own registers  4.059      2.581         1.761
+``clk_fabric``  top's own registers  1.294      0.818         0.541
+``clk_scan``    its own registers    0.391      0.244         0.165
+``scan_top``    top's own registers  4.250      2.666         1.791
+``scan_part0``  bypass registers     4.880      3.040         2.038
+``scan_part1``  bypass registers     4.582      2.864         1.930
+``scan_part2``  bypass registers     3.781      2.373         1.611
+``scan_part3``  bypass registers     3.287      2.065         1.404
+==============  ===================  =========  ============  =========
+
 For the budgets to hold as signed off, the chip's registers that drive or
 capture the block's ports must be clocked at the pin's arrival plus that
 mean. The Liberty's clock tree path differs from it, so a tree builder
 that balances to the Liberty alone needs the pin's insertion delay set to
-the mean. The flat view takes in the partitions' registers too, and its
-mean lies earlier (see "Open item").
+the mean. The flat view's mean, which takes in the
+partitions' registers too, lies earlier (``clk_sample`` at 3.783 ns at
+slow and 1.675 ns at fast, against the top's 4.059 and 1.761 ns). The
+top's tree step repairs hold at the sample inputs against that earlier
+mean, so the port budgets hold against either reference (see "Flat
+timing").
 
 In test mode the tester's budgets count from ``scan_top`` for the
 functional ports and ``scan_out``, from ``scan_part0`` for ``scan_in``,
@@ -313,10 +312,10 @@ signed off with a ``sg13g2_buf_4`` driving them (pin X) and outputs with a
 load of 20 fF, at both levels. The constraints add 5% early and late
 derates, setup uncertainty of 0.25 ns (``clk_sample``), 0.30 ns
 (``clk_fabric``) and 0.24 ns (test clocks), and 0.05 ns of hold
-uncertainty. Slacks are the worst of the group in run top-14b, setup at the
+uncertainty. Slacks are the worst of the group in run top-18, setup at the
 slow corner and hold at the fast one, from the sign-off's timing tables
 and, where a port's path is not its endpoint's worst, from sta on the same
-database and constraints.
+database, parasitics and constraints.
 
 .. list-table:: Port budgets in func and bist
    :header-rows: 1
@@ -330,37 +329,37 @@ database and constraints.
      - ``clk_sample``
      - in 3.7 and 0.0
      - pin registers ``fe_sample_q``, ``fe_dropout_q``
-     - +2.413 / +0.137
+     - +2.057 / +0.251
    * - ``servo_bin``, ``servo_valid``
      - ``clk_sample``
      - in 4.6 and 0.0
      - pin registers ``servo_bin_q``, ``servo_valid_q``
-     - +1.397 / +0.105
+     - +1.126 / +0.268
    * - ``fmt_ready``
      - ``clk_sample``
      - in 4.2 and 0.0
      - output FIFO and read credits of the deskew (``u_deskew.u_output``, ``u_deskew.u_read``)
-     - +0.211 / +0.246
+     - +0.488 / +0.392
    * - ``fmt_data``, ``fmt_erasure``, ``fmt_channel``, ``fmt_valid``
      - ``clk_sample``
      - out 4.2 and 0.0
      - output registers ``u_deskew.u_output``
-     - +2.737 / +0.143
+     - +2.636 / +0.248
    * - ``bist_done``, ``bist_fail``
      - ``clk_sample``
      - out 3.2 and 0.0
      - their own registers
-     - +4.172 / +0.273
+     - +4.251 / +0.260
    * - AHB inputs, with ``rst_fabric_n``
      - ``clk_fabric``
      - in 5.0 and 0.0
      - AHB slave ``u_ahb``
-     - +1.019 / +0.156, and ``rst_fabric_n`` +2.508 / +0.230
+     - +0.821 / +0.192, and ``rst_fabric_n`` +2.475 / +0.166
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - ``clk_fabric``
      - out 5.0 and 0.0
      - ``u_ahb`` output registers
-     - +3.459 / +0.174
+     - +2.663 / +0.421
    * - ``scan_in``, ``scan_bypass``, ``scan_out``
      - ``clk_sample``
      - in and out 3.2 and 0.0
@@ -370,12 +369,12 @@ database and constraints.
      - none
      - 5.0 from the pin, no hold
      - two-stage synchronizer ``u_reset_tree.u_sync``
-     - +2.425
+     - +2.161
    * - ``bist_mode``
      - none
      - 5.0 from the pin, no hold, and held at 1 in bist
      - two-stage synchronizer ``u_bist_sync``
-     - +4.050
+     - +4.384
 
 ``test_mode`` and ``scan_en`` are held at 0 in func and bist, and
 ``clk_scan`` is held still. ``scan_phase`` is not timed there, because the
@@ -387,31 +386,31 @@ phase counter is held at phase 0.
    * - group
      - counted from
      - input / output, max and min (ns)
-     - hold slack, fast (ns)
+     - hold slack, fast, worst of the two modes (ns)
    * - every functional input and output
      - ``scan_top``
      - 3.2 and 0.0
-     - +0.016 (``hready`` into ``u_ahb.hresp``)
+     - +0.045 (``htrans[1]`` into ``u_ahb.hresp``)
    * - ``scan_in``
      - ``scan_part0``
      - in 3.2 and 0.0
-     - +0.598
+     - +0.454
    * - ``scan_bypass[p]``
      - ``scan_part1``, ``scan_part2``, ``scan_part3``, ``scan_top`` for p = 0 to 3
      - in 3.2 and 0.0
-     - +0.323
+     - +0.458
    * - ``scan_out``
      - ``scan_top``
      - out 3.2 and 0.0
-     - +0.278
+     - +0.307
    * - ``scan_en``
      - ``clk_scan``
      - in 3.2 and 0.0 in capture, held at 1 in shift
-     - +0.093 (capture)
+     - +0.161 (capture)
    * - ``scan_phase``
      - ``clk_scan``
      - out 3.2 and 0.0
-     - +0.274
+     - +0.280
 
 ``test_mode`` is held at 1 and ``bist_mode`` at 0 in both test modes. The
 resets are held inactive by the design there, so no path from them is
@@ -482,7 +481,7 @@ functional reset.
 
 =====  ===================  ===========  ==================  ===================
 chain  partition segment    top segment  at the ports        all four bypassed
-       (part-11)            (top-14)     (``scan_bypass``    (``scan_bypass``
+       (part-12)            (top-18)     (``scan_bypass``    (``scan_bypass``
                                          0)                  f)
 =====  ===================  ===========  ==================  ===================
 0      952                  937          4,745               941
@@ -491,9 +490,13 @@ chain  partition segment    top segment  at the ports        all four bypassed
 3      951                  936          4,740               940
 =====  ===================  ===========  ==================  ===================
 
-The port lengths were measured by the staggered shift simulation and
-match the chain descriptions. A full load of the longest chain takes 4,745
-frames, 189.8 us at 8 ns.
+The lengths are those of the chain descriptions of both levels. The top's
+chains are stitched at placement, and run top-18 kept the placement of run
+top-16. On the top-18 netlist the sign-off's netlist bench measured 941,
+940, 940 and 940 frames with all four partitions bypassed. The staggered
+shift simulation measured the last two columns on the final netlists of
+runs part-13 and top-19. A full load of the longest chain
+takes 4,745 frames, 189.8 us at 8 ns.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -503,9 +506,10 @@ BIST runs in func, with ``test_mode`` low and both resets released.
 #. Raise ``bist_mode`` (asynchronous, synchronized to ``clk_sample``) and
    hold it. The five engines test all 14 SRAMs. ``fmt_valid`` stays low and
    table accesses get ERROR.
-#. Wait for ``bist_done``. On the final netlists it rose 3,088 and 3,089
-   ``clk_sample`` cycles after ``bist_mode`` (two seeds, on the netlists
-   of runs part-11 and top-14).
+#. Wait for ``bist_done``. It rose 3,088 and 3,089 ``clk_sample`` cycles
+   after ``bist_mode`` (two seeds, on the final netlists of runs part-13
+   and top-19). The sign-off's netlist bench on run top-18 passed its BIST
+   runs, with and without an injected SRAM fault.
    ``bist_fail`` rises with it if any engine found a fault.
 #. Read both, or STATUS over AHB. They stay until ``bist_mode`` falls.
 #. Lower ``bist_mode``. Software must reload the target tables, since BIST
@@ -515,7 +519,7 @@ Staggered shift simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/netlist_sim.sh shift`` runs the testbench ``tb/netlist/prml_shift_tb.v`` on the
-final netlists of runs part-11 and top-14 without delays, with the cells
+final netlists of runs part-13 and top-19 without delays, with the cells
 modelled from the typical library. Each run powers up in func, raises
 ``test_mode`` and checks the first phase 0 on edge 7, then shifts random
 bits through every chain, captures, and shifts again. It checks that one
@@ -533,7 +537,8 @@ run  ``scan_bypass``  seed  resets        capture  chain lengths found
 ===  ===============  ====  ============  =======  ==================================
 
 All three runs passed. The same script fails with every domain gate held
-open and with one flop left out of a chain description.
+open and with one flop left out of a chain description. It has not been
+run on the netlists of runs part-12 and top-18.
 
 Power
 -----
@@ -547,41 +552,45 @@ partitions at their own run's power.
 =========  ===================================  ====================================
 level      functional (sign-off)                shift (own script)
 =========  ===================================  ====================================
-partition  49.25 mW (part-11)                   46.66 mW (part-11)
-top        228.25 mW, of which 31.25 mW in the  220.4 mW, of which 33.78 mW in the
-           top's own cells and SRAMs (top-14b)  top's own cells and SRAMs (top-14b)
+partition  48.69 mW (part-12)                   45.21 mW (part-12)
+top        225.92 mW, of which 31.16 mW in the  216.0 mW, of which 35.22 mW in the
+           top's own cells and SRAMs (top-18)   top's own cells and SRAMs (top-18)
 =========  ===================================  ====================================
 
 Static IR drop is computed per level with ideal supplies at the level's
-pins, so the two levels' drops add. The sign-off reads 0.082% (VDD) and
-0.132% (VSS) in the partition (part-11, at most 0.6%) and 0.718% and 0.703%
-in the top (top-14b, at most 0.9%), at 1x the functional power. Our own
+pins, so the two levels' drops add. The sign-off reads 0.093% (VDD) and
+0.152% (VSS) in the partition (part-12, at most 0.6%) and 0.705% and 0.698%
+in the top (top-18, at most 0.9%), at 1x the functional power. Our own
 scripts run at 1.25 times each power, at 1.2 V.
 
 =========================  =================  =================  =================  =================
 figure at 1.25x            func VDD           func VSS           shift VDD          shift VSS
 =========================  =================  =================  =================  =================
-partition (part-11)        1.231 mV, 0.103%   1.981 mV, 0.165%   1.645 mV, 0.137%   1.940 mV, 0.162%
-top (top-14b)              10.770 mV, 0.898%  10.550 mV, 0.879%  10.564 mV, 0.880%  10.044 mV, 0.837%
-block, the sum             12.001 mV, 1.000%  12.531 mV, 1.044%  12.209 mV, 1.017%  11.984 mV, 0.999%
-left of 2% (24 mV)         12.0 mV, 1.00%     11.5 mV, 0.96%     11.8 mV, 0.98%     12.0 mV, 1.00%
+partition (part-12)        1.393 mV, 0.116%   2.281 mV, 0.190%   2.905 mV, 0.242%   2.151 mV, 0.179%
+top (top-18)               10.572 mV, 0.881%  10.463 mV, 0.872%  13.263 mV, 1.105%  11.675 mV, 0.973%
+block, the sum             11.965 mV, 0.997%  12.744 mV, 1.062%  16.168 mV, 1.347%  13.826 mV, 1.152%
+left of 2% (24 mV)         12.0 mV, 1.00%     11.3 mV, 0.94%     7.8 mV, 0.65%      10.2 mV, 0.85%
 =========================  =================  =================  =================  =================
 
 The specification splits the drop at 1.25 times into 0.75% for the
 partition and 1.125% for the top. A block that used its whole share would
 leave 0.125% (1.5 mV) per rail to the chip's grid and package. The block as
-built leaves 0.96% or more.
+built leaves 0.65% or more. The top's VDD drop in shift (13.263 mV) comes
+closest to its share of 13.5 mV, and it is the figure to watch if the
+shift power rises.
 
 What is signed off
 ------------------
 
 Both levels pass their own sign-off: SIGNOFF PASS for the partition in
-run part-11 and for the top in run top-14b. The sign-off covers slack at
-three corners in all four modes, clocks, electrical rules, parasitics,
-power, static IR, DRC, LVS, antennas, the benches, coverage and mutants.
+run part-12 (28 checks passed) and for the top in run top-18 (31 checks
+passed). The sign-off covers slack at three corners in all four modes,
+clocks, electrical rules, parasitics, power, static IR, DRC, LVS,
+antennas, the benches, coverage and mutants. Its list of open items is
+empty.
 
 ======================  ===============================  ===============================
-item                    partition (part-11)              top (top-14b)
+item                    partition (part-12)              top (top-18)
 ======================  ===============================  ===============================
 DRC                     main and extra decks, 862 rules  main decks, 590 rules, no
                         run, no marker                   marker. The kit's extra rules
@@ -593,56 +602,116 @@ LVS                     clean, the kit's SRAMs as black  clean, partitions and S
                         boxes                            black boxes
 antennas                clean                            clean, partition inputs not
                                                          checked (no gate area in their
-                                                         LEF). The flow puts a diode
-                                                         beside each (701 in top-14)
+                                                         LEF). The flow puts diodes at
+                                                         them (677 of the block's 728
+                                                         diodes)
 ======================  ===============================  ===============================
 
-In run top-14 the kit's extra decks 1, 2, 3 and 5 found nothing on the top,
-and decks 0 and 4 ran for over two hours without finishing. Extra deck 0,
-run once outside the sign-off on the same GDS, found nothing, and deck 4
-did not finish. Neither counts as sign-off. The flow adds no metal fill in
-either level and no density rule is applied in the block, so fill and
-density are left to the chip. The top's TopMetal2 straps, 12 um at 50.4 um
-per rail, cover 48% of the area, and the kit allows 25 to 70%.
+The flow adds no metal fill in either level and no density rule is applied
+in the block, so fill and density are left to the chip. The top's
+TopMetal2 straps, 12 um at 50.4 um per rail, cover 47% of the area, and the
+kit allows 25 to 70%.
+
+The release runs (``signoff run --release``) on the part-12 and top-18
+layouts end with::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both leave out the kit's extra DRC rules, as the command does for a
+release of over 10,000 cells, so the partition's extra decks were run only
+in its sign-off run part-12.
 
 These figures rest on a typical-only or an abstract model:
 
 - Power, and the IR drops that use it, are at the typical corner only, with
   activity from a run without cell delays (glitch power left out).
-- The clock slew check runs at the typical corner only (61.2 ps at the
-  top in run top-14b, 108.6 ps in the partition in run part-11, at most
+- The clock slew check runs at the typical corner only (76.1 ps at the
+  top in run top-18, 48.2 ps in the partition in run part-12, at most
   150 ps).
+- Our clock tree script covers the slow and fast corners only.
 - The netlist simulations (shift, BIST, four-state) have no delays and
   model the cells from the typical library.
 - The top's sign-off times each partition by its Liberty view of run
-  part-11, and the top's IR takes each partition as a block drawing its own
+  part-12, and the top's IR takes each partition as a block drawing its own
   run's power. Only our flat timing sees both levels' netlists together.
 - The top's Liberty views carry func only (see "Liberty views").
 - The SRAM views at the fast corner are the kit's for -55 C, against
   -40 C for the standard cells, in the flow and in the sign-off.
 
-Open item
-~~~~~~~~~
+Flat timing
+~~~~~~~~~~~
 
-The block is not signed off as a whole, because flat timing misses hold.
-The open items (``signoff/pending``) list it as it stands. Our flat run
-(runs part-11 and top-14, the top and four partition netlists with the
-sign-off runs' extracted parasitics, in sta) misses hold by up to 0.051 ns
-in func and bist at the fast corner on three input ports, each into its pin
-register. The other six sessions pass (func and bist at the slow corner,
-capture and shift at both).
+Our flat run times the top and four partition netlists of runs part-12
+and top-18 together in sta, with the sign-off runs' extracted parasitics.
+All eight sessions pass.
 
-=================  =================  ====================================
-port               flat hold, fast    the top's own sign-off (top-14b)
-=================  =================  ====================================
-``servo_bin[5]``   -0.051 ns          +0.105 ns on ``servo_bin_q[5]``
-``servo_bin[4]``   -0.040 ns          met
-``fe_sample[7]``   -0.019 ns          +0.137 ns on ``fe_sample_q[7]``
-=================  =================  ====================================
+=======  ==================  ===============  ==============
+mode     corner              setup (ns)       hold (ns)
+=======  ==================  ===============  ==============
+func     slow                +0.270           +0.126
+bist     slow                +0.270           +0.126
+capture  slow                +3.431           +0.126
+shift    slow                +2.367           +0.126
+func     fast                +2.856           +0.048
+bist     fast                +2.856           +0.048
+capture  fast                +4.143           +0.045
+shift    fast                +4.158           +0.045
+=======  ==================  ===============  ==============
 
-The port budgets count from the clock's mean register arrival. In the flat
-view that mean takes in the partitions' registers and lies at 1.596 ns at
-the fast corner, while the pin registers are clocked at 1.888 ns. The next
-top build must give the pin registers hold margin against the flat mean.
-Until then, the mean that the chip's tree balances to decides which of the
-two columns applies to these ports.
+The worst hold in func and bist at the fast corner is inside the deskew
+(``u_deskew.slot_early[4]`` to ``u_deskew.u_read.early_q[4]``). The sample
+and servo inputs that missed hold in the flat view of runs part-11 and
+top-14 (down to -0.051 ns on ``servo_bin[5]``) are now repaired in the
+top's tree step against the mean clock arrival of the whole block.
+
+Hand-off views
+--------------
+
+``make handoff`` writes both levels' views from the flow's results into
+one folder per level, with a listing of sizes and SHA-256 checksums
+(``MANIFEST``). The views that go with this note are those of the clean
+rebuild, runs part-13 and top-19, whose databases and netlists are
+identical to runs part-12 and top-18.
+
+===============================  ===============================  ==================================================
+``prml_part``                    ``prml_top``                     content
+===============================  ===============================  ==================================================
+``prml_part.gds``                ``prml_top.gds``                 layout
+``prml_part.lef``                ``prml_top.lef``                 abstract, pins and obstructions
+``prml_part.odb``                ``prml_top.odb``                 final OpenROAD database
+``prml_part.v``                  ``prml_top.v``                   netlist, with the antenna diodes
+``prml_part_{slow,typ,fast}``    ``prml_top_{slow,typ,fast}``     Liberty views (``.lib``) and SPEF (``.spef``) at
+                                                                  the three corners
+``prml_part_{func,bist,``        ``prml_top_{func,bist,``         constraints per mode (``.sdc``)
+``capture,shift}.sdc``           ``capture,shift}.sdc``
+``prml_part_flow.sdc``           ``prml_top_flow.sdc``            constraints the flow closed the layout with
+``prml_part.pins``               ``prml_top.pins``                pin order: name, layer, x and y of the centre
+``prml_part.chains``             ``prml_top.chains``              chain description
+===============================  ===============================  ==================================================
+
+The slow and fast SPEF files are the typical extraction with the
+capacitance scaled by 1.12 and 0.88, which are the files that the sign-off
+times those corners with. Each mode's constraints are read back by sta on
+the hand-off views alone, without a warning, before the folder is
+complete.
+
+The chain description is plain text, one record a line:
+
+- ``design prml_top``
+- ``chain 0 from scan_in[0] to scan_out[0] flops 4745 bypassed 941``, per
+  chain, with its length at the ports and with all four partitions
+  bypassed.
+- ``segment 0 1 part[1].u_part domain scan_part1 phase 3 flops 952 bypass
+  part[1].bypass[0]$_DFFE_PN0P_ select scan_bypass[1]``, per chain and
+  partition, with the segment's domain, its shift phase, its length, the
+  bypass register that replaces it and the port bit that selects it. The
+  top's segment is ``segment 0 4 top domain scan_top phase 0 flops 937``.
+- ``flop 0 0 0 part[0].u_part/bist_run_q$_DFF_P_``, per flop, giving the
+  chain, the position counted from ``scan_in`` (0 is the flop next to
+  ``scan_in``), the segment (0 to 3 a partition, 4 the top) and the
+  instance.
+
+The partition's description has a ``design`` and a ``clock clk`` record,
+``chain`` records without the bypassed length, and ``flop`` records without
+the segment field.

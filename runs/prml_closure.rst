@@ -164,7 +164,33 @@ Result
 
 Runs part-13 and top-19 are one ``make signoff`` from a clean checkout and
 an empty build folder. Their final databases and netlists are identical,
-byte for byte, to those of runs part-12 and top-18.
+byte for byte, to those of runs part-12 and top-18. The run was started at
+commit ``e40051a``, and commit ``85585f4``, which changes only the flat
+script's list of unconstrained endpoints, was brought into its checkout
+before the flat step read that list. It took 2 hours 12 minutes and ended::
+
+    SIGNOFF PASS prml_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  shift
+    PASS  bist
+    PASS  xcheck
+    PASS  flat
+    PASS  clock_tree
+    PASS  ir_prml_part_func
+    PASS  ir_prml_part_shift
+    PASS  ir_prml_top_func
+    PASS  ir_prml_top_shift
+    PASS  tm2
+    PASS  layout_prml_part
+    PASS  layout_prml_top
+
+with every bad-input run rejected as it must be. The clean checkout had no
+locked targets beside it, so ``lock`` was not applicable there. The release
+bars, ``signoff run --release`` on the final databases of runs part-12 and
+top-18, gave::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ====================================  ==================  ==================
 figure                                top-14 (top-14b)    top-18

@@ -31,3 +31,5 @@ top-15,prml_top,global route,,,,1152,,,442.20 um strip on the part-12 views; glo
 top-16,prml_top,sign-off,0.211,0.000,0.055,0,0,480616,Metal3 derated 0.2 in the top and sample input hold repaired 0.179 ns against the whole block's mean; global route with no overflow; sign-off failed clocks (five fmt_channel and fmt_valid registers 1.15 ns after the mean behind seven wire buffers) and gatesim (the scan run's new capture-frame BIST started from shifted state); 28 checks passed (run with --record)
 top-17,prml_top,ECO,-0.377,-1.020,0.055,0,,,the late port registers' whole leaf fed from another net: the erasure flag registers on it lost their late clock and setup missed by 0.38 ns; the ECO's repair_timing crashed with signal 11
 top-18,prml_top,sign-off,0.270,0.000,0.045,0,0,481083,only the five late port registers moved to an earlier net of their tree (0.106 ns after the mean at the tree step); ECO from +0.074 ns; SIGNOFF PASS with 31 checks passed; flat timing passes every session (hold +0.048 ns in func at fast); own IR at 1.25x 0.88% func and 1.11% shift on VDD
+part-13,prml_part,sign-off,0.814,0.000,0.054,0,0,548059,make signoff from a clean checkout and an empty build folder (commit 85585f4); database and netlist identical to part-12; SIGNOFF PASS with 28 checks passed (lock not applicable there); release run on part-12: SIGNOFF PASS with 29
+top-19,prml_top,sign-off,0.270,0.000,0.045,0,0,481083,make signoff from a clean checkout and an empty build folder (commit 85585f4); database and netlist identical to top-18; SIGNOFF PASS with 30 checks passed and every own script passing; release run on top-18: SIGNOFF PASS with 31
