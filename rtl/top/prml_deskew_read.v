@@ -166,13 +166,17 @@ module prml_deskew_read #(
     reg  [3:0]  forced_2;
     reg  [3:0]  forced_3;
     reg  [9:0]  first_byte_1;
+    reg  [9:0]  first_byte_2;
     reg         straddle_1;
-    reg  [3:0]  erased_2;
+    reg         straddle_2;
+    reg  [3:0]  interval_valid_2;
+    reg  [39:0] interval_start_2;
+    reg  [39:0] interval_stop_2;
     reg  [3:0]  erased_3;
     reg         source_1;
     reg         source_2;
     reg         source_3;
-    wire [3:0]  erased_1;
+    wire [3:0]  erased_2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -201,7 +205,11 @@ module prml_deskew_read #(
         offset_2 <= offset_1;
         zero_2 <= zero_1;
         forced_2 <= forced_1;
-        erased_2 <= erased_1;
+        first_byte_2 <= first_byte_1;
+        straddle_2 <= straddle_1;
+        interval_valid_2 <= interval_valid[4*track_1 +: 4];
+        interval_start_2 <= interval_start[40*track_1 +: 40];
+        interval_stop_2 <= interval_stop[40*track_1 +: 40];
         source_2 <= source_1;
         offset_3 <= offset_2;
         zero_3 <= zero_2;
@@ -211,13 +219,16 @@ module prml_deskew_read #(
     end
 
     // ERASURE INTERVALS
+    // The track's intervals are selected in one stage and compared in the
+    // next. Selecting and comparing in one stage missed setup by 0.38 ns
+    // with the flag registers on the tree's mean clock.
     prml_erasure_check u_check (
-        .valid      (interval_valid[4*track_1 +: 4]),
-        .start      (interval_start[40*track_1 +: 40]),
-        .stop       (interval_stop[40*track_1 +: 40]),
-        .first_byte (first_byte_1),
-        .straddle   (straddle_1),
-        .flags      (erased_1)
+        .valid      (interval_valid_2),
+        .start      (interval_start_2),
+        .stop       (interval_stop_2),
+        .first_byte (first_byte_2),
+        .straddle   (straddle_2),
+        .flags      (erased_2)
     );
 
     // ALIGNMENT
