@@ -214,6 +214,8 @@ signoff: all
 	@$(call rejects,flat_endpoint,env FLAT_JOBS=3 scripts/flat_sta.sh --inject-endpoint $(OWN)/flat_endpoint,^  Not listed: )
 	@$(call own,clock_tree,env CLOCK_JOBS=3 scripts/clock_tree.sh $(OWN)/clock_tree)
 	@$(call rejects,clock_tree_bad,env CLOCK_JOBS=3 scripts/clock_tree.sh --inject $(OWN)/clock_tree_bad,^CLOCK TREE FAIL: .*missing file)
+	@$(call own,view_check,scripts/view_check.sh $(OWN)/view_check)
+	@$(call rejects,view_check_bad,env VIEW_LEVELS=prml_part scripts/view_check.sh --inject $(OWN)/view_check_bad,^VIEW CHECK FAIL: .*differs by more than 2%)
 	@for level in prml_part prml_top; do \
 	  odb=$(SIGNOFF_OUT)/$$level/layout/final.odb; \
 	  $(call own,ir_$${level}_func,scripts/ir_drop.sh $$level func $$odb $(OWN)/ir $(SIGNOFF_OUT)/$$level/power/instances.tsv); \

@@ -13,7 +13,27 @@ if { $stage eq "6_final" } {
   set ::clock_tree_built 1
   read_sdc $::env(ABSTRACT_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+
+  # The flow's extraction is the typical corner. The sign-off times slow
+  # and fast with its capacitance scaled by 12% either way, so each view is
+  # written from that corner's copy.
+  set scales {slow 1.12 typ 1 fast 0.88}
+  set corner $::env(CORNERS)
+  if { ![dict exists $scales $corner] } {
+    error "no capacitance scale for corner $corner"
+  }
+  set stream [open $::env(RESULTS_DIR)/6_final.spef]
+  set text [read $stream]
+  close $stream
+  set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scales $corner] PF"]
+  if { $scaled eq $text && [dict get $scales $corner] != 1 } {
+    error "no C_UNIT line of 1 PF in $::env(RESULTS_DIR)/6_final.spef"
+  }
+  set spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  set stream [open $spef w]
+  puts -nonewline $stream $scaled
+  close $stream
+  read_spef $spef
 } else {
   read_sdc $::env(ABSTRACT_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
