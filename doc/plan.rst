@@ -147,35 +147,71 @@ built under the flow's constraints (func, scan enable free). Timing repair
 waits until the constraints are read again over the built tree, since the
 port budgets count from the registers' mean clock arrival.
 
-In the partition, ``clk`` feeds one tree for the 3,223 flops and one for
-the SRAMs and clock gates. Run part-8's sign-off read a mean latency of
-1.67 ns and a skew of 0.49 ns at the slow corner, with 131 ps of clock slew
-at the typical one. The partition's timing views carry its tree as clock
-tree paths (1.62 ns rise at the slow corner).
+In the partition, ``clk`` feeds one tree for the flops and one for the SRAMs
+and clock gates. The partition's timing views carry its tree as clock tree
+paths, and the clock arrival file beside each view gives the register count
+and the registers' mean arrival from the ``clk`` pin at that corner.
 
-In the top, every tree starts at a clock mux: ``u_sample_clock_mux`` and
-``u_fabric_clock_mux`` for the top's own flops and SRAMs, and
-``part_clock[k].u_mux`` for partition ``k``. The tree builder counts the
-partitions' clock tree paths as the latency of their clock pins and
-balances the top's trees to them, which took 138 delay buffers on
-``clk_sample`` and 6 on ``clk_fabric`` in run top-8.
+The top's trees follow one rule: every register of the block, in the
+partitions and in the top, is clocked at one mean arrival per corner, and
+the top's own registers lie within 0.25 ns of it. The port budgets count
+from that mean, and the partitions' 4.2 ns budgets at their boundary assume
+that both sides of it share it.
 
-The deskew buffers must be clocked no later than their read registers.
-The tree builder puts SRAMs on the macro tree with the partitions' clock
-pins, and in run top-8 it clocked the buffers 0.71 ns after their
-registers. Their clock pins are therefore taken off the net before the tree
-is built (``flow/prml_top/pre_cts.tcl``). Afterwards each buffer gets a
-``sg13g2_buf_8`` of its own, fed from its read registers' tree. The tap
-climbs from the registers' leaf until the buffer's clock arrives at least
-0.05 ns before the earliest of its registers' at the slow corner
-(``flow/prml_top/post_cts.tcl``).
+================================  =====================================  ====================================================
+clock                             enters                                 sinks
+================================  =====================================  ====================================================
+``clk_sample``                    pin at the west end of the north edge  five clock muxes: the top's and one per partition
+top's ``clk_sample`` branch       ``u_sample_clock_mux``                 the top's registers, 62 clock gates, deskew buffers
+partition ``k``                   ``part_clock[k].u_mux``                partition ``k``'s ``clk`` pin, four bypass registers
+``clk_fabric``                    ``u_fabric_clock_mux``                 the AHB slave's registers and clock gates
+``clk_scan``                      pin at the east end of the north edge  phase counter, five domain gates
+``scan_top``                      ``u_scan_clock.u_top_gate``            test inputs of the top's two clock muxes
+``scan_part0`` to ``scan_part3``  ``u_scan_clock.part[k].u_gate``        test input of ``part_clock[k].u_mux``
+================================  =====================================  ====================================================
 
-The test clocks take another path. ``clk_scan`` clocks the phase counter
-and the five domain gates, and each gate drives the test input of its
-clock muxes. In the flow's constraints ``clk_scan`` is held at 0, so these
-nets carry no clock and the tree builder leaves them bare. After the tree,
-``flow/test_hold.tcl`` buffers them every 300 um and repairs hold under the
-capture and the shift constraints, one session each (run record
+The tree for ``clk_sample`` is built in three steps
+(``flow/prml_top/pre_cts.tcl``, the tree builder, ``flow/prml_top/post_cts.tcl``):
+
+- The deskew buffers' clock pins are taken off the tree, which would
+  otherwise put them on the partitions' macro tree.
+- The tree builder builds the trunk from the pin to the five muxes, and
+  below each mux a tree of its sinks. The synthesized clock gates are sinks
+  of the top's tree with a tree of their own below each, and the builder
+  balances the gated trees against the ungated leaves with delay buffers.
+  Below a partition's mux it builds one branch for the ``clk`` pin and one
+  for the four bypass registers, and it counts the pin's latency as the
+  view's clock tree path, the mean of its rise and fall at the slow corner.
+- Afterwards each deskew buffer gets an ``sg13g2_buf_8`` fed from its read
+  registers' tree, on the first tree net above their leaf at which the
+  buffer's clock arrives at least 0.05 ns before the earliest read
+  register's at the slow corner. Each partition pin is then trimmed so that
+  the partition's register mean, the pin's arrival plus the mean in the
+  view's clock arrival file, meets the top's register mean. The view's
+  clock tree path lies about 0.25 ns after the register mean, so the
+  builder alone leaves the partitions' registers early. The trim moves the
+  pin up its branch where it is late, and adds buffers in front of it where
+  it is early, one at a time, each the size that brings the slow and the
+  fast corner nearest the top's mean together. The bypass registers get
+  buffers the same way where they lie over 0.1 ns before the top's mean.
+
+We tried two other ways first, both at the tree step on the placement of
+the first 1.1 runs. Trimming at the slow corner alone left the fast corner
+up to 0.19 ns off, because a chain of small buffers is relatively faster at
+the fast corner than the top's wire-heavy trunk. Hanging each partition's
+mux on the top's own register tree, so that both share one trunk, cannot
+work on this floorplan. A partition needs its pin 1.4 ns before the top's
+registers near it, while the top's tree reaches that part of the strip
+later than that. With the mux fed by a buffer from the root of the top's
+tree, partition 0's registers were still 1.15 ns late.
+
+In test mode ``scan_top`` drives the same trees through the muxes' test
+inputs, so its skew over the top's registers is that of the functional
+trees. Each domain clock reaches its partition's pin and bypass registers
+through the partition's mux. ``clk_scan`` is held at 0 in the flow's
+constraints, so the tree builder leaves the test clocks bare. After the
+tree, ``flow/test_hold.tcl`` buffers them every 300 um and repairs hold
+under the capture and the shift constraints, one session each (run record
 ``runs/prml_top_test_clocks.rst``). Before the repair,
 ``flow/prml_top/test_clocks.tcl`` does two more things in the first session:
 
@@ -187,6 +223,23 @@ capture and the shift constraints, one session each (run record
   1.98 ns of port skew. ``sg13g2_buf_2`` stages ahead of the fabric mux's
   test input bring the mean arrival of the two trees within 0.1 ns at the
   slow corner. The functional clocks are not changed.
+
+The targets at the slow corner, measured by ``scripts/clock_tree.sh`` on the
+sign-off netlists and parasitics:
+
+==========================================================  ===========
+figure                                                      target
+==========================================================  ===========
+``clk_sample`` skew over the top's registers                at most 0.50 ns
+any top register from its clock's mean                      at most 0.25 ns
+the four partitions' register means (slow and fast)         within 0.10 ns
+the top's register mean from each partition's (slow, fast)  within 0.05 ns
+``clk_sample`` skew over all registers of the block         at most 0.90 ns
+``scan_top`` skew over the top's registers                  at most 0.50 ns
+==========================================================  ===========
+
+Insertion delay is not bounded. It follows from the trunk across the 3.8 mm
+strip and is reported against release 1.0's in the clock tree record.
 
 Detector arithmetic
 -------------------

@@ -22,14 +22,19 @@ command -v sta > /dev/null || fail "no sta"
 [ -f "$root/sdc/prml_top.sdc" ] || fail "no sdc/prml_top.sdc, run from the project root"
 mkdir -p "$output" || fail "cannot make $output"
 output=$(cd "$output" && pwd)
-rm -f "$output"/*.tsv "$output"/*.log "$output"/*.failed "$output"/clock_tree.txt
+rm -f "$output"/*.tsv "$output"/*.log "$output"/*.failed "$output"/clock_tree.txt "$output"/clock_network.txt "$output"/network_*.tsv
 
 # INPUTS
-# The sign-off runs' netlists and their SPEF for each corner.
+# The sign-off runs' netlists, their SPEF for each corner and the top's
+# power table. CLOCK_SIGNOFF names another sign-off folder, such as an
+# earlier release's, to compare with.
 corners="slow_1p08V_125C fast_1p32V_m40C"
-part=build/signoff/prml_part
-top=build/signoff/prml_top
-for path in $part/layout/final.v $top/layout/final.v; do
+signoff_dir=${CLOCK_SIGNOFF:-build/signoff}
+part=$signoff_dir/prml_part
+top=$signoff_dir/prml_top
+[[ "$part" == /* ]] || part=$root/$part
+[[ "$top" == /* ]] || top=$root/$top
+for path in $part/layout/final.v $top/layout/final.v $top/power/instances.tsv; do
   [ -f "$path" ] || fail "no netlist $path"
 done
 for corner in $corners; do
@@ -40,7 +45,7 @@ done
 
 # BAD INPUT
 # The partition's SPEF is read from a folder that does not exist.
-part_spef_dir=$root/$part/parasitics
+part_spef_dir=$part/parasitics
 if [ $inject -eq 1 ]; then
   part_spef_dir=$output/missing
   echo "Injected: partition SPEF read from $part_spef_dir"
@@ -50,10 +55,14 @@ fi
 run() {
   local level=$1 mode=$2 corner=$3
   local name=${level}_${mode}_$corner
-  CLOCK_LEVEL=$level PRML_MODE=$mode CLOCK_CORNER=$corner \
-    CLOCK_PART_NETLIST=$root/$part/layout/final.v CLOCK_TOP_NETLIST=$root/$top/layout/final.v \
-    CLOCK_PART_SPEF=$part_spef_dir/$corner.spef CLOCK_TOP_SPEF=$root/$top/parasitics/$corner.spef \
-    CLOCK_TABLE=$output/$name.tsv \
+  local network=()
+  if [ "$level $corner" = "flat slow_1p08V_125C" ] && [ "$mode" = func -o "$mode" = capture ]; then
+    network=(CLOCK_NETWORK=$output/network_$mode.tsv CLOCK_POWER_TABLE=$top/power/instances.tsv)
+  fi
+  env CLOCK_LEVEL=$level PRML_MODE=$mode CLOCK_CORNER=$corner \
+    CLOCK_PART_NETLIST=$part/layout/final.v CLOCK_TOP_NETLIST=$top/layout/final.v \
+    CLOCK_PART_SPEF=$part_spef_dir/$corner.spef CLOCK_TOP_SPEF=$top/parasitics/$corner.spef \
+    CLOCK_TABLE=$output/$name.tsv "${network[@]}" \
     timeout 3600 sta -no_init -no_splash -threads 1 -exit "$root/scripts/clock_tree.tcl" > "$output/$name.log" 2>&1
   local status=$?
   if ! grep -q "^CLOCK TREE DONE $level $mode $corner$" "$output/$name.log" || [ $status -ne 0 ]; then
@@ -101,9 +110,88 @@ for level in prml_part flat; do
   done
 done
 
+# CLOCK NETWORK
+# The functional clocks are walked in func and the test clocks in capture.
+# A cell below a clock mux is on both walks and counts once in the total.
+if [ -s "$output/network_func.tsv" ] && [ -s "$output/network_capture.tsv" ]; then
+  {
+    printf "clock\tbuffers\tinverters\tdelay_cells\tgates\tmuxes\tsinks\tpower_mw\n"
+    cat "$output/network_func.tsv" "$output/network_capture.tsv" | awk -F '\t' '$1 == "clock"' | cut -f 2-
+    cat "$output/network_func.tsv" "$output/network_capture.tsv" | awk -F '\t' '
+      $1 == "cell" && !($2 in seen) { seen[$2] = 1; cells++; watts += $3 }
+      END { printf "all\t%d cells\t\t\t\t\t\t%.3f\n", cells, watts * 1e3 }'
+  } > "$output/clock_network.txt"
+  echo "Clock network of the top (cells on each clock's walk, power in mW at the typical corner):"
+  cat "$output/clock_network.txt"
+else
+  echo "CLOCK TREE FAIL: no clock network table"
+  failed=$((failed + 1))
+fi
+# BOUNDS
+# At the slow corner in func: the top's own registers within 0.25 ns of
+# their mean and 0.50 ns of skew, 0.90 ns over the whole block; scan_top
+# likewise over the top's registers in capture. At both corners the four
+# partitions' register means within 0.10 ns of each other and the top's
+# within 0.05 ns of each.
+bounds=$(awk -F '\t' '
+  function check(name, value, limit,   mark) {
+    mark = ""
+    if (value > limit + 1e-9) { mark = " MISSED"; missed++ }
+    printf "CLOCK TREE BOUND %s: %.3f ns (at most %.2f)%s\n", name, value, limit, mark
+  }
+  function need(key) {
+    if (key in seen) return 1
+    printf "CLOCK TREE BOUND %s: no figure MISSED\n", key
+    missed++
+    return 0
+  }
+  $1 == "flat" {
+    key = $2 " " $3 " " $4 " " $5
+    low[key] = $7; mean[key] = $8; high[key] = $9; skew[key] = $10; seen[key] = 1
+  }
+  END {
+    slow = "slow_1p08V_125C"
+    clocks["func"] = "clk_sample"
+    clocks["capture"] = "scan_top"
+    for (mode in clocks) {
+      key = mode " " slow " " clocks[mode] " top"
+      if (!need(key)) continue
+      far = high[key] - mean[key]
+      if (mean[key] - low[key] > far) far = mean[key] - low[key]
+      check(clocks[mode] " skew over the top registers, slow", skew[key], 0.50)
+      check(clocks[mode] " top register farthest from the mean, slow", far, 0.25)
+    }
+    key = "func " slow " clk_sample all"
+    if (need(key)) check("clk_sample skew over all registers, slow", skew[key], 0.90)
+    corners[1] = slow
+    corners[2] = "fast_1p32V_m40C"
+    for (c = 1; c <= 2; c++) {
+      top = "func " corners[c] " clk_sample top"
+      if (!need(top)) continue
+      lo = 1e9; hi = -1e9; far = 0
+      for (p = 0; p < 4; p++) {
+        key = "func " corners[c] " clk_sample part" p
+        if (!need(key)) continue
+        if (mean[key] < lo) lo = mean[key]
+        if (mean[key] > hi) hi = mean[key]
+        d = mean[top] - mean[key]
+        if (d < 0) d = -d
+        if (d > far) far = d
+      }
+      check("spread of the partition register means, " corners[c], hi - lo, 0.10)
+      check("top register mean from a partition register mean, " corners[c], far, 0.05)
+    }
+    exit (missed > 0)
+  }' "$table")
+bound_status=$?
+echo "$bounds"
+if [ $bound_status -ne 0 ]; then
+  echo "CLOCK TREE FAIL: a bound is missed"
+  failed=$((failed + 1))
+fi
 echo "Table: $table"
 if [ $failed -ne 0 ]; then
-  echo "CLOCK TREE FAIL: $failed of 16 sessions"
+  echo "CLOCK TREE FAIL: $failed failures"
   exit 1
 fi
 echo "CLOCK TREE PASS"

@@ -190,6 +190,11 @@ proc group_of { name } {
   return [expr {$::level eq "flat" ? "top" : "all"}]
 }
 
+# The top's bypass register of each partition and chain
+proc is_bypass { name } {
+  return [regexp {^part\[\d\]\.bypass} [string map {\\ {}} $name]]
+}
+
 set arrivals [dict create]
 foreach pin $sinks {
   set name [get_full_name [$pin instance]]
@@ -203,6 +208,9 @@ foreach pin $sinks {
       lappend groups [group_of $name]
       if { [dict exists $pin_registers $name] } {
         lappend groups pin_registers
+      }
+      if { [is_bypass $name] } {
+        lappend groups bypass
       }
     }
     foreach group [lsort -unique $groups] {
@@ -219,7 +227,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lappend missing $clock
     continue
   }
-  foreach group {all top part0 part1 part2 part3 pin_registers memories} {
+  foreach group {all top part0 part1 part2 part3 pin_registers bypass memories} {
     if { ![dict exists $arrivals [list $clock $group]] } {
       continue
     }
@@ -232,6 +240,111 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   }
 }
 close $file
+
+# CLOCK NETWORK
+# The top's own clock cells, found by walking each clock of the mode from
+# its source through the clock pins of buffers, inverters, delay cells,
+# clock gates and muxes, up to registers, memories and the partitions'
+# pins. Each cell's power is the sign-off's, in its workload window at the
+# typical corner. The registers' own clock pin power is part of their
+# internal power and is not counted here.
+if { $level eq "flat" && [info exists ::env(CLOCK_NETWORK)] } {
+  set power [dict create]
+  set stream [open [require $::env(CLOCK_POWER_TABLE)]]
+  gets $stream header
+  if { [lindex [split $header \t] end] ne "total_w" } {
+    error "$::env(CLOCK_POWER_TABLE) has no total_w column"
+  }
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line \t]
+    dict set power [lindex $fields 0] [lindex $fields end]
+  }
+  close $stream
+
+  set sources [dict create]
+  if { $mode in {func bist} } {
+    foreach port {clk_sample clk_fabric} {
+      dict set sources $port [sta::find_pin $port]
+    }
+  } else {
+    dict set sources clk_scan [sta::find_pin clk_scan]
+    foreach cell [get_cells *] {
+      set name [string map {\\ {}} [get_full_name $cell]]
+      if { [regexp {^u_scan_clock\.u_top_gate\.u_cell$} $name] } {
+        dict set sources scan_top [sta::find_pin "[get_full_name $cell]/GCLK"]
+      } elseif { [regexp {^u_scan_clock\.part\[(\d)\]\.u_gate\.u_cell$} $name -> index] } {
+        dict set sources scan_part$index [sta::find_pin "[get_full_name $cell]/GCLK"]
+      }
+    }
+    if { [dict size $sources] != 6 } {
+      error "test clock sources found: [dict keys $sources]"
+    }
+  }
+
+  set network [open $::env(CLOCK_NETWORK) w]
+  set all_cells [dict create]
+  dict for {clock source} $sources {
+    set cells [dict create]
+    set sinks 0
+    set queue [list $source]
+    while { [llength $queue] > 0 } {
+      set queue [lassign $queue driver]
+      set pins [$driver connected_pin_iterator]
+      while { [$pins has_next] } {
+        set load [$pins next]
+        if { ![$load is_load] || [$load is_hierarchical] || [$load is_top_level_port] || ![sta::is_clock $load] } {
+          continue
+        }
+        set instance [$load instance]
+        set name [get_full_name $instance]
+        set master [get_property $instance ref_name]
+        set port [get_property [$load port] name]
+        set output ""
+        if { [string first / $name] >= 0 } {
+        } elseif { [regexp {^sg13g2_(buf|inv|dly|dlygate)} $master] && $port eq "A" } {
+          set output [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]
+        } elseif { [string match {sg13g2_*lgcp*} $master] && $port eq "CLK" } {
+          set output GCLK
+        } elseif { [string match sg13g2_mux2* $master] && $port in {A0 A1} } {
+          set output X
+        }
+        if { $output eq "" } {
+          incr sinks
+          continue
+        }
+        if { [dict exists $cells $name] } {
+          continue
+        }
+        dict set cells $name $master
+        lappend queue [sta::find_pin "$name/$output"]
+      }
+      $pins finish
+    }
+    set counts [dict create buf 0 inv 0 dly 0 gate 0 mux 0]
+    set watts 0.0
+    dict for {name master} $cells {
+      regexp {^sg13g2_(buf|inv|dly|dlygate|\w*lgcp|mux2)} $master -> kind
+      set kind [string map {dlygate dly mux2 mux} $kind]
+      if { [string match *lgcp $kind] } {
+        set kind gate
+      }
+      dict incr counts $kind
+      set key [string map {\\ {}} $name]
+      if { ![dict exists $power $key] } {
+        error "no power for $key in $::env(CLOCK_POWER_TABLE)"
+      }
+      set watts [expr {$watts + [dict get $power $key]}]
+      dict set all_cells $key [dict get $power $key]
+    }
+    puts $network [format "clock\t%s\t%d\t%d\t%d\t%d\t%d\t%d\t%.3f" $clock [dict get $counts buf] [dict get $counts inv] \
+      [dict get $counts dly] [dict get $counts gate] [dict get $counts mux] $sinks [expr {$watts * 1e3}]]
+  }
+  dict for {name value} $all_cells {
+    puts $network [format "cell\t%s\t%s" $name $value]
+  }
+  close $network
+}
+
 if { [llength $missing] > 0 } {
   puts "Clocks that reach no register in $level $mode $corner: [join $missing {, }]"
   exit 1

@@ -3,12 +3,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# DESKEW BUFFER CLOCKS
-# Each buffer's clock pins get a buffer of their own, fed from its read
-# registers' tree a few levels above their leaf. The tap climbs until the
-# buffer's clock arrives at least 0.05 ns before the earliest of its read
-# registers' at the slow corner, on a tree net that has room for one more
-# load under the fanout limit of 8.
 proc tree_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -18,10 +12,88 @@ proc tree_driver { net } {
   return ""
 }
 
+proc tree_root { net } {
+  while { 1 } {
+    set driver [tree_driver $net]
+    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 proc pin_arrival { inst pin } {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
 }
 
+# LEAF PARENTS
+# Next to the deskew buffers the tree builder fed leaves from a branch
+# buffer on the far side of the buffer: clkbuf_5_25_1 at the north-west
+# corner of deskew buffer 1 fed five leaves east of it, 800 um away, 0.63 ns
+# late at the slow corner in run top-21. A leaf more than 300 um from its
+# branch buffer is fed instead by the nearest branch buffer of the same
+# tree that feeds other leaves, arrives within 0.1 ns of its own and has
+# room for one more load under the fanout limit of 8.
+set leaf_parents {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+    continue
+  }
+  set driver [tree_driver [[$inst findITerm A] getNet]]
+  if { $driver ne "" && [$driver findITerm X] ne "NULL" && $driver ni $leaf_parents } {
+    lappend leaf_parents $driver
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+    continue
+  }
+  set input [$inst findITerm A]
+  set parent [tree_driver [$input getNet]]
+  if { $parent eq "" || [$parent findITerm X] eq "NULL" } {
+    continue
+  }
+  lassign [$input getAvgXY] found x y
+  lassign [[$parent findITerm X] getAvgXY] found parent_x parent_y
+  set gap [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+  if { $gap <= 300 * $dbu } {
+    continue
+  }
+  set arrival [pin_arrival $parent X]
+  set root [tree_root [$input getNet]]
+  set best ""
+  set best_gap $gap
+  foreach other $leaf_parents {
+    set other_net [[$other findITerm X] getNet]
+    if { $other eq $parent || [llength [$other_net getITerms]] > 8 || [tree_root $other_net] ne $root } {
+      continue
+    }
+    lassign [[$other findITerm X] getAvgXY] found other_x other_y
+    set other_gap [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if { $other_gap < $best_gap && abs([pin_arrival $other X] - $arrival) <= 0.1 } {
+      set best $other
+      set best_gap $other_gap
+    }
+  }
+  if { $best eq "" } {
+    continue
+  }
+  $input disconnect
+  $input connect [[$best findITerm X] getNet]
+  incr moved
+  puts [format "Leaf parents: %s moved from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$parent getName] \
+    [expr {$gap / double($dbu)}] [$best getName] [expr {$best_gap / double($dbu)}]]
+}
+estimate_parasitics -placement
+puts "Leaf parents: $moved leaves moved"
+
+# DESKEW BUFFER CLOCKS
+# Each buffer's clock pins get a buffer of their own, fed from its read
+# registers' tree a few levels above their leaf. The tap climbs until the
+# buffer's clock arrives at least 0.05 ns before the earliest of its read
+# registers' at the slow corner, on a tree net that has room for one more
+# load under the fanout limit of 8.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set macros {}
 foreach entry $::deskew_clock_pins {
@@ -89,125 +161,226 @@ foreach name $macros {
     $name $level $leaf $arrival $earliest]
 }
 
-# PORT REGISTER CLOCKS
-# The port budgets count from the mean clock arrival, and a port register
-# may lie at most 0.5 ns from it. In run top-16 the tree fed the leaf of
-# the fmt_channel and fmt_valid registers, between the deskew buffers,
-# from a branch east of buffer 1, and the clock nets' repair strung seven
-# buffers around the buffer: 5.25 ns against a mean of 4.10 ns at the slow
-# corner. A port register more than 0.25 ns after the mean moves to the
-# nearest net of its tree that brings it near the mean. Its leaf's other
-# registers stay, since moving the whole leaf in run top-17 took the late
-# clock from paths that needed it. Port buffers stand between some ports
-# and their registers.
-proc port_registers { block } {
-  set registers {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set direction [$bterm getIoType]
-    for { set level 0 } { $level < 4 && $net ne "NULL" } { incr level } {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if { [[$inst getMaster] isBlock] || [$iterm isOutputSignal] != ($direction eq "OUTPUT") } {
-          continue
-        }
-        if { [$inst findITerm CLK] ne "NULL" } {
-          if { $inst ni $registers } {
-            lappend registers $inst
-          }
-        } elseif { [$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL" } {
-          set next [[$inst findITerm [expr {$direction eq "OUTPUT" ? "A" : "X"}]] getNet]
-        }
-      }
-      set net $next
-    }
+# PARTITION CLOCKS
+# The tree builder balances a partition's clk pin to the clock tree path of
+# its view, about 0.25 ns after the mean of the partition's registers, and
+# the bypass registers on the partition's mux with it. Each pin is trimmed
+# here so that the partition's register mean, the pin's arrival plus the
+# mean that the view's session wrote, meets the top's register mean: the
+# pin moves up its tree where it is late, and gets buffers where it is
+# early. Each buffer is the one of five sizes that brings the slow and the
+# fast corner nearest the top's mean together, since a chain of small
+# buffers is relatively faster at the fast corner than the top's tree. The
+# bypass registers then get buffers where they lie over 0.1 ns before the
+# top's mean at the slow corner.
+source /opt/signoff/sdc.tcl
+set ::partition_means {}
+foreach file $::env(PARTITION_CLOCKS) {
+  set corner [lindex [split [file rootname [file tail $file]] _] end]
+  set stream [open $file]
+  set found [lsearch -inline -index 0 [split [string trim [read $stream]] \n] clk]
+  close $stream
+  if { $found eq "" } {
+    error "Partition clocks: no clk arrival in $file"
   }
-  return $registers
+  dict set ::partition_means $corner [lindex $found 2]
 }
 
-proc tree_root { net } {
-  while { 1 } {
-    set driver [tree_driver $net]
-    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
+proc top_means {} {
+  lassign [::clock_arrival::measure [sta::find_clock clk_sample]] name registers means
+  return $means
 }
 
-estimate_parasitics -placement
-set sample_registers {}
-set total 0.0
-foreach register [port_registers $block] {
-  set pin [get_pins "[$register getName]/CLK"]
-  set clocks [get_property $pin clocks]
-  if { [llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne "clk_sample" } {
-    continue
+# Arrival of the active edge at a pin for each corner, in ns
+proc clock_arrivals { pin_name } {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrivals {}
+  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_sample] {
+    dict set arrivals $corner [sta::time_sta_ui $time]
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if { ![string is double -strict $arrival] || abs($arrival) > 1e3 } {
-    continue
-  }
-  lappend sample_registers [list $register $arrival]
-  set total [expr {$total + $arrival}]
+  return $arrivals
 }
-set mean [expr {$total / [llength $sample_registers]}]
 
-set moved 0
-foreach entry $sample_registers {
-  lassign $entry register arrival
-  if { $arrival <= $mean + 0.25 } {
-    continue
+# Offsets from the top's register mean at each corner
+proc partition_offsets { partition } {
+  set arrivals [clock_arrivals "[$partition getName]/clk"]
+  set offsets {}
+  dict for {corner mean} $::partition_means {
+    dict set offsets $corner [expr {[dict get $arrivals $corner] + $mean - [sta::time_sta_ui [dict get $::top $corner]]}]
   }
-  set clock_pin [$register findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set root [tree_root $leaf]
-  set wire_delay [expr {$arrival - [pin_arrival [tree_driver $leaf] X]}]
-  lassign [$clock_pin getAvgXY] found register_x register_y
-  set tap ""
-  set distance 1e12
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" || $net eq $leaf || [llength [$net getITerms]] > 7 } {
-      continue
-    }
-    set driver [tree_driver $net]
-    if { $driver eq "" || [$driver findITerm X] eq "NULL" || [tree_root $net] ne $root } {
-      continue
-    }
-    if { abs([pin_arrival $driver X] + $wire_delay - $mean) > 0.25 } {
-      continue
-    }
-    lassign [[$driver findITerm X] getAvgXY] found x y
-    set gap [expr {abs($x - $register_x) + abs($y - $register_y)}]
-    if { $gap < $distance } {
-      set distance $gap
-      set tap $net
-    }
-  }
-  if { $tap eq "" } {
-    error "Port register clocks: no net of the tree of [$register getName] brings it near the mean"
-  }
-  $clock_pin disconnect
-  $clock_pin connect $tap
-  incr moved
-  puts [format "Port register clocks: %s moved to %s, %.0f um away (at %.3f ns, mean %.3f ns)" \
-    [$register getName] [$tap getName] [expr {$distance / double($dbu)}] $arrival $mean]
+  return $offsets
 }
-if { $moved > 0 } {
+
+proc bypass_offsets { registers } {
+  set offsets {}
+  foreach corner [dict keys $::partition_means] {
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr {$sum + [dict get [clock_arrivals "[$register getName]/CLK"] $corner]}]
+    }
+    dict set offsets $corner [expr {$sum / [llength $registers] - [sta::time_sta_ui [dict get $::top $corner]]}]
+  }
+  return $offsets
+}
+
+proc corner_score_of { measure args } {
+  set offsets [$measure {*}$args]
+  return [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
+}
+
+# One buffer in front of the given loads, on their net
+proc clock_buffer { label cell loads location } {
+  set pins [lmap load $loads { sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
+  set inserted [insert_buffer -buffer_cell $cell -net [[[lindex $loads 0] getNet] getName] -load_pins $pins \
+    -location $location -buffer_name "${label}_[incr ::clock_buffers]" -net_name $label]
   estimate_parasitics -placement
-  set worst 0.0
-  foreach entry $sample_registers {
-    set worst [expr {max($worst, [get_property [get_pins "[[lindex $entry 0] getName]/CLK"] arrival_max_rise] - $mean)}]
+  set buffer [[ord::get_db_block] findInst [get_full_name $inserted]]
+  if { $buffer eq "NULL" } {
+    error "Partition clocks: no buffer after insert_buffer for $label"
   }
-  puts [format "Port register clocks: %d registers moved, latest now %.3f ns after the mean" $moved $worst]
+  return $buffer
 }
 
-# Tree and wire buffers that fed only the deskew buffers or the moved
-# registers now drive nothing.
+proc remove_clock_buffer { buffer loads } {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  foreach load $loads {
+    $load disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  foreach load $loads {
+    $load connect $input_net
+  }
+  estimate_parasitics -placement
+}
+
+# Buffers, one at a time, while one of five sizes improves the score
+proc trim { label loads location score } {
+  set added 0
+  while { $added < 12 } {
+    set best ""
+    set best_score [{*}$score]
+    foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+      set buffer [clock_buffer $label $cell $loads $location]
+      set trial [{*}$score]
+      remove_clock_buffer $buffer $loads
+      if { $trial < $best_score - 0.002 } {
+        set best $cell
+        set best_score $trial
+      }
+    }
+    if { $best eq "" } {
+      break
+    }
+    clock_buffer $label $best $loads $location
+    incr added
+  }
+  return $added
+}
+
+# The platform's wire values are the same at every corner, while the
+# sign-off scales capacitance by 12% either way. The trim estimates its
+# wires so, and the platform's values are restored after it.
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [read $stream]
+close $stream
+foreach kind {signal clock} {
+  if { ![regexp -line "^set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $platform_rc -> ohms farads] } {
+    error "no $kind wire values in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+  }
+}
+
+set ::clock_buffers 0
+estimate_parasitics -placement
+set ::top [top_means]
+foreach partition [$block getInsts] {
+  if { [[$partition getMaster] getName] ne "prml_part" } {
+    continue
+  }
+  set name [$partition getName]
+  set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+  set clock_pin [$partition findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 8}]]
+
+  # Up the tree while late
+  set climbed 0
+  while { [dict get [partition_offsets $partition] slow] > 0.03 } {
+    set driver [tree_driver [$clock_pin getNet]]
+    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
+      error "Partition clocks: $name is late and its net has no buffer to climb"
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    incr climbed
+  }
+  set added [trim "${label}_clock" [list $clock_pin] $location [list corner_score_of partition_offsets $partition]]
+  set offsets [partition_offsets $partition]
+
+  # Bypass registers, the other sinks of the partition's mux
+  set queue [list [tree_root [$clock_pin getNet]]]
+  set bypass {}
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || $inst eq $partition } {
+        continue
+      }
+      if { [$inst findITerm CLK] ne "NULL" } {
+        lappend bypass $inst
+      } elseif { [$inst findITerm X] ne "NULL" } {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set bypass_added 0
+  set bypass_offsets {slow 0.0 fast 0.0}
+  if { [llength $bypass] > 0 } {
+    set loads [lmap register $bypass { $register findITerm CLK }]
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if { [dict get [bypass_offsets $bypass] slow] < -0.1 } {
+      set bypass_added [trim "${label}_bypass_clock" $loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        [list corner_score_of bypass_offsets $bypass]]
+    }
+    set bypass_offsets [bypass_offsets $bypass]
+  }
+  puts [format "Partition clocks: %s climbed %d, %d pin buffers, register mean %+.3f ns (slow) and %+.3f ns (fast) from the top's; %d bypass registers with %d buffers at %+.3f and %+.3f ns" \
+    $name $climbed $added [dict get $offsets slow] [dict get $offsets fast] [llength $bypass] $bypass_added \
+    [dict get $bypass_offsets slow] [dict get $bypass_offsets fast]]
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# REGISTER SPREAD
+# The log gives how many of the top's sample registers lie more than
+# 0.25 ns from their mean at each corner, and the latest and earliest.
+lassign [::clock_arrival::measure [sta::find_clock clk_sample]] name registers means
+dict for {corner mean} $means {
+  set outside 0
+  set latest -1e9
+  set earliest 1e9
+  dict for {pin corners} $registers {
+    set offset [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+    if { abs($offset) > 0.25 } {
+      incr outside
+    }
+    set latest [expr {max($latest, $offset)}]
+    set earliest [expr {min($earliest, $offset)}]
+  }
+  puts [format "Register spread: %s corner, %d registers, mean %.3f ns, %+.3f to %+.3f ns, %d beyond 0.25 ns" \
+    $corner [dict size $registers] [sta::time_sta_ui $mean] $earliest $latest $outside]
+}
+
+# Tree buffers that fed only moved leaves, the deskew buffers or the
+# partition pins now drive nothing.
 set unloaded 0
 set removed 1
 while { $removed } {
@@ -228,6 +401,7 @@ while { $removed } {
     }
   }
 }
+estimate_parasitics -placement
 puts "Clock tree: $unloaded buffers without loads removed"
 
 # PORT BUFFERS

@@ -1,0 +1,87 @@
+Release 1.1: the top's clock trees
+==================================
+
+Release 1.0 left the top's ``clk_sample`` tree with 1.693 ns of skew over
+the top's own registers at the slow corner and 1.836 ns over the whole
+block, the four partitions' register means 0.34 ns apart and the top's mean
+0.19 to 0.53 ns after theirs (clock tree script on runs part-12 and top-18).
+The tree was the tree builder's, corrected afterwards by moves. This record
+covers the runs that rebuilt it to the plan in the Dandelion-PRML plan,
+section "Clock trees", and the corner views of the partition.
+
+Erasure flag paths
+------------------
+
+Run top-17 gave the erasure flag registers ``u_deskew.u_read.erased_2`` an
+on-mean clock and missed setup there by 0.38 ns. We read the worst path into
+them on the tree builder's tree without any move (a trial tree on run
+top-18's placement, placement parasitics, before timing repair)::
+
+    Startpoint: u_deskew.u_read.track_1[0]$_DFF_P_
+    Endpoint: u_deskew.u_read.erased_2[3]$_DFF_P_
+       4.380 ^ u_deskew.u_read.track_1[0]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+       4.741 v u_deskew.u_read.track_1[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+       5.343 ^ _17114_/Y (sg13g2_inv_1)
+       ...
+       7.811 ^ place10957/X (sg13g2_buf_1)
+       8.729 v _17722_/Y (sg13g2_nand3_1)
+       ...
+      11.892 v u_deskew.u_read.erased_2[3]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+       0.599   slack (MET)
+
+The path is 7.15 ns of logic in one stage: the track number fans out to a
+12-to-1 select of the track's four intervals (84 bits), which then feeds
+four 10-bit comparisons per interval. It met only with the late leaf that
+the 1.0 tree happened to give its endpoints. The cause is the logic depth,
+so the select now has a register stage of its own
+(``rtl/top/prml_deskew_read.v``): the selected intervals, the first byte and
+the straddle flag are registered, and the comparison feeds ``erased_3``
+directly. ``erased_2`` was a plain delay stage before, so the latency of
+every word and flag is unchanged, and the top bench passes unchanged. The
+change adds 91 flops.
+
+Tree trials at the tree step
+----------------------------
+
+Each trial ran the tree step alone on a saved placement and was judged on
+placement parasitics at the slow corner, before any routing.
+
+==========================================  =========  ===========  =============================================
+trial                                       top skew   partitions   result
+==========================================  =========  ===========  =============================================
+tree builder, partition pins off the tree   0.362 ns   not fed      the top's own tree is good; bypass registers
+(run top-18's placement)                                            0.2 ns late
+each partition's mux beside its pin         0.605 ns   0.2 to 0.4   no gain; the muxes stay where the placer
+(run top-18's placement)                               ns early     puts them
+partition muxes on the top's tree,          --         up to 0.19   255 delay buffers; trimmed at slow, the
+trimmed at slow (run top-20's placement)               ns apart     fast corner was up to 0.19 ns off
+                                                       at fast
+partition muxes tapped from the top's       --         1.15 ns      no tap is early enough, even from the
+register tree (run top-20's placement)                 late         root of the top's tree
+pins on the tree, trimmed for both          0.737 ns   +0.02 to     94 registers over 0.25 ns late, around
+corners (run top-21, tree step)                        +0.07 slow   deskew buffer 1
+==========================================  =========  ===========  =============================================
+
+Run top-20 trimmed the partition pins at the slow corner alone, adding
+buffers one size at a time, and stopped at its tree step: partition 1 took
+nine buffers and ended 0.107 ns late at slow and 0.087 ns early at fast.
+A chain of small buffers is relatively faster at the fast corner than the
+top's trunk, whose delay is more wire. The trim now picks each buffer for
+both corners, and the tree step estimates its wires with the sign-off's
+capacitance scale at each corner.
+
+Run top-21's tree step left 94 of the top's registers more than 0.25 ns
+after the mean. The slowest tree stages were all leaf feeds across deskew
+buffer 1::
+
+    STAGE 0.636 clkbuf_leaf_97  fed by clkbuf_5_25_1 at (1954.6, 1882.4), leaf at (2809.9, 1742.6)
+    STAGE 0.630 clkbuf_leaf_83  fed by clkbuf_5_25_1 at (1954.6, 1882.4), leaf at (2760.0, 1776.6)
+    STAGE 0.573 clkbuf_leaf_61  fed by clkbuf_5_24_1 at (2672.2, 1882.4), leaf at (1900.3, 1750.1)
+
+The two branch buffers sit at the buffer's two northern corners, and each
+feeds the leaves on the other side, 800 to 1,000 um away. The tree step now
+feeds any leaf more than 300 um from its branch buffer from the nearest
+branch buffer of the same tree that arrives within 0.1 ns of its own. On the
+same tree that moved 38 leaves and brought the skew over the top's
+registers to 0.361 ns, with none over 0.25 ns from the mean. Run top-21 was
+stopped in detailed routing and run top-22 built the tree again with it.
