@@ -8,6 +8,7 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 # capture paths see other branches of the tree. Hold is repaired once more
 # under each test mode's own constraints.
 set ::env(PRML_MODE) $::env(TEST_HOLD_MODE)
+set ::test_input_hold_margin 0.15
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -185,8 +185,15 @@ if {!$test} {
             lappend inputs $port
         }
     }
+    # The flow's test-mode hold repair asks these inputs for more hold than
+    # the budget, because the routed clock reached the AHB registers up to
+    # 0.11 ns later than the placement estimate in run top-22.
+    set test_hold 0.0
+    if {[info exists ::test_input_hold_margin]} {
+        set test_hold [expr {-$::test_input_hold_margin}]
+    }
     set_input_delay {*}$top -max 3.2 $inputs
-    set_input_delay {*}$top -min 0.0 $inputs
+    set_input_delay {*}$top -min $test_hold $inputs
     set outputs {}
     foreach port [all_outputs] {
         if {$port ni $scan_ports} {

@@ -7,6 +7,11 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.v)) $(sort $(w
 export SDC_FILE = $(PROJECT_DIR)/sdc/prml_top.sdc
 export FLOW_SDC = $(SDC_FILE)
 export SYNTH_BLACKBOXES = prml_part
+# State machines keep the encoding of their RTL. Re-encoded one-hot, the
+# deskew buffers' BIST handover of run top-22 lost the recovery of its
+# default branch: a scan load of all zeros left it there, and BIST on
+# capture frames never ended in the netlist simulation of the scan run.
+export SYNTH_ARGS = -nofsm
 
 # PARTITION VIEWS
 # Written from the placed partition, one corner a session.

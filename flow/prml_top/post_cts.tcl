@@ -30,63 +30,92 @@ proc pin_arrival { inst pin } {
 # Next to the deskew buffers the tree builder fed leaves from a branch
 # buffer on the far side of the buffer: clkbuf_5_25_1 at the north-west
 # corner of deskew buffer 1 fed five leaves east of it, 800 um away, 0.63 ns
-# late at the slow corner in run top-21. A leaf more than 300 um from its
-# branch buffer is fed instead by the nearest branch buffer of the same
-# tree that feeds other leaves, arrives within 0.1 ns of its own and has
-# room for one more load under the fanout limit of 8.
-set leaf_parents {}
+# late at the slow corner in run top-21. It also feeds the clock gates from
+# a sparse tree of their own, and the clock nets' repair then strings wire
+# buffers to the far ones: in run top-22 the formatter word gate hung on
+# nine of them, and its registers were 0.98 ns late on the routed layout,
+# where the placement estimate had them on time. A leaf buffer or clock gate
+# more than 300 um from its driver, or fed through such a wire buffer, is
+# fed instead by the tree buffer within 300 um, of the same tree, whose
+# output arrives nearest its driver's, at most 0.1 ns apart, on a net with
+# room for one more load under the fanout limit of 8. A clock gate, and a
+# leaf behind wire buffers, keeps the arrival at its own input instead,
+# since the tree builder balanced the gate's registers with it.
+proc repair_buffer { inst } {
+  return [expr {[string match wire* [$inst getName]] || [string match max_length* [$inst getName]]}]
+}
+
+set feeders {}
 foreach inst [$block getInsts] {
-  if { ![string match clkbuf_leaf_* [$inst getName]] } {
-    continue
-  }
-  set driver [tree_driver [[$inst findITerm A] getNet]]
-  if { $driver ne "" && [$driver findITerm X] ne "NULL" && $driver ni $leaf_parents } {
-    lappend leaf_parents $driver
+  set name [$inst getName]
+  if { ([string match clkbuf* $name] || [string match delaybuf* $name]) && [$inst findITerm X] ne "NULL" } {
+    set net [[$inst findITerm X] getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      lappend feeders [list $inst [tree_root $net] [pin_arrival $inst X]]
+    }
   }
 }
 set moved 0
 foreach inst [$block getInsts] {
-  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+  set name [$inst getName]
+  if { [string match clkbuf_leaf_* $name] } {
+    set input [$inst findITerm A]
+  } elseif { [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]] } {
+    set input [$inst findITerm CLK]
+  } else {
     continue
   }
-  set input [$inst findITerm A]
-  set parent [tree_driver [$input getNet]]
-  if { $parent eq "" || [$parent findITerm X] eq "NULL" } {
+  set net [$input getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [tree_driver $net]
+  if { $driver eq "" || [$driver findITerm X] eq "NULL" } {
     continue
   }
   lassign [$input getAvgXY] found x y
-  lassign [[$parent findITerm X] getAvgXY] found parent_x parent_y
-  set gap [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
-  if { $gap <= 300 * $dbu } {
+  lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+  set gap [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if { $gap <= 300 * $dbu && ![repair_buffer $driver] } {
     continue
   }
-  set arrival [pin_arrival $parent X]
-  set root [tree_root [$input getNet]]
+  set root [tree_root $net]
+  if { [repair_buffer $driver] || [$inst findITerm GCLK] ne "NULL" } {
+    set arrival [get_property [get_pins "$name/[[$input getMTerm] getName]"] arrival_max_rise]
+  } else {
+    set arrival [pin_arrival $driver X]
+  }
   set best ""
-  set best_gap $gap
-  foreach other $leaf_parents {
+  set best_gap 1e12
+  set best_offset 0.1
+  foreach feeder $feeders {
+    lassign $feeder other other_root other_arrival
     set other_net [[$other findITerm X] getNet]
-    if { $other eq $parent || [llength [$other_net getITerms]] > 8 || [tree_root $other_net] ne $root } {
+    if { $other eq $driver || $other eq $inst || $other_root ne $root || [llength [$other_net getITerms]] > 8 } {
       continue
     }
+    set offset [expr {abs($other_arrival - $arrival)}]
     lassign [[$other findITerm X] getAvgXY] found other_x other_y
     set other_gap [expr {abs($x - $other_x) + abs($y - $other_y)}]
-    if { $other_gap < $best_gap && abs([pin_arrival $other X] - $arrival) <= 0.1 } {
+    if { $offset <= $best_offset && $other_gap <= 300 * $dbu } {
       set best $other
       set best_gap $other_gap
+      set best_offset $offset
     }
   }
   if { $best eq "" } {
+    puts [format "Leaf parents: %s, %.0f um from %s, no tree buffer within 300 um arrives in time" $name \
+      [expr {$gap / double($dbu)}] [$driver getName]]
     continue
   }
   $input disconnect
   $input connect [[$best findITerm X] getNet]
   incr moved
-  puts [format "Leaf parents: %s moved from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$parent getName] \
+  puts [format "Leaf parents: %s moved from %s (%.0f um) to %s (%.0f um)" $name [$driver getName] \
     [expr {$gap / double($dbu)}] [$best getName] [expr {$best_gap / double($dbu)}]]
 }
 estimate_parasitics -placement
-puts "Leaf parents: $moved leaves moved"
+puts "Leaf parents: $moved leaves and gates moved"
 
 # DESKEW BUFFER CLOCKS
 # Each buffer's clock pins get a buffer of their own, fed from its read
@@ -387,7 +416,7 @@ while { $removed } {
   set removed 0
   foreach inst [$block getInsts] {
     if { ![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]] &&
-         ![string match wire* [$inst getName]] || [$inst findITerm X] eq "NULL" } {
+         ![repair_buffer $inst] || [$inst findITerm X] eq "NULL" } {
       continue
     }
     set out [[$inst findITerm X] getNet]
