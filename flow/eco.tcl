@@ -43,6 +43,148 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# PARTITION CLOCKS
+# The tree step trims each partition's clk pin on placement estimates,
+# which in run top-22 left the partitions' register means 0.04 to 0.14 ns
+# after the top's on the extracted layout at the slow corner and 0.04 to
+# 0.07 ns at the fast one. Here the last buffer in front of each pin is
+# resized, removed, or joined by one more, while one of these brings the
+# slow and the fast corner nearer the top's mean on the extraction.
+if { [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
+  set partition_means {}
+  foreach file $::env(PARTITION_CLOCKS) {
+    set corner [lindex [split [file rootname [file tail $file]] _] end]
+    set stream [open $file]
+    set found [lsearch -inline -index 0 [split [string trim [read $stream]] \n] clk]
+    close $stream
+    if { $found eq "" } {
+      error "ECO: no clk arrival in $file"
+    }
+    dict set partition_means $corner [lindex $found 2]
+  }
+  lassign [::clock_arrival::measure [sta::find_clock clk_sample]] name registers top_means
+
+  proc partition_score { partition } {
+    upvar #0 partition_means partition_means top_means top_means
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin "[$partition getName]/clk"]
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_sample]
+    set score 0.0
+    set offsets {}
+    dict for {corner mean} $partition_means {
+      set offset [expr {[sta::time_sta_ui [dict get $arrivals $corner]] + $mean
+                        - [sta::time_sta_ui [dict get $top_means $corner]]}]
+      dict set offsets $corner $offset
+      set score [expr {max($score, abs($offset))}]
+    }
+    return [list $score $offsets]
+  }
+
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach partition [$block getInsts] {
+    if { [[$partition getMaster] getName] ne "prml_part" } {
+      continue
+    }
+    set clock_pin [$partition findITerm clk]
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} [$partition getName] _] _]
+    lassign [partition_score $partition] score offsets
+    set start $offsets
+    set changes {}
+    for { set step 0 } { $step < 4 } { incr step } {
+      set last ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if { [$iterm isOutputSignal] && [string match "${label}_clock_*" [[$iterm getInst] getName]] } {
+          set last [$iterm getInst]
+        }
+      }
+      set best ""
+      set best_score [expr {$score - 0.005}]
+
+      # A larger or smaller last buffer
+      if { $last ne "" } {
+        set own [[$last getMaster] getName]
+        foreach size $sizes {
+          if { $size eq $own } {
+            continue
+          }
+          $last swapMaster [[ord::get_db] findMaster $size]
+          set trial [lindex [partition_score $partition] 0]
+          $last swapMaster [[ord::get_db] findMaster $own]
+          if { $trial < $best_score } {
+            set best [list resize $size]
+            set best_score $trial
+          }
+        }
+      }
+
+      # One buffer more, of each size
+      lassign [$clock_pin getAvgXY] found pin_x pin_y
+      foreach size $sizes {
+        set inserted [insert_buffer -buffer_cell $size -net [[$clock_pin getNet] getName] \
+          -load_pins [list [sta::find_pin "[$partition getName]/clk"]] \
+          -location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {$pin_y / double([$block getDbUnitsPerMicron]) + 8}]] \
+          -buffer_name "${label}_clock_eco" -net_name "${label}_clock_eco"]
+        set buffer [$block findInst [get_full_name $inserted]]
+        set trial [lindex [partition_score $partition] 0]
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm X] getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        $clock_pin connect $input_net
+        if { $trial < $best_score } {
+          set best [list add $size]
+          set best_score $trial
+        }
+      }
+
+      # The last buffer taken out
+      if { $last ne "" } {
+        set input_net [[$last findITerm A] getNet]
+        set output_net [[$last findITerm X] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $input_net
+        set trial [lindex [partition_score $partition] 0]
+        $clock_pin disconnect
+        $clock_pin connect $output_net
+        if { $trial < $best_score } {
+          set best [list remove]
+          set best_score $trial
+        }
+      }
+
+      if { $best eq "" } {
+        break
+      }
+      switch [lindex $best 0] {
+        resize {
+          $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        }
+        add {
+          insert_buffer -buffer_cell [lindex $best 1] -net [[$clock_pin getNet] getName] \
+            -load_pins [list [sta::find_pin "[$partition getName]/clk"]] \
+            -location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {$pin_y / double([$block getDbUnitsPerMicron]) + 8}]] \
+            -buffer_name "${label}_clock_eco" -net_name "${label}_clock_eco"
+        }
+        remove {
+          set input_net [[$last findITerm A] getNet]
+          set output_net [[$last findITerm X] getNet]
+          $clock_pin disconnect
+          odb::dbInst_destroy $last
+          odb::dbNet_destroy $output_net
+          $clock_pin connect $input_net
+        }
+      }
+      lappend changes $best
+      lassign [partition_score $partition] score offsets
+    }
+    puts [format "ECO: %s clock %+.3f / %+.3f ns (slow / fast) from the top's mean, now %+.3f / %+.3f after %s" \
+      [$partition getName] [dict get $start slow] [dict get $start fast] [dict get $offsets slow] [dict get $offsets fast] \
+      [expr {[llength $changes] ? [join $changes {, }] : "no change"}]]
+  }
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
 detailed_placement

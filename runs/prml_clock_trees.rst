@@ -85,3 +85,45 @@ branch buffer of the same tree that arrives within 0.1 ns of its own. On the
 same tree that moved 38 leaves and brought the skew over the top's
 registers to 0.361 ns, with none over 0.25 ns from the mean. Run top-21 was
 stopped in detailed routing and run top-22 built the tree again with it.
+
+Run top-22
+----------
+
+Run top-22 built the tree with the leaf step and the partition trim, and
+went through routing and the ECO (setup from -0.218 ns to +0.102 ns with
+one resize and one hold buffer). Its sign-off failed three checks::
+
+    FAIL  slack    hold/capture/fast_1p32V_m40C: -0.027011 ns (at least 0),
+                   hwdata[21] to u_ahb.request_data[21]$_DFF_P_/D
+    FAIL  gatesim  final/test=scan: fails from seed3: BENCH FAIL scan: no
+                   bist_done within 4000 capture frames of bist_mode
+    FAIL  clocks   port_skew/func/slow_1p08V_125C/clk_sample: 0.97904 ns
+                   (at most 0.5), u_deskew.u_output.fmt_word[28]$_DFF_P_/CLK
+                   at 4.902, mean 3.923; 36 of 146 port registers over
+
+The netlist simulation of the scan run stopped with the top's memory BIST
+unfinished. A copy of the bench with the BIST state printed at the failure
+showed all four partitions done and the deskew engine waiting at element 0,
+with buffer 1's handover not ready. Synthesis had re-encoded the handover's
+state machine one-hot (six flops), and the recovery that its RTL's default
+branch gives was gone: the scan load of seed 3 left all six flops at 0,
+which no transition leaves. The top is now synthesized with ``-nofsm``, so
+every state machine keeps the encoding and the recovery of its RTL.
+
+The formatter's output registers hang on the clock gate
+``u_deskew.u_output.u_word_gate``, which the tree builder fed from its
+sparse tree of clock gates 1,034 um away. The clock nets' repair then
+strung nine wire buffers to it, 1.77 ns from ``clkbuf_2_1_0`` to the gate
+on the extracted layout, where the placement estimate had the gate's
+registers on time. The leaf step now also moves clock gates, and leaves
+fed through such wire buffers, to the tree buffer within 300 um whose
+output arrives nearest their own input. On run top-22's tree it moved 44
+leaves and gates, and the estimate at the tree step gave 0.359 ns of skew
+with no register over 0.25 ns from the mean.
+
+The hold miss at ``hwdata[21]`` is on an AHB input in test mode, where
+``scan_top`` reaches the AHB registers through 22 delay buffers ahead of
+the fabric mux and the fabric tree. The routed clock reached them up to
+0.11 ns later than the placement estimate that the test-mode hold repair
+worked on. That repair now asks the test-mode inputs for 0.15 ns more hold
+than their budget.

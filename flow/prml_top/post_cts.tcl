@@ -253,9 +253,9 @@ proc bypass_offsets { registers } {
   return $offsets
 }
 
-proc corner_score_of { measure args } {
+proc corner_score_of { target measure args } {
   set offsets [$measure {*}$args]
-  return [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
+  return [expr {max(abs([dict get $offsets slow] - $target), abs([dict get $offsets fast] - $target))}]
 }
 
 # One buffer in front of the given loads, on their net
@@ -324,6 +324,12 @@ foreach kind {signal clock} {
   }
 }
 
+# The estimate put run top-22's partitions 0.09 ns (slow) and 0.10 ns
+# (fast) earlier against the top than its extraction did. The pins are
+# trimmed 0.09 ns early here, and the ECO trims them again on the routed
+# layout's extraction.
+set partition_target -0.09
+
 set ::clock_buffers 0
 estimate_parasitics -placement
 set ::top [top_means]
@@ -339,7 +345,7 @@ foreach partition [$block getInsts] {
 
   # Up the tree while late
   set climbed 0
-  while { [dict get [partition_offsets $partition] slow] > 0.03 } {
+  while { [dict get [partition_offsets $partition] slow] > $partition_target + 0.03 } {
     set driver [tree_driver [$clock_pin getNet]]
     if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
       error "Partition clocks: $name is late and its net has no buffer to climb"
@@ -349,7 +355,7 @@ foreach partition [$block getInsts] {
     estimate_parasitics -placement
     incr climbed
   }
-  set added [trim "${label}_clock" [list $clock_pin] $location [list corner_score_of partition_offsets $partition]]
+  set added [trim "${label}_clock" [list $clock_pin] $location [list corner_score_of $partition_target partition_offsets $partition]]
   set offsets [partition_offsets $partition]
 
   # Bypass registers, the other sinks of the partition's mux
@@ -376,7 +382,7 @@ foreach partition [$block getInsts] {
     lassign [[lindex $loads 0] getAvgXY] found x y
     if { [dict get [bypass_offsets $bypass] slow] < -0.1 } {
       set bypass_added [trim "${label}_bypass_clock" $loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        [list corner_score_of bypass_offsets $bypass]]
+        [list corner_score_of 0.0 bypass_offsets $bypass]]
     }
     set bypass_offsets [bypass_offsets $bypass]
   }
