@@ -31,6 +31,19 @@ for instance in top.each_inst():
         counts["memories"] += 1
 top_metal2 = source.layer(134, 0)
 die.shapes(straps).insert(top.shapes(top_metal2))
+
+# Clock nets as flight lines from each driver to its loads, 2 um wide
+clock = picture.layer(5, 0)
+lines = 0
+if "segments" in globals():
+    with open(segments) as stream:
+        for line in stream:
+            x1, y1, x2, y2 = (int(value) for value in line.split())
+            path = pya.Path([pya.Point(x1, y1), pya.Point(x2, y2)], int(2 / source.dbu))
+            die.shapes(clock).insert(path)
+            lines += 1
+    if lines == 0:
+        raise RuntimeError(f"no clock flight lines in {segments}")
 if counts != {"partitions": 4, "memories": 14}:
     raise RuntimeError(f"expected 4 partitions and 14 SRAMs in {gds}, found {counts}")
 
@@ -49,6 +62,7 @@ for layer, fill, frame, pattern, line in (
         (partitions, 0xc6d9f1, 0xc6d9f1, 0, 1),
         (memories, 0x385723, 0x385723, 0, 1),
         (straps, 0xf4b183, 0xf4b183, 0, 1),
+        (clock, 0xc00000, 0xc00000, 0, 1),
         (partitions, 0xffffff, 0x1f3864, 1, 2),
         (outline, 0xffffff, 0x000000, 1, 2)):
     properties = pya.LayerPropertiesNode()
@@ -65,4 +79,4 @@ width = int(globals().get("width", 1000))
 view.zoom_box(box.enlarged(box.width() * 0.005))
 view.save_image(png, width, int(width * box.height() / box.width()))
 print(f"{png}: {counts['partitions']} partitions, {counts['memories']} SRAMs, "
-      f"{top.shapes(top_metal2).size()} TopMetal2 shapes")
+      f"{top.shapes(top_metal2).size()} TopMetal2 shapes, {lines} clock flight lines")

@@ -37,10 +37,11 @@ proc pin_arrival { inst pin } {
 # where the placement estimate had them on time. A leaf buffer or clock gate
 # more than 300 um from its driver, or fed through such a wire buffer, is
 # fed instead by the tree buffer within 300 um, of the same tree, whose
-# output arrives nearest its driver's, at most 0.1 ns apart, on a net with
-# room for one more load under the fanout limit of 8. A clock gate, and a
-# leaf behind wire buffers, keeps the arrival at its own input instead,
-# since the tree builder balanced the gate's registers with it.
+# output arrives nearest that of its driver, or of the tree buffer ahead of
+# the wire buffers, at most 0.1 ns apart, on a net with room for one more
+# load under the fanout limit of 8. A clock gate keeps the arrival at its
+# own input instead, since the tree builder balanced the gate's registers
+# with it: given its driver's, run top-22's entry[8] gate lay 0.3 ns early.
 proc repair_buffer { inst } {
   return [expr {[string match wire* [$inst getName]] || [string match max_length* [$inst getName]]}]
 }
@@ -80,10 +81,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set root [tree_root $net]
-  if { [repair_buffer $driver] || [$inst findITerm GCLK] ne "NULL" } {
+  if { [$inst findITerm GCLK] ne "NULL" } {
     set arrival [get_property [get_pins "$name/[[$input getMTerm] getName]"] arrival_max_rise]
   } else {
-    set arrival [pin_arrival $driver X]
+    set source $driver
+    while { [repair_buffer $source] } {
+      set upstream [tree_driver [[$source findITerm A] getNet]]
+      if { $upstream eq "" || [$upstream findITerm X] eq "NULL" } {
+        break
+      }
+      set source $upstream
+    }
+    set arrival [pin_arrival $source X]
   }
   set best ""
   set best_gap 1e12
