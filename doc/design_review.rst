@@ -5,8 +5,10 @@ The plan was reviewed before any design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the levels and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R16 are the faults found then, each shown by a failing
-case. Rows C1 to C5 were found in a later reading of the plan. Every fix is
-now in the plan or the interface note.
+case. Rows C1 to C5 were found in a later reading of the plan. Rows T1 to T5
+come from a reading of the release 1.1 plan for the top's clock trees
+against the 1.0 records, and rows K1 and K2 cover the tree and the corner
+views themselves. Every fix is now in the plan or the interface note.
 
 A row is serious when data, a table word or a transfer is lost, or when
 sign-off would pass a chip that fails. It is moderate when the fault needs a
@@ -254,3 +256,71 @@ sign-off or netlist simulation shows it.
      - bench prml_top_tb scan, staggered shift simulation
      - passes (bench, and the shift simulation on the netlists of runs
        part-13 and top-19)
+   * - T1
+     - If the erasure flag registers keep a late clock as useful skew, they
+       sit about 0.40 ns after the mean while other registers may lie
+       0.25 ns early: 0.65 ns of skew against a bound of 0.50 ns.
+     - serious
+     - The erasure path is fixed at its cause, a select and a comparison in
+       one stage: the select has a register stage of its own, with the
+       latency unchanged. No register is kept off the mean on purpose.
+     - erasure path slack at slow and the clock tree script's bounds on the
+       final top (``runs/prml_clock_trees.rst``)
+     - passes for the erasure path (the register stage removes it from the worst paths; worst setup +0.098 ns on another path in run top-26); no register is listed as kept off the mean; the skew bound itself is missed, see K1
+   * - T2
+     - The tree builder balances a partition's ``clk`` pin to the view's
+       clock tree path (1.646 ns at slow), not the partition's register
+       mean, which leaves the partitions' registers early against the
+       top's and the bypass registers late against their partition's.
+     - serious
+     - After the tree each pin is trimmed so that the partition's register
+       mean meets the top's at both corners, and the sample input hold
+       repair against the whole block's mean is kept.
+     - clock tree script bounds (partition means, top mean against each),
+       flat timing hold at fast
+     - partly: on run top-26's extraction the top's mean lies within 0.032 ns of every partition's at fast, but 0.075 ns from partition 0's at slow, and the means spread 0.121 ns at slow (bound 0.10); listed in ``signoff/pending``
+   * - T3
+     - Gating release 1.1 on 1.0's slacks (+0.270 ns setup, +0.045 ns hold)
+       holds it to what one run happened to give.
+     - moderate
+     - The gate is the specification, slack of at least 0 with the
+       uncertainty and derates. Margins are reported against 1.0's, and a
+       smaller one is explained.
+     - sign-off and flat timing of the final runs (README)
+     - followed: setup +0.098 ns against 1.0's +0.270 ns is explained in the README and the run record; test-mode hold misses the specification (-0.073 ns) and is listed
+   * - T4
+     - Capping the top's shift IR at 1.0's 1.105% while the share is
+       1.125% would fail on any tree buffer that a domain clock gains.
+     - moderate
+     - The bound is the share, 1.125% top and 0.75% partition. The change
+       against 1.0 and the tree's buffer count are reported.
+     - own IR script at 1.25 times shift power, clock network table of the
+       clock tree script
+     - clock network of run top-26: 1,744 cells and 15.30 mW at typical (1.0: 1,661 cells, 13.92 mW); the IR figures of the candidate are in the run record
+   * - T5
+     - The plan allowed a miss to be listed after three attempts and still
+       required SIGNOFF PASS for release 1.1.
+     - moderate
+     - A listed miss takes the requirements' route: the release is made
+       from the best routed database, its README says plainly that it is
+       not signed off, and 1.0 stays the signed-off release.
+     - README, ``signoff/pending``
+     - followed: release 1.1 is not made, the README says so and why, and 1.0 remains the signed-off release
+   * - K1
+     - The top's 1.0 tree gave 1.693 ns of skew over its own registers. Its
+       tree builder fed leaves from branch buffers on the far side of
+       deskew buffer 1, up to 1,000 um away.
+     - serious
+     - A leaf more than 300 um from its branch buffer is fed from the
+       nearest branch buffer of the same tree that arrives within 0.1 ns of
+       its own.
+     - clock tree script bounds on the final top
+     - open: skew over the top's registers 1.586 ns at slow in run top-26 (1.0: 1.693 ns); the leaves east of deskew buffer 1 had no tree buffer near enough in time; listed in ``signoff/pending``
+   * - K2
+     - The slow and fast views were written from the typical extraction,
+       while the sign-off scales capacitance by 12% at those corners.
+     - moderate
+     - Each view is written from its corner's extraction.
+     - view check script (``scripts/view_check.sh``): each view's arcs
+       against the flat timer at its corner
+     - passes: view check on runs part-14 and top-26, every delay arc and every underated setup arc within 0.04% of the flat timer at slow and fast

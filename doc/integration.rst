@@ -8,6 +8,13 @@ strip above them. All 254 signal pins are on the north edge in Metal2, and
 the supplies enter at five TopMetal2 taps per rail on the south edge. The
 block covers every metal layer over its outline.
 
+These notes describe release 1.0, the signed-off release. The release 1.1
+candidate, which main now builds, is not signed off (README, "State"), and
+its figures are in the run record ``runs/prml_clock_trees.rst``. It
+changes the top's clock tree and the partition's timing views, which are
+now written from each corner's extraction, and keeps the outline, pins,
+taps, layers and chains.
+
 The figures below name their run. Run part-12 is the partition and run
 top-18 the top, each signed off on its final layout (SIGNOFF PASS, with 28
 and 31 checks passed). Run top-18 built the top's clock tree, routing and

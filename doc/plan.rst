@@ -170,33 +170,46 @@ partition ``k``                   ``part_clock[k].u_mux``                partiti
 ``scan_part0`` to ``scan_part3``  ``u_scan_clock.part[k].u_gate``        test input of ``part_clock[k].u_mux``
 ================================  =====================================  ====================================================
 
-The tree for ``clk_sample`` is built in three steps
-(``flow/prml_top/pre_cts.tcl``, the tree builder, ``flow/prml_top/post_cts.tcl``):
+The tree for ``clk_sample`` is built in these steps
+(``flow/prml_top/pre_cts.tcl``, the tree builder, ``flow/prml_top/post_cts.tcl``
+and the ECO, ``flow/eco.tcl``):
 
 - The deskew buffers' clock pins are taken off the tree, which would
   otherwise put them on the partitions' macro tree.
 - The tree builder builds the trunk from the pin to the five muxes, and
   below each mux a tree of its sinks. The synthesized clock gates are sinks
-  of the top's tree with a tree of their own below each, and the builder
-  balances the gated trees against the ungated leaves with delay buffers.
-  Below a partition's mux it builds one branch for the ``clk`` pin and one
-  for the four bypass registers, and it counts the pin's latency as the
-  view's clock tree path, the mean of its rise and fall at the slow corner.
-- Afterwards each deskew buffer gets an ``sg13g2_buf_8`` fed from its read
-  registers' tree, on the first tree net above their leaf at which the
-  buffer's clock arrives at least 0.05 ns before the earliest read
-  register's at the slow corner. Each partition pin is then trimmed so that
-  the partition's register mean, the pin's arrival plus the mean in the
-  view's clock arrival file, meets the top's register mean. The view's
-  clock tree path lies about 0.25 ns after the register mean, so the
-  builder alone leaves the partitions' registers early. The trim moves the
-  pin up its branch where it is late, and adds buffers in front of it where
-  it is early, one at a time, each the size that brings the slow and the
-  fast corner nearest the top's mean together. The bypass registers get
-  buffers the same way where they lie over 0.1 ns before the top's mean.
+  of a sparse tree of their own, with a tree below each gate, and the
+  builder balances the gated trees against the register leaves with delay
+  buffers. Below a partition's mux it builds one branch for the ``clk`` pin
+  and one for the four bypass registers, and it counts the pin's latency as
+  the view's clock tree path, the mean of its rise and fall at the slow
+  corner.
+- Leaves and gates are fed from near their own position. The deskew buffers
+  split the strip, and the builder feeds some leaves from a branch buffer
+  on the far side of one, up to 1,000 um away, while the clock nets' repair
+  strings wire buffers to far gates and leaves. A leaf buffer or gate more
+  than 300 um from its driver, or behind such wire buffers, is fed instead
+  from a tree buffer within 300 um that arrives within 0.1 ns of the time
+  that the builder meant for it, where there is one.
+- Each deskew buffer gets an ``sg13g2_buf_8`` fed from its read registers'
+  tree, on the first tree net above their leaf at which the buffer's clock
+  arrives at least 0.05 ns before the earliest read register's at the slow
+  corner.
+- Each partition pin is trimmed so that the partition's register mean, the
+  pin's arrival plus the mean in the view's clock arrival file, meets the
+  top's register mean. The view's clock tree path lies about 0.25 ns after
+  the register mean, so the builder alone leaves the partitions' registers
+  early. The trim adds buffers in front of the pin, one at a time, each the
+  size that brings the slow and the fast corner nearest the target
+  together. Because the placement estimate puts the partitions about
+  0.1 ns earlier against the top than the extraction does, the target is
+  0.09 ns early, and the ECO trims each pin again on the routed layout's
+  extraction by resizing, adding or taking out the last buffer. The bypass
+  registers get buffers the same way where they lie over 0.1 ns before
+  the top's mean.
 
-We tried two other ways first, both at the tree step on the placement of
-the first 1.1 runs. Trimming at the slow corner alone left the fast corner
+We tried two other ways for the partitions first, at the tree step on the
+placement of the first 1.1 runs. Trimming at the slow corner alone left the fast corner
 up to 0.19 ns off, because a chain of small buffers is relatively faster at
 the fast corner than the top's wire-heavy trunk. Hanging each partition's
 mux on the top's own register tree, so that both share one trunk, cannot

@@ -127,3 +127,136 @@ the fabric mux and the fabric tree. The routed clock reached them up to
 0.11 ns later than the placement estimate that the test-mode hold repair
 worked on. That repair now asks the test-mode inputs for 0.15 ns more hold
 than their budget.
+
+Runs top-23 and top-24
+----------------------
+
+Run top-23 took the fixes above, and its tree step put the partitions
+0.07 to 0.13 ns early at both corners, as now aimed. But 104 of the top's
+registers lay over 0.25 ns after the mean at the estimate, up to 1.27 ns,
+east of deskew buffer 1. The latest clock path::
+
+    4.527 ^ clkbuf_5_25_1_clk_top_sample_regs/X (sg13g2_buf_16)
+    4.692 ^ wire13734/X (sg13g2_buf_8)
+    ...
+    5.834 ^ wire13731/X (sg13g2_buf_16)
+    5.971 ^ clkbuf_leaf_72_clk_top_sample_regs/X (sg13g2_buf_16)
+    5.973 ^ u_deskew.u_read.first_byte_1[7]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+
+The leaf step had fed that leaf at the arrival at its own input, behind
+seven wire buffers, which kept it late. A leaf is now fed at the arrival of
+the tree buffer ahead of the wire buffers, while a clock gate keeps the
+arrival at its own input. Run top-23 was stopped in detailed routing, and
+run top-24 built the tree again.
+
+Views true to each corner
+-------------------------
+
+The slow and fast views were written from the flow's extraction, which is
+the typical one, while the sign-off scales capacitance by 1.12 at slow and
+0.88 at fast. ``flow/abstract.tcl`` now writes each corner's Liberty view
+and clock arrival file from a copy of the extraction scaled so. On run
+part-12's database the partition's register mean behind its ``clk`` pin
+moved from 1.404 to 1.425 ns at slow and from 0.681 to 0.669 ns at fast.
+
+``scripts/view_check.sh`` times one input and one output of each level on
+its view, as the only cell of a wrapper, and on the flat netlists with the
+sign-off's extraction at the same corner, with the same bare constraints.
+It takes the arc as the period less the slack, and compares without
+derates, and with the sign-off's 5% derates on cell and net delays. On run
+part-12's views:
+
+===============================  ======  =========  =========  =======
+arc                              corner  flat (ns)  view (ns)  view
+===============================  ======  =========  =========  =======
+``smp_sample[0]`` setup          slow    -0.709     -0.709     -0.00%
+``dec_valid`` clock to output    slow    2.289      2.288      -0.03%
+``smp_sample[0]`` setup          fast    -0.410     -0.410     -0.00%
+``dec_valid`` clock to output    fast    0.998      0.998      -0.03%
+``dec_valid``, derated           slow    2.403      2.403      -0.03%
+``smp_sample[0]``, derated       slow    -0.622     -0.709     +13.88%
+===============================  ======  =========  =========  =======
+
+On the views of the clean run (runs part-14 and top-26) the top's arcs
+agree as closely: ``fe_sample[0]`` asks -2.234 ns of setup at slow and
+-1.090 ns at fast on both, and ``fmt_valid`` leaves its register 5.093 ns
+(slow) and 2.228 ns (fast) after the clock on both, within 0.02%.
+
+The view's delay arcs take the top's derates as any cell does. A setup arc
+does not: behind it lie the partition's data path and clock tree, which
+the flat timer derates by 5% either way, so at slow the view asks 0.087 ns
+less setup of ``smp_sample[0]`` than the flat timer. The script reports
+the derated setup arcs without a bound. The flat timing script,
+which times both levels' netlists together, remains the check of the
+partition boundary.
+
+Run top-24 gave the leaf step's new rule no leaf to move that the old one
+had not: of the leaves behind wire buffers east of deskew buffer 1, none
+had a tree buffer within 300 um arriving within 0.1 ns of the time meant
+for it (``clkbuf_leaf_72`` is 1,158 um from ``clkbuf_5_25_1``). Its tree
+step left 124 registers over 0.25 ns from the mean at the estimate, up to
++0.62 ns. A trial that widened the search to 400 um and 0.2 ns (run top-25,
+stopped at the tree step) moved 51 leaves and gates and left 162
+registers over 0.25 ns, from -0.39 to +0.53 ns, so it was not kept.
+
+Clean run of the 1.1 candidate (runs part-14 and top-26)
+---------------------------------------------------------
+
+One ``make signoff`` of commit ``00d95b7`` was started from a clean
+checkout beside the locked targets, with an empty build folder, while run
+top-23 was still being read. Three later commits were pulled into its
+checkout before the steps that read their files: ``a9296d0`` (the ECO's
+partition trim and the tree step's early target) during the partition's
+detailed routing, before any step that reads ``flow/eco.tcl`` or
+``flow/prml_top/post_cts.tcl``; ``2e1b73c`` (the leaf rule for wire
+buffers, and the die picture) during the top's placement, before its tree
+step; and ``79e8aa2`` (``runs/signoff.csv``) before any sign-off step. Its
+top database is the one that run top-24 would have given, and the work
+tree's run top-24 was stopped. We read the top's sign-off items from a
+sign-off of the clean run's top database started from the work tree
+(every check but drc, lvs, gatesim, mutants and coverage), and ran our
+clock tree, flat timing, view check and IR scripts on the same files.
+
+The ECO trimmed the partition pins on the extraction::
+
+    ECO: part[0].u_part clock -0.113 / -0.045 ns (slow / fast) from the top's mean, now -0.004 / -0.007 after resize sg13g2_buf_4
+    ECO: part[1].u_part clock -0.055 / -0.021 ns (slow / fast) from the top's mean, now +0.033 / +0.017 after add sg13g2_buf_16
+    ECO: part[2].u_part clock -0.075 / -0.032 ns (slow / fast) from the top's mean, now +0.006 / -0.008 after add sg13g2_buf_8, remove
+    ECO: part[3].u_part clock -0.168 / -0.037 ns (slow / fast) from the top's mean, now -0.013 / +0.016 after resize sg13g2_buf_4
+
+The top's sign-off items that failed::
+
+    FAIL  slack       hold/capture/slow_1p08V_125C: -0.073483 ns (at least 0),
+                      u_registers.response_data[25]$_SDFFCE_PN0P_/Q to
+                      u_ahb.hrdata[25]$_DFFE_PN0P_/D; 10 of 12120 endpoints miss
+    FAIL  electrical  slew/func/slow_1p08V_125C: 1 pins over; worst
+                      u_deskew.u_buffer0.u_macro/B_BIST_MEN 0.6035 ns (at most 0.5952)
+
+``clocks`` passed (port skew 0.299 ns, run top-22 0.979 ns). The clock tree
+script, in ns:
+
+================================================  ===============  ===============  ======
+figure                                            release 1.0      top-26           bound
+================================================  ===============  ===============  ======
+``clk_sample`` skew, top's registers, slow/fast   1.693 / 0.663    1.586 / 0.640    0.50
+farthest top register from the mean, slow         1.071            1.246            0.25
+``clk_sample`` skew, whole block, slow            1.836            1.586            0.90
+partition means, spread, slow / fast              0.339 / 0.126    0.121 / 0.059    0.10
+top mean from a partition mean, slow / fast       0.529 / 0.177    0.075 / 0.032    0.05
+``scan_top`` skew, top's registers, slow          1.274            1.586            0.50
+================================================  ===============  ===============  ======
+
+The partitions now meet the top at the fast corner, and at slow partition
+0's register mean lies 0.075 ns after the top's. The skew bounds are
+missed by the leaves east of deskew buffer 1 that the tree step could not
+move. Flat timing passes func and bist (setup +0.098 ns, hold +0.058 ns at
+fast) and fails capture and shift on the AHB path above. The worst setup
+path at slow is ``u_deskew.write[0].u_arbiter.word_track[1]`` to
+``u_deskew.write[0].update_horizon[4]`` at +0.098 ns, the path class that
+the ECO repaired from -0.193 ns.
+
+The next steps follow from the causes: repair hold under the capture and
+shift constraints in the ECO on the extraction, run design repair in the
+ECO for the SRAM pin's slew, and build the leaves around deskew buffer 1
+as sink groups of their own before the tree builder runs, rather than move
+them afterwards.

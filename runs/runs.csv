@@ -17,7 +17,7 @@ top-7,prml_top,detailed route,0.051,,-1.145,,,,routed partition views; test-mode
 part-9,prml_part,global route,,,,2,,,grid straps on the TopVia1 cut grid; global route stopped with 2 gcells of Metal2 overflow in the gaps beside the upper survivor (adjustment 0.5)
 part-10,prml_part,GDS,0.043,0.000,0.052,0,0,548744,Metal2 adjustment 0.45; ECO on the routed database (setup -1.375 to +0.112 ns and hold -0.024 to +0.058 ns by its own extraction; 3 antenna nets repaired); sign-off OPEN with mutants the only open item; figures from signoff
 top-8,prml_top,GDS,-0.095,-0.415,,0,,,routed partition views of part-8; domain gate nets buffered; test-mode hold +0.063 (shift) and +0.082 (capture) after repair; final with part-10's GDS; tie and chain head nets renamed in the final database; sign-off figures from run 2 in runs/prml_top_signoff.rst
-top-9,prml_top,ECO,0.141,,0.053,,,,ECO on top-8 by its own extraction (9 cells resized, 8 hold buffers, antenna net repaired); database lost when the session stopped on an edited script line
+top-9,prml_top,ECO,0.141,,0.053,,,,"ECO on top-8 by its own extraction (9 cells resized, 8 hold buffers, antenna net repaired); database lost when the session stopped on an edited script line"
 part-10b,prml_part,sign-off,0.043,0.000,0.052,0,0,548744,second whole sign-off run on the part-10 layout after the bench gained a stuck-cell BIST run (own SRAM models): SIGNOFF PASS with 28 checks passed
 top-10,prml_top,GDS,,,,0,0,,rebuilt from the floorplan with part-10 views; TopMetal2 12 um at 50.4 um; read registers at the pins; deskew clocks tapped from the registers' tree; clk_scan tree and fabric test delay; ECO setup -0.150 ns to above 0; sign-off stopped on buffer and net names that clash
 top-11,prml_top,sign-off,0.139,0.000,0.137,0,,,as top-10 with the names apart and test_mode's net repaired; sign-off: slack clocks electrical gatesim lvs pass; ir 0.904% on VDD (at most 0.9); TM2.bR 4.04 um at a channel strap (own script); figures at func slow from signoff
@@ -33,3 +33,11 @@ top-17,prml_top,ECO,-0.377,-1.020,0.055,0,,,the late port registers' whole leaf 
 top-18,prml_top,sign-off,0.270,0.000,0.045,0,0,481083,only the five late port registers moved to an earlier net of their tree (0.106 ns after the mean at the tree step); ECO from +0.074 ns; SIGNOFF PASS with 31 checks passed; flat timing passes every session (hold +0.048 ns in func at fast); own IR at 1.25x 0.88% func and 1.11% shift on VDD
 part-13,prml_part,sign-off,0.814,0.000,0.054,0,0,548059,make signoff from a clean checkout and an empty build folder (commit 85585f4); database and netlist identical to part-12; SIGNOFF PASS with 28 checks passed (lock not applicable there); release run on part-12: SIGNOFF PASS with 29
 top-19,prml_top,sign-off,0.270,0.000,0.045,0,0,481083,make signoff from a clean checkout and an empty build folder (commit 85585f4); database and netlist identical to top-18; SIGNOFF PASS with 30 checks passed and every own script passing; release run on top-18: SIGNOFF PASS with 31
+top-20,prml_top,clock tree,,,,,,,"retimed erasure select (91 flops), partition views from each corner's extraction; partition pins trimmed at slow alone: partition 1 took nine buffers and ended +0.107 ns at slow and -0.087 ns at fast; stopped at the tree step"
+top-21,prml_top,detailed route,,,,,,,"partition pins trimmed for both corners with the sign-off's capacitance scale in the estimate (+0.016 to +0.067 ns slow, -0.030 to -0.068 ns fast); 94 top registers over 0.25 ns late at the tree step, leaves fed across deskew buffer 1 from up to 1,000 um; stopped in detailed routing"
+top-22,prml_top,sign-off,0.105,0.000,-0.027,0,0,494783,"leaves fed from the nearest branch buffer (38 moved); ECO from -0.218 ns; SIGNOFF FAIL: gatesim (scan run, one-hot BIST handover stuck at zero), test-mode hold at hwdata[21] -0.027 ns, port skew 0.979 ns (formatter word gate behind nine wire buffers); partitions 0.04 to 0.14 ns after the top at slow on the extraction"
+top-23,prml_top,detailed route,,,,,,,"-nofsm synthesis, test-mode input hold margin 0.15 ns, gates and wire-buffered leaves moved, partitions trimmed 0.09 ns early; 124 registers over 0.25 ns at the tree step, clkbuf_leaf_72 behind seven wire buffers; stopped in detailed routing"
+top-24,prml_top,clock tree,,,,,,,"leaf behind wire buffers fed at the time of the tree buffer ahead of them; no leaf found a tree buffer within 300 um in time, same tree as top-23; stopped, its database is the clean run's top-26"
+top-25,prml_top,clock tree,,,,,,,"trial: leaf search widened to 400 um and 0.2 ns: 51 moved, 162 registers over 0.25 ns (-0.39 to +0.53 ns); stopped, not kept"
+part-14,prml_part,flow,,,,,,,"partition of the clean run of the 1.1 candidate (commit 00d95b7 with three commits pulled in, see runs/prml_clock_trees.rst); same database as part-12"
+top-26,prml_top,sign-off,0.098,0.000,-0.073,0,,499325,"clean run of the 1.1 candidate; ECO trimmed the partition pins to -0.013..+0.033 ns (slow) and -0.008..+0.017 ns (fast) on the extraction; sign-off items read from the work tree: slack fails test-mode hold (AHB response path, 10 endpoints), electrical fails one SRAM pin slew (0.6035 ns against 0.5952), clocks passes (port skew 0.299 ns); own clock tree bounds missed at slow (skew 1.586 ns), flat timing fails test-mode hold"

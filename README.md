@@ -10,23 +10,65 @@ table and two survivor memories each) under the top `prml_top` (deskew
 buffers, links, AHB, memory BIST and staggered scan clocking): 12 tracks,
 14 SRAMs.
 
-![routed die, run top-18: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps](runs/prml_top_die.png)
+![routed die of the release 1.1 candidate, run top-26: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, and the top's clock tree in red as flight lines between its buffers, gates, muxes and block pins](runs/prml_top_die.png)
 
-The picture is drawn from the final GDS by `scripts/die_picture.py`
-(`make runs/prml_top_die.png`). The other pictures in `runs/` are of
-earlier runs.
+The picture is drawn from the final GDS and database of run top-26 by
+`scripts/die_picture.py` and `scripts/clock_segments.tcl`
+(`make runs/prml_top_die.png`). Register clock pins are left out of the
+clock tree. The other pictures in `runs/` are of earlier runs.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `77812d9`. Later RTL changes need a reason from
-a report, a review or a failing test, and none has been made. The die
-outline is locked at 3,802.56 x 1,901.28 um (7.23 mm2). At 52% partition
-utilization on the final layout the floorplan gives partitions of
-930.24 x 1,443.96 um under a strip of 442.20 um, with channels of 20 um.
+a report, a review or a failing test. One has been made since, for release
+1.1: the erasure flags of the deskew read select a track's intervals in one
+stage and compare them in the next, because the path report showed 7.15 ns
+of logic in that stage (`runs/prml_clock_trees.rst`). The latency is
+unchanged and the benches pass unchanged. The die outline is locked at
+3,802.56 x 1,901.28 um (7.23 mm2). At 52% partition utilization on the
+final layout the floorplan gives partitions of 930.24 x 1,443.96 um under a
+strip of 442.20 um, with channels of 20 um.
+
+## Releases
+
+Release 1.0 is commit `0ef3c96`, signed off at both levels. It is the
+signed-off release. The targets table below is its clean run's.
+
+Release 1.1 rebuilds the top's clock trees to the plan in the
+Dandelion-PRML plan, section "Clock trees", and writes the timing views
+from each corner's extraction. It is not made. Its candidate, commit
+`79e8aa2`, was built by one `make signoff` from a clean checkout with the
+locked targets beside it (runs part-14 and top-26). The top's sign-off
+fails two items and two of our own scripts miss their bounds, all listed
+in `signoff/pending` and under "State". The record of its runs is
+`runs/prml_clock_trees.rst`.
+
+| figure (slow corner unless stated) | release 1.0 (top-18, top-19) | 1.1 candidate (top-26) |
+|---|---|---|
+| `clk_sample` skew over the top's registers, slow / fast | 1.693 / 0.663 ns | 1.586 / 0.640 ns |
+| `clk_sample` skew over the whole block | 1.836 ns | 1.586 ns |
+| partition register means, spread slow / fast | 0.339 / 0.126 ns | 0.121 / 0.059 ns |
+| top's register mean from the farthest partition's, slow / fast | 0.529 / 0.177 ns | 0.075 / 0.032 ns |
+| `scan_top` skew over the top's registers | 1.274 ns | 1.586 ns |
+| `clk_sample` insertion, top's register mean, slow / fast | 4.059 / 1.761 ns | 4.039 / 1.777 ns |
+| port skew at the port registers (sign-off) | 0.238 ns | 0.299 ns |
+| top's clock network: cells, power (typical, workload) | 1,661 cells, 13.92 mW | 1,744 cells, 15.30 mW |
+| top's own power (sign-off, typical, workload) | 31.16 mW | 33.14 mW |
+| top setup, func and bist | +0.270 ns | +0.098 ns |
+| top hold, worst mode | +0.045 ns (capture and shift, fast) | -0.073 ns (capture and shift, slow); func and bist +0.062 ns (fast) |
+| flat timing, func and bist | setup +0.270, hold +0.048 ns | setup +0.098, hold +0.058 ns |
+
+Clock figures are from `scripts/clock_tree.sh` on the sign-off netlists and
+extraction, the top read flat with its partitions. The 1.1 setup margin is
+smaller because run top-26 reached the ECO at -0.193 ns, and the ECO
+repairs to a margin of 0.1 ns. Its worst path runs from
+`u_deskew.write[0].u_arbiter.word_track[1]` to
+`u_deskew.write[0].update_horizon[4]` in the deskew write side, as in run
+top-22, whose ECO started at -0.218 ns on the same kind of path.
 
 ## Targets and results
 
-Figures are from runs part-13 and top-19, one `make signoff` of commit
+This table is release 1.0's. Figures are from runs part-13 and top-19, one `make signoff` of commit
 `85585f4` from a clean checkout and an empty build folder. Their final
 databases and netlists are identical to those of runs part-12 and top-18,
 byte for byte. Runs are listed in `runs/runs.csv` and described in
@@ -56,53 +98,66 @@ Liberty views at all three corners.
 
 ## State
 
-Release 1.0. The block is signed off: the clean `make signoff` of runs
-part-13 and top-19 ended with SIGNOFF PASS at both levels and every own
-script passing.
+Release 1.0 is the signed-off release. Its clean `make signoff` (runs
+part-13 and top-19) ended with SIGNOFF PASS at both levels and every own
+script passing, and `signoff run --release` gave SIGNOFF PASS at both
+levels. Its checks are described in the integration notes
+(`doc/integration.rst`), whose figures are release 1.0's.
 
-- Both levels are SIGNOFF PASS in every mode at the slow and fast corners
-  on the final GDS, the partition with 28 checks passed and the top with
-  30. The clean checkout had no locked targets beside it, so `lock` was
-  not applicable there. The release runs below passed it.
-- Every own script passes and rejects its bad input: the staggered shift,
-  memory BIST and four-state simulations on the final netlists, flat timing
-  with its list of reasoned unconstrained endpoints, the clock tree
-  figures, IR at 1.25 times the functional and the shift power per rail
-  and level, TopMetal2 spacing, and the layout checks (utilization,
-  channels, chains, hold-buffer area).
-- `signoff/pending` is empty.
-- `signoff run --release` on the same final databases gave `SIGNOFF PASS
-  prml_part: 29 passed` and `SIGNOFF PASS prml_top: 31 passed` (runs
-  part-12 and top-18, whose databases the clean run rebuilt byte for byte).
+Release 1.1 is not made, and main is not signed off. These items of its
+candidate (runs part-14 and top-26) stand in `signoff/pending`:
+
+- The top's sign-off fails test-mode hold, -0.073 ns at slow and -0.025 ns
+  at fast, on ten endpoints from `u_registers.response_data` to
+  `u_ahb.hrdata`. In test mode both ends take `scan_top`, the AHB
+  registers through 22 delay buffers and the fabric tree, and the routed
+  skew between the two trees is more than the test-mode hold repair at the
+  tree step allowed for. The ECO repairs hold under the functional
+  constraints only.
+- The top's sign-off fails one slew, 0.6035 ns at the deskew buffer's
+  `B_BIST_MEN` pin at slow, against the SRAM's 0.5952 ns.
+- Our clock tree script misses its bounds at the slow corner: `clk_sample`
+  skew over the top's registers 1.586 ns (bound 0.50 ns), the farthest
+  register 1.246 ns from the mean (0.25 ns), the partitions' register
+  means 0.121 ns apart (0.10 ns) and the top's mean 0.075 ns from partition
+  0's (0.05 ns). The fast corner meets both partition bounds. The late
+  registers sit east of deskew buffer 1, on leaves that the tree builder
+  feeds across the buffer through wire buffers. Four attempts at the tree
+  step are in `runs/prml_clock_trees.rst`.
+- Flat timing fails test-mode hold on the same AHB path. Func and bist
+  pass (setup +0.098 ns, hold +0.058 ns at fast).
+
+What release 1.1 did reach, in the same runs: the partitions' register
+means meet the top's within 0.05 ns at the fast corner, corrected on the
+routed layout by the ECO; no port register lies over 0.5 ns from its mean
+(port skew 0.299 ns, sign-off `clocks` passes); the gate-level scan run
+passes, with synthesis keeping the RTL's state encodings; and the timing
+views are written from each corner's extraction, with the view check
+script (`scripts/view_check.sh`) passing.
+
+Other open points:
+
 - The top's sign-off leaves out the kit's extra DRC rules, as the
-  command's release run does above 10,000 cells (the command prints so on
-  every run). In run top-14 the main decks and the extra decks 1, 2, 3 and
-  5 found nothing, while decks 0 and 4 ran over two hours on one thread
-  without finishing. The partition's sign-off runs them all.
-- The smallest margin in the block is the top's shift IR at 1.25 times,
-  1.11% on VDD against its share of 1.125%.
+  command's release run does above 10,000 cells. A run of them with the
+  configuration's patience raised (`signoff/prml_top.extra_rules.toml`)
+  on release 1.0's GDS finished deck 2 in 77 minutes with no marker;
+  decks 0, 1 and 4 had not finished after 2 hours 12 minutes and were
+  stopped. See `runs/prml_clock_trees.rst` for the run on the 1.1
+  candidate's GDS.
 - Neither level turns on the kit's density rules, and the block carries no
   metal fill, which is left to the chip.
 - Known weaknesses of our own checks: the flat script sees only the
   endpoints that `check_setup` lists, so a false path set directly on an
   endpoint, or a cut D input on a partition output net, can go unseen
-  (`scripts/flat_unconstrained.tsv`). The mutants left alive at both
-  levels are argued equivalent or unobservable at the ports in
-  `runs/mutants.rst`, not killed.
-
-What changed in this closure is in `runs/prml_closure.rst`. The partition
-core is sized from the growth that run part-11 showed, which brought it
-from 55.3% to 51.9%. The strip came down to 442 um, and Metal3 is derated
-0.2 in the top so that its horizontal nets pass the west deskew buffer.
-The top's hold repair at the sample inputs counts from the mean clock
-arrival of the whole block, partitions included, which closed the flat
-hold miss of -0.051 ns (now +0.048 ns). Five formatter port registers that
-the tree had clocked 1.15 ns late were moved to an earlier net of their
-tree. Skew and insertion delay of every clock at both levels are in
-`runs/clock_tree.rst`.
+  (`scripts/flat_unconstrained.tsv`). The view check bounds a view's setup
+  arcs only without derates, since a view's setup arc carries no derate on
+  the paths behind it. The mutants left alive at both levels are argued
+  equivalent or unobservable at the ports in `runs/mutants.rst`, not
+  killed.
 
 An ECO stage (`flow/eco.tcl`) repairs the last setup, hold and antenna
-misses on the routed database of each level.
+misses on the routed database of each level, and trims the partitions'
+clock pins on the top's.
 
 The hand-off views are built by `make` into `build/handoff` (listing in
 `build/handoff/MANIFEST`), and the integration notes are in
