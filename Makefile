@@ -150,10 +150,15 @@ $(STAMPS)/top-route: $(TOP_ROUTE_IN) FORCE
 	  $(TOP) do-route && \
 	  $(call stamp,$(TOP_ROUTE_IN)); }
 
+# In the top, hold is then repaired once more under each test mode's
+# constraints, one pass a mode on the functional pass's database.
 $(STAMPS)/top-eco: $(TOP_ECO_IN) FORCE
 	@$(call unchanged,$(TOP_ECO_IN)) || { \
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  for mode in $$($(TOP) print-TEST_HOLD_MODES | sed 's/^TEST_HOLD_MODES: *//'); do \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode ECO_MODE=$$mode || exit 1; \
+	  done && \
 	  cp $(RESULTS)/prml_top/base/5_4_eco.odb $(RESULTS)/prml_top/base/5_route.odb && \
 	  $(call stamp,$(TOP_ECO_IN)); }
 

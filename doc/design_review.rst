@@ -296,7 +296,7 @@ sign-off or netlist simulation shows it.
        against 1.0 and the tree's buffer count are reported.
      - own IR script at 1.25 times shift power, clock network table of the
        clock tree script
-     - clock network of run top-26: 1,744 cells and 15.30 mW at typical (1.0: 1,661 cells, 13.92 mW); the IR figures of the candidate are in the run record
+     - clock network of run top-26: 1,744 cells and 15.30 mW at typical (1.0: 1,661 cells, 13.92 mW); own IR at 1.25 times shift power 0.862% on VDD (1.0: 1.105%), within the 1.125% share
    * - T5
      - The plan allowed a miss to be listed after three attempts and still
        required SIGNOFF PASS for release 1.1.

@@ -1,5 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# A pass in a test mode (ECO_MODE capture or shift) starts from the
+# functional pass's database and repairs hold alone under that mode's
+# constraints, which are read alone: the flow's would hold clk_scan still.
+set test_pass [env_var_exists_and_non_empty ECO_MODE]
+if { $test_pass } {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_4_eco.odb
+  set ::env(PRML_MODE) $::env(ECO_MODE)
+} else {
+  load_design 5_3_fillcell.odb 5_1_grt.sdc
+}
 
 # TIMING FROM EXTRACTED PARASITICS
 # Setup at the slow corner read 0.6 to 1.4 ns worse on the extracted layout
@@ -51,7 +62,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 0.07 ns at the fast one. Here the last buffer in front of each pin is
 # resized, removed, or joined by one more, while one of these brings the
 # slow and the fast corner nearer the top's mean on the extraction.
-if { [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
+if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
   set partition_means {}
   foreach file $::env(PARTITION_CLOCKS) {
     set corner [lindex [split [file rootname [file tail $file]] _] end]
@@ -185,8 +196,17 @@ if { [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
   }
 }
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+if { !$test_pass } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
+
+# The SRAMs' pins take less slew than the cells' limit, and the flow's
+# design repair ran on estimates: run top-26 left the deskew buffer's
+# B_BIST_MEN at 0.6035 ns against its 0.5952 ns on the extraction.
+if { !$test_pass } {
+  repair_design
+}
 detailed_placement
 check_placement
 

@@ -255,8 +255,42 @@ path at slow is ``u_deskew.write[0].u_arbiter.word_track[1]`` to
 ``u_deskew.write[0].update_horizon[4]`` at +0.098 ns, the path class that
 the ECO repaired from -0.193 ns.
 
-The next steps follow from the causes: repair hold under the capture and
-shift constraints in the ECO on the extraction, run design repair in the
-ECO for the SRAM pin's slew, and build the leaves around deskew buffer 1
-as sink groups of their own before the tree builder runs, rather than move
-them afterwards.
+Our IR script at 1.25 times each power, on the same files (the partition
+on run part-12's, the same database):
+
+=========================  ============  ============  ============  ============
+level                      func VDD      func VSS      shift VDD     shift VSS
+=========================  ============  ============  ============  ============
+partition (share 0.75%)    0.116%        0.190%        0.242%        0.179%
+top (share 1.125%), 1.0    0.881%        0.872%        1.105%        0.973%
+top, top-26                0.929%        0.877%        0.862%        0.826%
+=========================  ============  ============  ============  ============
+
+The top's own power in the workload window is 33.14 mW (1.0: 31.16 mW), of
+which the clock network's cells take 15.30 mW (1.0: 13.92 mW), and 35.51 mW
+in shift (1.0: 35.22 mW). The shift drop on VDD fell from 1.105% to
+0.862% with about the same power; we have not looked into where the drop
+moved.
+
+ECO trials on run top-26's databases
+------------------------------------
+
+After the clean run, two additions to the ECO were tried on copies of run
+top-26's databases, and are in main's flow. No clean run has built them
+yet.
+
+- A pass in each test mode (``ECO_MODE``), on the functional pass's
+  database, repairs hold alone under that mode's constraints, read on
+  their own because the flow's constraints hold ``clk_scan`` still. On run top-26's
+  ECO database the capture pass found 58 endpoints under its 0.05 ns
+  margin, down to -0.172 ns, and inserted 10 hold buffers. Extracted again
+  and timed by the flow's constraints at slow and fast, capture hold was
+  +0.006 ns and shift hold +0.017 ns, where the sign-off had read
+  -0.073 ns.
+- The functional pass runs design repair after its timing repair. On run
+  top-26's routed database it found the one slew violation and one fanout
+  violation, and inserted one buffer.
+
+The next steps follow from the causes: a clean run with these two ECO
+passes, and leaves around deskew buffer 1 built as sink groups of their
+own before the tree builder runs, rather than moved afterwards.

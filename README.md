@@ -54,6 +54,7 @@ in `signoff/pending` and under "State". The record of its runs is
 | port skew at the port registers (sign-off) | 0.238 ns | 0.299 ns |
 | top's clock network: cells, power (typical, workload) | 1,661 cells, 13.92 mW | 1,744 cells, 15.30 mW |
 | top's own power (sign-off, typical, workload) | 31.16 mW | 33.14 mW |
+| top IR at 1.25x, shift VDD / func VDD (share 1.125%) | 1.105% / 0.881% | 0.862% / 0.929% |
 | top setup, func and bist | +0.270 ns | +0.098 ns |
 | top hold, worst mode | +0.045 ns (capture and shift, fast) | -0.073 ns (capture and shift, slow); func and bist +0.062 ns (fast) |
 | flat timing, func and bist | setup +0.270, hold +0.048 ns | setup +0.098, hold +0.058 ns |
@@ -127,6 +128,12 @@ candidate (runs part-14 and top-26) stand in `signoff/pending`:
 - Flat timing fails test-mode hold on the same AHB path. Func and bist
   pass (setup +0.098 ns, hold +0.058 ns at fast).
 
+Since the candidate, main's ECO has two more passes, tried on copies of
+run top-26's databases but not yet built by a clean run: hold repair under
+the capture and the shift constraints (capture hold +0.006 ns and shift
++0.017 ns after extraction, where the sign-off read -0.073 ns), and design
+repair after the functional pass (it buffered the one slew violation).
+
 What release 1.1 did reach, in the same runs: the partitions' register
 means meet the top's within 0.05 ns at the fast corner, corrected on the
 routed layout by the ECO; no port register lies over 0.5 ns from its mean
@@ -155,9 +162,10 @@ Other open points:
   equivalent or unobservable at the ports in `runs/mutants.rst`, not
   killed.
 
-An ECO stage (`flow/eco.tcl`) repairs the last setup, hold and antenna
-misses on the routed database of each level, and trims the partitions'
-clock pins on the top's.
+An ECO stage (`flow/eco.tcl`) repairs the last setup, hold, slew and
+antenna misses on the routed database of each level, trims the
+partitions' clock pins on the top's, and repairs the top's hold once more
+in each test mode.
 
 The hand-off views are built by `make` into `build/handoff` (listing in
 `build/handoff/MANIFEST`), and the integration notes are in
