@@ -65,5 +65,7 @@ export SCAN_SYNC_FIRST_STAGE = *sync.stage?0?*
 export SCAN_END_RESET = 1
 
 # ECO
-# Setup margin of the repair on the extracted routed database
+# Setup margin of the repair on the extracted routed database, and design
+# repair there too, for the SRAM pins' slew
 export ECO_SETUP_MARGIN = 0.1
+export ECO_REPAIR_DESIGN = 1
