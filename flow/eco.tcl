@@ -200,13 +200,6 @@ if { !$test_pass } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
-
-# The SRAMs' pins take less slew than the cells' limit, and the flow's
-# design repair ran on estimates: run top-26 left the deskew buffer's
-# B_BIST_MEN at 0.6035 ns against its 0.5952 ns on the extraction.
-if { !$test_pass && [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] } {
-  repair_design
-}
 detailed_placement
 check_placement
 

@@ -287,10 +287,13 @@ yet.
   and timed by the flow's constraints at slow and fast, capture hold was
   +0.006 ns and shift hold +0.017 ns, where the sign-off had read
   -0.073 ns.
-- The functional pass runs design repair after its timing repair. On run
-  top-26's routed database it found the one slew violation and one fanout
-  violation, and inserted one buffer.
+- Design repair after the functional pass's timing repair, tried on run
+  top-26's routed database, found the one slew violation and one fanout
+  violation and inserted one buffer, but the pass then stopped with "the
+  ECO left nets unrouted". It was taken out of the flow again, and the
+  slew stays open.
 
-The next steps follow from the causes: a clean run with these two ECO
-passes, and leaves around deskew buffer 1 built as sink groups of their
+The next steps follow from the causes: a clean run with the test-mode hold
+passes, a repair of the SRAM pin's slew that the ECO's routing takes in,
+and leaves around deskew buffer 1 built as sink groups of their
 own before the tree builder runs, rather than moved afterwards.

@@ -65,7 +65,5 @@ export SCAN_SYNC_FIRST_STAGE = *sync.stage?0?*
 export SCAN_END_RESET = 1
 
 # ECO
-# Setup margin of the repair on the extracted routed database, and design
-# repair there too, for the SRAM pins' slew
+# Setup margin of the repair on the extracted routed database
 export ECO_SETUP_MARGIN = 0.1
-export ECO_REPAIR_DESIGN = 1

@@ -128,11 +128,12 @@ candidate (runs part-14 and top-26) stand in `signoff/pending`:
 - Flat timing fails test-mode hold on the same AHB path. Func and bist
   pass (setup +0.098 ns, hold +0.058 ns at fast).
 
-Since the candidate, main's ECO has two more passes, tried on copies of
-run top-26's databases but not yet built by a clean run: hold repair under
-the capture and the shift constraints (capture hold +0.006 ns and shift
-+0.017 ns after extraction, where the sign-off read -0.073 ns), and design
-repair after the functional pass (it buffered the one slew violation).
+Since the candidate, main's ECO repairs hold once more under the capture
+and the shift constraints. Tried on a copy of run top-26's ECO database,
+it left capture hold at +0.006 ns and shift at +0.017 ns after extraction,
+where the sign-off read -0.073 ns. No clean run has built it yet. Design
+repair in the ECO, tried for the slew, buffered the violation but left a
+net unrouted, and was taken out again.
 
 What release 1.1 did reach, in the same runs: the partitions' register
 means meet the top's within 0.05 ns at the fast corner, corrected on the
@@ -162,8 +163,8 @@ Other open points:
   equivalent or unobservable at the ports in `runs/mutants.rst`, not
   killed.
 
-An ECO stage (`flow/eco.tcl`) repairs the last setup, hold, slew and
-antenna misses on the routed database of each level, trims the
+An ECO stage (`flow/eco.tcl`) repairs the last setup, hold and antenna
+misses on the routed database of each level, trims the
 partitions' clock pins on the top's, and repairs the top's hold once more
 in each test mode.
 
