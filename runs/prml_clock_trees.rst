@@ -217,6 +217,15 @@ sign-off of the clean run's top database started from the work tree
 (every check but drc, lvs, gatesim, mutants and coverage), and ran our
 clock tree, flat timing, view check and IR scripts on the same files.
 
+The clean run's own sign-off steps ended::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL prml_top (not signed off): 29 passed; failed: slack, electrical;
+                 not applicable: frozen, rebuilt, faults
+
+and its gate-level scan runs of the top reached BIST done after 3,088
+capture frames from all four starting states (ones, seeds 1 to 3).
+
 The ECO trimmed the partition pins on the extraction::
 
     ECO: part[0].u_part clock -0.113 / -0.045 ns (slow / fast) from the top's mean, now -0.004 / -0.007 after resize sg13g2_buf_4

@@ -38,9 +38,10 @@ Release 1.1 rebuilds the top's clock trees to the plan in the
 Dandelion-PRML plan, section "Clock trees", and writes the timing views
 from each corner's extraction. It is not made. Its candidate, commit
 `79e8aa2`, was built by one `make signoff` from a clean checkout with the
-locked targets beside it (runs part-14 and top-26). The top's sign-off
-fails two items and two of our own scripts miss their bounds, all listed
-in `signoff/pending` and under "State". The record of its runs is
+locked targets beside it (runs part-14 and top-26). It ended with
+`SIGNOFF PASS prml_part: 29 passed` and `SIGNOFF FAIL prml_top (not signed
+off): 29 passed; failed: slack, electrical`, and two of our own scripts
+miss their bounds, all listed in `signoff/pending` and under "State". The record of its runs is
 `runs/prml_clock_trees.rst`.
 
 | figure (slow corner unless stated) | release 1.0 (top-18, top-19) | 1.1 candidate (top-26) |
