@@ -224,7 +224,10 @@ The clean run's own sign-off steps ended::
                  not applicable: frozen, rebuilt, faults
 
 and its gate-level scan runs of the top reached BIST done after 3,088
-capture frames from all four starting states (ones, seeds 1 to 3).
+capture frames from all four starting states (ones, seeds 1 to 3). The
+partition's final database is identical to run part-12's, byte for byte.
+The top's power in the workload window is 227.90 mW with its partitions,
+of which the sign-off counts 15.21 mW as clock power.
 
 The ECO trimmed the partition pins on the extraction::
 

@@ -26,7 +26,7 @@ prml_top,hold_slack_ns,-0.073483
 prml_top,max_delays_ns,5
 prml_top,multicycles,4
 prml_top,period_ns,8.696
-prml_top,power_mw,227.657
+prml_top,power_mw,227.898
 prml_top,setup_slack_ns,0.097864
 prml_top,synth_cells,16314
 prml_top,timed_endpoints,37908
