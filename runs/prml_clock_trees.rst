@@ -227,7 +227,10 @@ and its gate-level scan runs of the top reached BIST done after 3,088
 capture frames from all four starting states (ones, seeds 1 to 3). The
 partition's final database is identical to run part-12's, byte for byte.
 The top's power in the workload window is 227.90 mW with its partitions,
-of which the sign-off counts 15.21 mW as clock power.
+of which the sign-off counts 15.21 mW as clock power. Its own scripts then
+passed the staggered shift, memory BIST and four-state simulations on the
+final netlists, each also rejecting its bad inputs, and failed flat timing
+on the test-mode hold path below.
 
 The ECO trimmed the partition pins on the extraction::
 

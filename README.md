@@ -136,13 +136,15 @@ where the sign-off read -0.073 ns. No clean run has built it yet. Design
 repair in the ECO, tried for the slew, buffered the violation but left a
 net unrouted, and was taken out again.
 
-What release 1.1 did reach, in the same runs: the partitions' register
-means meet the top's within 0.05 ns at the fast corner, corrected on the
-routed layout by the ECO; no port register lies over 0.5 ns from its mean
-(port skew 0.299 ns, sign-off `clocks` passes); the gate-level scan run
-passes, with synthesis keeping the RTL's state encodings; and the timing
-views are written from each corner's extraction, with the view check
-script (`scripts/view_check.sh`) passing.
+What release 1.1 did reach, in the same runs: the staggered shift, memory
+BIST and four-state simulations pass on the final netlists; the
+partitions' register means meet the top's within 0.05 ns at the fast
+corner, corrected on the routed layout by the ECO; no port register lies
+over 0.5 ns from its mean (port skew 0.299 ns, sign-off `clocks` passes);
+the gate-level scan run passes, with synthesis keeping the RTL's state
+encodings; and the timing views are written from each corner's
+extraction, with the view check script (`scripts/view_check.sh`)
+passing.
 
 Other open points:
 
