@@ -230,7 +230,13 @@ The top's power in the workload window is 227.90 mW with its partitions,
 of which the sign-off counts 15.21 mW as clock power. Its own scripts then
 passed the staggered shift, memory BIST and four-state simulations on the
 final netlists, each also rejecting its bad inputs, and failed flat timing
-on the test-mode hold path below.
+on the test-mode hold path below. The clock tree script failed its bounds
+(below), and the view check, IR at 1.25 times (both levels, func and
+shift), TopMetal2 spacing and layout checks passed, each rejecting its bad
+input. The top's chains are 957 flops each, its hold buffers 4.98% of its
+cell area (1.0: 3.82%), and its strip density 36.8%. The run ended::
+
+    make signoff: failed: signoff_prml_top flat clock_tree
 
 The ECO trimmed the partition pins on the extraction::
 
