@@ -157,7 +157,10 @@ $(STAMPS)/top-eco: $(TOP_ECO_IN) FORCE
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  for mode in $$($(TOP) print-TEST_HOLD_MODES | sed 's/^TEST_HOLD_MODES: *//'); do \
-	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode ECO_MODE=$$mode || exit 1; \
+	    for corner in slow fast; do \
+	      $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner \
+	        ECO_MODE=$$mode CORNERS=$$corner || exit 1; \
+	    done; \
 	  done && \
 	  cp $(RESULTS)/prml_top/base/5_4_eco.odb $(RESULTS)/prml_top/base/5_route.odb && \
 	  $(call stamp,$(TOP_ECO_IN)); }

@@ -3,6 +3,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # A pass in a test mode (ECO_MODE capture or shift) starts from the
 # functional pass's database and repairs hold alone under that mode's
 # constraints, which are read alone: the flow's would hold clk_scan still.
+# It loads one corner (CORNERS slow or fast), as the sign-off times them.
+# With both loaded, the test modes' generated clocks took the slow corner's
+# latency up to their divider at the fast corner too: on run top-26's ECO
+# database that read capture hold of -0.173 ns at the synchronizer's scan
+# input u_ahb.u_acknowledge_sync.stage[0]/SCD, where the sign-off and a
+# one-corner session read no miss, and the delay cell that repaired it cost
+# the functional setup of the same pin 0.786 ns (-0.413 ns slack).
 set test_pass [env_var_exists_and_non_empty ECO_MODE]
 if { $test_pass } {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,7 +27,7 @@ if { $test_pass } {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
 }
 report_worst_slack -max -digits 3
@@ -194,6 +201,78 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
       [$partition getName] [dict get $start slow] [dict get $start fast] [dict get $offsets slow] [dict get $offsets fast] \
       [expr {[llength $changes] ? [join $changes {, }] : "no change"}]]
   }
+}
+
+# SLEW
+# Design repair at placement works to 40% of each limit on estimated wires.
+# On the extraction at the slow corner, with the sign-off's 12% more
+# capacitance, a pin can still exceed its limit: in run top-26 an SRAM's
+# B_BIST_MEN read 0.6035 ns against its 0.5952, behind a buf_2 381 um
+# away. Design repair here buffered that net, but the pass then ended with
+# a net unrouted, so each such pin's driver is resized instead, to the
+# smallest larger drive of its kind that brings its pins within their
+# limits. Only the driver's footprint changes; its nets are routed again.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if { $count > 0 && [llength $pins] == 0 } {
+    error "ECO: $count slew violations counted, none read from the report:\n$text"
+  }
+  return [lsort -unique $pins]
+}
+proc larger_drives { master } {
+  if { ![regexp {^(.*)_([0-9]+)$} $master -> kind drive] } {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if { [regexp "^[string map {. \\.} $kind]_(\[0-9\]+)\$" [$other getName] -> size]
+           && $size > $drive && [lsearch -exact $::env(DONT_USE_CELLS) [$other getName]] < 0 } {
+        lappend sizes [list $size [$other getName]]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $sizes] { lindex $entry 1 }]
+}
+if { !$test_pass } {
+  foreach pin_name [slew_violators] {
+    set pin [sta::find_pin $pin_name]
+    set driver ""
+    foreach iterm [[[$block findITerm $pin_name] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      puts "ECO: slew at $pin_name, no cell drives its net"
+      continue
+    }
+    set own [[$driver getMaster] getName]
+    set chosen ""
+    foreach size [larger_drives $own] {
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      if { [lsearch -exact [slew_violators] $pin_name] < 0 } {
+        set chosen $size
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      $driver swapMaster [[ord::get_db] findMaster $own]
+      puts "ECO: slew at $pin_name left, no larger drive than $own of [$driver getName] meets it"
+    } else {
+      puts "ECO: slew at $pin_name met by resizing [$driver getName] from $own to $chosen"
+    }
+  }
+  puts "ECO: [sta::max_slew_violation_count] slew violations left"
 }
 
 if { !$test_pass } {
