@@ -318,3 +318,72 @@ The next steps follow from the causes: a clean run with the test-mode hold
 passes, a repair of the SRAM pin's slew that the ECO's routing takes in,
 and leaves around deskew buffer 1 built as sink groups of their
 own before the tree builder runs, rather than moved afterwards.
+
+ECO passes one corner a session (trials top-26-eco-a and top-26-eco-b)
+----------------------------------------------------------------------
+
+Both trials start from run top-26's database before its ECO
+(``5_3_fillcell.odb`` with its extraction), in a flow variant of their
+own, and run the functional pass and the four test-mode passes that main
+then held. After each, the database was extracted again and timed one
+corner a session, with the sign-off's constraints for each mode, as the
+sign-off times them.
+
+Trial top-26-eco-a (commit ``5a2e60d``) loaded both corners in each test
+pass. Its slew step met the SRAM pin (below), and its passes left capture
+and shift hold at +0.006 and +0.017 ns, but functional setup failed::
+
+    Startpoint: part[3].u_part (rising edge-triggered flip-flop clocked by clk_sample)
+    Endpoint: u_ahb.u_acknowledge_sync.stage[0]$_DFF_P_ (clocked by clk_fabric)
+      2.551    2.551 ^ part[3].u_part/scan_out[0] (prml_part)
+      0.786    3.337 ^ hold14687/X (sg13g2_dlygate4sd3_1)
+      ...
+      4.973   data arrival time, 4.559 required (max_delay 5 ns)
+     -0.413   slack (VIOLATED)
+
+The delay cell ``hold14687`` came from the capture pass. Timed with both
+corners loaded, the functional pass's database read capture hold of
+-0.173 ns at this scan input and -0.14 ns at partition 0's
+``smp_dropout[1]``; timed one corner a session it read -0.073 ns at slow
+and -0.025 ns at fast, on the AHB response path alone, the sign-off's
+figures for run top-26. With both corners in one session the test modes'
+generated clocks (``scan_part0`` to ``scan_part3`` and ``scan_top``, from
+``clk_scan``) take the slow corner's latency up to their divider at the
+fast corner too, so the pass repaired hold misses that the sign-off does
+not read, and the delay cell cost the functional path 0.786 ns. The
+earlier trial of the test passes (previous section) was timed with both
+corners loaded as well, and did not time functional setup; its +0.006 ns
+is withdrawn.
+
+Trial top-26-eco-b (commit ``e2d0e91``) runs each test pass once a corner
+(``CORNERS=slow``, then ``fast``), which is now the flow::
+
+    pass            endpoints under the 0.05 ns margin   hold buffers
+    func            3                                    3 (and 4 resized for setup)
+    shift, slow     17 (down to -0.076 ns)               5
+    shift, fast     2                                    1
+    capture, slow   1                                    0
+    capture, fast   1                                    0
+
+Extracted again and timed one corner a session:
+
+========  ==============  ==============
+mode      setup (slow)    hold (slow / fast)
+========  ==============  ==============
+func      +0.096 ns       +0.240 / +0.061 ns
+capture   +3.199 ns       +0.029 / +0.017 ns
+shift     +2.430 ns       +0.029 / +0.017 ns
+========  ==============  ==============
+
+with no slew or capacitance violation. The slew step found the one pin of
+run top-26's sign-off, ``u_deskew.u_buffer0.u_macro/B_BIST_MEN`` (0.60 ns
+against 0.5952 ns at slow, as the sign-off read), driven by ``place10150``,
+a ``sg13g2_buf_2`` 381 um away, and resized it to ``sg13g2_buf_4``; only the
+driver's nets were routed again. The clean run of release 1.1 builds
+these passes from its own commit.
+
+The tree step's test-mode hold repair (``flow/test_hold.tcl``) also loads
+both corners, and so may repair misses that the sign-off does not read;
+its hold buffers are 4.98% of the top's cell area (1.0: 3.82%). It was
+left unchanged for release 1.1, since changing it rebuilds the top from
+its tree step, and it is listed as a next step.
