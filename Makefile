@@ -261,12 +261,13 @@ $(BUILD)/prml_%_congestion.log: $(STAMPS)/%-place scripts/placed_congestion.tcl
 	  RUN_SCRIPT=$(CURDIR)/scripts/placed_congestion.tcl RUN_LOG_NAME_STEM=placed_congestion \
 	  CONGESTION_REPORT=$(CURDIR)/$(BUILD)/prml_$*_congestion > $@
 
-# The README's picture of the routed die
-runs/prml_top_die.png: $(STAMPS)/top-final scripts/die_picture.py scripts/clock_segments.tcl
-	CLOCK_ODB=$(RESULTS)/prml_top/base/6_final.odb CLOCK_SEGMENTS=$(BUILD)/prml_top_clock.txt \
+# Pictures of each level's routed layout with its clock tree (the top's in
+# the README)
+runs/prml_%_die.png: $(STAMPS)/%-final scripts/die_picture.py scripts/clock_segments.tcl
+	CLOCK_ODB=$(RESULTS)/prml_$*/base/6_final.odb CLOCK_SEGMENTS=$(BUILD)/prml_$*_clock.txt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_segments.tcl
-	klayout -zz -r scripts/die_picture.py -rd gds=$(RESULTS)/prml_top/base/6_final.gds \
-	  -rd segments=$(CURDIR)/$(BUILD)/prml_top_clock.txt -rd png=$(CURDIR)/$@
+	klayout -zz -r scripts/die_picture.py -rd gds=$(RESULTS)/prml_$*/base/6_final.gds \
+	  -rd segments=$(CURDIR)/$(BUILD)/prml_$*_clock.txt -rd png=$(CURDIR)/$@ $(if $(filter part,$*),-rd width=700)
 
 runs/prml_%_placed.png: $(STAMPS)/%-place scripts/layout_picture.py
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk run \

@@ -1,8 +1,9 @@
 import pya
 
-# Die outline, partitions, SRAMs and the TopMetal2 straps, redrawn as boxes
-# in a layout of their own, so that no cell inside a partition or an SRAM
-# is drawn.
+# Die outline, partitions, SRAMs and the top supply straps, redrawn as
+# boxes in a layout of their own, so that no cell inside a partition or an
+# SRAM is drawn. The top's straps are on TopMetal2, the partition's on
+# TopMetal1, the highest layer that each level draws.
 source = pya.Layout()
 source.read(gds)
 top = source.top_cell()
@@ -29,8 +30,9 @@ for instance in top.each_inst():
     elif name.endswith("_bm_bist"):
         die.shapes(memories).insert(instance.bbox())
         counts["memories"] += 1
-top_metal2 = source.layer(134, 0)
-die.shapes(straps).insert(top.shapes(top_metal2))
+expected = {"partitions": 0, "memories": 3} if top.name == "prml_part" else {"partitions": 4, "memories": 14}
+strap_layer = source.layer(126, 0) if top.name == "prml_part" else source.layer(134, 0)
+die.shapes(straps).insert(top.shapes(strap_layer))
 
 # Clock nets as flight lines from each driver to its loads, 2 um wide
 clock = picture.layer(5, 0)
@@ -44,8 +46,8 @@ if "segments" in globals():
             lines += 1
     if lines == 0:
         raise RuntimeError(f"no clock flight lines in {segments}")
-if counts != {"partitions": 4, "memories": 14}:
-    raise RuntimeError(f"expected 4 partitions and 14 SRAMs in {gds}, found {counts}")
+if counts != expected:
+    raise RuntimeError(f"expected {expected} in {gds}, found {counts}")
 
 view = pya.LayoutView()
 index = view.show_layout(picture, True)
@@ -79,4 +81,4 @@ width = int(globals().get("width", 1000))
 view.zoom_box(box.enlarged(box.width() * 0.005))
 view.save_image(png, width, int(width * box.height() / box.width()))
 print(f"{png}: {counts['partitions']} partitions, {counts['memories']} SRAMs, "
-      f"{top.shapes(top_metal2).size()} TopMetal2 shapes, {lines} clock flight lines")
+      f"{top.shapes(strap_layer).size()} strap shapes, {lines} clock flight lines")
