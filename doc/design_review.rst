@@ -7,8 +7,9 @@ the levels and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R16 are the faults found then, each shown by a failing
 case. Rows C1 to C5 were found in a later reading of the plan. Rows T1 to T5
 come from a reading of the release 1.1 plan for the top's clock trees
-against the 1.0 records, and rows K1 and K2 cover the tree and the corner
-views themselves. Every fix is now in the plan or the interface note.
+against the 1.0 records, and rows K1 to K3 cover the tree, the corner
+views and the ECO's test-mode passes themselves. Every fix is now in the
+plan or the interface note.
 
 A row is serious when data, a table word or a transfer is lost, or when
 sign-off would pass a chip that fails. It is moderate when the fault needs a
@@ -266,7 +267,7 @@ sign-off or netlist simulation shows it.
        latency unchanged. No register is kept off the mean on purpose.
      - erasure path slack at slow and the clock tree script's bounds on the
        final top (``runs/prml_clock_trees.rst``)
-     - passes for the erasure path (the register stage removes it from the worst paths; worst setup +0.098 ns on another path in run top-26); no register is listed as kept off the mean; the skew bound itself is missed, see K1
+     - passes for the erasure path (the register stage removes it from the worst paths; worst setup +0.096 ns on another path in run top-27); no register is listed as kept off the mean; the skew bound itself is missed, see K1
    * - T2
      - The tree builder balances a partition's ``clk`` pin to the view's
        clock tree path (1.646 ns at slow), not the partition's register
@@ -278,7 +279,7 @@ sign-off or netlist simulation shows it.
        repair against the whole block's mean is kept.
      - clock tree script bounds (partition means, top mean against each),
        flat timing hold at fast
-     - partly: on run top-26's extraction the top's mean lies within 0.032 ns of every partition's at fast, but 0.075 ns from partition 0's at slow, and the means spread 0.121 ns at slow (bound 0.10); listed in ``signoff/pending``
+     - partly: on run top-27's extraction the top's mean lies within 0.031 ns of every partition's at fast, but 0.076 ns from partition 0's at slow, and the means spread 0.121 ns at slow (bound 0.10); listed in ``signoff/pending``; the sample input hold step is kept, and flat timing passes hold in every mode (+0.017 ns at fast, test modes)
    * - T3
      - Gating release 1.1 on 1.0's slacks (+0.270 ns setup, +0.045 ns hold)
        holds it to what one run happened to give.
@@ -287,7 +288,7 @@ sign-off or netlist simulation shows it.
        uncertainty and derates. Margins are reported against 1.0's, and a
        smaller one is explained.
      - sign-off and flat timing of the final runs (README)
-     - followed: setup +0.098 ns against 1.0's +0.270 ns is explained in the README and the run record; test-mode hold misses the specification (-0.073 ns) and is listed
+     - followed: in run top-27 setup +0.096 ns against 1.0's +0.270 ns and hold +0.017 ns against +0.045 ns are explained in the README and the run record; both meet the specification
    * - T4
      - Capping the top's shift IR at 1.0's 1.105% while the share is
        1.125% would fail on any tree buffer that a domain clock gains.
@@ -296,7 +297,7 @@ sign-off or netlist simulation shows it.
        against 1.0 and the tree's buffer count are reported.
      - own IR script at 1.25 times shift power, clock network table of the
        clock tree script
-     - clock network of run top-26: 1,744 cells and 15.30 mW at typical (1.0: 1,661 cells, 13.92 mW); own IR at 1.25 times shift power 0.862% on VDD (1.0: 1.105%), within the 1.125% share
+     - clock network of run top-27: 1,744 cells and 15.30 mW at typical (1.0: 1,661 cells, 13.92 mW); own IR at 1.25 times shift power 0.862% on VDD (1.0: 1.105%), within the 1.125% share
    * - T5
      - The plan allowed a miss to be listed after three attempts and still
        required SIGNOFF PASS for release 1.1.
@@ -305,7 +306,7 @@ sign-off or netlist simulation shows it.
        from the best routed database, its README says plainly that it is
        not signed off, and 1.0 stays the signed-off release.
      - README, ``signoff/pending``
-     - followed: release 1.1 is not made, the README says so and why, and 1.0 remains the signed-off release
+     - followed: release 1.1 is made from run top-27 with the clock tree bounds listed; the README says that it is not signed off and why, and 1.0 remains the signed-off release
    * - K1
      - The top's 1.0 tree gave 1.693 ns of skew over its own registers. Its
        tree builder fed leaves from branch buffers on the far side of
@@ -315,7 +316,7 @@ sign-off or netlist simulation shows it.
        nearest branch buffer of the same tree that arrives within 0.1 ns of
        its own.
      - clock tree script bounds on the final top
-     - open: skew over the top's registers 1.586 ns at slow in run top-26 (1.0: 1.693 ns); the leaves east of deskew buffer 1 had no tree buffer near enough in time; listed in ``signoff/pending``
+     - open: skew over the top's registers 1.583 ns at slow in run top-27 (1.0: 1.693 ns); the leaves east of deskew buffer 1 had no tree buffer near enough in time; listed in ``signoff/pending``
    * - K2
      - The slow and fast views were written from the typical extraction,
        while the sign-off scales capacitance by 12% at those corners.
@@ -323,4 +324,21 @@ sign-off or netlist simulation shows it.
      - Each view is written from its corner's extraction.
      - view check script (``scripts/view_check.sh``): each view's arcs
        against the flat timer at its corner
-     - passes: view check on runs part-14 and top-26, every delay arc and every underated setup arc within 0.04% of the flat timer at slow and fast
+     - passes: view check on runs part-14 and top-26, and on runs part-15 and top-27, every delay arc and every underated setup arc within 0.04% of the flat timer at slow and fast
+   * - K3
+     - The ECO's test-mode hold passes loaded the slow and the fast corner
+       in one session. The test modes' generated clocks then take the slow
+       corner's latency at the fast corner too, so a pass repairs hold
+       misses that the sign-off, one corner at a time, does not read, and
+       its delay cells can break functional setup on the same pins.
+     - serious
+     - Each test-mode pass loads one corner, slow and then fast, as the
+       sign-off times them. The tree step's test-mode hold repair still
+       loads both, and is listed as a next step.
+     - trials top-26-eco-a and top-26-eco-b, clean run top-27
+       (``runs/prml_clock_trees.rst``)
+     - passes: with both corners loaded the capture pass cost
+       ``u_ahb.u_acknowledge_sync.stage[0]/SCD`` 0.786 ns of functional
+       setup (-0.413 ns); one corner a session, run top-27's sign-off
+       passes every timing item (setup +0.096 ns, test-mode hold
+       +0.029 ns slow and +0.017 ns fast) and flat timing passes every mode

@@ -8,20 +8,26 @@ strip above them. All 254 signal pins are on the north edge in Metal2, and
 the supplies enter at five TopMetal2 taps per rail on the south edge. The
 block covers every metal layer over its outline.
 
-These notes describe release 1.0, the signed-off release. The release 1.1
-candidate, which main now builds, is not signed off (README, "State"), and
-its figures are in the run record ``runs/prml_clock_trees.rst``. It
-changes the top's clock tree and the partition's timing views, which are
-now written from each corner's extraction, and keeps the outline, pins,
-taps, layers and chains.
+These notes describe release 1.1, built by the clean ``make signoff`` of
+commit ``e2d0e91`` (runs part-15 and top-27). Release 1.1 is not signed
+off: the sign-off command passes both levels, but the top's clock tree
+misses the skew bounds of its plan, which are listed in
+``signoff/pending`` (README, "State"). Release 1.0 (commit ``0ef3c96``,
+runs part-12 and top-18) remains the signed-off release, and its notes
+are this file at that commit. Release 1.1 changes the top's clock tree,
+the ECO and the timing views, which are now written from each corner's
+extraction, and keeps the outline, pins, taps, layers and constraints.
+Its erasure select stage adds 91 flops to the top's chains.
 
-The figures below name their run. Run part-12 is the partition and run
-top-18 the top, each signed off on its final layout (SIGNOFF PASS, with 28
-and 31 checks passed). Run top-18 built the top's clock tree, routing and
-ECO again on the placement of run top-16. The hand-off views
-(``make handoff``) hold the GDS, LEF, Liberty at three corners, netlist,
-SPEF, constraints, pin list and chain description of both levels (see
-"Hand-off views").
+The figures below name their run. The section "Clocks" is from release
+1.1's final runs. The outline, pins, taps, layers and port budgets come
+from the same floorplan scripts and constraints as release 1.0's, and
+their figures are run top-18's: run top-27's log gives the same die,
+partition and strip sizes, and its sign-off passes every port budget,
+but its port slacks were not read into the tables below. The hand-off
+views (``make handoff``) hold the GDS, LEF, Liberty at three corners,
+netlist, SPEF, constraints, pin list and chain description of both
+levels (see "Hand-off views").
 
 Outline and placement
 ---------------------
@@ -176,17 +182,19 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are from our clock tree script (``scripts/clock_tree.sh``)
-on the netlists and SPEF files of the sign-off runs part-12 and top-18, at
-the slow and fast corners. The top is read flat, with the four partitions'
-netlists and parasitics, because the sign-off sees only one level's
-registers. A register's insertion delay is the latency of its active clock
-edge from the clock port, midway between its early and late arrival so
-that the 5% derates cancel. The mean of these is the figure that the port
-budgets count from. Skew is the spread from the earliest to the latest
-register. The pin registers are the 96 flops that ``fe_sample``,
-``servo_bin``, ``servo_valid`` and ``fmt_ready`` reach with no register
-between. The SRAM clock pins are given apart, since they are balanced on
-trees of their own.
+on the netlists and SPEF files of release 1.1's final runs, part-15 and
+top-27 (the clean run of commit ``e2d0e91``), at the slow and fast
+corners. The top is read flat, with the four partitions' netlists and
+parasitics, because the sign-off sees only one level's registers. A
+register's insertion delay is the latency of its active clock edge from
+the clock port, midway between its early and late arrival so that the 5%
+derates cancel. The mean of these is the figure that the port budgets
+count from. Skew is the spread from the earliest to the latest register.
+The pin registers are the 96 flops that ``fe_sample``, ``servo_bin``,
+``servo_valid`` and ``fmt_ready`` reach with no register between. The
+SRAM clock pins are given apart, since they are balanced on trees of
+their own. Release 1.0's figures (runs part-12 and top-18) are in the
+notes at commit ``0ef3c96``; the comparison is in ``runs/clock_tree.rst``.
 
 In func and bist (identical figures), in ns:
 
@@ -194,16 +202,21 @@ In func and bist (identical figures), in ns:
 clock           registers      count   min            mean           max            skew
                                        slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  ======  =============  =============  =============  =============
-``clk_sample``  all            18,875  3.294 / 1.465  3.783 / 1.675  5.130 / 2.189  1.836 / 0.724
-``clk_sample``  top's own      3,651   3.437 / 1.527  4.059 / 1.761  5.130 / 2.189  1.693 / 0.663
-``clk_sample``  partition 0    3,806   3.294 / 1.465  3.530 / 1.584  3.696 / 1.698  0.402 / 0.233
-``clk_sample``  partition 1    3,806   3.634 / 1.591  3.869 / 1.710  4.035 / 1.824  0.402 / 0.233
-``clk_sample``  partition 2    3,806   3.544 / 1.556  3.779 / 1.675  3.945 / 1.789  0.402 / 0.233
-``clk_sample``  partition 3    3,806   3.455 / 1.526  3.690 / 1.646  3.856 / 1.760  0.401 / 0.234
-``clk_sample``  pin registers  96      3.910 / 1.702  3.972 / 1.729  4.295 / 1.865  0.385 / 0.163
-``clk_sample``  SRAM pins      24      3.447 / 1.537  3.820 / 1.695  4.084 / 1.813  0.636 / 0.276
-``clk_fabric``  top's own      110     1.269 / 0.534  1.294 / 0.541  1.305 / 0.546  0.036 / 0.012
+``clk_sample``  all            18,958  3.699 / 1.626  4.068 / 1.781  5.282 / 2.267  1.583 / 0.642
+``clk_sample``  top's own      3,734   3.699 / 1.630  4.038 / 1.776  5.282 / 2.267  1.583 / 0.638
+``clk_sample``  partition 0    3,806   3.883 / 1.662  4.114 / 1.780  4.279 / 1.893  0.395 / 0.232
+``clk_sample``  partition 1    3,806   3.861 / 1.684  4.096 / 1.804  4.263 / 1.918  0.402 / 0.233
+``clk_sample``  partition 2    3,806   3.760 / 1.626  3.993 / 1.745  4.159 / 1.859  0.399 / 0.233
+``clk_sample``  partition 3    3,806   3.869 / 1.681  4.099 / 1.798  4.264 / 1.912  0.395 / 0.231
+``clk_sample``  pin registers  96      3.913 / 1.739  4.078 / 1.806  4.179 / 1.852  0.266 / 0.113
+``clk_sample``  SRAM pins      24      3.760 / 1.672  4.119 / 1.806  4.333 / 1.906  0.573 / 0.234
+``clk_fabric``  top's own      110     1.196 / 0.497  1.256 / 0.527  1.291 / 0.541  0.095 / 0.045
 ==============  =============  ======  =============  =============  =============  =============
+
+The skew over the top's own registers misses the bound of the Dandelion-PRML
+plan, section "Clock trees" (0.50 ns at slow); it is listed in
+``signoff/pending``. The latest registers sit east of deskew buffer 1
+(``runs/prml_clock_trees.rst``).
 
 In capture and shift (identical figures), in ns. Each partition domain
 also clocks that partition's four bypass registers in the top:
@@ -212,22 +225,23 @@ also clocks that partition's four bypass registers in the top:
 clock           registers      count  min            mean           max            skew
                                       slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  =====  =============  =============  =============  =============
-``clk_scan``    its own        12     0.387 / 0.163  0.391 / 0.165  0.395 / 0.168  0.008 / 0.005
-``scan_top``    top's own      3,745  4.040 / 1.707  4.250 / 1.791  5.313 / 2.218  1.274 / 0.511
-``scan_top``    pin registers  96     4.093 / 1.730  4.155 / 1.757  4.478 / 1.893  0.385 / 0.163
-``scan_top``    SRAM pins      4      3.961 / 1.668  3.968 / 1.673  3.976 / 1.679  0.015 / 0.011
-``scan_part0``  all            3,810  4.736 / 1.976  4.972 / 2.095  5.138 / 2.209  0.402 / 0.233
-``scan_part0``  bypass         4      4.880 / 2.038  4.880 / 2.038  4.880 / 2.038  0.001 / 0.000
-``scan_part1``  all            3,810  4.112 / 1.731  4.348 / 1.850  4.583 / 1.963  0.471 / 0.233
-``scan_part1``  bypass         4      4.582 / 1.930  4.582 / 1.930  4.583 / 1.931  0.001 / 0.000
-``scan_part2``  all            3,810  3.301 / 1.408  3.537 / 1.528  3.781 / 1.641  0.480 / 0.233
-``scan_part2``  bypass         4      3.781 / 1.611  3.781 / 1.611  3.781 / 1.611  0.000 / 0.000
-``scan_part3``  all            3,810  2.808 / 1.198  3.044 / 1.318  3.287 / 1.432  0.479 / 0.234
-``scan_part3``  bypass         4      3.286 / 1.404  3.287 / 1.404  3.287 / 1.405  0.001 / 0.000
+``clk_scan``    its own        12     0.396 / 0.167  0.401 / 0.169  0.422 / 0.176  0.026 / 0.009
+``scan_top``    top's own      3,828  4.167 / 1.762  4.514 / 1.910  5.751 / 2.400  1.583 / 0.638
+``scan_top``    pin registers  96     4.382 / 1.871  4.547 / 1.938  4.647 / 1.984  0.266 / 0.113
+``scan_top``    SRAM pins      4      4.229 / 1.804  4.236 / 1.805  4.242 / 1.805  0.013 / 0.001
+``scan_part0``  all            3,810  5.192 / 2.130  5.423 / 2.248  5.588 / 2.362  0.395 / 0.232
+``scan_part0``  bypass         4      5.209 / 2.173  5.209 / 2.174  5.210 / 2.174  0.001 / 0.001
+``scan_part1``  all            3,810  4.215 / 1.766  4.451 / 1.886  4.705 / 1.999  0.490 / 0.233
+``scan_part1``  bypass         4      4.704 / 1.973  4.705 / 1.974  4.705 / 1.975  0.001 / 0.001
+``scan_part2``  all            3,810  3.482 / 1.471  3.715 / 1.590  3.880 / 1.704  0.399 / 0.233
+``scan_part2``  bypass         4      3.804 / 1.621  3.805 / 1.622  3.806 / 1.622  0.002 / 0.001
+``scan_part3``  all            3,810  3.297 / 1.357  3.528 / 1.475  3.693 / 1.588  0.395 / 0.231
+``scan_part3``  bypass         4      3.457 / 1.462  3.458 / 1.462  3.459 / 1.463  0.002 / 0.001
 ==============  =============  =====  =============  =============  =============  =============
 
 The partition read alone, with its ``clk`` port driven as its constraints
-say, gives the same figures in all four modes (run part-12), in ns:
+say, gives the same figures in all four modes (run part-15, whose
+database is run part-12's), in ns:
 
 =======  =========  =====  =============  =============  =============  =============
 clock    registers  count  min            mean           max            skew
@@ -238,14 +252,13 @@ clock    registers  count  min            mean           max            skew
 =======  =========  =====  =============  =============  =============  =============
 
 The top's own means agree with the top's sign-off, and the partition's
-with its own (1.696 ns at slow in run part-12). The sign-off's ``clocks``
-check finds every port register within its limit of the clock's mean
-(0.5 ns for the functional clocks and ``clk_scan``, 1.2 ns for the domain
-clocks). The farthest are ``u_deskew.u_output.fmt_channel[1]``, 0.236 ns
-after the ``clk_sample`` mean, and ``u_ahb.hreadyout``, 0.023 ns before
-the ``clk_fabric`` mean, at the slow corner in run top-18. In the
-partition the farthest port register lies 0.086 ns from the mean in func
-(run part-12).
+with its own (1.696 ns at slow). The sign-off's ``clocks`` check finds
+every port register within its limit of the clock's mean (0.5 ns for the
+functional clocks and ``clk_scan``, 1.2 ns for the domain clocks). The
+farthest are ``u_deskew.u_output.read_pointer[2]``, 0.141 ns after the
+``clk_sample`` mean, and ``u_ahb.hrdata[5]``, 0.059 ns before the
+``clk_fabric`` mean, at the slow corner in run top-27. In the partition
+the farthest port register lies 0.086 ns from the mean in func.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -253,21 +266,26 @@ Liberty views
 The Liberty views carry each tree as clock tree paths, rise and fall, at
 each corner. A tree builder that reads the views takes these as the
 latency of the block's clock pins, as the top's tree builder does with the
-partition's views (Dandelion-PRML plan, section "Clock trees").
+partition's views (Dandelion-PRML plan, section "Clock trees"). Each view
+is written in a session of its own from its corner's extraction, with the
+capacitance scaled by 1.12 at slow and 0.88 at fast as the sign-off
+scales it; ``scripts/view_check.sh`` found every delay arc of both levels
+within 0.04% of the flat timer at both corners (runs part-15 and top-27).
 
 =====================================  ==============================  ==============================  ==============================
 view and pin                           slow, min / max (ns)            typical, min / max (ns)         fast, min / max (ns)
 =====================================  ==============================  ==============================  ==============================
-``prml_part`` ``clk`` (part-12)        1.163, 1.156 / 1.602, 1.689     0.783, 0.783 / 1.079, 1.150     0.564, 0.562 / 0.803, 0.833
-``prml_top`` ``clk_sample`` (top-19)   1.787, 1.883 / 4.756, 4.944     1.203, 1.279 / 3.107, 3.259     0.870, 0.914 / 2.186, 2.267
-``prml_top`` ``clk_fabric`` (top-19)   1.082, 1.118 / 1.126, 1.214     0.700, 0.729 / 0.732, 0.794     0.486, 0.496 / 0.503, 0.540
+``prml_part`` ``clk`` (part-15)        1.187, 1.179 / 1.637, 1.723     0.783, 0.783 / 1.079, 1.150     0.549, 0.547 / 0.782, 0.813
+``prml_top`` ``clk_sample`` (top-27)   3.462, 2.400 / 5.046, 5.208     1.464, 1.553 / 3.221, 3.362     1.007, 1.056 / 2.202, 2.283
+``prml_top`` ``clk_fabric`` (top-27)   1.031, 1.047 / 1.128, 1.210     0.664, 0.675 / 0.727, 0.787     0.448, 0.453 / 0.493, 0.531
 =====================================  ==============================  ==============================  ==============================
 
 Each cell gives rise and fall. The views are written under the flow's
 constraints, which are those of func, so ``clk_scan`` has no arc in
-``prml_top``'s views and no test-mode timing is in them. The top's views
-are those of run top-19, the clean rebuild whose database is identical
-to run top-18's.
+``prml_top``'s views and no test-mode timing is in them. Beside each
+partition view, ``prml_part_CORNER.clock`` gives the partition's register
+mean behind its ``clk`` pin: 1.425 ns at slow, 0.938 ns at typical and
+0.669 ns at fast (run part-15).
 
 What the chip's tree must balance to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,30 +294,32 @@ The port budgets count from the mean clock arrival of the block's
 registers (``at_mean_arrival`` in the constraints). In the top's sign-off
 that mean is over the top's own registers of each clock, and for a
 partition domain over its four bypass registers. The table gives it after
-the clock pin, from the sign-off of run top-18.
+the clock pin, from the sign-off of run top-27 (release 1.0's, run top-18,
+in brackets).
 
-==============  ===================  =========  ============  =========
-clock           counted over         slow (ns)  typical (ns)  fast (ns)
-==============  ===================  =========  ============  =========
-``clk_sample``  top's own registers  4.059      2.581         1.761
-``clk_fabric``  top's own registers  1.294      0.818         0.541
-``clk_scan``    its own registers    0.391      0.244         0.165
-``scan_top``    top's own registers  4.250      2.666         1.791
-``scan_part0``  bypass registers     4.880      3.040         2.038
-``scan_part1``  bypass registers     4.582      2.864         1.930
-``scan_part2``  bypass registers     3.781      2.373         1.611
-``scan_part3``  bypass registers     3.287      2.065         1.404
-==============  ===================  =========  ============  =========
+==============  ===================  ===============  ===============  ===============
+clock           counted over         slow (ns)        typical (ns)     fast (ns)
+==============  ===================  ===============  ===============  ===============
+``clk_sample``  top's own registers  4.038 (4.059)    2.587 (2.581)    1.776 (1.761)
+``clk_fabric``  top's own registers  1.256 (1.294)    0.796 (0.818)    0.527 (0.541)
+``clk_scan``    its own registers    0.401 (0.391)    0.250 (0.244)    0.169 (0.165)
+``scan_top``    top's own registers  4.514 (4.250)    2.836 (2.666)    1.910 (1.791)
+``scan_part0``  bypass registers     5.209 (4.880)    3.241 (3.040)    2.174 (2.038)
+``scan_part1``  bypass registers     4.705 (4.582)    2.935 (2.864)    1.974 (1.930)
+``scan_part2``  bypass registers     3.805 (3.781)    2.388 (2.373)    1.622 (1.611)
+``scan_part3``  bypass registers     3.458 (3.287)    2.164 (2.065)    1.462 (1.404)
+==============  ===================  ===============  ===============  ===============
 
 For the budgets to hold as signed off, the chip's registers that drive or
 capture the block's ports must be clocked at the pin's arrival plus that
 mean. The Liberty's clock tree path differs from it, so a tree builder
 that balances to the Liberty alone needs the pin's insertion delay set to
-the mean. The flat view's mean, which takes in the
-partitions' registers too, lies earlier (``clk_sample`` at 3.783 ns at
-slow and 1.675 ns at fast, against the top's 4.059 and 1.761 ns). The
-top's tree step repairs hold at the sample inputs against that earlier
-mean, so the port budgets hold against either reference (see "Flat
+the mean. The flat view's mean, which takes in the partitions' registers
+too, now lies within 0.03 ns of the top's (``clk_sample`` at 4.068 ns at
+slow and 1.781 ns at fast, against the top's 4.038 and 1.776 ns), where in
+release 1.0 it lay 0.28 ns earlier at slow. The
+top's tree step repairs hold at the sample inputs against the flat mean
+as well, so the port budgets hold against either reference (see "Flat
 timing").
 
 In test mode the tester's budgets count from ``scan_top`` for the
@@ -488,22 +508,21 @@ functional reset.
 
 =====  ===================  ===========  ==================  ===================
 chain  partition segment    top segment  at the ports        all four bypassed
-       (part-12)            (top-18)     (``scan_bypass``    (``scan_bypass``
+       (part-15)            (top-27)     (``scan_bypass``    (``scan_bypass``
                                          0)                  f)
 =====  ===================  ===========  ==================  ===================
-0      952                  937          4,745               941
-1      952                  936          4,744               940
-2      951                  936          4,740               940
-3      951                  936          4,740               940
+0      952                  957          4,765               961
+1      952                  957          4,765               961
+2      951                  957          4,761               961
+3      951                  957          4,761               961
 =====  ===================  ===========  ==================  ===================
 
-The lengths are those of the chain descriptions of both levels. The top's
-chains are stitched at placement, and run top-18 kept the placement of run
-top-16. On the top-18 netlist the sign-off's netlist bench measured 941,
-940, 940 and 940 frames with all four partitions bypassed. The staggered
-shift simulation measured the last two columns on the final netlists of
-runs part-13 and top-19. A full load of the longest chain
-takes 4,745 frames, 189.8 us at 8 ns.
+The lengths are those of the chain descriptions of both levels (release
+1.0's top segments were 937, 936, 936 and 936; release 1.1's erasure
+select stage adds 91 flops to the top). The top's chains are stitched at
+placement. The staggered shift simulation of the clean run measured the
+last two columns on the final netlists of runs part-15 and top-27. A full
+load of the longest chain takes 4,765 frames, 190.6 us at 8 ns.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -526,7 +545,7 @@ Staggered shift simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/netlist_sim.sh shift`` runs the testbench ``tb/netlist/prml_shift_tb.v`` on the
-final netlists of runs part-13 and top-19 without delays, with the cells
+final netlists of runs part-15 and top-27 without delays, with the cells
 modelled from the typical library. Each run powers up in func, raises
 ``test_mode`` and checks the first phase 0 on edge 7, then shifts random
 bits through every chain, captures, and shifts again. It checks that one
@@ -538,14 +557,15 @@ break a shift. The capture frames change ``scan_en`` in every phase.
 ===  ===============  ====  ============  =======  ==================================
 run  ``scan_bypass``  seed  resets        capture  chain lengths found
 ===  ===============  ====  ============  =======  ==================================
-1    0                1     held          yes      4,745, 4,744, 4,740, 4,740
-2    f                2     released      yes      941, 940, 940, 940
-3    5                3     held          yes      2,843, 2,842, 2,840, 2,840
+1    0                1     held          yes      4,765, 4,765, 4,761, 4,761
+2    f                2     released      yes      961, 961, 961, 961
+3    5                3     held          yes      2,863, 2,863, 2,861, 2,861
 ===  ===============  ====  ============  =======  ==================================
 
-All three runs passed. The same script fails with every domain gate held
-open and with one flop left out of a chain description. It has not been
-run on the netlists of runs part-12 and top-18.
+All three runs passed on the final netlists of runs part-15 and top-27 in
+the clean run of release 1.1. The same script fails with every domain
+gate held open and with one flop left out of a chain description (the
+same clean run).
 
 Power
 -----
@@ -677,9 +697,9 @@ Hand-off views
 
 ``make handoff`` writes both levels' views from the flow's results into
 one folder per level, with a listing of sizes and SHA-256 checksums
-(``MANIFEST``). The views that go with this note are those of the clean
-rebuild, runs part-13 and top-19, whose databases and netlists are
-identical to runs part-12 and top-18.
+(``MANIFEST``). The views that go with this note are those of release
+1.1's clean run, runs part-15 and top-27 (commit ``e2d0e91``). The
+partition's database is identical to run part-12's.
 
 ===============================  ===============================  ==================================================
 ``prml_part``                    ``prml_top``                     content
@@ -706,7 +726,7 @@ complete.
 The chain description is plain text, one record a line:
 
 - ``design prml_top``
-- ``chain 0 from scan_in[0] to scan_out[0] flops 4745 bypassed 941``, per
+- ``chain 0 from scan_in[0] to scan_out[0] flops 4765 bypassed 961``, per
   chain, with its length at the ports and with all four partitions
   bypassed.
 - ``segment 0 1 part[1].u_part domain scan_part1 phase 3 flops 952 bypass

@@ -23,6 +23,86 @@ on trees of their own. The pin registers are the flops that
 no register between: 79 input registers of the samples and the servo
 report, and 17 flops behind ``fmt_ready``.
 
+Release 1.1 (runs part-15 and top-27)
+--------------------------------------
+
+These are the final runs of release 1.1, from the clean ``make signoff``
+of commit ``e2d0e91`` (``build/own/clock_tree``). The sections after this
+one are of the earlier runs part-11 and top-14b, measured the same way.
+
+The partition read alone gives the same figures in all four modes, as in
+release 1.0 (its database is identical to run part-12's), in ns:
+
+=======  =========  =====  =============  =============  =============  =============
+clock    registers  count  min            mean           max            skew
+                           slow / fast    slow / fast    slow / fast    slow / fast
+=======  =========  =====  =============  =============  =============  =============
+``clk``  flops      3,806  1.466 / 0.627  1.696 / 0.745  1.861 / 0.858  0.395 / 0.231
+``clk``  SRAM pins  5      1.619 / 0.699  1.812 / 0.797  1.916 / 0.849  0.297 / 0.150
+=======  =========  =====  =============  =============  =============  =============
+
+The top in the flat view, func and bist (identical figures), in ns:
+
+==============  =============  ======  =============  =============  =============  =============
+clock           registers      count   min            mean           max            skew
+                                       slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  ======  =============  =============  =============  =============
+``clk_sample``  all            18,958  3.699 / 1.626  4.068 / 1.781  5.282 / 2.267  1.583 / 0.642
+``clk_sample``  top's own      3,734   3.699 / 1.630  4.038 / 1.776  5.282 / 2.267  1.583 / 0.638
+``clk_sample``  partition 0    3,806   3.883 / 1.662  4.114 / 1.780  4.279 / 1.893  0.395 / 0.232
+``clk_sample``  partition 1    3,806   3.861 / 1.684  4.096 / 1.804  4.263 / 1.918  0.402 / 0.233
+``clk_sample``  partition 2    3,806   3.760 / 1.626  3.993 / 1.745  4.159 / 1.859  0.399 / 0.233
+``clk_sample``  partition 3    3,806   3.869 / 1.681  4.099 / 1.798  4.264 / 1.912  0.395 / 0.231
+``clk_sample``  pin registers  96      3.913 / 1.739  4.078 / 1.806  4.179 / 1.852  0.266 / 0.113
+``clk_sample``  bypass         16      3.900 / 1.705  4.091 / 1.790  4.351 / 1.893  0.451 / 0.188
+``clk_sample``  SRAM pins      24      3.760 / 1.672  4.119 / 1.806  4.333 / 1.906  0.573 / 0.234
+``clk_fabric``  top's own      110     1.196 / 0.497  1.256 / 0.527  1.291 / 0.541  0.095 / 0.045
+==============  =============  ======  =============  =============  =============  =============
+
+In capture and shift (identical figures), in ns:
+
+==============  =============  =====  =============  =============  =============  =============
+clock           registers      count  min            mean           max            skew
+                                      slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  =====  =============  =============  =============  =============
+``clk_scan``    its own        12     0.396 / 0.167  0.401 / 0.169  0.422 / 0.176  0.026 / 0.009
+``scan_top``    top's own      3,828  4.167 / 1.762  4.514 / 1.910  5.751 / 2.400  1.583 / 0.638
+``scan_top``    pin registers  96     4.382 / 1.871  4.547 / 1.938  4.647 / 1.984  0.266 / 0.113
+``scan_top``    SRAM pins      4      4.229 / 1.804  4.236 / 1.805  4.242 / 1.805  0.013 / 0.001
+``scan_part0``  all            3,810  5.192 / 2.130  5.423 / 2.248  5.588 / 2.362  0.395 / 0.232
+``scan_part0``  bypass         4      5.209 / 2.173  5.209 / 2.174  5.210 / 2.174  0.001 / 0.001
+``scan_part1``  all            3,810  4.215 / 1.766  4.451 / 1.886  4.705 / 1.999  0.490 / 0.233
+``scan_part1``  bypass         4      4.704 / 1.973  4.705 / 1.974  4.705 / 1.975  0.001 / 0.001
+``scan_part2``  all            3,810  3.482 / 1.471  3.715 / 1.590  3.880 / 1.704  0.399 / 0.233
+``scan_part2``  bypass         4      3.804 / 1.621  3.805 / 1.622  3.806 / 1.622  0.002 / 0.001
+``scan_part3``  all            3,810  3.297 / 1.357  3.528 / 1.475  3.693 / 1.588  0.395 / 0.231
+``scan_part3``  bypass         4      3.457 / 1.462  3.458 / 1.462  3.459 / 1.463  0.002 / 0.001
+==============  =============  =====  =============  =============  =============  =============
+
+Against release 1.0 (runs part-12 and top-18) at slow: the ``clk_sample``
+skew over the top's registers fell from 1.693 to 1.583 ns and over the
+whole block from 1.836 to 1.583 ns; the partitions' register means,
+0.339 ns apart in 1.0, lie within 0.121 ns (0.059 ns at fast); the top's
+mean moved from 4.059 to 4.038 ns (fast 1.761 to 1.776 ns). The
+``scan_top`` skew rose from 1.274 to 1.583 ns, since in test mode the top's
+registers take the same leaves as ``clk_sample``. Each domain clock's
+bypass registers lie from its partition's register mean by -0.214,
++0.254, +0.090 and -0.070 ns at slow (``scan_part0`` to ``scan_part3``),
+and -0.074, +0.088, +0.032 and -0.013 ns at fast, reported without a
+bound. The bounds that these miss are listed in
+``signoff/pending``; the causes are in ``runs/prml_clock_trees.rst``.
+
+The top's clock network, from the walk of each clock in the sign-off's
+power table (typical corner, workload window), has 1,744 cells and takes
+15.30 mW (1.0: 1,661 cells, 13.92 mW): ``clk_sample`` 1,376 buffers, 189
+inverters, 58 gates and 5 muxes to 3,754 sinks (14.95 mW);
+``clk_fabric`` 40 buffers (0.26 mW); each partition domain 27 to 39
+buffers (0.51 to 0.54 mW). The walk of ``scan_top`` meets 1,322 buffers,
+194 inverters and 61 gates, most of them the ``clk_sample`` tree behind
+the clock muxes, whose power in the workload window is 12.48 mW; the
+power table is the functional workload's, so these are not shift
+figures.
+
 Partition
 ---------
 

@@ -387,3 +387,86 @@ both corners, and so may repair misses that the sign-off does not read;
 its hold buffers are 4.98% of the top's cell area (1.0: 3.82%). It was
 left unchanged for release 1.1, since changing it rebuilds the top from
 its tree step, and it is listed as a next step.
+
+Clean run of release 1.1 (runs part-15 and top-27)
+--------------------------------------------------
+
+One ``make signoff`` of commit ``e2d0e91`` from a clean checkout beside the
+locked targets, with an empty build folder, nothing pulled in, from 10:01
+to 12:56 (2 h 55 min). The partition's final database is identical to run
+part-14's (and so part-12's), byte for byte. The top took the same tree
+step as run top-26 and reached its ECO at -0.193 ns, as run top-26 did;
+its ECO passes were those of trial top-26-eco-b, with the same slew
+resize and the same hold buffers. The sign-off steps ended::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL prml_top (not signed off): 29 passed; failed: slack, electrical;
+                 not applicable: frozen, rebuilt, faults
+
+where each failed item of the top was the pending list's own::
+
+    FAIL  electrical   37 of 38 items passed
+          fail pending/*: nothing fails under the pending row prml_top:electrical: remove the row
+    FAIL  slack        72 of 73 items passed
+          fail pending/*: nothing fails under the pending row prml_top:slack: remove the row
+
+Every timing, slew and capacitance item passed. The rows were removed in
+commit ``82c1353``, and the sign-off of the same two databases was run
+again with ``--release`` from that commit (below). Our own scripts passed
+and rejected their bad inputs, except the clock tree script, which misses
+its bounds at slow. The run ended::
+
+    make signoff: failed: signoff_prml_top clock_tree
+
+Figures of run top-27 (slow corner unless stated):
+
+========================================  ==========================  ==========================
+figure                                    release 1.0 (top-18/19)     release 1.1 (top-27)
+========================================  ==========================  ==========================
+top setup, func and bist                  +0.270 ns                   +0.096 ns
+top hold, worst mode (fast)               +0.045 ns (capture, shift)  +0.017 ns (capture, shift)
+top hold, func (fast)                     not recorded                +0.061 ns
+flat timing setup / hold                  +0.270 / +0.045 ns          +0.096 / +0.017 ns
+top power with partitions (workload)      --                          227.90 mW
+clock power (sign-off's figure)           --                          15.21 mW
+top's clock network, cells and power      1,661, 13.92 mW             1,744, 15.30 mW
+top IR at 1.25x, func VDD / VSS           0.881% / 0.872%             0.929% / 0.877%
+top IR at 1.25x, shift VDD / VSS          1.105% / 0.973%             0.862% / 0.826%
+chains of the top                         937, 936, 936, 936          957 x 4
+hold buffers, top                         3.82% of cell area          5.03% (1,541 cells)
+========================================  ==========================  ==========================
+
+The worst setup path is ``u_deskew.write[0].u_arbiter.word_track[1]`` to
+``u_deskew.write[0].update_horizon[4]`` (+0.096 ns), the path class that
+the ECO repaired from -0.193 ns with its 0.1 ns margin; 1.0's top met
++0.270 ns with the stock tree. The worst hold is the AHB response path in
+the test modes, which the ECO's test passes now repair.
+
+The clock tree script gave, in ns:
+
+================================================  ===============  ===============  ======
+figure                                            release 1.0      top-27           bound
+================================================  ===============  ===============  ======
+``clk_sample`` skew, top's registers, slow/fast   1.693 / 0.663    1.583 / 0.638    0.50
+farthest top register from the mean, slow         1.071            1.244            0.25
+``clk_sample`` skew, whole block, slow            1.836            1.583            0.90
+partition means, spread, slow / fast              0.339 / 0.126    0.121 / 0.059    0.10
+top mean from a partition mean, slow / fast       0.529 / 0.177    0.076 / 0.031    0.05
+``scan_top`` skew, top's registers, slow          1.274            1.583            0.50
+``clk_sample`` top's mean, slow / fast            4.059 / 1.761    4.038 / 1.776    --
+================================================  ===============  ===============  ======
+
+The view check agreed within 0.04% on every delay arc and every underated
+setup arc, at both levels and both corners. The staggered shift, memory
+BIST and four-state simulations passed on the final netlists. The layout
+check passed: chains balanced, hold buffers 5.03% of the top's cell area
+(under 10%), strip density 36.8%.
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/prml_top.extra_rules.toml`` (patience 12, extra rules on) was
+run with ``--only drc`` on cores 8 to 14, beside the flow's, once on run
+top-26's GDS and once on run top-27's::
+
+    top-26's GDS:  PASS  drc  3 of 3 items passed, 6730 s
