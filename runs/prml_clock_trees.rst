@@ -470,3 +470,17 @@ run with ``--only drc`` on cores 8 to 14, beside the flow's, once on run
 top-26's GDS and once on run top-27's::
 
     top-26's GDS:  PASS  drc  3 of 3 items passed, 6730 s
+
+The second run had not finished when release 1.1 was committed.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+From commit ``82c1353`` (pending rows removed), in the clean run's
+checkout and on its databases, ``signoff run --release`` at both levels::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's release run leaves out the extra DRC rules, as the command does
+above 10,000 cells.

@@ -10,12 +10,14 @@ table and two survivor memories each) under the top `prml_top` (deskew
 buffers, links, AHB, memory BIST and staggered scan clocking): 12 tracks,
 14 SRAMs.
 
-![routed die of the release 1.1 candidate, run top-26: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, and the top's clock tree in red as flight lines between its buffers, gates, muxes and block pins](runs/prml_top_die.png)
+![routed die of release 1.1, run top-27: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, and the top's clock tree in red as flight lines between its buffers, gates, muxes and block pins](runs/prml_top_die.png)
 
-The picture is drawn from the final GDS and database of run top-26 by
+The picture is drawn from the final GDS and database of run top-27 by
 `scripts/die_picture.py` and `scripts/clock_segments.tcl`
 (`make runs/prml_top_die.png`). Register clock pins are left out of the
-clock tree. The other pictures in `runs/` are of earlier runs.
+clock tree. `runs/prml_part_die.png` shows the partition's routed layout
+with its clock tree in the same way (run part-15's database, identical to
+run part-12's). The other pictures in `runs/` are of earlier runs.
 
 ## RTL freeze and outline
 
@@ -31,130 +33,144 @@ strip of 442.20 um, with channels of 20 um.
 
 ## Releases
 
-Release 1.0 is commit `0ef3c96`, signed off at both levels. It is the
-signed-off release. The targets table below is its clean run's.
+Release 1.0 is commit `0ef3c96`, signed off at both levels. It remains the
+signed-off release.
 
-Release 1.1 rebuilds the top's clock trees to the plan in the
-Dandelion-PRML plan, section "Clock trees", and writes the timing views
-from each corner's extraction. It is not made. Its candidate, commit
-`79e8aa2`, was built by one `make signoff` from a clean checkout with the
-locked targets beside it (runs part-14 and top-26). It ended with
-`SIGNOFF PASS prml_part: 29 passed` and `SIGNOFF FAIL prml_top (not signed
-off): 29 passed; failed: slack, electrical`, and two of our own scripts
-miss their bounds, all listed in `signoff/pending` and under "State". The record of its runs is
-`runs/prml_clock_trees.rst`.
+Release 1.1 is the commit whose message begins "Release 1.1". It rebuilds
+the top's clock trees to the plan in the Dandelion-PRML plan, section
+"Clock trees", writes the timing views from each corner's extraction, and
+repairs the last hold misses of the test modes in the ECO. It was built by
+one `make signoff` of commit `e2d0e91` from a clean checkout and an empty
+build folder, with the locked targets beside it (runs part-15 and top-27,
+2 h 55 min). **Release 1.1 is not signed off**: the sign-off command passes
+both levels, but our clock tree script misses the skew bounds of the plan
+(listed in `signoff/pending`, see "State"), and a release with a listed
+miss is not signed off (design review, row T5). The clean run ended:
 
-| figure (slow corner unless stated) | release 1.0 (top-18, top-19) | 1.1 candidate (top-26) |
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL prml_top (not signed off): 29 passed; failed: slack, electrical; ...
+    make signoff: failed: signoff_prml_top clock_tree
+
+The top's two failed checks failed only on their pending rows ("nothing
+fails under the pending row ...: remove the row"): every timing, slew and
+capacitance item passed. The rows were removed in commit `82c1353`, and
+`signoff run --release` of that commit on the clean run's two databases
+gave:
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+(the release bars, lock included; the top's extra DRC rules are left out
+by the command's release setting above 10,000 cells, see "State").
+
+Every other own script of the clean run passed and rejected its bad input:
+the staggered shift, memory BIST and four-state simulations on the final
+netlists, flat timing in every mode at slow and fast, the view check, IR
+at 1.25 times (both levels, func and shift), TopMetal2 spacing and the
+layout checks. The record of the release's runs is
+`runs/prml_clock_trees.rst`; its clock figures are in `runs/clock_tree.rst`
+and `doc/integration.rst`.
+
+| figure (slow corner unless stated) | release 1.0 (top-18, top-19) | release 1.1 (top-27) |
 |---|---|---|
-| `clk_sample` skew over the top's registers, slow / fast | 1.693 / 0.663 ns | 1.586 / 0.640 ns |
-| `clk_sample` skew over the whole block | 1.836 ns | 1.586 ns |
+| `clk_sample` skew over the top's registers, slow / fast | 1.693 / 0.663 ns | 1.583 / 0.638 ns |
+| `clk_sample` skew over the whole block | 1.836 ns | 1.583 ns |
 | partition register means, spread slow / fast | 0.339 / 0.126 ns | 0.121 / 0.059 ns |
-| top's register mean from the farthest partition's, slow / fast | 0.529 / 0.177 ns | 0.075 / 0.032 ns |
-| `scan_top` skew over the top's registers | 1.274 ns | 1.586 ns |
-| `clk_sample` insertion, top's register mean, slow / fast | 4.059 / 1.761 ns | 4.039 / 1.777 ns |
-| port skew at the port registers (sign-off) | 0.238 ns | 0.299 ns |
+| top's register mean from the farthest partition's, slow / fast | 0.529 / 0.177 ns | 0.076 / 0.031 ns |
+| `scan_top` skew over the top's registers | 1.274 ns | 1.583 ns |
+| `clk_sample` insertion, top's register mean, slow / fast | 4.059 / 1.761 ns | 4.038 / 1.776 ns |
+| port skew at the port registers (sign-off `clocks`) | 0.238 ns | 0.141 ns |
 | top's clock network: cells, power (typical, workload) | 1,661 cells, 13.92 mW | 1,744 cells, 15.30 mW |
-| top's own power (sign-off, typical, workload) | 31.16 mW | 33.14 mW |
+| `power_mw`, partition / top with partitions (sign-off, workload) | 48.69 mW / not recorded | 48.69 / 227.90 mW |
 | top IR at 1.25x, shift VDD / func VDD (share 1.125%) | 1.105% / 0.881% | 0.862% / 0.929% |
-| top setup, func and bist | +0.270 ns | +0.098 ns |
-| top hold, worst mode | +0.045 ns (capture and shift, fast) | -0.073 ns (capture and shift, slow); func and bist +0.062 ns (fast) |
-| flat timing, func and bist | setup +0.270, hold +0.048 ns | setup +0.098, hold +0.058 ns |
+| top setup, func and bist | +0.270 ns | +0.096 ns |
+| top hold, worst mode | +0.045 ns (capture and shift, fast) | +0.017 ns (capture and shift, fast) |
+| flat timing, every mode | setup +0.270, hold +0.045 ns | setup +0.096, hold +0.017 ns |
+| hold buffers, top | 3.82% of cell area | 5.03% of cell area |
 
 Clock figures are from `scripts/clock_tree.sh` on the sign-off netlists and
 extraction, the top read flat with its partitions. The 1.1 setup margin is
-smaller because run top-26 reached the ECO at -0.193 ns, and the ECO
-repairs to a margin of 0.1 ns. Its worst path runs from
+smaller because the top reaches its ECO at -0.193 ns, and the ECO repairs
+to a margin of 0.1 ns. Its worst path runs from
 `u_deskew.write[0].u_arbiter.word_track[1]` to
-`u_deskew.write[0].update_horizon[4]` in the deskew write side, as in run
-top-22, whose ECO started at -0.218 ns on the same kind of path.
+`u_deskew.write[0].update_horizon[4]` in the deskew write side. The 1.1
+hold margin is the ECO's test-mode passes' margin of 0.05 ns less what
+the routing gave back; its worst path is the AHB response path from
+`u_registers.response_data` to `u_ahb.hrdata` in capture and shift, where
+`scan_top` reaches the AHB registers through the fabric tree. Release
+1.0's top power with its partitions was not recorded (its record holds
+the top alone, 31.16 mW).
 
 ## Targets and results
 
-This table is release 1.0's. Figures are from runs part-13 and top-19, one `make signoff` of commit
-`85585f4` from a clean checkout and an empty build folder. Their final
-databases and netlists are identical to those of runs part-12 and top-18,
-byte for byte. Runs are listed in `runs/runs.csv` and described in
-`runs/*.rst` (this closure in `runs/prml_closure.rst`). Sign-off figures are
-from `signoff run` on the final GDS, with extracted parasitics, at the slow
-and fast corners in func, bist, capture and shift. The SRAMs have the kit's
-Liberty views at all three corners.
+This table is release 1.1's, from runs part-15 and top-27, the clean
+`make signoff` of commit `e2d0e91`. Release 1.0's table is in this file
+at commit `0ef3c96`. Runs are listed in `runs/runs.csv` and described in
+`runs/*.rst`. Sign-off figures are from `signoff run` on the final GDS,
+with extracted parasitics, at the slow and fast corners in func, bist,
+capture and shift. The SRAMs have the kit's Liberty views at all three
+corners.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 12 bits per cycle at 3 channels a partition (goal `bench_bits_per_cycle` >= 12) | 12.0 bits per cycle, 12 tracks | top bench workload |
-| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.814 ns, hold +0.054 ns (worst of all modes and corners) | part-13 |
-| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.270 ns (func and bist, slow), hold +0.045 ns (capture and shift, fast) | top-19 |
-| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.270 ns, hold +0.045 ns; sample inputs +0.048 ns at fast | part-13, top-19 |
-| partition utilization | 52% (our band 51% to 53%) | 51.9% (548,059 um2 of cells in 1,056,965 um2 of core less macros) | part-13 |
-| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-19 |
-| static IR drop, `signoff ir` at 1x | within each level's share | partition 0.15%, top 0.70% | part-13, top-19 |
-| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.19% (func), 0.24% and 0.18% (shift); top 0.88% and 0.87% (func), 1.11% and 0.97% (shift), VDD and VSS | part-13, top-19 |
-| hold buffers | under 10% of cell area | partition 0.88%, top 3.82% of cell area | part-13, top-19 |
-| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 937, 936, 936, 936 | part-13, top-19 |
-| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-13, top-19 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-19 |
-| DRC, LVS, antennas | clean | clean at both levels (the top without the kit's extra rules, see State) | part-13, top-19 |
-| benches | every run passes | partition 12 of 12, top 11 of 11 runs | `signoff run` |
+| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.814 ns, hold +0.054 ns (worst of all modes and corners) | part-15 |
+| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.096 ns (func and bist, slow), hold +0.017 ns (capture and shift, fast) | top-27 |
+| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.096 ns, hold +0.017 ns (capture and shift, fast); func hold +0.058 ns at fast | part-15, top-27 |
+| partition utilization | 52% (our band 51% to 53%) | 51.9% (548,059 um2 of cells in 1,056,965 um2 of core less macros) | part-15 |
+| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-27 |
+| static IR drop, `signoff ir` at 1x | within each level's share | partition 0.15%, top 0.74% | part-15, top-27 |
+| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.19% (func), 0.24% and 0.18% (shift); top 0.93% and 0.88% (func), 0.86% and 0.83% (shift), VDD and VSS | part-15, top-27 |
+| hold buffers | under 10% of cell area | partition 0.88%, top 5.03% of cell area | part-15, top-27 |
+| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-15, top-27 |
+| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-15, top-27 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-27 |
+| DRC, LVS, antennas | clean | clean at both levels; the kit's extra rules on the top: clean on run top-26's GDS (every deck finished, 6,730 s), run top-27's not finished at this commit | part-15, top-27 |
+| clock skew over the top's registers (the plan, section "Clock trees") | at most 0.50 ns at slow, partition means within 0.10 ns, top mean within 0.05 ns of each | 1.583 ns; 0.121 ns; 0.076 ns at slow (fast: 0.059 and 0.031 ns): **missed, listed** | top-27 |
+| benches | every run passes | partition 15 of 15 and top 16 of 16 bench items | `signoff run` |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.8% | `signoff run` |
 | mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 20 of 20, top 27 of 30 and 18 of 20; the survivors are argued in `runs/mutants.rst` | `signoff run` |
 
 ## State
 
-Release 1.0 is the signed-off release. Its clean `make signoff` (runs
-part-13 and top-19) ended with SIGNOFF PASS at both levels and every own
-script passing, and `signoff run --release` gave SIGNOFF PASS at both
-levels. Its checks are described in the integration notes
-(`doc/integration.rst`), whose figures are release 1.0's.
+Release 1.1 is made and is not signed off; release 1.0 remains the
+signed-off release. What stands in `signoff/pending`:
 
-Release 1.1 is not made, and main is not signed off. These items of its
-candidate (runs part-14 and top-26) stand in `signoff/pending`:
+- Our clock tree script misses its bounds at the slow corner:
+  `clk_sample` skew over the top's registers 1.583 ns (bound 0.50 ns),
+  the farthest register 1.244 ns from the mean (0.25 ns), the whole
+  block 1.583 ns (0.90 ns), the partitions' register means 0.121 ns apart
+  (0.10 ns) and the top's mean 0.076 ns from partition 0's (0.05 ns);
+  `scan_top` 1.583 ns (0.50 ns). The fast corner meets both partition
+  bounds. The late registers sit east of deskew buffer 1, on leaves that
+  the tree builder feeds across the buffer through wire buffers. Four
+  attempts at the tree step are in `runs/prml_clock_trees.rst`; the next
+  is to build those leaves as sink groups of their own, with their own
+  trunk, before the tree builder runs.
 
-- The top's sign-off fails test-mode hold, -0.073 ns at slow and -0.025 ns
-  at fast, on ten endpoints from `u_registers.response_data` to
-  `u_ahb.hrdata`. In test mode both ends take `scan_top`, the AHB
-  registers through 22 delay buffers and the fabric tree, and the routed
-  skew between the two trees is more than the test-mode hold repair at the
-  tree step allowed for. The ECO repairs hold under the functional
-  constraints only.
-- The top's sign-off fails one slew, 0.6035 ns at the deskew buffer's
-  `B_BIST_MEN` pin at slow, against the SRAM's 0.5952 ns.
-- Our clock tree script misses its bounds at the slow corner: `clk_sample`
-  skew over the top's registers 1.586 ns (bound 0.50 ns), the farthest
-  register 1.246 ns from the mean (0.25 ns), the partitions' register
-  means 0.121 ns apart (0.10 ns) and the top's mean 0.075 ns from partition
-  0's (0.05 ns). The fast corner meets both partition bounds. The late
-  registers sit east of deskew buffer 1, on leaves that the tree builder
-  feeds across the buffer through wire buffers. Four attempts at the tree
-  step are in `runs/prml_clock_trees.rst`.
-- Flat timing fails test-mode hold on the same AHB path. Func and bist
-  pass (setup +0.098 ns, hold +0.058 ns at fast).
-
-Since the candidate, main's ECO repairs hold once more under the capture
-and the shift constraints. Tried on a copy of run top-26's ECO database,
-it left capture hold at +0.006 ns and shift at +0.017 ns after extraction,
-where the sign-off read -0.073 ns. No clean run has built it yet. Design
-repair in the ECO, tried for the slew, buffered the violation but left a
-net unrouted, and was taken out again.
-
-What release 1.1 did reach, in the same runs: the staggered shift, memory
-BIST and four-state simulations pass on the final netlists; the
-partitions' register means meet the top's within 0.05 ns at the fast
-corner, corrected on the routed layout by the ECO; no port register lies
-over 0.5 ns from its mean (port skew 0.299 ns, sign-off `clocks` passes);
-the gate-level scan run passes, with synthesis keeping the RTL's state
-encodings; and the timing views are written from each corner's
-extraction, with the view check script (`scripts/view_check.sh`)
-passing.
+Closed in release 1.1, each by the clean run: the test-mode hold misses
+of the candidate (run top-26), by ECO passes in each test mode that load
+one corner a session; the SRAM pin's slew, by resizing its driver in the
+ECO; flat timing in every mode; the partitions' register means within
+0.06 ns of each other and within 0.031 ns of the top's at fast; the
+timing views written from each corner's extraction, with the view check
+passing; and the erasure path fixed at its cause.
 
 Other open points:
 
+- The tree step's test-mode hold repair (`flow/test_hold.tcl`) loads both
+  corners in one session, which the ECO's test passes no longer do. It may
+  repair misses that the sign-off does not read; the top's hold buffers
+  rose to 5.03% of its cell area (1.0: 3.82%). Left for the next release,
+  since changing it rebuilds the top from its tree step.
 - The top's sign-off leaves out the kit's extra DRC rules, as the
-  command's release run does above 10,000 cells. A run of them with the
-  configuration's patience raised (`signoff/prml_top.extra_rules.toml`)
-  on release 1.0's GDS finished deck 2 in 77 minutes with no marker;
-  decks 0, 1 and 4 had not finished after 2 hours 12 minutes and were
-  stopped. See `runs/prml_clock_trees.rst` for the run on the 1.1
-  candidate's GDS.
+  command's release run does above 10,000 cells. Run on their own with the
+  configuration's patience raised (`signoff/prml_top.extra_rules.toml`,
+  `--only drc`), they passed on run top-26's GDS, which differs from run
+  top-27's only by the ECO's changes: every deck finished, in 6,730 s
+  (release 1.0's GDS: decks 0, 1 and 4 unfinished after 2 hours 12
+  minutes). The same run on run top-27's GDS had not finished when
+  release 1.1 was committed; `runs/prml_clock_trees.rst` records it.
 - Neither level turns on the kit's density rules, and the block carries no
   metal fill, which is left to the chip.
 - Known weaknesses of our own checks: the flat script sees only the
@@ -166,10 +182,10 @@ Other open points:
   equivalent or unobservable at the ports in `runs/mutants.rst`, not
   killed.
 
-An ECO stage (`flow/eco.tcl`) repairs the last setup, hold and antenna
-misses on the routed database of each level, trims the
+An ECO stage (`flow/eco.tcl`) repairs the last setup, hold, slew and
+antenna misses on the routed database of each level, trims the
 partitions' clock pins on the top's, and repairs the top's hold once more
-in each test mode.
+in each test mode, one corner a session.
 
 The hand-off views are built by `make` into `build/handoff` (listing in
 `build/handoff/MANIFEST`), and the integration notes are in
