@@ -484,3 +484,36 @@ checkout and on its databases, ``signoff run --release`` at both levels::
 
 The top's release run leaves out the extra DRC rules, as the command does
 above 10,000 cells.
+
+Study: the tree step's test-mode hold repair, one corner a session (top-27-hold)
+------------------------------------------------------------------------------
+
+After the release, run top-27's placed database was taken through the
+tree step again in a flow variant of its own (the same tree: 35 leaves
+and gates moved, the same deskew taps), and ``flow/test_hold.tcl`` was run
+on it twice: as the flow runs it, both corners in one session a mode, and
+once a corner a session (``CORNERS=slow``, then ``fast``), as the ECO's
+test passes now run. Each session reports the worst hold after the clock
+nets' repair, the endpoints under the 0.1 ns margin, and the hold buffers
+it inserted:
+
+================  ======================  =========  ============
+session           worst hold before (ns)  endpoints  hold buffers
+================  ======================  =========  ============
+shift, both       -0.142                  125        130
+capture, both     -1.079                  693        625
+shift, slow       +0.042                  3          3
+shift, fast       -0.078                  129        133
+capture, slow     -0.624                  187        78
+capture, fast     -0.169                  379        183
+================  ======================  =========  ============
+
+One corner a session the tree step inserts 397 test-mode hold buffers
+where the flow inserts 755, and the worst capture miss that it reads is
+-0.624 ns at slow rather than -1.079 ns. The two-corner session repairs
+misses that the sign-off, one corner at a time, does not read, which
+agrees with the top's hold buffers rising to 5.03% of its cell area. This
+was a study on the tree step only: the variant was not routed, and the
+flow is unchanged in release 1.1. Moving ``flow/test_hold.tcl`` to one
+corner a session is the next step for it, with a rebuild of the top from
+its tree step.

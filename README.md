@@ -42,7 +42,11 @@ the top's clock trees to the plan in the Dandelion-PRML plan, section
 repairs the last hold misses of the test modes in the ECO. It was built by
 one `make signoff` of commit `e2d0e91` from a clean checkout and an empty
 build folder, with the locked targets beside it (runs part-15 and top-27,
-2 h 55 min). **Release 1.1 is not signed off**: the sign-off command passes
+2 h 55 min). Between that commit and the release commit only
+`signoff/pending`, the documents, the run records, `runs/signoff.csv` and
+the picture rule and script changed; no input of the flow, the RTL, the
+constraints or our checks. No second clean run of the release commit
+itself was made. **Release 1.1 is not signed off**: the sign-off command passes
 both levels, but our clock tree script misses the skew bounds of the plan
 (listed in `signoff/pending`, see "State"), and a release with a listed
 miss is not signed off (design review, row T5). The clean run ended:
@@ -159,10 +163,12 @@ passing; and the erasure path fixed at its cause.
 Other open points:
 
 - The tree step's test-mode hold repair (`flow/test_hold.tcl`) loads both
-  corners in one session, which the ECO's test passes no longer do. It may
-  repair misses that the sign-off does not read; the top's hold buffers
-  rose to 5.03% of its cell area (1.0: 3.82%). Left for the next release,
-  since changing it rebuilds the top from its tree step.
+  corners in one session, which the ECO's test passes no longer do. A
+  study on run top-27's placement (`runs/prml_clock_trees.rst`) found that
+  it inserts 755 hold buffers where one corner a session inserts 397; the
+  top's hold buffers rose to 5.03% of its cell area (1.0: 3.82%). Left for
+  the next release, since changing it rebuilds the top from its tree
+  step.
 - The top's sign-off leaves out the kit's extra DRC rules, as the
   command's release run does above 10,000 cells. Run on their own with the
   configuration's patience raised (`signoff/prml_top.extra_rules.toml`,
