@@ -470,8 +470,13 @@ run with ``--only drc`` on cores 8 to 14, beside the flow's, once on run
 top-26's GDS and once on run top-27's::
 
     top-26's GDS:  PASS  drc  3 of 3 items passed, 6730 s
+    top-27's GDS:  PASS  drc  3 of 3 items passed, 7851 s
 
-The second run had not finished when release 1.1 was committed.
+Every deck finished on both, with no marker; the run on top-27's GDS, the
+release's, finished after the release commit and is recorded here. On
+release 1.0's GDS decks 0, 1 and 4 had not finished after 2 h 12 min with
+the lower patience. Density rules were not checked. The top's verdict
+keeps the command's release setting, which leaves the extra rules out.
 
 Release sign-off
 ~~~~~~~~~~~~~~~~

@@ -46,3 +46,4 @@ top-26-eco-b,prml_top,eco,0.096,0.000,0.017,,,,"trial on top-26's pre-ECO databa
 part-15,prml_part,sign-off,0.814,0.000,0.054,0,0,548059,"partition of the clean run of release 1.1 (commit e2d0e91); database identical to part-14 and part-12; SIGNOFF PASS with 29 checks passed, lock included"
 top-27,prml_top,sign-off,0.096,0.000,0.017,0,0,499619,"clean run of release 1.1 (commit e2d0e91); ECO: slew resize, partition pins trimmed, test-mode hold passes one corner a session; every timing and electrical item passes, and the top's verdict failed only on the two stale pending rows (slack, electrical), removed in 82c1353; flat timing passes every mode; own clock tree bounds missed at slow (skew 1.583 ns); chains 957 x 4, hold buffers 5.03%"
 top-27-hold,prml_top,clock tree,,,,,,,"study after the release: top-27's placement through the tree step again; test-mode hold repair both corners a session 755 hold buffers (capture worst -1.079 ns), one corner a session 397 (capture worst -0.624 ns slow, -0.169 ns fast); not routed, flow unchanged"
+top-27-drc,prml_top,extra DRC,,,,,0,,"the kit's extra DRC rules on top-27's GDS with patience 12 (signoff/prml_top.extra_rules.toml, --only drc): PASS, every deck finished, 7851 s; top-26's GDS: PASS, 6730 s"

@@ -129,7 +129,7 @@ corners.
 | chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-15, top-27 |
 | staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-15, top-27 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-27 |
-| DRC, LVS, antennas | clean | clean at both levels; the kit's extra rules on the top: clean on run top-26's GDS (every deck finished, 6,730 s), run top-27's not finished at this commit | part-15, top-27 |
+| DRC, LVS, antennas | clean | clean at both levels; the kit's extra rules on the top: clean on run top-27's GDS (every deck finished, 7,851 s, after the release commit) | part-15, top-27 |
 | clock skew over the top's registers (the plan, section "Clock trees") | at most 0.50 ns at slow, partition means within 0.10 ns, top mean within 0.05 ns of each | 1.583 ns; 0.121 ns; 0.076 ns at slow (fast: 0.059 and 0.031 ns): **missed, listed** | top-27 |
 | benches | every run passes | partition 15 of 15 and top 16 of 16 bench items | `signoff run` |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.8% | `signoff run` |
@@ -172,11 +172,10 @@ Other open points:
 - The top's sign-off leaves out the kit's extra DRC rules, as the
   command's release run does above 10,000 cells. Run on their own with the
   configuration's patience raised (`signoff/prml_top.extra_rules.toml`,
-  `--only drc`), they passed on run top-26's GDS, which differs from run
-  top-27's only by the ECO's changes: every deck finished, in 6,730 s
-  (release 1.0's GDS: decks 0, 1 and 4 unfinished after 2 hours 12
-  minutes). The same run on run top-27's GDS had not finished when
-  release 1.1 was committed; `runs/prml_clock_trees.rst` records it.
+  `--only drc`), they passed on run top-27's GDS, the release's, with
+  every deck finished, in 7,851 s (finished after the release commit),
+  and on run top-26's in 6,730 s; on release 1.0's GDS decks 0, 1 and 4
+  had not finished after 2 hours 12 minutes (`runs/prml_clock_trees.rst`).
 - Neither level turns on the kit's density rules, and the block carries no
   metal fill, which is left to the chip.
 - Known weaknesses of our own checks: the flat script sees only the
