@@ -105,9 +105,9 @@ TOP_FLOORPLAN_IN := $(STAMPS)/top-synth $(STAMPS)/part-abstract flow/prml_top/co
   flow/prml_top/supply_pins.tcl $(FLOORPLAN_FLOW)
 TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/read_registers.tcl $(PLACE_FLOW)
 TOP_CTS_IN := $(STAMPS)/top-place flow/prml_top/config.mk sdc/prml_top.sdc flow/test_hold.tcl \
-  flow/prml_top/pre_cts.tcl flow/prml_top/post_cts.tcl flow/prml_top/test_clocks.tcl $(CTS_FLOW)
+  flow/prml_top/pre_cts.tcl flow/prml_top/clock_trunk.tcl flow/prml_top/post_cts.tcl flow/prml_top/test_clocks.tcl $(CTS_FLOW)
 TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/fastroute.tcl flow/prml_top/partition_antennas.tcl $(ROUTE_FLOW)
-TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl
+TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl scripts/clock_tree.tcl
 TOP_FINAL_IN := $(STAMPS)/top-eco flow/prml_top/config.mk
 
 $(STAMPS)/top-synth: $(TOP_SYNTH_IN) FORCE
@@ -132,14 +132,18 @@ $(STAMPS)/top-place: $(TOP_PLACE_IN) FORCE
 	  $(call stamp,$(TOP_PLACE_IN)); }
 
 # The test modes' hold repair runs between the tree and the copy that
-# global routing starts from, one session per mode.
+# global routing starts from, one session per mode and corner, as the
+# sign-off times them: with both corners loaded, the test modes' generated
+# clocks take the slow corner's latency at the fast one too.
 $(STAMPS)/top-cts: $(TOP_CTS_IN) FORCE
 	@$(call unchanged,$(TOP_CTS_IN)) || { \
 	  $(TOP) clean_cts && \
 	  $(TOP) do-4_1_cts && \
 	  for mode in $$($(TOP) print-TEST_HOLD_MODES | sed 's/^TEST_HOLD_MODES: *//'); do \
-	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$$mode \
-	      TEST_HOLD_MODE=$$mode || exit 1; \
+	    for corner in slow fast; do \
+	      $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$${mode}_$$corner \
+	        TEST_HOLD_MODE=$$mode CORNERS=$$corner || exit 1; \
+	    done; \
 	  done && \
 	  $(TOP) do-4_cts && \
 	  $(call stamp,$(TOP_CTS_IN)); }
@@ -150,11 +154,29 @@ $(STAMPS)/top-route: $(TOP_ROUTE_IN) FORCE
 	  $(TOP) do-route && \
 	  $(call stamp,$(TOP_ROUTE_IN)); }
 
+# The clock tree script's flat session on the extraction before the ECO,
+# one corner: the partitions' own register means against the top's, which
+# the ECO's partition trims are corrected by.
+eco_clock = env CLOCK_LEVEL=flat PRML_MODE=func CLOCK_CORNER=$$library \
+  CLOCK_PART_NETLIST=$(RESULTS)/prml_part/base/6_final.v CLOCK_TOP_NETLIST=$(RESULTS)/prml_top/base/5_4_eco_pre.v \
+  CLOCK_PART_SPEF=$(RESULTS)/prml_part/base/6_final_$$corner.spef CLOCK_TOP_SPEF=$(RESULTS)/prml_top/base/5_4_eco_$$corner.spef \
+  CLOCK_TABLE=$(RESULTS)/prml_top/base/5_4_eco_clock_$$corner.tsv \
+  taskset -c 0-7 sta -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/clock_tree.tcl \
+  > $(BUILD)/logs/ihp-sg13g2/prml_top/base/5_4_eco_clock_$$corner.log 2>&1
+
 # In the top, hold is then repaired once more under each test mode's
-# constraints, one pass a mode on the functional pass's database.
+# constraints, one pass a mode and corner on the functional pass's database.
 $(STAMPS)/top-eco: $(TOP_ECO_IN) FORCE
 	@$(call unchanged,$(TOP_ECO_IN)) || { \
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; library=$${pair#*:}; \
+	    $(eco_clock) & \
+	  done; wait && \
+	  for corner in slow fast; do \
+	    grep -q "^CLOCK TREE DONE flat func" $(BUILD)/logs/ihp-sg13g2/prml_top/base/5_4_eco_clock_$$corner.log || \
+	      { echo "flat clock reading failed at $$corner"; exit 1; }; \
+	  done && \
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  for mode in $$($(TOP) print-TEST_HOLD_MODES | sed 's/^TEST_HOLD_MODES: *//'); do \
 	    for corner in slow fast; do \

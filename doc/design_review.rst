@@ -8,8 +8,12 @@ hazards. Rows R1 to R16 are the faults found then, each shown by a failing
 case. Rows C1 to C5 were found in a later reading of the plan. Rows T1 to T5
 come from a reading of the release 1.1 plan for the top's clock trees
 against the 1.0 records, and rows K1 to K3 cover the tree, the corner
-views and the ECO's test-mode passes themselves. Every fix is now in the
-plan or the interface note.
+views and the ECO's test-mode passes themselves. Rows U1 to U5 come from a
+reading of the release 1.2 plan for the top's clock structure (a trunk
+built by the flow with a tap per region, local trees below the taps,
+test-mode hold repaired one corner a session) against the 1.1 records, the
+top's RTL, tree scripts, ECO and constraints. Every fix is now in the plan
+or the interface note.
 
 A row is serious when data, a table word or a transfer is lost, or when
 sign-off would pass a chip that fails. It is moderate when the fault needs a
@@ -342,3 +346,64 @@ sign-off or netlist simulation shows it.
        setup (-0.413 ns); one corner a session, run top-27's sign-off
        passes every timing item (setup +0.096 ns, test-mode hold
        +0.029 ns slow and +0.017 ns fast) and flat timing passes every mode
+   * - U1
+     - The partition's latency was quoted as 1.70 ns; the view's clock
+       arrival file gives 1.425 ns (slow) and 0.669 ns (fast) for an ideal
+       edge, and 1.696 / 0.745 ns behind a ``sg13g2_buf_4``, so the
+       partition's own delay moves by 0.27 ns with the slew at its pin. In
+       1.1 the ECO, scoring the pin's arrival plus the file's mean, put
+       the partitions within 0.033 ns of the top at slow where the clock
+       tree script read -0.045 to +0.076 ns.
+     - serious
+     - Every partition branch ends in the same named last stage
+       (``sg13g2_buf_16``, 30 um north of the pin); the arrival files are
+       written with its transition on ``clk``; the ECO corrects its
+       estimate by the clock tree script's flat reading of the extraction.
+     - clock tree script at the tree step estimate and on the final
+       extraction, slow and fast (``runs/prml_clock_structure.rst``)
+     - see the run record
+   * - U2
+     - The 16 bypass registers are clocked from the partition mux's output
+       with the pin, which must arrive a partition latency (about 1.4 ns
+       slow) before the top's mean; they are inside the top's bound, so
+       they alone would give about 1.4 ns of skew.
+     - serious
+     - A bypass branch below each partition's trunk, delayed by trunk
+       stages and buffers to the top's register mean at slow and fast.
+     - clock tree script, bypass row
+     - see the run record
+   * - U3
+     - ``u_sample_clock_mux`` drives only the top's registers and each
+       partition's mux takes ``clk_sample`` from the port, so one trunk
+       cannot feed both, and reconnecting it in the flow would fail
+       equivalence.
+     - moderate
+     - Matched trunks from the entry: the five muxes sit at the root and
+       each gets its own trunk along the same edges; no RTL change.
+     - sign-off equivalence and benches of the final netlists
+     - see the run record
+   * - U4
+     - Without a trim stage at the tree step the ECO's partition trim has
+       no buffer to resize or take out, only one to add; the extraction
+       puts the partitions 0.045 to 0.069 ns later than the estimate at
+       fast (run top-27), so aimed at zero, partitions would reach the ECO
+       over the 0.05 ns bound with no move left.
+     - moderate
+     - The named last stage before each pin, the partitions trimmed at the
+       tree step to an early target (0.06 ns before the top), on their own
+       branch only, never at a tap; the ECO resizes, takes out or adds.
+     - the ECO's trim lines and the clock tree script after it
+     - see the run record
+   * - U5
+     - In capture all five domains take one ``clk_scan`` edge. A domain
+       clock entering at its tap misses the trunk (about 2.4 ns slow,
+       1.0 ns fast), so each partition-to-top capture path would need that
+       in hold padding; in 1.1 a 0.786 ns capture delay cell broke a
+       functional path by 0.413 ns.
+     - serious
+     - The five domain gates sit at the root beside the muxes, so every
+       domain clock takes its functional trunk; a new bound puts each
+       domain's partition register mean within 0.25 ns of ``scan_top``'s
+       in capture, at slow and fast.
+     - clock tree script in capture, capture hold of the final runs
+     - see the run record

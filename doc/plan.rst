@@ -161,81 +161,154 @@ that both sides of it share it.
 ================================  =====================================  ====================================================
 clock                             enters                                 sinks
 ================================  =====================================  ====================================================
-``clk_sample``                    pin at the west end of the north edge  five clock muxes: the top's and one per partition
-top's ``clk_sample`` branch       ``u_sample_clock_mux``                 the top's registers, 62 clock gates, deskew buffers
-partition ``k``                   ``part_clock[k].u_mux``                partition ``k``'s ``clk`` pin, four bypass registers
+``clk_sample``                    pin at the west end of the north edge  five clock muxes at the root: the top's and one per partition
+top's ``clk_sample`` branch       ``u_sample_clock_mux``                 top delay, trunk, eight taps; below them the top's registers, 58 clock gates, deskew buffers
+partition ``k``                   ``part_clock[k].u_mux``                partition trunk, last stage, ``clk`` pin; bypass branch with four registers
 ``clk_fabric``                    ``u_fabric_clock_mux``                 the AHB slave's registers and clock gates
-``clk_scan``                      pin at the east end of the north edge  phase counter, five domain gates
+``clk_scan``                      pin at the east end of the north edge  phase counter, five domain gates at the root
 ``scan_top``                      ``u_scan_clock.u_top_gate``            test inputs of the top's two clock muxes
 ``scan_part0`` to ``scan_part3``  ``u_scan_clock.part[k].u_gate``        test input of ``part_clock[k].u_mux``
 ================================  =====================================  ====================================================
 
-The tree for ``clk_sample`` is built in these steps
-(``flow/prml_top/pre_cts.tcl``, the tree builder, ``flow/prml_top/post_cts.tcl``
-and the ECO, ``flow/eco.tcl``):
+The top's clock structure is designed from the floorplan and the data flow
+and built by the flow itself (``flow/prml_top/clock_trunk.tcl`` before the
+tree builder, ``flow/prml_top/post_cts.tcl`` after it). The tree builder
+builds only the local trees below the taps, the clock gates' trees and the
+fabric tree. Every position is found by query: the core, the partitions and
+their ``clk`` pins, the deskew buffers and the ``clk_sample`` port.
 
-- The deskew buffers' clock pins are taken off the tree, which would
-  otherwise put them on the partitions' macro tree.
-- The tree builder builds the trunk from the pin to the five muxes, and
-  below each mux a tree of its sinks. The synthesized clock gates are sinks
-  of a sparse tree of their own, with a tree below each gate, and the
-  builder balances the gated trees against the register leaves with delay
-  buffers. Below a partition's mux it builds one branch for the ``clk`` pin
-  and one for the four bypass registers, and it counts the pin's latency as
-  the view's clock tree path, the mean of its rise and fall at the slow
-  corner.
-- Leaves and gates are fed from near their own position. The deskew buffers
-  split the strip, and the builder feeds some leaves from a branch buffer
-  on the far side of one, up to 1,000 um away, while the clock nets' repair
-  strings wire buffers to far gates and leaves. A leaf buffer or gate more
-  than 300 um from its driver, or behind such wire buffers, is fed instead
-  from a tree buffer within 300 um that arrives within 0.1 ns of the time
-  that the builder meant for it, where there is one.
-- Each deskew buffer gets an ``sg13g2_buf_8`` fed from its read registers'
-  tree, on the first tree net above their leaf at which the buffer's clock
-  arrives at least 0.05 ns before the earliest read register's at the slow
-  corner.
-- Each partition pin is trimmed so that the partition's register mean, the
-  pin's arrival plus the mean in the view's clock arrival file, meets the
-  top's register mean. The view's clock tree path lies about 0.25 ns after
-  the register mean, so the builder alone leaves the partitions' registers
-  early. The trim adds buffers in front of the pin, one at a time, each the
-  size that brings the slow and the fast corner nearest the target
-  together. Because the placement estimate puts the partitions about
-  0.1 ns earlier against the top than the extraction does, the target is
-  0.09 ns early, and the ECO trims each pin again on the routed layout's
-  extraction by resizing, adding or taking out the last buffer. The bypass
-  registers get buffers the same way where they lie over 0.1 ns before
-  the top's mean.
+Entry and root. ``clk_sample`` keeps its pin at the west end of the north
+edge, first in the interface note's pin order; no pin moves. The five
+sample clock muxes sit at the root beside the pin, and the five scan domain
+gates beside them. So in test mode every domain clock reaches its mux over
+the same short wire and then takes the same trunk as ``clk_sample``: in
+capture, each partition's domain clock reaches its registers when
+``scan_top`` reaches the top's, as far as the functional trunks are
+balanced. ``clk_scan``, a test clock of 40 ns, makes the 3.6 mm from its
+pin at the east end to the gates instead. No RTL change is needed: each
+mux keeps its own input from the port, and each gets its own trunk (the
+plan review's choice between matched trunks and a common root mux).
 
-We tried two other ways for the partitions first, at the tree step on the
-placement of the first 1.1 runs. Trimming at the slow corner alone left the fast corner
-up to 0.19 ns off, because a chain of small buffers is relatively faster at
-the fast corner than the top's wire-heavy trunk. Hanging each partition's
-mux on the top's own register tree, so that both share one trunk, cannot
-work on this floorplan. A partition needs its pin 1.4 ns before the top's
-registers near it, while the top's tree reaches that part of the strip
-later than that. With the mux fed by a buffer from the root of the top's
-tree, partition 0's registers were still 1.15 ns late.
+Trunk. The strip between the partitions (their top edge at y = 1,451.5 um)
+and the deskew buffers (from y = 1,667.0 um) leaves an open band, and the
+trunk runs along its middle (y = 1,559.2 um). From the top's mux it goes
+down to the band and east to the strip's middle (level 1, 2,181 um), then
+to the middles of the strip's halves (level 2, 945 um), quarters (level 3,
+473 um) and eighths (level 4, 236 um): a binary tree along the band, with
+2,181 + 945 + 473 + 236 = 3,835 um of wire and 8 + 4 + 2 + 1 = 15 stages
+from the mux to every tap. A stage is an ``sg13g2_buf_16``; an edge gets as
+many evenly spaced stages as its length needs at a pitch of at most
+300 um. The kit's clock wire values in the flow (2.49 ohm and 0.145 fF a
+micrometre) and the buffer's slow Liberty allow at most 400 um: a 400 um
+segment with the next stage's input loads the buffer with 0.081 pF
+(capacitance 12% up at the slow corner), its output transition is
+0.052 ns, and the wire's RC (about 0.05 ns) brings it to about 0.12 ns at
+the next stage, under the 0.15 ns aimed at on the trunk; at 600 um the wire
+alone takes it to about 0.22 ns. The pitch is 300 um because the test-mode
+hold step buffers every clock wire longer than that (``flow/test_hold.tcl``),
+which would otherwise add stages to the trunks after they are balanced.
+The tree builder's 100 um distance stays for the local trees.
 
-In test mode ``scan_top`` drives the same trees through the muxes' test
-inputs, so its skew over the top's registers is that of the functional
-trees. Each domain clock reaches its partition's pin and bypass registers
-through the partition's mux. ``clk_scan`` is held at 0 in the flow's
-constraints, so the tree builder leaves the test clocks bare. After the
-tree, ``flow/test_hold.tcl`` buffers them every 300 um and repairs hold
-under the capture and the shift constraints, one session each (run record
-``runs/prml_top_test_clocks.rst``). Before the repair,
-``flow/prml_top/test_clocks.tcl`` does two more things in the first session:
+Taps and regions. The strip is cut into eight regions of 473 um, two above
+each partition, so no tap feeds a register on the far side of a deskew
+buffer, and each local tree spans at most 473 by 440 um. Each region has
+two taps side by side on its level-4 node, fed from the same level-3
+node: one for its registers and the deskew buffers' clock pins, one for
+its clock gates (``clk_gate_tap_k``). Every sink of the top's mux moves to
+its region's taps, and the tree builder then runs on the taps' nets, the
+gates' nets and the fabric nets alone. It builds each gate's tree on its
+own and does not balance it against the registers beside the gate: in
+trial top-27-cts-b, with the gates on the registers' tap, the ungated
+registers of a region came 0.2 to 0.4 ns before the gated ones. After the
+tree, in each region, buffers ahead of the registers' branch or of a
+gate's clock pin bring each group's register mean to the latest group's,
+and then buffers ahead of a region's two taps bring its mean to the latest
+region's, at slow and fast together. A region's trims move only its own
+top registers. The deskew buffers' clock pins are sinks of their region's
+register tree; the tree step reports each one's arrival against its
+earliest read register, which it must not follow. The regions hold from 53
+to 985 registers (gated ones included), so their local trees differ in
+depth, by 0.69 ns at the slow corner on run top-27's placement.
 
-- ``clk_scan``'s sinks get a tree of their own, a root buffer at the port
-  and one ``sg13g2_buf_8`` for each group of at most 8 sinks. In run top-8
-  they hung on a ``sg13g2_buf_1`` from design repair, with 177 ps of slew.
-- In test mode ``scan_top`` reaches the AHB registers through the fabric
-  tree, which is about 2 ns shorter than the sample tree, and run top-8 had
-  1.98 ns of port skew. ``sg13g2_buf_2`` stages ahead of the fabric mux's
-  test input bring the mean arrival of the two trees within 0.1 ns at the
-  slow corner. The functional clocks are not changed.
+Partitions. A partition's registers lie 1.425 ns (slow) and 0.669 ns (fast)
+after its ``clk`` pin for an ideal edge, while the top's lie about 0.7 ns
+(slow) after their tap. Each partition's trunk runs beside the top's,
+through the same edges to the level-3 node above its partition (the same
+14 stages and 3,599 um), and then 540 um to its pin, west end of the
+partition's north edge, where it ends in the named last stage
+``part_k_u_part_clock_last``: an ``sg13g2_buf_16`` 30 um north of the pin.
+That stage gives the pin a transition of 0.088 ns (slow), 0.058 ns (typical)
+and 0.040 ns (fast), read from the kit's Liberty for the pin's 0.166 pF, and
+the partition's clock arrival files are written with that transition on
+``clk`` (``CLOCK_PIN_TRANSITION`` in ``flow/prml_part/config.mk``), since
+the partition's own delay moves by up to 0.27 ns with the slew at its pin.
+Matched routes keep the partitions together across corners: the only
+difference between them is the last 540 um.
+
+Top delay. So that the partitions' registers meet the top's, the top's
+trunk starts with a delay that the partition trunks do not take, made of
+trunk stages: ``sg13g2_buf_16`` stages each driving a stage pitch of wire,
+placed back and forth between two points 300 um apart beside the root. It
+scales from slow to fast as the trunk does. Plain buffers in its place
+scale 30% more: in the first trial (run top-27-cts-a) five of them left the
+latest partition 0.160 ns early at slow and 0.016 ns late at fast. Stages
+are added after the tree until the latest partition's register mean lies
+at the early target, 0.06 ns before the top's, at the slow corner.
+
+Partition trims. Each partition is then trimmed on its own branch, never at
+a tap: buffers ahead of its last stage, each the one of five sizes that
+brings slow and fast nearest the early target together. The target is
+early because the extraction puts the partitions 0.045 to 0.069 ns later
+than the placement estimate at fast (run top-27), and the ECO trims each
+on the extraction again, either way: it resizes or takes out the last
+stage or adds one buffer. At the tree step, balance is read from the pin's
+arrival plus the mean in the view's clock arrival file (written with the
+last stage's transition): the top's placement has no extraction to read
+the partitions' registers through. In the ECO it is read from the
+partitions' own registers: before its first pass, the clock tree script's
+flat session (``scripts/clock_tree.tcl``) reads the extraction's netlist
+and parasitics with the partitions' at slow and at fast, and each
+partition's estimate from its pin is corrected by the difference, so the
+trims aim at what the clock tree script will measure.
+
+Bypass registers. Each partition's four bypass registers, clocked from its
+mux with the pin, hang on a branch buffer ``part_k_u_part_bypass_tap`` fed
+from the partition's trunk at its level-3 node. They count among the top's
+registers, so they need the top's delay, a tap stage and a local tree
+beyond that node: a delay line of trunk stages, one more than the top
+delay's, placed back and forth over a stage pitch beside the registers,
+and then buffers ahead of the branch buffer bring their mean to the top's
+register mean at slow and fast. Buffers alone do not scale as the top's
+trunk does: in trial top-27-cts-b, 13 of them left partition 0's bypass
+registers 0.104 ns late at slow and 0.091 ns early at fast.
+
+Fabric and test clocks. ``clk_fabric``'s tree is the tree builder's. In
+test mode ``scan_top`` reaches the AHB registers through the fabric mux,
+and ``sg13g2_buf_2`` stages ahead of that mux's test input bring the
+fabric registers' mean within 0.1 ns of the sample registers' at the slow
+corner (``flow/prml_top/test_clocks.tcl``); the functional clocks are not
+changed. ``clk_scan`` gets a tree of its own, a root buffer at its pin and
+one ``sg13g2_buf_8`` for each group of at most 8 sinks, and the domain
+clock nets are buffered every 300 um. Hold is then repaired under the
+capture and shift constraints, one session for each mode and corner
+(``flow/test_hold.tcl``), as the sign-off times them: with both corners
+loaded the test modes' generated clocks take the slow latency at the fast
+corner, and on run top-27's placement that repair inserted 755 hold
+buffers where one corner a session inserted 397 (study top-27-hold).
+
+Insertion. The structure puts the top's register mean behind the top
+delay (four trunk stages on run top-27's placement), the trunk's 15 stages
+and a local tree: 4.26 ns at slow and 2.16 ns at fast at the tree step of
+trial top-27-cts-d, against 4.059 ns (release 1.0) and 4.038 ns (release
+1.1) at slow. The structure aims at balance, not at a shorter insertion:
+the partitions' 1.4 ns behind their pins sets the top delay.
+
+Trunk routing. The trunks' nets (the top's and the partitions' trunks, the
+taps, the top delay and the bypass delay lines) get the non-default rule
+``prml_clock_trunk``: twice the width and twice the spacing of a signal
+wire on Metal2 to Metal5, the layers of every net in the top. The flow's
+global router sets one layer range for all clock nets, so the trunks have
+no layer range of their own.
 
 The targets at the slow corner, measured by ``scripts/clock_tree.sh`` on the
 sign-off netlists and parasitics:
@@ -251,8 +324,8 @@ the top's register mean from each partition's (slow, fast)  within 0.05 ns
 ``scan_top`` skew over the top's registers                  at most 0.50 ns
 ==========================================================  ===========
 
-Insertion delay is not bounded. It follows from the trunk across the 3.8 mm
-strip and is reported against release 1.0's in the clock tree record.
+Insertion delay is not bounded. The structure's aim is given above; the
+final figures are in the clock tree record against releases 1.0 and 1.1.
 
 Detector arithmetic
 -------------------

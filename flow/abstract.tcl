@@ -54,6 +54,17 @@ write_abstract_lef -bloat_occupied_layers $out/$name.lef
 # registers, the partitions' among them, which the top's session cannot see
 # through the views. Each clock's register count and mean arrival go beside
 # the view for the top's hold repair.
+# A partition's clock arrival file is written with the transition that the
+# top's designed last stage gives its clk pin at this corner
+# (CLOCK_PIN_TRANSITION, ns a corner), since the partition's own delay
+# moves by up to 0.27 ns with the slew at its pin. The view above was
+# written before, and carries that dependence in its tables.
+if { $stage eq "6_final" && [env_var_exists_and_non_empty CLOCK_PIN_TRANSITION] } {
+  if { ![dict exists $::env(CLOCK_PIN_TRANSITION) $corner] } {
+    error "CLOCK_PIN_TRANSITION names no transition for corner $corner"
+  }
+  set_input_transition [dict get $::env(CLOCK_PIN_TRANSITION) $corner] [get_ports $::env(CLOCK_PIN)]
+}
 if { $stage eq "6_final" } {
   set arrivals [open $out/${name}_$corner.clock w]
   foreach clock [all_clocks] {

@@ -83,16 +83,60 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
   }
   lassign [::clock_arrival::measure [sta::find_clock clk_sample]] name registers top_means
 
-  proc partition_score { partition } {
+  # The pin's arrival plus the view file's mean is corrected by what the
+  # clock tree script's flat session read on this extraction before any
+  # change: the partitions' own registers on their netlist and parasitics,
+  # against the top's (5_4_eco_clock_CORNER.tsv, written by
+  # scripts/clock_tree.tcl between the extraction and this pass). In 1.1
+  # the uncorrected score put the partitions within 0.033 ns of the top at
+  # slow where the clock tree script read -0.045 to +0.076 ns.
+  set ::flat_offsets {}
+  foreach corner [dict keys $partition_means] {
+    set table $::env(RESULTS_DIR)/5_4_eco_clock_$corner.tsv
+    if { ![file readable $table] } {
+      error "ECO: no flat clock table $table"
+    }
+    set stream [open $table]
+    set means {}
+    foreach line [split [string trim [read $stream]] \n] {
+      set fields [split $line \t]
+      if { [llength $fields] != 10 } {
+        error "ECO: unparsed line in $table: $line"
+      }
+      if { [lindex $fields 3] eq "clk_sample" } {
+        dict set means [lindex $fields 4] [lindex $fields 7]
+      }
+    }
+    close $stream
+    foreach group {top part0 part1 part2 part3} {
+      if { ![dict exists $means $group] } {
+        error "ECO: no clk_sample mean of $group in $table"
+      }
+    }
+    for { set k 0 } { $k < 4 } { incr k } {
+      dict set ::flat_offsets part$k $corner [expr {[dict get $means part$k] - [dict get $means top]}]
+    }
+  }
+  set ::flat_correction {}
+
+  proc model_offsets { partition } {
     upvar #0 partition_means partition_means top_means top_means
     sta::worst_slack_cmd max
     set pin [sta::find_pin "[$partition getName]/clk"]
     set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_sample]
-    set score 0.0
     set offsets {}
     dict for {corner mean} $partition_means {
-      set offset [expr {[sta::time_sta_ui [dict get $arrivals $corner]] + $mean
-                        - [sta::time_sta_ui [dict get $top_means $corner]]}]
+      dict set offsets $corner [expr {[sta::time_sta_ui [dict get $arrivals $corner]] + $mean
+                                      - [sta::time_sta_ui [dict get $top_means $corner]]}]
+    }
+    return $offsets
+  }
+
+  proc partition_score { partition } {
+    set score 0.0
+    set offsets {}
+    dict for {corner offset} [model_offsets $partition] {
+      set offset [expr {$offset + [dict get $::flat_correction [$partition getName] $corner]}]
       dict set offsets $corner $offset
       set score [expr {max($score, abs($offset))}]
     }
@@ -106,6 +150,16 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
     }
     set clock_pin [$partition findITerm clk]
     set label [string trim [regsub -all {[^A-Za-z0-9]+} [$partition getName] _] _]
+    if { ![regexp {^part\\\[(\d)\\\]\.u_part$} [$partition getName] -> index] } {
+      error "ECO: unexpected partition name [$partition getName]"
+    }
+    dict for {corner offset} [model_offsets $partition] {
+      dict set ::flat_correction [$partition getName] $corner \
+        [expr {[dict get $::flat_offsets part$index $corner] - $offset}]
+    }
+    puts [format "ECO: %s flat offset %+.3f / %+.3f ns (slow / fast), estimate from its pin corrected by %+.3f / %+.3f ns" \
+      [$partition getName] [dict get $::flat_offsets part$index slow] [dict get $::flat_offsets part$index fast] \
+      [dict get $::flat_correction [$partition getName] slow] [dict get $::flat_correction [$partition getName] fast]]
     lassign [partition_score $partition] score offsets
     set start $offsets
     set changes {}

@@ -24,3 +24,8 @@ foreach {corner unit} {slow 1.12 fast 0.88} {
   puts -nonewline $file $scaled
   close $file
 }
+
+# NETLIST
+# The ECO's partition trims are corrected by the clock tree script's flat
+# reading of this database's netlist with these parasitics.
+write_verilog $::env(RESULTS_DIR)/5_4_eco_pre.v

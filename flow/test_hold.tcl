@@ -6,7 +6,12 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 # The flow repairs the functional clocks only. In test mode the top's flops
 # take the scan domain clocks through the clock muxes, so chain hops and
 # capture paths see other branches of the tree. Hold is repaired once more
-# under each test mode's own constraints.
+# under each test mode's own constraints, in a session for each corner
+# (CORNERS slow or fast), as the sign-off times them. With both corners
+# loaded, the test modes' generated clocks took the slow corner's latency
+# at the fast one too, and on run top-27's placement the repair inserted
+# 755 hold buffers where one corner a session inserted 397 (study
+# top-27-hold).
 set ::env(PRML_MODE) $::env(TEST_HOLD_MODE)
 set ::test_input_hold_margin 0.15
 set ::clock_tree_built 1

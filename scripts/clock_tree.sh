@@ -132,7 +132,8 @@ fi
 # their mean and 0.50 ns of skew, 0.90 ns over the whole block; scan_top
 # likewise over the top's registers in capture. At both corners the four
 # partitions' register means within 0.10 ns of each other and the top's
-# within 0.05 ns of each.
+# within 0.05 ns of each; in capture, each domain clock's partition
+# register mean within 0.25 ns of scan_top's top register mean.
 bounds=$(awk -F '\t' '
   function check(name, value, limit,   mark) {
     mark = ""
@@ -180,6 +181,17 @@ bounds=$(awk -F '\t' '
       }
       check("spread of the partition register means, " corners[c], hi - lo, 0.10)
       check("top register mean from a partition register mean, " corners[c], far, 0.05)
+      top = "capture " corners[c] " scan_top top"
+      if (!need(top)) continue
+      far = 0
+      for (p = 0; p < 4; p++) {
+        key = "capture " corners[c] " scan_part" p " part" p
+        if (!need(key)) continue
+        d = mean[top] - mean[key]
+        if (d < 0) d = -d
+        if (d > far) far = d
+      }
+      check("capture: domain clock partition register mean from the scan_top top register mean, " corners[c], far, 0.25)
     }
     exit (missed > 0)
   }' "$table")

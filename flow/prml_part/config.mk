@@ -39,3 +39,11 @@ export GRT_METAL2_ADJUSTMENT = 0.45
 # ECO
 # Setup margin of the repair on the extracted routed database
 export ECO_SETUP_MARGIN = 0.1
+
+# VIEWS
+# The clock arrival file beside each view is written with the transition
+# that the top's last stage in front of clk gives at that corner: an
+# sg13g2_buf_16 30 um from the pin, loaded by the pin's 0.166 pF and the
+# wire, read from the kit's Liberty (rising output, input 0.097 ns).
+export CLOCK_PIN = clk
+export CLOCK_PIN_TRANSITION = slow 0.088 typ 0.058 fast 0.040

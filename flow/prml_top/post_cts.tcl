@@ -12,205 +12,27 @@ proc tree_driver { net } {
   return ""
 }
 
-proc tree_root { net } {
-  while { 1 } {
-    set driver [tree_driver $net]
-    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
 proc pin_arrival { inst pin } {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
 }
 
-# LEAF PARENTS
-# Next to the deskew buffers the tree builder fed leaves from a branch
-# buffer on the far side of the buffer: clkbuf_5_25_1 at the north-west
-# corner of deskew buffer 1 fed five leaves east of it, 800 um away, 0.63 ns
-# late at the slow corner in run top-21. It also feeds the clock gates from
-# a sparse tree of their own, and the clock nets' repair then strings wire
-# buffers to the far ones: in run top-22 the formatter word gate hung on
-# nine of them, and its registers were 0.98 ns late on the routed layout,
-# where the placement estimate had them on time. A leaf buffer or clock gate
-# more than 300 um from its driver, or fed through such a wire buffer, is
-# fed instead by the tree buffer within 300 um, of the same tree, whose
-# output arrives nearest that of its driver, or of the tree buffer ahead of
-# the wire buffers, at most 0.1 ns apart, on a net with room for one more
-# load under the fanout limit of 8. A clock gate keeps the arrival at its
-# own input instead, since the tree builder balanced the gate's registers
-# with it: given its driver's, run top-22's entry[8] gate lay 0.3 ns early.
-proc repair_buffer { inst } {
-  return [expr {[string match wire* [$inst getName]] || [string match max_length* [$inst getName]]}]
-}
-
-set feeders {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ([string match clkbuf* $name] || [string match delaybuf* $name]) && [$inst findITerm X] ne "NULL" } {
-    set net [[$inst findITerm X] getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-      lappend feeders [list $inst [tree_root $net] [pin_arrival $inst X]]
-    }
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [string match clkbuf_leaf_* $name] } {
-    set input [$inst findITerm A]
-  } elseif { [string match {sg13g2_*lgcp*} [[$inst getMaster] getName]] } {
-    set input [$inst findITerm CLK]
-  } else {
-    continue
-  }
-  set net [$input getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver [tree_driver $net]
-  if { $driver eq "" || [$driver findITerm X] eq "NULL" } {
-    continue
-  }
-  lassign [$input getAvgXY] found x y
-  lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
-  set gap [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  if { $gap <= 300 * $dbu && ![repair_buffer $driver] } {
-    continue
-  }
-  set root [tree_root $net]
-  if { [$inst findITerm GCLK] ne "NULL" } {
-    set arrival [get_property [get_pins "$name/[[$input getMTerm] getName]"] arrival_max_rise]
-  } else {
-    set source $driver
-    while { [repair_buffer $source] } {
-      set upstream [tree_driver [[$source findITerm A] getNet]]
-      if { $upstream eq "" || [$upstream findITerm X] eq "NULL" } {
-        break
-      }
-      set source $upstream
-    }
-    set arrival [pin_arrival $source X]
-  }
-  set best ""
-  set best_gap 1e12
-  set best_offset 0.1
-  foreach feeder $feeders {
-    lassign $feeder other other_root other_arrival
-    set other_net [[$other findITerm X] getNet]
-    if { $other eq $driver || $other eq $inst || $other_root ne $root || [llength [$other_net getITerms]] > 8 } {
-      continue
-    }
-    set offset [expr {abs($other_arrival - $arrival)}]
-    lassign [[$other findITerm X] getAvgXY] found other_x other_y
-    set other_gap [expr {abs($x - $other_x) + abs($y - $other_y)}]
-    if { $offset <= $best_offset && $other_gap <= 300 * $dbu } {
-      set best $other
-      set best_gap $other_gap
-      set best_offset $offset
-    }
-  }
-  if { $best eq "" } {
-    puts [format "Leaf parents: %s, %.0f um from %s, no tree buffer within 300 um arrives in time" $name \
-      [expr {$gap / double($dbu)}] [$driver getName]]
-    continue
-  }
-  $input disconnect
-  $input connect [[$best findITerm X] getNet]
-  incr moved
-  puts [format "Leaf parents: %s moved from %s (%.0f um) to %s (%.0f um)" $name [$driver getName] \
-    [expr {$gap / double($dbu)}] [$best getName] [expr {$best_gap / double($dbu)}]]
-}
-estimate_parasitics -placement
-puts "Leaf parents: $moved leaves and gates moved"
-
-# DESKEW BUFFER CLOCKS
-# Each buffer's clock pins get a buffer of their own, fed from its read
-# registers' tree a few levels above their leaf. The tap climbs until the
-# buffer's clock arrives at least 0.05 ns before the earliest of its read
-# registers' at the slow corner, on a tree net that has room for one more
-# load under the fanout limit of 8.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set macros {}
-foreach entry $::deskew_clock_pins {
-  set name [lindex $entry 0]
-  if { $name ni $macros } {
-    lappend macros $name
-  }
-}
-foreach name $macros {
-  set macro [$block findInst $name]
-  set registers {}
-  foreach iterm [$macro getITerms] {
-    if { [string match {B_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-      foreach load [[$iterm getNet] getITerms] {
-        if { [$load getInst] ne $macro && [[$load getInst] findITerm CLK] ne "NULL" } {
-          lappend registers [$load getInst]
-        }
-      }
-    }
-  }
-  if { [llength $registers] == 0 } {
-    error "Deskew clocks: no read register at the pins of $name"
-  }
-  set leaves {}
-  set earliest 1e9
-  foreach register $registers {
-    dict incr leaves [[[$register findITerm CLK] getNet] getName]
-    set earliest [expr {min($earliest, [pin_arrival $register CLK])}]
-  }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-
-  set clock_net [odb::dbNet_create $block "${name}_clock"]
-  $clock_net setSigType CLOCK
-  lassign [[$macro findITerm B_CLK] getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
-  $buffer setLocation $x [expr {[[$macro getBBox] yMin] - round(20 * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm X] connect $clock_net
-  foreach pin {A_CLK B_CLK} {
-    [$macro findITerm $pin] connect $clock_net
-  }
-
-  set tap [$block findNet $leaf]
-  set level 0
-  set arrival 1e9
-  while { $arrival > $earliest - 0.05 } {
-    set driver [tree_driver $tap]
-    if { $driver eq "" || [$driver findITerm A] eq "NULL" } {
-      error "Deskew clocks: the tree above $leaf ends before $name is early enough"
-    }
-    set tap [[$driver findITerm A] getNet]
-    incr level
-    if { [llength [$tap getITerms]] > 8 } {
-      continue
-    }
-    set input [$buffer findITerm A]
-    if { [$input getNet] ne "NULL" } {
-      $input disconnect
-    }
-    $input connect $tap
-    estimate_parasitics -placement
-    set arrival [pin_arrival $macro B_CLK]
-  }
-  puts [format "Deskew clocks: %s tapped %d levels above %s, %.3f ns against %.3f ns at its earliest read register" \
-    $name $level $leaf $arrival $earliest]
-}
-
-# PARTITION CLOCKS
-# The tree builder balances a partition's clk pin to the clock tree path of
-# its view, about 0.25 ns after the mean of the partition's registers, and
-# the bypass registers on the partition's mux with it. Each pin is trimmed
-# here so that the partition's register mean, the pin's arrival plus the
-# mean that the view's session wrote, meets the top's register mean: the
-# pin moves up its tree where it is late, and gets buffers where it is
-# early. Each buffer is the one of five sizes that brings the slow and the
-# fast corner nearest the top's mean together, since a chain of small
-# buffers is relatively faster at the fast corner than the top's tree. The
-# bypass registers then get buffers where they lie over 0.1 ns before the
-# top's mean at the slow corner.
+# BALANCE OF THE TRUNKS
+# The structure built before the tree (flow/prml_top/clock_trunk.tcl) is
+# balanced here on the built tree, in this order (plan, "Clock trees"):
+# - the taps, whose local trees differ in depth with their regions' sinks:
+#   buffers between an early tap and its local tree bring its registers'
+#   mean to the latest tap's;
+# - the top's delay: buffers between the top's clock mux and its trunk,
+#   until the latest partition's register mean lies the partitions' early
+#   target before the top's register mean;
+# - each partition on its own branch: buffers ahead of its last stage, to
+#   the early target;
+# - the bypass registers: buffers ahead of their branch buffer, to the top's
+#   register mean.
+# Each buffer is the one of five sizes that brings the slow and the fast
+# corner nearest the target together. A partition's register mean is its
+# clk pin's arrival plus the mean in the view's clock arrival file, which
+# the view's session wrote with the last stage's transition on clk.
 source /opt/signoff/sdc.tcl
 set ::partition_means {}
 foreach file $::env(PARTITION_CLOCKS) {
@@ -224,7 +46,13 @@ foreach file $::env(PARTITION_CLOCKS) {
   dict set ::partition_means $corner [lindex $found 2]
 }
 
+# The top's register mean at each corner. Once the top's delay is set, the
+# partitions' and bypass registers' buffers move 16 of the top's registers
+# at most, so the mean is then kept (::top_fixed).
 proc top_means {} {
+  if { [info exists ::top_fixed] } {
+    return $::top_fixed
+  }
   lassign [::clock_arrival::measure [sta::find_clock clk_sample]] name registers means
   return $means
 }
@@ -243,23 +71,119 @@ proc clock_arrivals { pin_name } {
 # Offsets from the top's register mean at each corner
 proc partition_offsets { partition } {
   set arrivals [clock_arrivals "[$partition getName]/clk"]
+  set top [top_means]
   set offsets {}
   dict for {corner mean} $::partition_means {
-    dict set offsets $corner [expr {[dict get $arrivals $corner] + $mean - [sta::time_sta_ui [dict get $::top $corner]]}]
+    dict set offsets $corner [expr {[dict get $arrivals $corner] + $mean - [sta::time_sta_ui [dict get $top $corner]]}]
   }
   return $offsets
 }
 
+proc latest_partition_offsets {} {
+  set latest {}
+  foreach partition $::partition_insts {
+    dict for {corner offset} [partition_offsets $partition] {
+      if { ![dict exists $latest $corner] || $offset > [dict get $latest $corner] } {
+        dict set latest $corner $offset
+      }
+    }
+  }
+  return $latest
+}
+
 proc bypass_offsets { registers } {
+  set top [top_means]
   set offsets {}
   foreach corner [dict keys $::partition_means] {
     set sum 0.0
     foreach register $registers {
       set sum [expr {$sum + [dict get [clock_arrivals "[$register getName]/CLK"] $corner]}]
     }
-    dict set offsets $corner [expr {$sum / [llength $registers] - [sta::time_sta_ui [dict get $::top $corner]]}]
+    dict set offsets $corner [expr {$sum / [llength $registers] - [sta::time_sta_ui [dict get $top $corner]]}]
   }
   return $offsets
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc registers_below { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [$inst findITerm GCLK]
+    if { $out eq "NULL" } {
+      set out [$inst findITerm X]
+    }
+    if { [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL" } {
+      lappend found "[$inst getName]/CLK"
+    } elseif { $out ne "NULL" && [$out getNet] ne "NULL" } {
+      lappend found {*}[registers_below [$out getNet]]
+    }
+  }
+  return $found
+}
+
+# Mean arrival of a group of register clock pins (timing pins), {corner ns}
+proc group_mean { pins } {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin $pins {
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_sample] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + [sta::time_sta_ui $time]}]
+    }
+  }
+  return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
+}
+
+proc group_offsets { pins targets } {
+  set means [group_mean $pins]
+  set offsets {}
+  dict for {corner target} $targets {
+    dict set offsets $corner [expr {[dict get $means $corner] - $target}]
+  }
+  return $offsets
+}
+
+proc timing_pins { names } {
+  set pins {}
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      error "Clock balance: no timing pin $name"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Clock gates below a net, through buffers
+proc gates_below { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [$inst findITerm GCLK] ne "NULL" } {
+      lappend found $inst
+    } elseif { [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL" } {
+      lappend found {*}[gates_below [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# The latest of several groups at the slow corner, {corner ns}
+proc latest_of { means } {
+  set latest ""
+  foreach mean $means {
+    if { $latest eq "" || [dict get $mean slow] > [dict get $latest slow] } {
+      set latest $mean
+    }
+  }
+  return $latest
 }
 
 proc corner_score_of { target measure args } {
@@ -267,15 +191,18 @@ proc corner_score_of { target measure args } {
   return [expr {max(abs([dict get $offsets slow] - $target), abs([dict get $offsets fast] - $target))}]
 }
 
-# One buffer in front of the given loads, on their net
+# One buffer in front of the given loads, on their net. insert_buffer
+# estimates the wires of the two nets that it touches, so no global
+# estimate is needed after it; a buffer taken out through the database
+# leaves its input net's wires stale until the next insertion on that net
+# or a global estimate.
 proc clock_buffer { label cell loads location } {
   set pins [lmap load $loads { sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]" }]
   set inserted [insert_buffer -buffer_cell $cell -net [[[lindex $loads 0] getNet] getName] -load_pins $pins \
     -location $location -buffer_name "${label}_[incr ::clock_buffers]" -net_name $label]
-  estimate_parasitics -placement
   set buffer [[ord::get_db_block] findInst [get_full_name $inserted]]
   if { $buffer eq "NULL" } {
-    error "Partition clocks: no buffer after insert_buffer for $label"
+    error "Clock balance: no buffer after insert_buffer for $label"
   }
   return $buffer
 }
@@ -291,13 +218,12 @@ proc remove_clock_buffer { buffer loads } {
   foreach load $loads {
     $load connect $input_net
   }
-  estimate_parasitics -placement
 }
 
 # Buffers, one at a time, while one of five sizes improves the score
-proc trim { label loads location score } {
+proc trim { label loads location score {limit 12} } {
   set added 0
-  while { $added < 12 } {
+  while { $added < $limit } {
     set best ""
     set best_score [{*}$score]
     foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
@@ -310,6 +236,7 @@ proc trim { label loads location score } {
       }
     }
     if { $best eq "" } {
+      estimate_parasitics -placement
       break
     }
     clock_buffer $label $best $loads $location
@@ -318,8 +245,24 @@ proc trim { label loads location score } {
   return $added
 }
 
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc location_of { inst } {
+  lassign [[$inst findITerm X] getAvgXY] found x y
+  return [list [expr {$x / double($::dbu_per_um)}] [expr {$y / double($::dbu_per_um)}]]
+}
+set ::dbu_per_um $dbu
+
 # The platform's wire values are the same at every corner, while the
-# sign-off scales capacitance by 12% either way. The trim estimates its
+# sign-off scales capacitance by 12% either way. The balance estimates its
 # wires so, and the platform's values are restored after it.
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_rc [read $stream]
@@ -332,74 +275,193 @@ foreach kind {signal clock} {
     set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
   }
 }
-
-# The estimate put run top-22's partitions 0.09 ns (slow) and 0.10 ns
-# (fast) earlier against the top than its extraction did. The pins are
-# trimmed 0.09 ns early here, and the ECO trims them again on the routed
-# layout's extraction.
-set partition_target -0.09
-
 set ::clock_buffers 0
 estimate_parasitics -placement
-set ::top [top_means]
-foreach partition [$block getInsts] {
-  if { [[$partition getMaster] getName] ne "prml_part" } {
-    continue
-  }
-  set name [$partition getName]
-  set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
-  set clock_pin [$partition findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 8}]]
 
-  # Up the tree while late
-  set climbed 0
-  while { [dict get [partition_offsets $partition] slow] > $partition_target + 0.03 } {
-    set driver [tree_driver [$clock_pin getNet]]
-    if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" } {
-      error "Partition clocks: $name is late and its net has no buffer to climb"
-    }
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
-    incr climbed
-  }
-  set added [trim "${label}_clock" [list $clock_pin] $location [list corner_score_of $partition_target partition_offsets $partition]]
-  set offsets [partition_offsets $partition]
-
-  # Bypass registers, the other sinks of the partition's mux
-  set queue [list [tree_root [$clock_pin getNet]]]
-  set bypass {}
-  while { [llength $queue] > 0 } {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isOutputSignal] || $inst eq $partition } {
-        continue
-      }
-      if { [$inst findITerm CLK] ne "NULL" } {
-        lappend bypass $inst
-      } elseif { [$inst findITerm X] ne "NULL" } {
-        lappend queue [[$inst findITerm X] getNet]
-      }
+# Regions: in each, the registers' branch and each gate's registers are
+# brought to the latest of them, then each region to the latest region.
+set ::region_pins {}
+set region_summary {}
+for { set r 0 } { $r < 8 } { incr r } {
+  set tap [$block findInst clk_tap_${r}_1]
+  set tap_net [[$tap findITerm X] getNet]
+  set groups [list [list clk_tap_${r}_delay [net_loads $tap_net] [location_of $tap] \
+    [timing_pins [registers_below $tap_net]]]]
+  set gate_tap [$block findInst clk_gate_tap_$r]
+  if { $gate_tap ne "NULL" } {
+    set index 0
+    foreach gate [gates_below [[$gate_tap findITerm X] getNet]] {
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      lappend groups [list clk_gate_${r}_[incr index]_delay [list [$gate findITerm CLK]] \
+        [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        [timing_pins [registers_below [[$gate findITerm GCLK] getNet]]]]
     }
   }
-  set bypass_added 0
-  set bypass_offsets {slow 0.0 fast 0.0}
-  if { [llength $bypass] > 0 } {
-    set loads [lmap register $bypass { $register findITerm CLK }]
-    lassign [[lindex $loads 0] getAvgXY] found x y
-    if { [dict get [bypass_offsets $bypass] slow] < -0.1 } {
-      set bypass_added [trim "${label}_bypass_clock" $loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        [list corner_score_of 0.0 bypass_offsets $bypass]]
+  set means [lmap group $groups { group_mean [lindex $group 3] }]
+  set target [latest_of $means]
+  set spread_before [expr {[dict get $target slow] - [tcl::mathfunc::min {*}[lmap mean $means { dict get $mean slow }]]}]
+  set added 0
+  foreach group $groups mean $means {
+    lassign $group label loads location pins
+    if { $mean eq $target } {
+      continue
     }
-    set bypass_offsets [bypass_offsets $bypass]
+    incr added [trim $label $loads $location [list corner_score_of 0.0 group_offsets $pins $target] 6]
   }
-  puts [format "Partition clocks: %s climbed %d, %d pin buffers, register mean %+.3f ns (slow) and %+.3f ns (fast) from the top's; %d bypass registers with %d buffers at %+.3f and %+.3f ns" \
-    $name $climbed $added [dict get $offsets slow] [dict get $offsets fast] [llength $bypass] $bypass_added \
-    [dict get $bypass_offsets slow] [dict get $bypass_offsets fast]]
+  set all {}
+  foreach group $groups {
+    lappend all {*}[lindex $group 3]
+  }
+  dict set ::region_pins $r $all
+  set means [lmap group $groups { group_mean [lindex $group 3] }]
+  set low [tcl::mathfunc::min {*}[lmap mean $means { dict get $mean slow }]]
+  set high [tcl::mathfunc::max {*}[lmap mean $means { dict get $mean slow }]]
+  puts [format "Clock balance: region %d, %d registers in %d groups (the registers' branch and %d gates), group means %.3f ns apart at slow before, %d buffers, %.3f ns after" \
+    $r [llength $all] [llength $groups] [expr {[llength $groups] - 1}] $spread_before $added [expr {$high - $low}]]
+}
+set means {}
+for { set r 0 } { $r < 8 } { incr r } {
+  lappend means [group_mean [dict get $::region_pins $r]]
+}
+set target [latest_of $means]
+for { set r 0 } { $r < 8 } { incr r } {
+  set tap [$block findInst clk_tap_${r}_1]
+  set loads [list [$tap findITerm A]]
+  set gate_tap [$block findInst clk_gate_tap_$r]
+  if { $gate_tap ne "NULL" } {
+    lappend loads [$gate_tap findITerm A]
+  }
+  set before [lindex $means $r]
+  set added 0
+  if { [lindex $means $r] ne $target } {
+    set added [trim clk_region_${r}_delay $loads [location_of $tap] \
+      [list corner_score_of 0.0 group_offsets [dict get $::region_pins $r] $target] 8]
+  }
+  set after [group_mean [dict get $::region_pins $r]]
+  puts [format "Clock balance: region %d, %.3f / %.3f ns (slow / fast) before, %d buffers, %.3f / %.3f ns after" \
+    $r [dict get $before slow] [dict get $before fast] $added [dict get $after slow] [dict get $after fast]]
 }
 
+# The top's delay
+set ::partition_insts {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "prml_part" } {
+    lappend ::partition_insts $inst
+  }
+}
+# Early target of the partitions' register means against the top's: the
+# extraction puts them later than the placement's estimate (0.045 to
+# 0.069 ns at the fast corner in run top-27), and the ECO trims them
+# again on the extraction, either way, at the named last stage.
+set partition_target -0.06
+# The partitions' registers lie 1.4 ns (slow) after their clk pin, the top's
+# about 0.7 ns after their tap, so the top needs a delay ahead of its trunk
+# that the partitions' branches do not take. It is made of trunk stages, an
+# sg13g2_buf_16 driving a stage pitch of wire, placed back and forth
+# between two points a stage pitch apart beside the root, so that it
+# scales from the slow to the fast corner as the trunk does: buffers
+# without that wire are relatively 30% slower at the slow corner, and in
+# the first trial on run top-27's placement five of them left the latest
+# partition 0.160 ns early at the slow corner and 0.016 ns late at the fast
+# one. Stages are added while the latest partition's register mean lies
+# after the early target at the slow corner; the partitions' own trims
+# then add what is left.
+set first_stage [$block findInst clk_trunk_1_1]
+set mux [$block findInst u_sample_clock_mux.u_cell]
+lassign [location_of $mux] mux_x mux_y
+set line_y [expr {$mux_y - 30}]
+set line_points [list [list [expr {$mux_x + 10}] $line_y] [list [expr {$mux_x + 10 + $::trunk_pitch}] $line_y]]
+set before [latest_partition_offsets]
+set stages 0
+set offsets $before
+while { [dict get $offsets slow] > $partition_target && $stages < 16 } {
+  clock_buffer clk_top_delay $::trunk_cell [list [$first_stage findITerm A]] [lindex $line_points [expr {$stages % 2}]]
+  incr stages
+  set offsets [latest_partition_offsets]
+}
+estimate_parasitics -placement
+set after [latest_partition_offsets]
+set top_delay_stages $stages
+puts [format "Clock balance: top delay, %d trunk stages; latest partition %+.3f / %+.3f ns before, %+.3f / %+.3f ns after" \
+  $stages [dict get $before slow] [dict get $before fast] [dict get $after slow] [dict get $after fast]]
+
+# Partitions and their bypass registers
+set ::top_fixed [top_means]
+foreach partition $::partition_insts {
+  set name [$partition getName]
+  set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+  set last [$block findInst ${label}_clock_last]
+  if { $last eq "NULL" } {
+    error "Clock balance: no last stage ${label}_clock_last"
+  }
+  set before [partition_offsets $partition]
+  set added [trim "${label}_clock" [list [$last findITerm A]] [location_of $last] \
+    [list corner_score_of $partition_target partition_offsets $partition] 16]
+  set offsets [partition_offsets $partition]
+
+  # The bypass registers need the top's delay and a tap stage beyond the
+  # partition's level-3 node, and a local tree's worth of buffers: trunk
+  # stages for the first, placed back and forth over a stage pitch beside
+  # the registers, since buffers alone scale from slow to fast unlike the
+  # top's trunk (13 buffers left them +0.104 ns at slow and -0.091 ns at
+  # fast in trial top-27-cts-b), and the trim for the rest.
+  set bypass_tap [$block findInst ${label}_bypass_tap]
+  set bypass [lmap iterm [net_loads [[$bypass_tap findITerm X] getNet]] { $iterm getInst }]
+  set bypass_before [bypass_offsets $bypass]
+  lassign [location_of $bypass_tap] tap_x tap_y
+  set toward [expr {$tap_x < $::strip_x_min + $::strip_width / 2 ? 1 : -1}]
+  set line [list [list $tap_x [expr {$tap_y + 10}]] [list [expr {$tap_x + $toward * $::trunk_pitch}] [expr {$tap_y + 10}]]]
+  for { set stage 0 } { $stage <= $top_delay_stages } { incr stage } {
+    clock_buffer ${label}_bypass_delay $::trunk_cell [list [$bypass_tap findITerm A]] [lindex $line [expr {($stage + 1) % 2}]]
+  }
+  set bypass_added [trim "${label}_bypass_clock" [list [$bypass_tap findITerm A]] [location_of $bypass_tap] \
+    [list corner_score_of 0.0 bypass_offsets $bypass] 16]
+  set bypass_after [bypass_offsets $bypass]
+  puts [format "Clock balance: %s, register mean %+.3f / %+.3f ns from the top's before, %d buffers, %+.3f / %+.3f ns after; %d bypass registers %+.3f / %+.3f ns before, %d trunk stages and %d buffers, %+.3f / %+.3f ns after" \
+    $name [dict get $before slow] [dict get $before fast] $added [dict get $offsets slow] [dict get $offsets fast] \
+    [llength $bypass] [dict get $bypass_before slow] [dict get $bypass_before fast] [expr {$top_delay_stages + 1}] $bypass_added \
+    [dict get $bypass_after slow] [dict get $bypass_after fast]]
+}
+
+# TRUNK ROUTING RULE
+# The trunks' nets (the top's and the partitions' trunks, the taps, the top
+# delay and the bypass delay lines) are routed at twice the width and twice
+# the spacing of a signal on Metal2 to Metal5, the layers of every net.
+create_ndr -name prml_clock_trunk -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
+set trunk_rule_nets 0
+set sample_net_name [[[[$block findInst u_sample_clock_mux.u_cell] findITerm X] getNet] getName]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [lsearch -exact $::trunk_nets $name] >= 0 || [string match clk_top_delay* $name] ||
+       [string match *_bypass_delay* $name] || $name eq $sample_net_name } {
+    assign_ndr -ndr prml_clock_trunk -net $name
+    incr trunk_rule_nets
+  }
+}
+puts "Clock structure: $trunk_rule_nets trunk nets on rule prml_clock_trunk"
+
+# DESKEW BUFFER CLOCKS
+# The deskew buffers' clock pins are sinks of their region's local tree.
+# The log gives each one's arrival against its earliest read register.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist" } {
+    continue
+  }
+  set earliest 1e9
+  foreach iterm [$inst getITerms] {
+    if { [string match {B_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load getInst] ne $inst && [[$load getInst] findITerm CLK] ne "NULL" } {
+          set earliest [expr {min($earliest, [pin_arrival [$load getInst] CLK])}]
+        }
+      }
+    }
+  }
+  puts [format "Deskew clocks: %s A_CLK %.3f ns, B_CLK %.3f ns, earliest read register %.3f ns (slow, latest edge)" \
+    [$inst getName] [pin_arrival $inst A_CLK] [pin_arrival $inst B_CLK] $earliest]
+}
+
+unset ::top_fixed
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -422,31 +484,6 @@ dict for {corner mean} $means {
   puts [format "Register spread: %s corner, %d registers, mean %.3f ns, %+.3f to %+.3f ns, %d beyond 0.25 ns" \
     $corner [dict size $registers] [sta::time_sta_ui $mean] $earliest $latest $outside]
 }
-
-# Tree buffers that fed only moved leaves, the deskew buffers or the
-# partition pins now drive nothing.
-set unloaded 0
-set removed 1
-while { $removed } {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if { ![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]] &&
-         ![repair_buffer $inst] || [$inst findITerm X] eq "NULL" } {
-      continue
-    }
-    set out [[$inst findITerm X] getNet]
-    if { $out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0) } {
-      odb::dbInst_destroy $inst
-      if { $out ne "NULL" } {
-        odb::dbNet_destroy $out
-      }
-      set removed 1
-      incr unloaded
-    }
-  }
-}
-estimate_parasitics -placement
-puts "Clock tree: $unloaded buffers without loads removed"
 
 # PORT BUFFERS
 # buffer_ports skips scan_phase, whose driver is constant under the flow's
