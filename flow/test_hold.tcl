@@ -21,10 +21,54 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
-# The five domain gates drive their clock muxes over long wires. Those nets
+# The test clocks' own nets (clk_scan's, and scan_top's to the fabric mux)
 # carry no clock in the flow's constraints, so the tree builder leaves them
-# bare, with up to 1.8 ns of slew at the top gate's output.
+# bare: in run top-8 the top gate's output had up to 1.8 ns of slew. Their
+# long wires get buffers here. The repair also buffers the trunks' nets
+# (on the rule prml_clock_trunk), whose nodes feed stages up to 565 um
+# apart: in trial top-27-cts-d it put 24 buffers on them after they had
+# been balanced. Those buffers are taken out again, since the trunks'
+# stage pitch already keeps their transitions low (plan, "Clock trees").
 repair_clock_nets -max_wire_length 300
+set block [ord::get_db_block]
+proc on_trunk_rule { net } {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [$rule getName] eq "prml_clock_trunk"}]
+}
+set taken 0
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match wire* $name] && ![string match max_length* $name] } {
+      continue
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" || ![on_trunk_rule [$input getNet]] } {
+      continue
+    }
+    set input_net [$input getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    foreach load $loads {
+      $load disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    foreach load $loads {
+      $load connect $input_net
+    }
+    incr taken
+    set changed 1
+  }
+}
+puts "Test clocks: $taken repair buffers taken off the trunks"
 estimate_parasitics -placement
 if { [env_var_exists_and_non_empty TEST_CLOCKS_TCL] } {
   source $::env(TEST_CLOCKS_TCL)

@@ -1,0 +1,130 @@
+Release 1.2: the top's clock structure
+======================================
+
+Release 1.1 left the top's ``clk_sample`` tree with 1.583 ns of skew over
+the top's own registers at the slow corner, the farthest register 1.244 ns
+from the mean, the four partitions' register means 0.121 ns apart and the
+top's mean 0.076 ns from partition 0's (clock tree script on runs part-15
+and top-27). Its tree was the tree builder's over the whole strip,
+corrected afterwards by moves. Release 1.2 replaces it with a structure
+designed from the floorplan and built by the flow, as the Dandelion-PRML
+plan derives it in "Clock trees": muxes and scan domain gates at the root,
+a binary trunk along the band south of the deskew buffers with eight
+region taps, a gate tap beside each register tap, partition trunks beside
+the top's with a named last stage, and balance after the tree. This record
+covers each run that decided something.
+
+Trials at the tree step
+-----------------------
+
+Each trial ran the tree step alone (``do-4_1_cts``) on run top-27's
+placement (``3_place.odb`` of the clean run of release 1.1), with the
+partition views of run part-15, on 8 threads. The figures are the tree
+step's own log lines, on placement parasitics with the sign-off's 12%
+capacitance scaling at each corner; a partition's register mean is its
+pin's arrival plus the mean in its view's clock arrival file.
+
+Trial top-27-cts-a: the trunk, taps and partition trunks as in the plan,
+the top's delay made of plain buffers (five sizes, the trim's choice)::
+
+    Clock balance: top delay, 5 buffers; latest partition +0.505 / +0.271 ns before, -0.160 / +0.016 ns after
+
+The buffers added 0.665 ns at slow and 0.255 ns at fast, a ratio of 2.6,
+where the partitions needed 1.7: no buffer size could place the latest
+partition at the target at both corners. Cause: a buffer that drives only
+the next buffer's input scales with the cell's own delay, while the trunk,
+whose stages drive a pitch of wire, scales less. Fix: the top delay is
+made of trunk stages, an ``sg13g2_buf_16`` driving a stage pitch of wire,
+placed back and forth beside the root.
+
+Trial top-27-cts-b: top delay of trunk stages; all of a region's sinks,
+clock gates among them, on one tap::
+
+    Clock balance: top delay, 4 trunk stages; latest partition +0.505 / +0.271 ns before, -0.099 / -0.096 ns after
+    Clock balance: part\[0\].u_part, ... 4 bypass registers -1.696 / -0.853 ns before, 13 buffers, +0.104 / -0.091 ns after
+    Deskew clocks: u_deskew.u_buffer0.u_macro A_CLK 3.837 ns, B_CLK 3.836 ns, earliest read register 3.854 ns (slow, latest edge)
+    Register spread: slow corner, 3734 registers, mean 3.963 ns, -0.436 to +0.177 ns, 482 beyond 0.25 ns
+
+The slow and fast corners now moved together (-0.099 and -0.096 ns), but
+two causes remained, read from each register's arrival grouped by its tap
+and by whether a clock gate lies ahead of it (on the saved database of the
+step):
+
+======  ======================  =====================  ========================
+region  ungated registers       gated registers        ungated mean from gated
+======  ======================  =====================  ========================
+1       213, mean -0.205 ns     772, mean +0.078 ns    -0.283 ns
+2       300, mean -0.318 ns     526, mean +0.117 ns    -0.435 ns
+5       143, mean -0.394 ns     540, mean +0.090 ns    -0.484 ns
+6       309, mean -0.125 ns     517, mean +0.100 ns    -0.225 ns
+======  ======================  =====================  ========================
+
+(offsets from the top's register mean at slow). The tree builder builds
+each gate's tree on its own, below a gate that it placed as a sink of the
+region's tree, so every gated register came one gate and one gate tree
+after its ungated neighbours. Fix: each region gets a gate tap beside its
+register tap, fed from the same level-3 node, and after the tree the
+registers' branch and each gate's clock pin are brought to the latest
+group of their region, before the regions are brought together. The
+bypass registers, padded with buffers alone, left +0.104 ns at slow and
+-0.091 ns at fast, again a corner mismatch: the bypass branch now starts
+with a delay line of trunk stages, one more than the top delay's.
+
+The trim also took about 1 minute a buffer, since every trial size was
+estimated on the whole design. Insertion by ``insert_buffer`` estimates
+the two nets that it touches (read: the same arrival with and without a
+global estimate afterwards), so the trim now estimates globally only
+after taking out a trial buffer that it does not keep.
+
+Trial top-27-cts-c: gate taps and group balance. Every region's groups
+came within 0.041 to 0.093 ns of each other at slow, but the top delay
+kept only three stages, because the loop took the fourth out when it
+moved the score away from the target, and left the partitions late
+(+0.045 / +0.034 ns), which their trims cannot mend. Fix: stages are added
+until the latest partition is early at the slow corner, and kept.
+
+Trial top-27-cts-d: the flow of commit 0b385d6::
+
+    Clock balance: region 1, 985 registers in 22 groups (the registers' branch and 21 gates), group means 0.456 ns apart at slow before, 23 buffers, 0.041 ns after
+    Clock balance: region 2, 826 registers in 8 groups (the registers' branch and 7 gates), group means 0.573 ns apart at slow before, 10 buffers, 0.043 ns after
+    Clock balance: region 5, 683 registers in 9 groups (the registers' branch and 8 gates), group means 0.625 ns apart at slow before, 10 buffers, 0.046 ns after
+    Clock balance: region 6, 826 registers in 23 groups (the registers' branch and 22 gates), group means 0.281 ns apart at slow before, 20 buffers, 0.093 ns after
+    Clock balance: region 0, 3.016 / 1.445 ns (slow / fast) before, 6 buffers, 3.830 / 1.778 ns after
+    Clock balance: region 5, 3.798 / 1.802 ns (slow / fast) before, 1 buffers, 3.850 / 1.807 ns after
+    Clock balance: top delay, 4 trunk stages; latest partition +0.336 / +0.199 ns before, -0.200 / -0.110 ns after
+    Clock balance: part\[0\].u_part, register mean -0.212 / -0.123 ns from the top's before, 1 buffers, -0.074 / -0.072 ns after; 4 bypass registers -1.805 / -0.871 ns before, 5 trunk stages and 7 buffers, +0.030 / +0.006 ns after
+    Clock balance: part\[3\].u_part, register mean -0.206 / -0.115 ns from the top's before, 1 buffers, -0.068 / -0.063 ns after; 4 bypass registers -1.840 / -0.893 ns before, 5 trunk stages and 8 buffers, +0.034 / -0.012 ns after
+    Clock structure: 125 trunk nets on rule prml_clock_trunk
+    Deskew clocks: u_deskew.u_buffer0.u_macro A_CLK 4.142 ns, B_CLK 4.141 ns, earliest read register 4.482 ns (slow, latest edge)
+    Deskew clocks: u_deskew.u_buffer1.u_macro A_CLK 4.133 ns, B_CLK 4.132 ns, earliest read register 4.592 ns (slow, latest edge)
+    Register spread: slow corner, 3734 registers, mean 4.257 ns, -0.145 to +0.050 ns, 0 beyond 0.25 ns
+    Register spread: fast corner, 3734 registers, mean 2.162 ns, -0.081 to +0.045 ns, 0 beyond 0.25 ns
+
+===========================================  ===================  ===================
+tree step, placement estimate                trial b              trial d
+===========================================  ===================  ===================
+top registers, earliest to latest, slow      -0.436 to +0.177 ns  -0.145 to +0.050 ns
+top registers beyond 0.25 ns of the mean     482                  0
+partitions from the top's mean, slow         -0.016 to -0.102 ns  -0.063 to -0.075 ns
+partitions from the top's mean, fast         -0.055 to -0.106 ns  -0.058 to -0.072 ns
+bypass registers from the top's mean         -0.125 to +0.117 ns  -0.043 to +0.035 ns
+top register mean, slow / fast               3.963 / 2.104 ns     4.257 / 2.162 ns
+===========================================  ===================  ===================
+
+The deskew buffers' clock pins sit on their region's register tree, 0.34
+and 0.46 ns before their earliest read register: the tree builder placed
+them as macro sinks high in the tree, no later than the read registers, as
+the plan requires.
+
+The capture bound on release 1.1
+--------------------------------
+
+The clock tree script's new bound (in capture, each domain clock's
+partition register mean within 0.25 ns of ``scan_top``'s top register
+mean) was run on release 1.1's sign-off databases (runs part-15 and
+top-27): it fails there, at 0.986 ns (slow) and 0.435 ns (fast), as the
+plan review expected of domain clocks that enter at the partitions' muxes
+beside the scan gates. A first form of the bound did not run at all (an
+apostrophe in its label ended the shell's quoting of the awk program); the
+script then failed with "a bound is missed" and no bound lines, and the
+label was changed.
