@@ -143,6 +143,15 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
     return [list $score $offsets]
   }
 
+  # The partition's branch is trimmed by resizing the buffers between its
+  # level-3 node and its last stage: the tree step's trim buffers and the
+  # branch's own first stage. The last stage keeps its size, since the
+  # view's clock arrival file is written with its transition on clk
+  # (plan, "Clock trees"). A resize leaves every net as extracted, so the
+  # extraction's parasitics stay valid; a buffer added or taken out here
+  # left its nets without parasitics, and on run top-27's database the
+  # trim then took out and added the same buffer twice on estimates that
+  # the net's changed pins made wrong.
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   foreach partition [$block getInsts] {
     if { [[$partition getMaster] getName] ne "prml_part" } {
@@ -160,95 +169,57 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
     puts [format "ECO: %s flat offset %+.3f / %+.3f ns (slow / fast), estimate from its pin corrected by %+.3f / %+.3f ns" \
       [$partition getName] [dict get $::flat_offsets part$index slow] [dict get $::flat_offsets part$index fast] \
       [dict get $::flat_correction [$partition getName] slow] [dict get $::flat_correction [$partition getName] fast]]
+
+    # The branch's buffers ahead of the last stage, up to the level-3 node
+    set last [$block findInst ${label}_clock_last]
+    if { $last eq "NULL" } {
+      error "ECO: no last stage ${label}_clock_last"
+    }
+    set candidates {}
+    set stage $last
+    while { 1 } {
+      set driver ""
+      foreach iterm [[[$stage findITerm A] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || ![regexp "^${label}_(clock_\\d+|trunk_4_\\d+)\$" [$driver getName]] } {
+        break
+      }
+      lappend candidates $driver
+      set stage $driver
+    }
+    if { [llength $candidates] == 0 } {
+      error "ECO: no buffer ahead of ${label}_clock_last to trim"
+    }
     lassign [partition_score $partition] score offsets
     set start $offsets
     set changes {}
     for { set step 0 } { $step < 4 } { incr step } {
-      set last ""
-      foreach iterm [[$clock_pin getNet] getITerms] {
-        if { [$iterm isOutputSignal] && [string match "${label}_clock_*" [[$iterm getInst] getName]] } {
-          set last [$iterm getInst]
-        }
-      }
       set best ""
       set best_score [expr {$score - 0.005}]
-
-      # A larger or smaller last buffer
-      if { $last ne "" } {
-        set own [[$last getMaster] getName]
+      foreach candidate $candidates {
+        set own [[$candidate getMaster] getName]
         foreach size $sizes {
           if { $size eq $own } {
             continue
           }
-          $last swapMaster [[ord::get_db] findMaster $size]
+          $candidate swapMaster [[ord::get_db] findMaster $size]
           set trial [lindex [partition_score $partition] 0]
-          $last swapMaster [[ord::get_db] findMaster $own]
+          $candidate swapMaster [[ord::get_db] findMaster $own]
           if { $trial < $best_score } {
-            set best [list resize $size]
+            set best [list $candidate $size]
             set best_score $trial
           }
         }
       }
-
-      # One buffer more, of each size
-      lassign [$clock_pin getAvgXY] found pin_x pin_y
-      foreach size $sizes {
-        set inserted [insert_buffer -buffer_cell $size -net [[$clock_pin getNet] getName] \
-          -load_pins [list [sta::find_pin "[$partition getName]/clk"]] \
-          -location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {$pin_y / double([$block getDbUnitsPerMicron]) + 8}]] \
-          -buffer_name "${label}_clock_eco" -net_name "${label}_clock_eco"]
-        set buffer [$block findInst [get_full_name $inserted]]
-        set trial [lindex [partition_score $partition] 0]
-        set input_net [[$buffer findITerm A] getNet]
-        set output_net [[$buffer findITerm X] getNet]
-        $clock_pin disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output_net
-        $clock_pin connect $input_net
-        if { $trial < $best_score } {
-          set best [list add $size]
-          set best_score $trial
-        }
-      }
-
-      # The last buffer taken out
-      if { $last ne "" } {
-        set input_net [[$last findITerm A] getNet]
-        set output_net [[$last findITerm X] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $input_net
-        set trial [lindex [partition_score $partition] 0]
-        $clock_pin disconnect
-        $clock_pin connect $output_net
-        if { $trial < $best_score } {
-          set best [list remove]
-          set best_score $trial
-        }
-      }
-
       if { $best eq "" } {
         break
       }
-      switch [lindex $best 0] {
-        resize {
-          $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-        }
-        add {
-          insert_buffer -buffer_cell [lindex $best 1] -net [[$clock_pin getNet] getName] \
-            -load_pins [list [sta::find_pin "[$partition getName]/clk"]] \
-            -location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {$pin_y / double([$block getDbUnitsPerMicron]) + 8}]] \
-            -buffer_name "${label}_clock_eco" -net_name "${label}_clock_eco"
-        }
-        remove {
-          set input_net [[$last findITerm A] getNet]
-          set output_net [[$last findITerm X] getNet]
-          $clock_pin disconnect
-          odb::dbInst_destroy $last
-          odb::dbNet_destroy $output_net
-          $clock_pin connect $input_net
-        }
-      }
-      lappend changes $best
+      lassign $best candidate size
+      lappend changes "[$candidate getName] [[$candidate getMaster] getName] to $size"
+      $candidate swapMaster [[ord::get_db] findMaster $size]
       lassign [partition_score $partition] score offsets
     }
     puts [format "ECO: %s clock %+.3f / %+.3f ns (slow / fast) from the top's mean, now %+.3f / %+.3f after %s" \
