@@ -389,9 +389,14 @@ sign-off or netlist simulation shows it.
        fast (run top-27), so aimed at zero, partitions would reach the ECO
        over the 0.05 ns bound with no move left.
      - moderate
-     - The named last stage before each pin, the partitions trimmed at the
-       tree step to an early target (0.06 ns before the top), on their own
-       branch only, never at a tap; the ECO resizes, takes out or adds.
+     - The named last stage before each pin; the partitions trimmed at the
+       tree step to an early target (0.19 ns before the top, the
+       extraction's measured shift on this structure), on their own branch
+       only, never at a tap; the ECO resizes the buffers between the
+       branch's level-3 node and its last stage, either way. The last stage
+       itself keeps its size (its transition is the arrival file's), and no
+       buffer is added or taken out on the extraction, since that leaves
+       the changed nets without parasitics.
      - the ECO's trim lines and the clock tree script after it
      - see the run record
    * - U5

@@ -253,15 +253,20 @@ scales from slow to fast as the trunk does. Plain buffers in its place
 scale 30% more: in the first trial (run top-27-cts-a) five of them left the
 latest partition 0.160 ns early at slow and 0.016 ns late at fast. Stages
 are added after the tree until the latest partition's register mean lies
-at the early target, 0.06 ns before the top's, at the slow corner.
+at or before the early target, 0.19 ns before the top's, at the slow
+corner.
 
 Partition trims. Each partition is then trimmed on its own branch, never at
 a tap: buffers ahead of its last stage, each the one of five sizes that
 brings slow and fast nearest the early target together. The target is
-early because the extraction puts the partitions 0.045 to 0.069 ns later
-than the placement estimate at fast (run top-27), and the ECO trims each
-on the extraction again, either way: it resizes or takes out the last
-stage or adds one buffer. At the tree step, balance is read from the pin's
+early because the extraction puts the partitions later against the top
+than the placement estimate: 0.045 to 0.069 ns at fast in run top-27, and
+0.16 to 0.19 ns (slow) and 0.14 to 0.15 ns (fast) on this structure
+(trial top-27-cts-d, the ECO's flat reading against the tree step's
+log). The ECO trims each partition on the extraction again, either way,
+by resizing the buffers between the branch's level-3 node and its last
+stage; the last stage keeps its size, since the arrival files are written
+with its transition. At the tree step, balance is read from the pin's
 arrival plus the mean in the view's clock arrival file (written with the
 last stage's transition): the top's placement has no extraction to read
 the partitions' registers through. In the ECO it is read from the

@@ -128,3 +128,41 @@ beside the scan gates. A first form of the bound did not run at all (an
 apostrophe in its label ended the shell's quoting of the awk program); the
 script then failed with "a bound is missed" and no bound lines, and the
 label was changed.
+
+Trial top-27-cts-d through the ECO
+----------------------------------
+
+Trial top-27-cts-d's database went on through the four test-mode hold
+sessions (one mode and corner each: 20, 229, 497 and 148 hold buffers),
+global routing (no overflow; setup +0.103 ns after its repair), detailed
+routing and the ECO's functional pass, on 7 threads, with run part-15's
+partition. Two faults showed:
+
+- The test-mode hold step's clock wire repair (``repair_clock_nets``,
+  300 um) put 24 buffers on the balanced trunks, whose level-3 nodes feed
+  taps 473 um apart. It now takes them out again, on every net of the
+  trunks' rule (28 on that database, no trunk stage left driving a repair
+  buffer). Commit ec2ae12.
+- The ECO's partition trim, run on run top-27's database, took out and
+  added the same buffer twice and ended at +0.221 ns: a buffer added or
+  taken out on the extraction leaves its nets without parasitics. It now
+  only resizes, which leaves every net as extracted. Commit 822992c.
+
+Its ECO then read, from the clock tree script's flat session on the
+extraction::
+
+    ECO: part\[0\].u_part flat offset +0.111 / +0.080 ns (slow / fast), estimate from its pin corrected by +0.021 / +0.009 ns
+    ECO: part\[0\].u_part clock +0.111 / +0.080 ns (slow / fast) from the top's mean, now +0.062 / +0.063 after part_0_u_part_clock_85713790 sg13g2_buf_2 to sg13g2_buf_16
+    ECO: part\[1\].u_part clock +0.101 / +0.078 ns (slow / fast) from the top's mean, now +0.049 / +0.059 after part_1_u_part_clock_92013853 sg13g2_buf_2 to sg13g2_buf_8
+    ECO: part\[2\].u_part clock +0.097 / +0.079 ns (slow / fast) from the top's mean, now +0.051 / +0.062 after part_2_u_part_clock_98913922 sg13g2_buf_2 to sg13g2_buf_8
+    ECO: part\[3\].u_part clock +0.094 / +0.076 ns (slow / fast) from the top's mean, now +0.040 / +0.056 after part_3_u_part_clock_105813991 sg13g2_buf_2 to sg13g2_buf_8
+
+At the tree step the same partitions lay -0.063 to -0.075 ns from the
+top's mean: the extraction put them 0.16 to 0.19 ns (slow) and 0.14 to
+0.15 ns (fast) later, against 0.045 to 0.069 ns with release 1.1's tree,
+and resizing alone could not bring them within 0.05 ns. The tree step's
+early target is now 0.19 ns before the top's mean, so that the extraction
+finds them slightly early and the ECO resizes them later. The flat
+reading's own correction of the pin estimate was +0.021 ns at slow and
++0.009 ns at fast, the part of the difference that the last stage's
+transition and the partition's own wires make.

@@ -47,3 +47,7 @@ part-15,prml_part,sign-off,0.814,0.000,0.054,0,0,548059,"partition of the clean 
 top-27,prml_top,sign-off,0.096,0.000,0.017,0,0,499619,"clean run of release 1.1 (commit e2d0e91); ECO: slew resize, partition pins trimmed, test-mode hold passes one corner a session; every timing and electrical item passes, and the top's verdict failed only on the two stale pending rows (slack, electrical), removed in 82c1353; flat timing passes every mode; own clock tree bounds missed at slow (skew 1.583 ns); chains 957 x 4, hold buffers 5.03%"
 top-27-hold,prml_top,clock tree,,,,,,,"study after the release: top-27's placement through the tree step again; test-mode hold repair both corners a session 755 hold buffers (capture worst -1.079 ns), one corner a session 397 (capture worst -0.624 ns slow, -0.169 ns fast); not routed, flow unchanged"
 top-27-drc,prml_top,extra DRC,,,,,0,,"the kit's extra DRC rules on top-27's GDS with patience 12 (signoff/prml_top.extra_rules.toml, --only drc): PASS, every deck finished, 7851 s; top-26's GDS: PASS, 6730 s"
+top-27-cts-a,prml_top,clock tree,,,,,,,"trial of the release 1.2 clock structure on top-27's placement (tree step only, placement estimate): trunk, taps and partition trunks as planned, top delay of plain buffers; latest partition -0.160 ns (slow) and +0.016 ns (fast) from the top's mean, buffers scale 30% more than the trunk"
+top-27-cts-b,prml_top,clock tree,,,,,,,"trial: top delay of trunk stages (partitions -0.099 / -0.096 ns before their trims); clock gates on the registers' taps left ungated registers 0.2 to 0.4 ns before gated ones, top registers -0.436 to +0.177 ns, 482 beyond 0.25 ns; bypass registers padded with buffers alone +0.104 / -0.091 ns"
+top-27-cts-c,prml_top,clock tree,,,,,,,"trial: a gate tap beside each register tap and group balance after the tree (groups within 0.041 to 0.093 ns); the top delay loop took its fourth stage out and left the partitions late (+0.045 / +0.034 ns)"
+top-27-cts-d,prml_top,clock tree,0.683,,0.095,0,,,"trial of commit 0b385d6: top registers -0.145 to +0.050 ns of their mean at slow (0 beyond 0.25 ns), partitions -0.063 to -0.075 ns (slow) and -0.058 to -0.072 ns (fast) from the top's, bypass within 0.043 ns, deskew clock pins 0.34 and 0.46 ns before their read registers; through the four test-mode hold sessions (894 hold buffers) and global routing on 7 threads: no overflow, setup +0.103 ns after the global-route repair"

@@ -349,11 +349,15 @@ foreach inst [$block getInsts] {
     lappend ::partition_insts $inst
   }
 }
-# Early target of the partitions' register means against the top's: the
-# extraction puts them later than the placement's estimate (0.045 to
-# 0.069 ns at the fast corner in run top-27), and the ECO trims them
-# again on the extraction, either way, at the named last stage.
-set partition_target -0.06
+# Early target of the partitions' register means against the top's. On
+# trial top-27-cts-d, the extraction of the routed layout put the
+# partitions 0.16 to 0.19 ns (slow) and 0.14 to 0.15 ns (fast) later
+# against the top than this step's placement estimate (the ECO's flat
+# reading against this step's log), where the ECO, which can only resize,
+# brought them no nearer than +0.040 to +0.063 ns. The target is that much
+# early, so that the extraction finds them a little early and the ECO
+# resizes them later.
+set partition_target -0.19
 # The partitions' registers lie 1.4 ns (slow) after their clk pin, the top's
 # about 0.7 ns after their tap, so the top needs a delay ahead of its trunk
 # that the partitions' branches do not take. It is made of trunk stages, an
