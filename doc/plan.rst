@@ -308,12 +308,14 @@ trial top-27-cts-d, against 4.059 ns (release 1.0) and 4.038 ns (release
 1.1) at slow. The structure aims at balance, not at a shorter insertion:
 the partitions' 1.4 ns behind their pins sets the top delay.
 
-Trunk routing. The trunks' nets (the top's and the partitions' trunks, the
-taps, the top delay and the bypass delay lines) get the non-default rule
-``prml_clock_trunk``: twice the width and twice the spacing of a signal
-wire on Metal2 to Metal5, the layers of every net in the top. The flow's
-global router sets one layer range for all clock nets, so the trunks have
-no layer range of their own.
+Trunk routing. The trunks' nets (the top's and the partitions' trunks and
+the taps) get the non-default rule ``prml_clock_trunk``: twice the width
+and twice the spacing of a signal wire on Metal2 to Metal5, the layers of
+every net in the top. The flow's global router sets one layer range for
+all clock nets, so the trunks have no layer range of their own. The delay
+lines keep the default rule: their stages run back and forth between the
+same two points, and on the rule the detailed router broke one of them in
+an ECO pass (trial top-27-cts-d).
 
 The targets at the slow corner, measured by ``scripts/clock_tree.sh`` on the
 sign-off netlists and parasitics:

@@ -304,7 +304,26 @@ if { !$test_pass } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
+
+# Only new and resized cells move in legalisation: every other cell is
+# locked around it, so that the nets of cells that the repair did not touch
+# keep their wires. Unlocked, legalisation moved cells by up to 19.6 um in
+# the shift pass of trial top-27-cts-d, 461 nets lost their wires, and the
+# detailed router stopped with a broken connection (DRT-0206) on a
+# bypass delay net.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Every net whose pins changed, or which reaches a cell that was resized or

@@ -24,16 +24,27 @@ report_worst_slack -min -digits 3
 # The test clocks' own nets (clk_scan's, and scan_top's to the fabric mux)
 # carry no clock in the flow's constraints, so the tree builder leaves them
 # bare: in run top-8 the top gate's output had up to 1.8 ns of slew. Their
-# long wires get buffers here. The repair also buffers the trunks' nets
-# (on the rule prml_clock_trunk), whose nodes feed stages up to 565 um
-# apart: in trial top-27-cts-d it put 24 buffers on them after they had
-# been balanced. Those buffers are taken out again, since the trunks'
-# stage pitch already keeps their transitions low (plan, "Clock trees").
+# long wires get buffers here. The repair also buffers the nets of the
+# clock structure (trunks, taps, delay lines), whose nodes feed stages up
+# to 565 um apart: in trial top-27-cts-d it put 24 buffers on them after
+# they had been balanced. Those buffers are taken out again, since the
+# structure's stage pitch already keeps its transitions low (plan, "Clock
+# trees"). A structure net is one on the trunks' rule or one driven by a
+# stage of the structure, by its name.
 repair_clock_nets -max_wire_length 300
 set block [ord::get_db_block]
 proc on_trunk_rule { net } {
   set rule [$net getNonDefaultRule]
-  return [expr {$rule ne "NULL" && [$rule getName] eq "prml_clock_trunk"}]
+  if { $rule ne "NULL" && [$rule getName] eq "prml_clock_trunk" } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [regexp {^(clk_trunk_|clk_tap_|clk_gate_|clk_region_|clk_top_delay|part_\d_u_part_(trunk_|bypass_delay|bypass_tap|clock_))} \
+        [[$iterm getInst] getName]]
+    }
+  }
+  return 0
 }
 set taken 0
 set changed 1

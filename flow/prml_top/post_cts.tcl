@@ -428,16 +428,18 @@ foreach partition $::partition_insts {
 }
 
 # TRUNK ROUTING RULE
-# The trunks' nets (the top's and the partitions' trunks, the taps, the top
-# delay and the bypass delay lines) are routed at twice the width and twice
-# the spacing of a signal on Metal2 to Metal5, the layers of every net.
+# The trunks' nets (the top's and the partitions' trunks and the taps) are
+# routed at twice the width and twice the spacing of a signal on Metal2 to
+# Metal5, the layers of every net. The delay lines (top delay, bypass
+# delays) distribute nothing and keep the default rule: their stages run
+# back and forth between the same two points, and in the shift ECO pass of
+# trial top-27-cts-d the detailed router broke a bypass delay net on the
+# rule (DRT-0206).
 create_ndr -name prml_clock_trunk -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
 set trunk_rule_nets 0
-set sample_net_name [[[[$block findInst u_sample_clock_mux.u_cell] findITerm X] getNet] getName]
 foreach net [$block getNets] {
   set name [$net getName]
-  if { [lsearch -exact $::trunk_nets $name] >= 0 || [string match clk_top_delay* $name] ||
-       [string match *_bypass_delay* $name] || $name eq $sample_net_name } {
+  if { [lsearch -exact $::trunk_nets $name] >= 0 } {
     assign_ndr -ndr prml_clock_trunk -net $name
     incr trunk_rule_nets
   }
