@@ -305,25 +305,12 @@ if { !$test_pass } {
 }
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
 
-# Only new and resized cells move in legalisation: every other cell is
-# locked around it, so that the nets of cells that the repair did not touch
-# keep their wires. Unlocked, legalisation moved cells by up to 19.6 um in
-# the shift pass of trial top-27-cts-d, 461 nets lost their wires, and the
-# detailed router stopped with a broken connection (DRT-0206) on a
-# bypass delay net.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Legalisation may move any cell: a cell locked around it, as new and
+# resized cells alone should move, fires the incremental global router's
+# callbacks for every cell whose status changes, and in the shift pass of
+# trial top-27-cts-d the router then lost the guides of the trunks' nets
+# ("pin not visited") and no wire was left to remove.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 
 # Every net whose pins changed, or which reaches a cell that was resized or

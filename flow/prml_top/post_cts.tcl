@@ -446,6 +446,21 @@ foreach net [$block getNets] {
 }
 puts "Clock structure: $trunk_rule_nets trunk nets on rule prml_clock_trunk"
 
+# The trunks' stages, legalised with the tree, are fixed from here on, so
+# that no later legalisation moves them and no ECO pass routes a trunk net
+# again: on the rule, the detailed router broke a rerouted net in an ECO
+# pass of trial top-27-cts-d (DRT-0206).
+set fixed 0
+foreach net_name $::trunk_nets {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getInst] setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+}
+puts "Clock structure: $fixed trunk stages fixed"
+
 # DESKEW BUFFER CLOCKS
 # The deskew buffers' clock pins are sinks of their region's local tree.
 # The log gives each one's arrival against its earliest read register.
