@@ -166,3 +166,28 @@ finds them slightly early and the ECO resizes them later. The flat
 reading's own correction of the pin estimate was +0.021 ns at slow and
 +0.009 ns at fast, the part of the difference that the last stage's
 transition and the partition's own wires make.
+
+The ECO's test-mode passes on trial top-27-cts-d's database
+------------------------------------------------------------
+
+The first shift pass (slow) repaired 80 hold endpoints (worst -0.888 ns,
+mostly the AHB request and address registers and the domain gates'
+enables), legalisation then moved cells by up to 19.6 um, 461 nets lost
+their wires, and the detailed router stopped::
+
+    ECO: 461 nets touched, 295 wires removed
+    Error: checkConnectivity break, net part_1_u_part_bypass_delay13857
+    INSTTERM: (INST/CELL/TERM/NET) part_1_u_part_bypass_delay_92913862 sg13g2_buf_16 A part_1_u_part_bypass_delay13856
+    [ERROR DRT-0206] checkConnectivity error.
+
+The broken nets were the bypass delay lines', on the trunks' wide rule,
+whose stages run back and forth between the same two points. A second
+pass locked every untouched cell around legalisation; the status changes
+fired the incremental global router's callbacks for every cell, the
+router lost the guides of the trunks' nets (``clk_trunk_2_0_2_x 2 pin not
+visited #guides = 14``) and no touched net had a wire left to remove. The
+fix kept for the clean run (commit 0b4a263): the delay lines keep the
+default rule, legalisation in the ECO moves any cell as before, and the
+trunks' stages are fixed (FIRM) once the tree step has balanced them, so
+that no later legalisation moves them and no ECO pass routes a trunk net
+again.
