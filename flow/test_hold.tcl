@@ -30,9 +30,17 @@ report_worst_slack -min -digits 3
 # they had been balanced. Those buffers are taken out again, since the
 # structure's stage pitch already keeps its transitions low (plan, "Clock
 # trees"). A structure net is one on the trunks' rule or one driven by a
-# stage of the structure, by its name.
-repair_clock_nets -max_wire_length 300
+# stage of the structure, by its name. The repair runs in the first session
+# alone, before the scan clock's tree is built (flow/prml_top/test_clocks.tcl):
+# run in every session, it put 10, 6 and 4 more buffers on scan_top's way
+# to the fabric mux in the first three sessions of trial top-27-cts-d,
+# after the first session had balanced that way, and left the AHB
+# registers 1.11 ns after the sample registers in test mode.
 set block [ord::get_db_block]
+set first_session [expr {[$block findInst scan_clock_root] eq "NULL"}]
+if { $first_session } {
+  repair_clock_nets -max_wire_length 300
+}
 proc on_trunk_rule { net } {
   set rule [$net getNonDefaultRule]
   if { $rule ne "NULL" && [$rule getName] eq "prml_clock_trunk" } {
