@@ -191,3 +191,21 @@ default rule, legalisation in the ECO moves any cell as before, and the
 trunks' stages are fixed (FIRM) once the tree step has balanced them, so
 that no later legalisation moves them and no ECO pass routes a trunk net
 again.
+
+The test-mode hold step's wire repair
+-------------------------------------
+
+On trial top-27-cts-d's tree database after the four test-mode hold
+sessions, the AHB registers read 1.11 ns after the sample registers in
+both test modes at slow (``u_ahb.hresp`` at 17.902 ns against
+``u_deskew.write[0].update_horizon[4]`` at 16.788 ns in shift), where the
+first session had brought them within 0.053 ns. The way from ``scan_top``'s
+gate to the fabric mux's test input held 17 delay buffers of the first
+session's balance and 20 wire buffers: ``wire14408`` to ``wire14417`` of
+the first session, ``wire14550`` to ``wire14555`` of the second and
+``wire14808`` to ``wire14811`` of the third. The clock wire repair ran in
+every session and found the same way too long again after each session's
+legalisation. It now runs in the first session alone (commit 57d71e1).
+The sessions inserted 23, 212, 469 and 175 hold buffers (shift slow and
+fast, capture slow and fast); the capture sessions' misses lay mostly on
+the AHB registers.
