@@ -209,3 +209,50 @@ legalisation. It now runs in the first session alone (commit 57d71e1).
 The sessions inserted 23, 212, 469 and 175 hold buffers (shift slow and
 fast, capture slow and fast); the capture sessions' misses lay mostly on
 the AHB registers.
+
+Clean run of commit 57d71e1 (runs part-16 and top-28)
+-----------------------------------------------------
+
+One ``make signoff`` of commit ``57d71e1`` from a clean checkout and an
+empty build folder (18:58 to 20:26). Four earlier starts of the clean run
+were stopped by hand after the faults above were found in the trials
+(commits 0b385d6, ec2ae12, 822992c and c6ef4e1); none of them reached the
+top's ECO. The partition (run part-16) was built to its views, with the
+clock arrival files written at the last stage's transition. The top's
+tree step gave, at the placement estimate::
+
+    Clock balance: top delay, 5 trunk stages; latest partition +0.378 / +0.212 ns before, -0.210 / -0.106 ns after
+    Clock balance: part\[0\].u_part, register mean -0.221 / -0.119 ns from the top's before, 0 buffers, -0.221 / -0.119 ns after; 4 bypass registers -1.857 / -0.880 ns before, 6 trunk stages and 6 buffers, -0.014 / +0.007 ns after
+    Register spread: slow corner, 3734 registers, mean 4.312 ns, -0.145 to +0.050 ns, 0 beyond 0.25 ns
+    Register spread: fast corner, 3734 registers, mean 2.169 ns, -0.081 to +0.045 ns, 0 beyond 0.25 ns
+
+The test-mode hold sessions inserted 38, 149, 317 and 200 hold buffers
+(704; trial top-27-cts-d with the wire repair in every session: 879;
+study top-27-hold on release 1.1's tree: 397 one corner a session). The
+ECO's functional pass read the partitions on the extraction at -0.184 to
+-0.209 ns (slow) and -0.047 to -0.053 ns (fast) from the top's mean and
+resized each branch's first stage from ``sg13g2_buf_16`` to a smaller
+buffer, to -0.019 to -0.056 ns (slow) and -0.011 to +0.008 ns (fast) by
+its corrected estimate. The first test-mode pass (shift, slow) touched no
+net, and the detailed router stopped on trunk nets of the wide rule::
+
+    ECO: 0 nets touched, 0 wires removed
+    Error: part_1_u_part_trunk_3_1_x 2 pin not visited #guides = 7
+    Error: clk_trunk_2_0_3_x 1 pin not visited #guides = 6
+    [ERROR DRT-0206] checkConnectivity error.
+
+so ``make signoff`` ended with exit 2 at the top's ECO, and no sign-off
+ran. The same pass of the same flow with no routing rule on the trunks
+(a run on this placement, 19:42 onward) routed without a fault. The rule
+is taken off the trunks.
+
+That pass also read a shift setup miss of -2.559 ns at slow, inside
+``clk_scan``'s own registers: from ``u_scan_clock.phase[0]`` to
+``u_scan_clock.shift_frame`` through 18 hold delay cells. The scan clock's
+tree grouped its sinks west to east in groups of eight, so one group took
+the five domain gates at the root and the phase counter's
+``shift_frame`` 3.4 mm away, and clocked that register 1.4 ns after the
+counter's others; the capture sessions' hold repair then padded the
+counter's paths into it. The tree now groups no sinks more than 300 um
+apart and reaches a far group through ``sg13g2_buf_16`` stages at most
+300 um apart along the trunk's band.

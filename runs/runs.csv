@@ -51,3 +51,5 @@ top-27-cts-a,prml_top,clock tree,,,,,,,"trial of the release 1.2 clock structure
 top-27-cts-b,prml_top,clock tree,,,,,,,"trial: top delay of trunk stages (partitions -0.099 / -0.096 ns before their trims); clock gates on the registers' taps left ungated registers 0.2 to 0.4 ns before gated ones, top registers -0.436 to +0.177 ns, 482 beyond 0.25 ns; bypass registers padded with buffers alone +0.104 / -0.091 ns"
 top-27-cts-c,prml_top,clock tree,,,,,,,"trial: a gate tap beside each register tap and group balance after the tree (groups within 0.041 to 0.093 ns); the top delay loop took its fourth stage out and left the partitions late (+0.045 / +0.034 ns)"
 top-27-cts-d,prml_top,clock tree,0.683,,0.095,0,,,"trial of commit 0b385d6: top registers -0.145 to +0.050 ns of their mean at slow (0 beyond 0.25 ns), partitions -0.063 to -0.075 ns (slow) and -0.058 to -0.072 ns (fast) from the top's, bypass within 0.043 ns, deskew clock pins 0.34 and 0.46 ns before their read registers; through the four test-mode hold sessions (894 hold buffers) and global routing on 7 threads: no overflow, setup +0.103 ns after the global-route repair"
+part-16,prml_part,views,,,,,,,"partition of the clean run of commit 57d71e1; built to its views (arrival files at the last stage's transition, slow 0.088 ns, typical 0.058, fast 0.040); not signed off, since the run stopped at the top's ECO"
+top-28,prml_top,eco,-0.109,,0.075,0,,,"clean run of commit 57d71e1: tree step as trial top-27-cts-d (top registers -0.145 to +0.050 ns at slow, partitions -0.21 / -0.11 ns, 704 test-mode hold buffers); ECO functional pass resized the partition branches to -0.019..-0.056 / -0.011..+0.008 ns; the shift pass stopped in detailed routing (DRT-0206) on trunk nets of the wide rule; shift setup -2.559 ns at slow inside clk_scan's registers; make signoff exit 2"
