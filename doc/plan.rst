@@ -293,8 +293,12 @@ and ``sg13g2_buf_2`` stages ahead of that mux's test input bring the
 fabric registers' mean within 0.1 ns of the sample registers' at the slow
 corner (``flow/prml_top/test_clocks.tcl``); the functional clocks are not
 changed. ``clk_scan`` gets a tree of its own, a root buffer at its pin and
-one ``sg13g2_buf_8`` for each group of at most 8 sinks, and the domain
-clock nets are buffered every 300 um. Hold is then repaired under the
+one ``sg13g2_buf_8`` for each group of at most 8 sinks no more than 300 um
+apart, so that the domain gates at the root and the phase counter at the
+east end take groups of their own; a far group is reached through
+``sg13g2_buf_16`` stages at most 300 um apart along the trunk's band. The
+clock wire repair (every 300 um) runs in the first test-mode session
+alone. Hold is then repaired under the
 capture and shift constraints, one session for each mode and corner
 (``flow/test_hold.tcl``), as the sign-off times them: with both corners
 loaded the test modes' generated clocks take the slow latency at the fast
@@ -308,14 +312,14 @@ trial top-27-cts-d, against 4.059 ns (release 1.0) and 4.038 ns (release
 1.1) at slow. The structure aims at balance, not at a shorter insertion:
 the partitions' 1.4 ns behind their pins sets the top delay.
 
-Trunk routing. The trunks' nets (the top's and the partitions' trunks and
-the taps) get the non-default rule ``prml_clock_trunk``: twice the width
-and twice the spacing of a signal wire on Metal2 to Metal5, the layers of
-every net in the top. The flow's global router sets one layer range for
-all clock nets, so the trunks have no layer range of their own. The delay
-lines keep the default rule: their stages run back and forth between the
-same two points, and on the rule the detailed router broke one of them in
-an ECO pass (trial top-27-cts-d).
+Trunk routing. The trunks' nets are routed as every clock net, on Metal2 to
+Metal5 at the default width and spacing. A rule of twice the width and
+twice the spacing on them routed clean in full routing, but in the ECO's
+test-mode passes the detailed router broke trunk nets on the rule
+(DRT-0206, checkConnectivity), once with no net touched by the pass (the
+clean run of commit ``57d71e1``, run top-28), so the rule is not used. The
+trunks' stages are fixed after the tree step's balance, so that no later
+legalisation moves them.
 
 The targets at the slow corner, measured by ``scripts/clock_tree.sh`` on the
 sign-off netlists and parasitics:

@@ -29,8 +29,8 @@ report_worst_slack -min -digits 3
 # to 565 um apart: in trial top-27-cts-d it put 24 buffers on them after
 # they had been balanced. Those buffers are taken out again, since the
 # structure's stage pitch already keeps its transitions low (plan, "Clock
-# trees"). A structure net is one on the trunks' rule or one driven by a
-# stage of the structure, by its name. The repair runs in the first session
+# trees"). A structure net is one driven by a stage of the structure, by
+# its name. The repair runs in the first session
 # alone, before the scan clock's tree is built (flow/prml_top/test_clocks.tcl):
 # run in every session, it put 10, 6 and 4 more buffers on scan_top's way
 # to the fabric mux in the first three sessions of trial top-27-cts-d,
@@ -41,11 +41,7 @@ set first_session [expr {[$block findInst scan_clock_root] eq "NULL"}]
 if { $first_session } {
   repair_clock_nets -max_wire_length 300
 }
-proc on_trunk_rule { net } {
-  set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" && [$rule getName] eq "prml_clock_trunk" } {
-    return 1
-  }
+proc on_structure_net { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       return [regexp {^(clk_trunk_|clk_tap_|clk_gate_|clk_region_|clk_top_delay|part_\d_u_part_(trunk_|bypass_delay|bypass_tap|clock_))} \
@@ -64,7 +60,7 @@ while { $changed } {
       continue
     }
     set input [$inst findITerm A]
-    if { $input eq "NULL" || [$input getNet] eq "NULL" || ![on_trunk_rule [$input getNet]] } {
+    if { $input eq "NULL" || [$input getNet] eq "NULL" || ![on_structure_net [$input getNet]] } {
       continue
     }
     set input_net [$input getNet]

@@ -427,29 +427,16 @@ foreach partition $::partition_insts {
     [dict get $bypass_after slow] [dict get $bypass_after fast]]
 }
 
-# TRUNK ROUTING RULE
-# The trunks' nets (the top's and the partitions' trunks and the taps) are
-# routed at twice the width and twice the spacing of a signal on Metal2 to
-# Metal5, the layers of every net. The delay lines (top delay, bypass
-# delays) distribute nothing and keep the default rule: their stages run
-# back and forth between the same two points, and in the shift ECO pass of
-# trial top-27-cts-d the detailed router broke a bypass delay net on the
-# rule (DRT-0206).
-create_ndr -name prml_clock_trunk -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *2}
-set trunk_rule_nets 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [lsearch -exact $::trunk_nets $name] >= 0 } {
-    assign_ndr -ndr prml_clock_trunk -net $name
-    incr trunk_rule_nets
-  }
-}
-puts "Clock structure: $trunk_rule_nets trunk nets on rule prml_clock_trunk"
+# TRUNK ROUTING
+# The trunks' nets are routed as every clock net, on Metal2 to Metal5 at
+# the default width and spacing. On a rule of twice the width and spacing,
+# the detailed router broke trunk nets in the ECO's test-mode passes
+# (DRT-0206, checkConnectivity) in trial top-27-cts-d and again in the run
+# of commit 0b4a263's flow on it, with the trunks' stages fixed and their
+# nets untouched by the ECO.
 
-# The trunks' stages, legalised with the tree, are fixed from here on, so
-# that no later legalisation moves them and no ECO pass routes a trunk net
-# again: on the rule, the detailed router broke a rerouted net in an ECO
-# pass of trial top-27-cts-d (DRT-0206).
+# The trunks' stages, legalised with the tree and balanced, are fixed from
+# here on, so that no later legalisation moves them.
 set fixed 0
 foreach net_name $::trunk_nets {
   foreach iterm [[$block findNet $net_name] getITerms] {

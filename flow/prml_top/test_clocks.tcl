@@ -75,15 +75,31 @@ if { !$built } {
     lassign [$load getAvgXY] found x y
     lappend sinks [list $load $x $y]
   }
+  # Groups of at most eight sinks, west to east, none wider than 300 um:
+  # the five domain gates sit at the root, 3.4 mm from the phase counter,
+  # and a group that took both clocked the counter's shift_frame register
+  # 1.4 ns after its other registers, whose hold repair then broke shift
+  # setup by 2.56 ns (the top's run on trial top-27-cts-d's placement).
   set sinks [lsort -integer -index 1 $sinks]
-  set groups [expr {([llength $sinks] + 7) / 8}]
-  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  set grouped {}
+  set current {}
+  foreach sink $sinks {
+    if { [llength $current] == 8 || ([llength $current] > 0 && [lindex $sink 1] - [lindex $current 0 1] > 300 * $dbu) } {
+      lappend grouped $current
+      set current {}
+    }
+    lappend current $sink
+  }
+  if { [llength $current] > 0 } {
+    lappend grouped $current
+  }
+  set groups [llength $grouped]
   set port [[$block findBTerm clk_scan] getBBox]
   set root [add_buffer sg13g2_buf_8 scan_clock_root $port_net {} [$port xMin] \
     [expr {[[$block getDieArea] yMax] - 10 * $dbu}]]
   set root_net [[$root findITerm X] getNet]
   for { set group 0 } { $group < $groups } { incr group } {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set members [lindex $grouped $group]
     set loads {}
     set sum_x 0
     set sum_y 0
@@ -94,7 +110,35 @@ if { !$built } {
       incr sum_y $y
     }
     set count [llength $members]
-    add_buffer sg13g2_buf_8 scan_clock_leaf_$group $root_net $loads [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set leaf_x [expr {$sum_x / $count}]
+    set leaf_y [expr {$sum_y / $count}]
+    # A group far from the port (the domain gates at the root, 3.5 mm west)
+    # is reached through sg13g2_buf_16 stages at most 300 um apart, down to
+    # the band of the clock trunk, along it and up to the group.
+    set net $root_net
+    lassign [[$root findITerm X] getAvgXY] found root_x root_y
+    set band_y [lindex [[$block findInst clk_trunk_1_8] getLocation] 1]
+    set band_y [expr {$band_y + 20 * $dbu}]
+    set length [expr {abs($root_y - $band_y) + abs($root_x - $leaf_x) + abs($band_y - $leaf_y)}]
+    set stages [expr {int(ceil($length / (300.0 * $dbu))) - 1}]
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      set d [expr {$length * $stage / ($stages + 1)}]
+      set leg1 [expr {abs($root_y - $band_y)}]
+      set leg2 [expr {abs($root_x - $leaf_x)}]
+      if { $d <= $leg1 } {
+        set x $root_x
+        set y [expr {$root_y + ($band_y < $root_y ? -1 : 1) * $d}]
+      } elseif { $d <= $leg1 + $leg2 } {
+        set x [expr {$root_x + ($leaf_x < $root_x ? -1 : 1) * ($d - $leg1)}]
+        set y $band_y
+      } else {
+        set x $leaf_x
+        set y [expr {$band_y + ($leaf_y < $band_y ? -1 : 1) * ($d - $leg1 - $leg2)}]
+      }
+      set line [add_buffer sg13g2_buf_16 scan_clock_line_${group}_$stage $net {} [expr {round($x)}] [expr {round($y)}]]
+      set net [[$line findITerm X] getNet]
+    }
+    add_buffer sg13g2_buf_8 scan_clock_leaf_$group $net $loads $leaf_x $leaf_y
   }
   puts "Scan clock: $removed repair buffers removed, [llength $sinks] sinks in $groups groups under a root buffer"
   estimate_parasitics -placement
