@@ -36,6 +36,27 @@ strip of 442.20 um, with channels of 20 um.
 Release 1.0 is commit `0ef3c96`, signed off at both levels. It remains the
 signed-off release.
 
+Release 1.2 is not made yet. Since release 1.1, `main`'s flow builds a new
+clock structure for the top (the Dandelion-PRML plan, "Clock trees"): the
+five sample clock muxes and the five scan domain gates at the root beside
+the `clk_sample` pin, a binary trunk of `sg13g2_buf_16` stages along the
+strip with a register tap and a gate tap in each of eight regions, local
+trees built by the tree builder on the tap nets alone, partition trunks
+beside the top's that end in a named last stage before each `clk` pin, and
+balance after the tree; the test-mode hold step now runs one corner a
+session. The partition's clock arrival files are written with the last
+stage's transition, and the ECO corrects its partition trims by the clock
+tree script's flat reading of the extraction. At the tree step on run
+top-27's placement the top's registers lie within -0.145 / +0.050 ns of
+their mean at slow (release 1.1 at its tree step: 482 registers beyond
+0.25 ns). The one clean `make signoff` run so far (commit `57d71e1`, runs
+part-16 and top-28) stopped at the top's ECO, in detailed routing on the
+trunks' wide routing rule, which has since been taken off (commit
+`e559556`); no routed layout of the new structure has been signed off.
+The trials and runs are in `runs/prml_clock_structure.rst`. Until a clean
+run of the new flow passes, the figures and the hand-off views described
+below are release 1.1's, built by commit `e2d0e91`'s flow.
+
 Release 1.1 is the commit whose message begins "Release 1.1". It rebuilds
 the top's clock trees to the plan in the Dandelion-PRML plan, section
 "Clock trees", writes the timing views from each corner's extraction, and
@@ -138,7 +159,9 @@ corners.
 ## State
 
 Release 1.1 is made and is not signed off; release 1.0 remains the
-signed-off release. What stands in `signoff/pending`:
+signed-off release. Release 1.2 is in progress (see "Releases"): its flow
+is on `main`, and its clean run is the next step. What stands in
+`signoff/pending` (release 1.1's figures):
 
 - Our clock tree script misses its bounds at the slow corner:
   `clk_sample` skew over the top's registers 1.583 ns (bound 0.50 ns),
@@ -162,13 +185,22 @@ passing; and the erasure path fixed at its cause.
 
 Other open points:
 
-- The tree step's test-mode hold repair (`flow/test_hold.tcl`) loads both
-  corners in one session, which the ECO's test passes no longer do. A
-  study on run top-27's placement (`runs/prml_clock_trees.rst`) found that
-  it inserts 755 hold buffers where one corner a session inserts 397; the
-  top's hold buffers rose to 5.03% of its cell area (1.0: 3.82%). Left for
-  the next release, since changing it rebuilds the top from its tree
-  step.
+- The tree step's test-mode hold repair (`flow/test_hold.tcl`) loaded
+  both corners in one session in release 1.1; on `main` it runs one
+  session for each mode and corner. With the new clock structure its four
+  sessions inserted 704 hold buffers in run top-28 (release 1.1's tree,
+  study top-27-hold: 755 with both corners, 397 one corner a session), most
+  of them in capture at slow on the domain gates' enables and the AHB
+  registers; the top's hold buffer share on the routed layout is not yet
+  measured.
+- The new structure's open points, from the trials and run top-28
+  (`runs/prml_clock_structure.rst`): the partitions' register means are
+  read at the tree step from the pin plus the view's arrival file, not
+  from the partitions' own registers, and the ECO corrects that estimate
+  once, from the clock tree script's flat reading before its changes; the
+  trunks carry no wider routing rule; in capture at slow the test clocks'
+  balance leaves the AHB registers about 0.5 ns after the sample registers
+  (0.15 ns at fast), where shift at slow is balanced to 0.02 ns.
 - The top's sign-off leaves out the kit's extra DRC rules, as the
   command's release run does above 10,000 cells. Run on their own with the
   configuration's patience raised (`signoff/prml_top.extra_rules.toml`,
@@ -189,8 +221,10 @@ Other open points:
 
 An ECO stage (`flow/eco.tcl`) repairs the last setup, hold, slew and
 antenna misses on the routed database of each level, trims the
-partitions' clock pins on the top's, and repairs the top's hold once more
-in each test mode, one corner a session.
+partitions' clock branches on the top's (on `main`: by resizing the
+stages ahead of each named last stage, against the clock tree script's
+flat reading of the extraction), and repairs the top's hold once more in
+each test mode, one corner a session.
 
 The hand-off views are built by `make` into `build/handoff` (listing in
 `build/handoff/MANIFEST`), and the integration notes are in
