@@ -256,3 +256,79 @@ counter's others; the capture sessions' hold repair then padded the
 counter's paths into it. The tree now groups no sinks more than 300 um
 apart and reaches a far group through ``sg13g2_buf_16`` stages at most
 300 um apart along the trunk's band.
+
+Run top-28-b: the flow of commit e559556 on run top-28's placement
+------------------------------------------------------------------
+
+Not a clean run: the top's tree step to sign-off with the flow of commit
+``e559556`` (trunks without the wide rule, scan clock tree grouped by
+distance), from run top-28's placement with run part-16's partition, on 8
+threads (20:28 to 21:29), then the top's ``signoff run`` with the
+partition's results beside it and our clock tree script with run part-15's
+partition sign-off (the same partition database). It routed, and every
+ECO pass ran; shift setup at slow, -2.559 ns in run top-28, read +2.194 ns
+in the ECO's last pass.
+
+Sign-off of the top (not a release run, extra rules off): slack passed
+(72 of 72 items), clocks passed (56 of 56), IR, power, crossings, gatesim,
+corners, parasitics, routing, antenna, equivalence and the benches
+passed. ``electrical`` failed on one item::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: clk_sample
+
+since the port drove the five muxes at the root directly; ``lvs`` stopped
+on the partition ("nothing shows that this macro is clean"), because the
+partition's own sign-off was not beside this run. DRC had not ended when
+this record was written.
+
+Clock tree script, slow / fast, in ns::
+
+    CLOCK TREE BOUND clk_sample skew over the top registers, slow: 0.593 ns (at most 0.50) MISSED
+    CLOCK TREE BOUND clk_sample top register farthest from the mean, slow: 0.438 ns (at most 0.25) MISSED
+    CLOCK TREE BOUND clk_sample skew over all registers, slow: 0.695 ns (at most 0.90)
+    CLOCK TREE BOUND spread of the partition register means, slow_1p08V_125C: 0.055 ns (at most 0.10)
+    CLOCK TREE BOUND top register mean from a partition register mean, slow_1p08V_125C: 0.033 ns (at most 0.05)
+    CLOCK TREE BOUND spread of the partition register means, fast_1p32V_m40C: 0.016 ns (at most 0.10)
+    CLOCK TREE BOUND top register mean from a partition register mean, fast_1p32V_m40C: 0.022 ns (at most 0.05)
+    CLOCK TREE BOUND scan_top skew over the top registers, slow: 0.689 ns (at most 0.50) MISSED
+    CLOCK TREE BOUND capture: domain clock partition register mean from the scan_top top register mean, slow_1p08V_125C: 3.389 ns (at most 0.25) MISSED
+    CLOCK TREE BOUND capture: domain clock partition register mean from the scan_top top register mean, fast_1p32V_m40C: 1.486 ns (at most 0.25) MISSED
+
+==============================================  ===============  ===============
+figure (clock tree script)                      release 1.1      run top-28-b
+==============================================  ===============  ===============
+``clk_sample`` skew, top's registers, slow      1.583 ns         0.593 ns
+farthest top register from the mean, slow       1.244 ns         0.438 ns
+``clk_sample`` skew, all registers, slow        1.583 ns         0.695 ns
+partition means spread, slow / fast             0.121 / 0.059    0.055 / 0.016
+top mean from a partition's, slow / fast        0.076 / 0.031    0.033 / 0.022
+top register mean, slow / fast                  4.038 / 1.776    4.198 / 1.833
+``scan_top`` skew, top's registers, slow        1.583 ns         0.689 ns
+capture: domain mean from ``scan_top``'s        0.986 / 0.435    3.389 / 1.486
+top clock network, cells / power (typical)      1,744 / 15.30    1,979 / 16.50 mW
+==============================================  ===============  ===============
+
+The partition bounds are met at both corners. The skew over the top's
+registers is a third of release 1.1's but over its bound: its registers
+run from -0.155 to +0.438 ns about their mean at slow, and the late ones
+were not identified in this stop. The capture bound is missed for a cause
+read from the clock path of ``part[0].bypass[0]`` in capture at slow: from
+``scan_part0``'s gate at the root to its mux at the root the path runs
+through 30 buffers (4.3 ns), ``wire14445`` to ``wire14456`` of the
+test-mode hold step and ``wire12919`` to ``wire12923`` of the placement's
+design repair. The placement repair had buffered the gate's net when gate
+and mux lay 2.6 mm apart; moved to the root, both kept those buffers where
+they were, and ``scan_part0`` and ``scan_part1`` reach their partitions
+3.9 ns after ``scan_part2`` and ``scan_part3``, whose muxes had lain beside
+the gates. ``scan_part2``'s partition mean lies 0.56 ns before
+``scan_top``'s top mean at slow even so: the top gate's net also carries
+the long way to the fabric mux.
+
+Fixes put into the flow after this run (commit after e559556, not run
+yet): the tree step takes the placement's buffers off the five gates'
+output nets once gates and muxes are at the root (9 buffers on run
+top-28's placement, checked by reading the nets after the step: each gate
+then drives its mux alone), and ``clk_sample`` drives the five muxes
+through one ``sg13g2_buf_16`` at the root. Not yet done: a buffer at the
+top gate for the way to the fabric mux, so that the sample mux's test
+input sees a short net.

@@ -166,6 +166,30 @@ place_at $sample_mux [expr {$root_x + 10}] $root_y
 for { set k 0 } { $k < 4 } { incr k } {
   place_at [find_named "part_clock\\\[$k\\\].u_mux.u_cell"] [expr {$root_x + 10 + 8 * ($k + 1)}] $root_y
 }
+# The port drives the five muxes through one buffer at the root: the
+# sign-off wants a buffer between a port and its logic, and in the run of
+# the flow of commit e559556 (run top-28-b) the port met the muxes bare.
+set port_net [[$block findBTerm clk_sample] getNet]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  lappend port_loads $iterm
+}
+if { [llength $port_loads] == 5 && [lsearch -not [lmap iterm $port_loads { [[$iterm getInst] getMaster] getName }] sg13g2_mux2_*] < 0 } {
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] clk_sample_port_buffer]
+  place_at $port_buffer $root_x [expr {$root_y + 8}]
+  set root_net [odb::dbNet_create $block clk_sample_root]
+  $root_net setSigType CLOCK
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $root_net
+  foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  puts "Clock structure: clk_sample drives the five muxes through clk_sample_port_buffer"
+} else {
+  error "Clock structure: clk_sample has [llength $port_loads] loads, not the five muxes"
+}
+
 # The five scan domain gates sit beside the muxes, so that each domain
 # clock reaches its mux over the same short wire, and in capture all five
 # domains take the trunks from the same point. clk_scan, a test clock of
@@ -174,6 +198,52 @@ place_at [find_named u_scan_clock.u_top_gate.u_cell] [expr {$root_x + 10}] [expr
 for { set k 0 } { $k < 4 } { incr k } {
   place_at [find_named "u_scan_clock.part\\\[$k\\\].u_gate.u_cell"] [expr {$root_x + 10 + 8 * ($k + 1)}] [expr {$root_y - 8}]
 }
+
+# The placement's design repair buffered the domain clocks' long nets from
+# the gates, then near the phase counter at the east end, to the muxes:
+# moved to the root, gate and mux kept those buffers where they were, and
+# in run top-28-b scan_part0 and scan_part1 went 3 mm east and back through
+# 30 of them, 3.9 ns after scan_part2 and scan_part3. The buffers below
+# each gate's output are taken out; the test-mode hold step buffers what
+# is long then (the way to the fabric mux).
+proc take_out_buffers { net } {
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      set loads {}
+      foreach load [$out getITerms] {
+        if { ![$load isOutputSignal] } {
+          lappend loads $load
+        }
+      }
+      $iterm disconnect
+      foreach load $loads {
+        $load disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      foreach load $loads {
+        $load connect $net
+      }
+      incr removed
+      set again 1
+      break
+    }
+  }
+  return $removed
+}
+set taken 0
+foreach gate [list u_scan_clock.u_top_gate.u_cell {*}[lmap k {0 1 2 3} { string cat "u_scan_clock.part\\\[" $k "\\\].u_gate.u_cell" }]] {
+  incr taken [take_out_buffers [[[find_named $gate] findITerm GCLK] getNet]]
+}
+puts "Clock structure: $taken placement buffers taken off the domain clocks' nets"
 
 # TOP TRUNK
 # Level-n nodes lie at the middles of the strip's 2^(n-1) equal parts.
