@@ -361,7 +361,7 @@ sign-off or netlist simulation shows it.
        estimate by the clock tree script's flat reading of the extraction.
      - clock tree script at the tree step estimate and on the final
        extraction, slow and fast (``runs/prml_clock_structure.rst``)
-     - see the run record
+     - open: in run top-28-b the clock tree script put the partitions' register means 0.055 ns (slow) and 0.016 ns (fast) apart and the top's mean within 0.033 / 0.022 ns of each, the ECO's flat correction being -0.021 / -0.006 ns; the tree step still reads the pin plus the arrival file; no clean run of the structure has passed (``runs/prml_clock_structure.rst``)
    * - U2
      - The 16 bypass registers are clocked from the partition mux's output
        with the pin, which must arrive a partition latency (about 1.4 ns
@@ -371,7 +371,7 @@ sign-off or netlist simulation shows it.
      - A bypass branch below each partition's trunk, delayed by trunk
        stages and buffers to the top's register mean at slow and fast.
      - clock tree script, bypass row
-     - see the run record
+     - open: the bypass registers lie 4.128 to 4.340 ns at slow against the top's mean of 4.198 ns in run top-28-b (within the top's 0.25 ns bound), not yet from a clean run
    * - U3
      - ``u_sample_clock_mux`` drives only the top's registers and each
        partition's mux takes ``clk_sample`` from the port, so one trunk
@@ -381,7 +381,7 @@ sign-off or netlist simulation shows it.
      - Matched trunks from the entry: the five muxes sit at the root and
        each gets its own trunk along the same edges; no RTL change.
      - sign-off equivalence and benches of the final netlists
-     - see the run record
+     - open: no RTL change; sign-off equivalence passed on run top-28-b's netlist; benches of a clean run's netlists not yet run
    * - U4
      - Without a trim stage at the tree step the ECO's partition trim has
        no buffer to resize or take out, only one to add; the extraction
@@ -398,7 +398,7 @@ sign-off or netlist simulation shows it.
        buffer is added or taken out on the extraction, since that leaves
        the changed nets without parasitics.
      - the ECO's trim lines and the clock tree script after it
-     - see the run record
+     - open: in run top-28 and top-28-b the ECO resized each branch's first stage and left the partitions within 0.033 ns of the top at slow by the clock tree script (top-28-b); the early target is the measured extraction shift of this structure
    * - U5
      - In capture all five domains take one ``clk_scan`` edge. A domain
        clock entering at its tap misses the trunk (about 2.4 ns slow,
@@ -411,4 +411,4 @@ sign-off or netlist simulation shows it.
        domain's partition register mean within 0.25 ns of ``scan_top``'s
        in capture, at slow and fast.
      - clock tree script in capture, capture hold of the final runs
-     - see the run record
+     - open: missed in run top-28-b (3.389 ns slow, 1.486 ns fast): placement buffers left on scan_part0's and scan_part1's nets after the gates moved; taken off in the flow since, not yet run

@@ -52,7 +52,15 @@ their mean at slow (release 1.1 at its tree step: 482 registers beyond
 0.25 ns). The one clean `make signoff` run so far (commit `57d71e1`, runs
 part-16 and top-28) stopped at the top's ECO, in detailed routing on the
 trunks' wide routing rule, which has since been taken off (commit
-`e559556`); no routed layout of the new structure has been signed off.
+`e559556`). That flow, run on top-28's placement to sign-off but not from
+a clean checkout (run top-28-b), gave 0.593 ns of `clk_sample` skew over
+the top's registers at slow (release 1.1: 1.583 ns; bound 0.50 ns), met
+both partition bounds at both corners (means 0.055 / 0.016 ns apart, the
+top within 0.033 / 0.022 ns), passed the sign-off's slack and clocks
+checks, and missed the new capture bound by 3.389 ns because placement
+buffers stayed on two domain clocks' nets; that and the bare `clk_sample`
+port are fixed in commit `cddf231`, not yet run. No routed layout of the
+new structure has been signed off.
 The trials and runs are in `runs/prml_clock_structure.rst`. Until a clean
 run of the new flow passes, the figures and the hand-off views described
 below are release 1.1's, built by commit `e2d0e91`'s flow.
