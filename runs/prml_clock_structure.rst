@@ -332,3 +332,27 @@ then drives its mux alone), and ``clk_sample`` drives the five muxes
 through one ``sg13g2_buf_16`` at the root. Not yet done: a buffer at the
 top gate for the way to the fabric mux, so that the sample mux's test
 input sees a short net.
+
+The late registers of run top-28-b, read after the run on its final
+database with the sign-off's slow extraction (``clock_arrival::measure``
+as the sign-off reads it): the ten ``u_deskew.u_mbist.step`` registers
+lie +0.437 to +0.438 ns after the top's ``clk_sample`` mean of 4.198 ns;
+the next latest, ``u_deskew.track[4].start[18]``, +0.168 ns; the earliest,
+``fe_sample_q[42]``, -0.155 ns. Without those ten the skew over the top's
+registers would be 0.323 ns and the farthest 0.168 ns, inside both
+bounds. Their clock path::
+
+    3.177 ^ clk_gate_tap_2/X (sg13g2_buf_16)
+    3.404 ^ clkbuf_1_1_0_clk_gate_tap_2_x/X (sg13g2_buf_16)
+    4.012 ^ clk_gate_2_3_delay_28913222/X (sg13g2_buf_4)
+    4.146 ^ clk_gate_2_3_delay_29513228/X (sg13g2_buf_4)
+    4.284 ^ clk_gate_2_3_delay_30113234/X (sg13g2_buf_4)
+    4.392 ^ clk_gate_2_3_delay_30713240/X (sg13g2_buf_8)
+    4.599 ^ _24280_/GCLK (sg13g2_slgcp_1)
+    4.871 ^ u_deskew.u_mbist.step[7]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+
+The tree step's group balance gave that gate's ten registers four delay
+buffers, on the placement estimate, to meet region 2's latest group; on
+the extraction they come out 0.44 ns late. The next step is to judge the
+gate groups on the extraction too: the ECO's resize trim, which now
+serves the partitions, extended to the gate groups' delay buffers.

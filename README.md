@@ -59,8 +59,11 @@ both partition bounds at both corners (means 0.055 / 0.016 ns apart, the
 top within 0.033 / 0.022 ns), passed the sign-off's slack and clocks
 checks, and missed the new capture bound by 3.389 ns because placement
 buffers stayed on two domain clocks' nets; that and the bare `clk_sample`
-port are fixed in commit `cddf231`, not yet run. No routed layout of the
-new structure has been signed off.
+port are fixed in commit `cddf231`, not yet run. The top's skew is set by
+ten registers of the deskew memory BIST's step counter behind one clock
+gate, +0.44 ns late after the tree step's group balance gave their gate
+four delay buffers on the placement estimate; without them it would be
+0.323 ns. No routed layout of the new structure has been signed off.
 The trials and runs are in `runs/prml_clock_structure.rst`. Until a clean
 run of the new flow passes, the figures and the hand-off views described
 below are release 1.1's, built by commit `e2d0e91`'s flow.
