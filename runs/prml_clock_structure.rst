@@ -356,3 +356,13 @@ buffers, on the placement estimate, to meet region 2's latest group; on
 the extraction they come out 0.44 ns late. The next step is to judge the
 gate groups on the extraction too: the ECO's resize trim, which now
 serves the partitions, extended to the gate groups' delay buffers.
+
+A probe after the run, on run top-28-b's routed database before its ECO
+with the ECO's own extraction: resizing that gate's four delay buffers
+(each of five sizes, while the score improved) moved its registers only
+from +0.440 / +0.153 ns to +0.349 / +0.113 ns (slow / fast) from the
+top's mean, so resizing alone would leave the skew at about 0.50 ns. The
+cause lies in the tree step's estimate of that gate's branch (its delay
+buffers sit at the gate, 0.6 ns of clock path after the gate tap's second
+level on the extraction); the fix belongs in the tree step, and is not
+made in this stop.
