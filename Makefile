@@ -5,8 +5,11 @@ STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/ihp-sg13g2
 
 # The flow runs pinned to eight cores, so runs repeat and leave the rest of
-# the machine free.
-ORFS = TMPDIR=/tmp taskset -c 0-7 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# the machine free. Its thread count stays 8 (flow/common.mk) whichever
+# cores are named, so a second run beside the first may take FLOW_CORES=8-14.
+FLOW_CORES ?= 0-7
+export FLOW_CORES
+ORFS = TMPDIR=/tmp taskset -c $(FLOW_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_part/config.mk
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_top/config.mk
 
@@ -161,7 +164,7 @@ eco_clock = env CLOCK_LEVEL=flat PRML_MODE=func CLOCK_CORNER=$$library \
   CLOCK_PART_NETLIST=$(RESULTS)/prml_part/base/6_final.v CLOCK_TOP_NETLIST=$(RESULTS)/prml_top/base/5_4_eco_pre.v \
   CLOCK_PART_SPEF=$(RESULTS)/prml_part/base/6_final_$$corner.spef CLOCK_TOP_SPEF=$(RESULTS)/prml_top/base/5_4_eco_$$corner.spef \
   CLOCK_TABLE=$(RESULTS)/prml_top/base/5_4_eco_clock_$$corner.tsv \
-  taskset -c 0-7 sta -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/clock_tree.tcl \
+  taskset -c $(FLOW_CORES) sta -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/clock_tree.tcl \
   > $(BUILD)/logs/ihp-sg13g2/prml_top/base/5_4_eco_clock_$$corner.log 2>&1
 
 # In the top, hold is then repaired once more under each test mode's

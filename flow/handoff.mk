@@ -7,7 +7,7 @@
 HANDOFF := build/handoff
 HANDOFF_PART := $(RESULTS)/prml_part/base
 HANDOFF_TOP := $(RESULTS)/prml_top/base
-HANDOFF_CORES := 0-7
+HANDOFF_CORES := $(FLOW_CORES)
 HANDOFF_MODES := func bist capture shift
 ifeq ($(origin HANDOFF_PART)$(origin HANDOFF_TOP),filefile)
 HANDOFF_STAMPS := $(STAMPS)/part-abstract $(STAMPS)/top-abstract
