@@ -30,7 +30,12 @@ report_worst_slack -min -digits 3
 # they had been balanced. Those buffers are taken out again, since the
 # structure's stage pitch already keeps its transitions low (plan, "Clock
 # trees"). A structure net is one driven by a stage of the structure, by
-# its name. The repair runs in the first session
+# its name, or by a buffer of the tree builder's local trees under a
+# register tap or gate tap: the balance puts a gate's delay buffers at the
+# gate, so that the net from the gate tap's local tree to them can be long.
+# In run top-28-b the repair put two buffers (0.38 ns at slow) on such a
+# net after the balance, and the ten registers behind that gate were
+# 0.44 ns late on the extraction. The repair runs in the first session
 # alone, before the scan clock's tree is built (flow/prml_top/test_clocks.tcl):
 # run in every session, it put 10, 6 and 4 more buffers on scan_top's way
 # to the fabric mux in the first three sessions of trial top-27-cts-d,
@@ -44,7 +49,7 @@ if { $first_session } {
 proc on_structure_net { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
-      return [regexp {^(clk_trunk_|clk_tap_|clk_gate_|clk_region_|clk_top_delay|part_\d_u_part_(trunk_|bypass_delay|bypass_tap|clock_))} \
+      return [regexp {^(clk_trunk_|clk_tap_|clk_gate_|clk_region_|clk_top_delay|part_\d_u_part_(trunk_|bypass_delay|bypass_tap|clock_)|clkbuf_\S*_clk_(gate_)?tap_\d)} \
         [[$iterm getInst] getName]]
     }
   }

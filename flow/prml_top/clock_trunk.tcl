@@ -245,6 +245,36 @@ foreach gate [list u_scan_clock.u_top_gate.u_cell {*}[lmap k {0 1 2 3} { string 
 }
 puts "Clock structure: $taken placement buffers taken off the domain clocks' nets"
 
+# scan_top's gate also drives the fabric clock mux, 2.7 mm east at the
+# strip's end. On the gate's own net that wire, and the first repeater that
+# the test-mode repair puts 300 um along it, load the gate: in run top-28-b
+# the gate took 0.512 ns and the top's mux 0.403 ns at slow in capture,
+# against 0.147 and 0.280 ns for scan_part2's, and the partitions' register
+# means came 0.56 ns before the top's. A buffer beside the gate takes the
+# fabric mux's way, so that the gate drives the top's mux and one buffer
+# at the root, as each partition gate drives its mux alone.
+set top_gate [find_named u_scan_clock.u_top_gate.u_cell]
+set scan_top_net [[$top_gate findITerm GCLK] getNet]
+set fabric_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_top_fabric_buffer]
+place_at $fabric_buffer [expr {$root_x + 10}] [expr {$root_y - 16}]
+set fabric_way [odb::dbNet_create $block scan_top_fabric]
+$fabric_way setSigType CLOCK
+set moved 0
+foreach iterm [$scan_top_net getITerms] {
+  if { [$iterm isOutputSignal] || [[$iterm getInst] getName] eq "u_sample_clock_mux.u_cell" } {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $fabric_way
+  incr moved
+}
+[$fabric_buffer findITerm A] connect $scan_top_net
+[$fabric_buffer findITerm X] connect $fabric_way
+if { $moved == 0 } {
+  error "Clock structure: scan_top drives nothing but the top's mux"
+}
+puts "Clock structure: scan_top reaches $moved load(s) beyond the top's mux through scan_top_fabric_buffer"
+
 # TOP TRUNK
 # Level-n nodes lie at the middles of the strip's 2^(n-1) equal parts.
 set ::strip_x_min $x_min

@@ -200,6 +200,49 @@ while { $gap > 0.1 && $added < 80 } {
   set step [expr {max(0.02, ($before - $gap) / $count)}]
 }
 puts [format "Test clocks: %d delay buffers ahead of the fabric mux, fabric %.3f ns early" $added $gap]
+
+# The delay buffers go in at one point, and legalization then spreads
+# them over some 30 um: in run top-28's placement the 18 buffers that met
+# the gap at 0.017 ns at insertion left the fabric registers 0.497 ns late
+# once legalized (fresh sessions in shift and capture agreed, and so did
+# the sign-off's clock tree reading, +0.52 ns for the AHB request
+# registers). Once legalized, and in each later session at the slow
+# corner, the corner that the balance is made for, the last buffers are
+# taken out again while the fabric is late.
+if { [lsearch -exact $::env(CORNERS) slow] >= 0 } {
+  if { $added > 0 } {
+    detailed_placement
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $sample_sinks] - [mean_arrival $fabric_sinks]}]
+  }
+  set input [$fabric_mux findITerm A1]
+  set taken 0
+  while { $gap < -0.05 } {
+    set delay ""
+    foreach iterm [[$input getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [string match test_clock_delay_* [[$iterm getInst] getName]] } {
+        set delay [$iterm getInst]
+      }
+    }
+    if { $delay eq "" } {
+      break
+    }
+    set delay_input [[$delay findITerm A] getNet]
+    set delay_output [[$delay findITerm X] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_output
+    $input connect $delay_input
+    incr taken
+    estimate_parasitics -placement
+    set before $gap
+    set gap [expr {[mean_arrival $sample_sinks] - [mean_arrival $fabric_sinks]}]
+    if { abs($gap) > abs($before) } {
+      break
+    }
+  }
+  puts [format "Test clocks: %d delay buffers taken out again, fabric %.3f ns early" $taken $gap]
+}
 if { $gap > 0.1 } {
   error "Test clocks: the fabric tree is still [format %.3f $gap] ns early after $added buffers"
 }
