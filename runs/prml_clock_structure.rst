@@ -366,3 +366,69 @@ cause lies in the tree step's estimate of that gate's branch (its delay
 buffers sit at the gate, 0.6 ns of clock path after the gate tap's second
 level on the extraction); the fix belongs in the tree step, and is not
 made in this stop.
+
+Trials top-28-cts-a to -c: the late gate, the top gate and the fabric delay
+---------------------------------------------------------------------------
+
+Read first on run top-28-b's saved databases: the two instances between
+``clkbuf_1_1_0_clk_gate_tap_2_x`` and the gate's first delay buffer in the
+path above, left out of the excerpt, are ``max_length14408``
+(``sg13g2_buf_8``, 0.131 ns) and ``wire14407`` (``sg13g2_buf_2``,
+0.252 ns). Both are already in the tree step's database (``4_1_cts.odb``,
+which the four test-mode hold sessions rewrite) and numbered after the
+balance's buffers: the first test-mode hold session's clock wire repair
+(``repair_clock_nets -max_wire_length 300``) put them on the 380 um net
+from the gate tap's local tree to the delay buffers, which the balance had
+placed at the gate. The step took such buffers off the trunks' own nets by
+the driver's name, but this net's driver is a buffer of the tree
+builder's local tree. The same reading explained the other two open
+faults:
+
+- ``scan_top``'s gate at the root drove the top's mux and the 2.7 mm way
+  to the fabric mux, whose first repeater the repair put 290 um from the
+  gate: in capture at slow the gate took 0.512 ns and the top's mux
+  0.403 ns, against 0.147 and 0.280 ns for ``scan_part2``'s gate and mux.
+- The fabric delay (``test_clock_delay_*``, ``sg13g2_buf_2`` ahead of the
+  fabric mux) is sized in the first hold session with its buffers stacked
+  at one point; once legalized over about 30 um they left the fabric
+  registers 0.497 ns late at slow in fresh sessions of both shift and
+  capture (the sign-off read the AHB request registers +0.52 ns from
+  ``scan_top``'s mean in run top-28-b). Taking four of the 18 buffers out
+  by hand on that database moved the gap to -0.057 ns, equal in the
+  editing session and in a fresh one.
+
+Fixes (commit b4bce09): the hold sessions' take-off also counts nets
+driven by the tree builder's buffers under a register or gate tap; a
+``sg13g2_buf_8`` (``scan_top_fabric_buffer``) beside the top gate takes
+every load of ``scan_top`` but the top's mux; the fabric delay is
+legalized and measured again in its session, and in each later session at
+slow the last delay buffers are taken out while the fabric is late.
+
+Each trial ran the tree step and the four test-mode hold sessions on run
+top-28's placement with run part-16's views, 8 threads on cores 8 to 14;
+figures from fresh sessions on the resulting database with placement
+estimates at slow (both corners loaded for ``clk_sample``; one corner for
+the fabric gap). Capture is read from the bypass registers of each domain,
+whose branch the tree step balances to the top's mean, against
+``scan_top``'s mean over the top's registers.
+
+=================================================  ==============  ==============  ==============  ==============
+placement estimate, slow                           top-28-b flow   trial a         trial b         trial c
+=================================================  ==============  ==============  ==============  ==============
+fixes                                              none            take-off        a + buffer      b + fabric
+top registers about their mean                     -0.136/+0.316   -0.136/+0.128   -0.136/+0.128   -0.136/+0.128
+domains' bypass means from ``scan_top``'s mean      -0.32/+3.78     -0.32/-0.29     -0.06/-0.03     -0.06/-0.03
+fabric registers from the sample registers         not read        +0.497          +0.409 [1]_     -0.020
+test-mode hold buffers (four sessions)             not read        not read        not read        145
+=================================================  ==============  ==============  ==============  ==============
+
+.. [1] in its capture session at slow; the fix for the fabric delay was
+   put into the flow while trial b ran, and its capture session then took
+   four buffers out again (0.045 ns).
+
+The column "top-28-b flow" is read on run top-28-b's own tree step
+database. Trial a's flow is commit b4bce09's take-off alone, trial b adds
+the fabric buffer, trial c is commit b4bce09. Trial c's shift session
+read the fabric 0.082 ns early after 16 buffers and late once legalized,
+and took 4 out (0.045 ns); the later sessions took none. A clean run of
+commit b4bce09 was started after trial c.

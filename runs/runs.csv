@@ -54,3 +54,6 @@ top-27-cts-d,prml_top,clock tree,0.683,,0.095,0,,,"trial of commit 0b385d6: top 
 part-16,prml_part,views,,,,,,,"partition of the clean run of commit 57d71e1; built to its views (arrival files at the last stage's transition, slow 0.088 ns, typical 0.058, fast 0.040); not signed off, since the run stopped at the top's ECO"
 top-28,prml_top,eco,-0.109,,0.075,0,,,"clean run of commit 57d71e1: tree step as trial top-27-cts-d (top registers -0.145 to +0.050 ns at slow, partitions -0.21 / -0.11 ns, 704 test-mode hold buffers); ECO functional pass resized the partition branches to -0.019..-0.056 / -0.011..+0.008 ns; the shift pass stopped in detailed routing (DRT-0206) on trunk nets of the wide rule; shift setup -2.559 ns at slow inside clk_scan's registers; make signoff exit 2"
 top-28-b,prml_top,sign-off,,,,0,,,"not a clean run: the top's flow of commit e559556 from run top-28's placement (part-16) to sign-off on 8 threads; routed and every ECO pass ran (shift setup +2.194 ns at slow); top sign-off: slack and clocks pass, electrical fails port_buffers (clk_sample meets the muxes bare), lvs stopped on the partition (its sign-off not beside the run), drc not ended; clock tree script: top skew 0.593 ns (farthest 0.438), all registers 0.695, partition spread 0.055 / 0.016, top from partitions 0.033 / 0.022, scan_top 0.689, capture domain bound 3.389 / 1.486 ns from placement buffers left on scan_part0/1's nets"
+top-28-cts-a,prml_top,clock tree,,,,,,,"trial on run top-28's placement (tree step and four test-mode hold sessions): repair buffers under the gate taps' local trees taken off; top registers -0.136 to +0.128 ns of their mean at slow (was +0.316, the MBIST step registers); fabric registers +0.497 ns after the sample registers; domains' bypass means -0.32 to -0.29 ns from scan_top's in capture"
+top-28-cts-b,prml_top,clock tree,,,,,,,"trial: as a, and scan_top's way to the fabric mux through its own buffer at the root; domains' bypass means -0.06 to -0.03 ns from scan_top's in capture; fabric +0.409 ns late before the fabric trim that was put in while it ran"
+top-28-cts-c,prml_top,clock tree,,,,,,,"trial of commit b4bce09: as b, and the fabric delay trimmed again once legalized (4 of 16 buffers out); fabric -0.020 ns from the sample registers; 145 test-mode hold buffers in the four sessions"
