@@ -289,16 +289,26 @@ registers 0.104 ns late at slow and 0.091 ns early at fast.
 
 Fabric and test clocks. ``clk_fabric``'s tree is the tree builder's. In
 test mode ``scan_top`` reaches the AHB registers through the fabric mux,
-and ``sg13g2_buf_2`` stages ahead of that mux's test input bring the
-fabric registers' mean within 0.1 ns of the sample registers' at the slow
-corner (``flow/prml_top/test_clocks.tcl``); the functional clocks are not
-changed. ``clk_scan`` gets a tree of its own, a root buffer at its pin and
+2.7 mm east of the root. That way starts at ``scan_top_fabric_buffer``, an
+``sg13g2_buf_8`` beside the top gate, so that the gate drives the top's
+mux and one buffer, as each partition gate drives its mux alone: with the
+long net on the gate itself, the top's domain came 0.56 ns after the
+partitions' in capture (run top-28-b). ``sg13g2_buf_2`` stages ahead of
+the fabric mux's test input bring the fabric registers' mean within
+0.1 ns of the sample registers' at the slow corner
+(``flow/prml_top/test_clocks.tcl``); they are counted once legalized, and
+the last ones taken out while the fabric is late, since sized stacked at
+one point they left it 0.5 ns late (trial top-28-cts-a). The functional
+clocks are not changed. ``clk_scan`` gets a tree of its own, a root buffer at its pin and
 one ``sg13g2_buf_8`` for each group of at most 8 sinks no more than 300 um
 apart, so that the domain gates at the root and the phase counter at the
 east end take groups of their own; a far group is reached through
 ``sg13g2_buf_16`` stages at most 300 um apart along the trunk's band. The
 clock wire repair (every 300 um) runs in the first test-mode session
-alone. Hold is then repaired under the
+alone, and what it puts on the structure's nets, or on the local trees'
+nets under a register or gate tap, is taken off again: those nets were
+balanced before it (two such buffers, 0.38 ns, made ten registers 0.44 ns
+late in run top-28-b). Hold is then repaired under the
 capture and shift constraints, one session for each mode and corner
 (``flow/test_hold.tcl``), as the sign-off times them: with both corners
 loaded the test modes' generated clocks take the slow latency at the fast
