@@ -2,6 +2,7 @@ read_db $::env(CLOCK_ODB)
 set block [ord::get_db_block]
 set stream [open $::env(CLOCK_SEGMENTS) w]
 set count 0
+set kinds {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
     continue
@@ -22,6 +23,16 @@ foreach net [$block getNets] {
   if { $driver eq "" } {
     continue
   }
+  # The top's designed structure (plan, "Clock trees": port buffer, muxes,
+  # top delay, trunks, taps, region and gate delays, partition trunks and
+  # last stages, bypass lines) is marked apart from the tree builder's
+  # local trees and the test clocks' buffers.
+  set kind local
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^(clk_sample_port_buffer|u_sample_clock_mux|part_clock|clk_trunk_|clk_tap_|clk_gate_tap_|clk_region_|clk_top_delay|part_\d_u_part_)} [[$iterm getInst] getName]] } {
+      set kind trunk
+    }
+  }
   # Register clock pins are left out, so that the tree's buffers, gates,
   # muxes and block pins stay readable.
   foreach iterm [$net getITerms] {
@@ -30,12 +41,13 @@ foreach net [$block getNets] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    puts $stream "$driver $x $y"
+    puts $stream "$driver $x $y $kind"
     incr count
+    lappend kinds $kind
   }
 }
 close $stream
 if { $count == 0 } {
   error "no clock net in $::env(CLOCK_ODB)"
 }
-puts "$count clock flight lines"
+puts "$count clock flight lines, [llength [lsearch -all $kinds trunk]] of them on the designed structure"

@@ -34,15 +34,21 @@ expected = {"partitions": 0, "memories": 3} if top.name == "prml_part" else {"pa
 strap_layer = source.layer(126, 0) if top.name == "prml_part" else source.layer(134, 0)
 die.shapes(straps).insert(top.shapes(strap_layer))
 
-# Clock nets as flight lines from each driver to its loads, 2 um wide
+# Clock nets as flight lines from each driver to its loads: the designed
+# structure's (trunks, taps, delays, partition branches; marked "trunk" by
+# scripts/clock_segments.tcl) 10 um wide in dark blue, the local trees and
+# test clocks 2 um wide in red
 clock = picture.layer(5, 0)
+trunk = picture.layer(6, 0)
 lines = 0
 if "segments" in globals():
     with open(segments) as stream:
         for line in stream:
-            x1, y1, x2, y2 = (int(value) for value in line.split())
-            path = pya.Path([pya.Point(x1, y1), pya.Point(x2, y2)], int(2 / source.dbu))
-            die.shapes(clock).insert(path)
+            fields = line.split()
+            x1, y1, x2, y2 = (int(value) for value in fields[:4])
+            designed = len(fields) > 4 and fields[4] == "trunk"
+            path = pya.Path([pya.Point(x1, y1), pya.Point(x2, y2)], int((10 if designed else 2) / source.dbu))
+            die.shapes(trunk if designed else clock).insert(path)
             lines += 1
     if lines == 0:
         raise RuntimeError(f"no clock flight lines in {segments}")
@@ -64,7 +70,8 @@ for layer, fill, frame, pattern, line in (
         (partitions, 0xc6d9f1, 0xc6d9f1, 0, 1),
         (memories, 0x385723, 0x385723, 0, 1),
         (straps, 0xf4b183, 0xf4b183, 0, 1),
-        (clock, 0xc00000, 0xc00000, 0, 1),
+        (clock, 0xe06060, 0xe06060, 0, 1),
+        (trunk, 0x002060, 0x002060, 0, 2),
         (partitions, 0xffffff, 0x1f3864, 1, 2),
         (outline, 0xffffff, 0x000000, 1, 2)):
     properties = pya.LayerPropertiesNode()
