@@ -300,8 +300,16 @@ if { !$test_pass } {
   puts "ECO: [sta::max_slew_violation_count] slew violations left"
 }
 
+# Setup is repaired by sizing alone. A move that changes a net's pins (pin
+# swap, buffering, cloning, load split, buffer removal) leaves that net
+# without its extracted parasitics until it is routed and extracted again,
+# and the repair then reads it short: in runs top-29 and top-30 one pin
+# swap on u_deskew.write[0]'s horizon update read +0.27 and +0.07 ns of
+# gain, and the routed layout lost 0.013 and 0.115 ns on it instead
+# (-0.127 to -0.140 and +0.062 to -0.053 ns at slow). A resized cell keeps
+# its nets and their parasitics.
 if { !$test_pass } {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
 }
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
 
