@@ -432,3 +432,50 @@ the fabric buffer, trial c is commit b4bce09. Trial c's shift session
 read the fabric 0.082 ns early after 16 buffers and late once legalized,
 and took 4 out (0.045 ns); the later sessions took none. A clean run of
 commit b4bce09 was started after trial c.
+
+Clean runs of commits 38d07e3 (runs part-17 and top-29) and b4bce09 (runs part-18 and top-30)
+----------------------------------------------------------------------------------------------
+
+Run top-29 is the clean ``make signoff`` of commit ``38d07e3`` (the flow
+of run top-28-b with the fixes of commit ``cddf231``), started on cores 0
+to 7 as the fallback candidate; run top-30 the clean ``make signoff`` of
+commit ``b4bce09`` (the fixes of trials top-28-cts-a to -c), started
+beside it with ``FLOW_CORES=8-14``. Both placed the top exactly as run
+top-28 did (the tree steps' logs equal trial top-28-cts-c's line for
+line in run top-30). Run top-29 was stopped by hand in the top's
+sign-off, once its partition had passed (``SIGNOFF PASS prml_part: 29
+passed``) and the hand-off's mode check had read the top's setup at slow
+in func as -0.140 ns; run top-30 went on.
+
+The setup miss is the path class of release 1.1's worst path, read on the
+final database of run top-29 with the hand-off's slow extraction::
+
+    Startpoint: u_deskew.write[0].u_arbiter.word_track[0]$_DFF_P_
+    Endpoint: u_deskew.write[0].update_horizon[4]$_DFF_P_
+       4.477    4.477   clock network delay (propagated)
+       0.683    5.486 ^ place11235/X (sg13g2_buf_2)
+       1.175    6.661 v _12171_/Y (sg13g2_nand2_2)
+       0.472    7.132 v wire12058/X (sg13g2_buf_8)
+       ... 20 cells, 0.08 to 0.48 ns each ...
+       0.940   11.968 v _13272_/Y (sg13g2_nand2_2)
+       0.524   12.493 v place9749/X (sg13g2_buf_8)
+               12.493   data arrival time
+       4.053   12.749   clock network delay (propagated)
+      -0.140   slack (VIOLATED)
+
+At the tree step (trial top-28-cts-c's database, placement estimate at
+slow) the same class read +0.687 ns (``update_horizon[3]``) and +0.752 ns
+(``update_horizon[4]``): 24 cells, of which the four long nets
+(``place11235``, ``_12171_``, ``wire12058``, ``_13272_``) take 3.3 ns on
+the extraction. In both runs the ECO's functional pass changed one cell,
+by a pin swap, and read a gain (run top-29: -0.127 to +0.147 ns; run
+top-30: +0.062 to +0.128 ns), and the routed layout lost instead (-0.140
+and -0.053 ns). A pin swap changes the pins of two nets, which then have
+no extracted parasitics in the ECO's session until they are routed and
+extracted again, so the repair read them short. Fix (commit ``c679490``):
+the ECO's setup repair uses sizing alone (``-sequence sizeup``).
+Replayed on run top-30's routed database before its ECO (its
+``5_3_fillcell.odb`` and extraction): one resize, +0.140 ns read by the
+repair, and +0.138 ns on a fresh extraction after the ECO's routing. The
+path is met on the extraction with the fix, so it was not changed in the
+RTL: logic depth alone does not make it miss.

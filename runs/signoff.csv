@@ -17,7 +17,7 @@ prml_top,bench_power_from_ns,176174
 prml_top,bench_power_to_ns,211792
 prml_top,bench_tracks,12
 prml_top,bits_per_track,1
-prml_top,cell_area_um2,499619
+prml_top,cell_area_um2,487377
 prml_top,core_area_um2,7.11833e+06
 prml_top,die_area_um2,7.22973e+06
 prml_top,excepted_endpoints,8916
