@@ -57,3 +57,7 @@ top-28-b,prml_top,sign-off,,,,0,,,"not a clean run: the top's flow of commit e55
 top-28-cts-a,prml_top,clock tree,,,,,,,"trial on run top-28's placement (tree step and four test-mode hold sessions): repair buffers under the gate taps' local trees taken off; top registers -0.136 to +0.128 ns of their mean at slow (was +0.316, the MBIST step registers); fabric registers +0.497 ns after the sample registers; domains' bypass means -0.32 to -0.29 ns from scan_top's in capture"
 top-28-cts-b,prml_top,clock tree,,,,,,,"trial: as a, and scan_top's way to the fabric mux through its own buffer at the root; domains' bypass means -0.06 to -0.03 ns from scan_top's in capture; fabric +0.409 ns late before the fabric trim that was put in while it ran"
 top-28-cts-c,prml_top,clock tree,,,,,,,"trial of commit b4bce09: as b, and the fabric delay trimmed again once legalized (4 of 16 buffers out); fabric -0.020 ns from the sample registers; 145 test-mode hold buffers in the four sessions"
+part-17,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit 38d07e3: SIGNOFF PASS (29 passed); database identical to part-15's"
+top-29,prml_top,eco,-0.140,,0.054,0,,,"clean run of commit 38d07e3 (the fixes of cddf231), stopped by hand in the top's sign-off: func setup at slow -0.140 ns on the deskew horizon update after the ECO's pin swap read a gain; tree step as top-28's"
+part-18,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit b4bce09: SIGNOFF PASS (29 passed); database identical to part-17's"
+top-30,prml_top,sign-off,-0.053,,0.054,0,0,487377,"clean run of commit b4bce09 on cores 8-14: sign-off failed slack (one path, func and bist slow, after an ECO pin swap) and record (cell area against 1.1's); clock tree script: clk_sample 0.346 ns over the top's registers, partitions 0.044/0.014 ns apart, top within 0.027/0.017 ns, capture 0.096/0.025 ns, scan_top 0.773 ns (missed); clock network 1,921 cells 16.50 mW; power 228.92 mW"

@@ -43,30 +43,21 @@ the `clk_sample` pin, a binary trunk of `sg13g2_buf_16` stages along the
 strip with a register tap and a gate tap in each of eight regions, local
 trees built by the tree builder on the tap nets alone, partition trunks
 beside the top's that end in a named last stage before each `clk` pin, and
-balance after the tree; the test-mode hold step now runs one corner a
-session. The partition's clock arrival files are written with the last
-stage's transition, and the ECO corrects its partition trims by the clock
-tree script's flat reading of the extraction. At the tree step on run
-top-27's placement the top's registers lie within -0.145 / +0.050 ns of
-their mean at slow (release 1.1 at its tree step: 482 registers beyond
-0.25 ns). The one clean `make signoff` run so far (commit `57d71e1`, runs
-part-16 and top-28) stopped at the top's ECO, in detailed routing on the
-trunks' wide routing rule, which has since been taken off (commit
-`e559556`). That flow, run on top-28's placement to sign-off but not from
-a clean checkout (run top-28-b), gave 0.593 ns of `clk_sample` skew over
-the top's registers at slow (release 1.1: 1.583 ns; bound 0.50 ns), met
-both partition bounds at both corners (means 0.055 / 0.016 ns apart, the
-top within 0.033 / 0.022 ns), passed the sign-off's slack and clocks
-checks, and missed the new capture bound by 3.389 ns because placement
-buffers stayed on two domain clocks' nets; that and the bare `clk_sample`
-port are fixed in commit `cddf231`, not yet run. The top's skew is set by
-ten registers of the deskew memory BIST's step counter behind one clock
-gate, +0.44 ns late after the tree step's group balance gave their gate
-four delay buffers on the placement estimate; without them it would be
-0.323 ns. No routed layout of the new structure has been signed off.
-The trials and runs are in `runs/prml_clock_structure.rst`. Until a clean
-run of the new flow passes, the figures and the hand-off views described
-below are release 1.1's, built by commit `e2d0e91`'s flow.
+balance after the tree; the test-mode hold step runs one corner a
+session. The clean run of commit `b4bce09` (runs part-18 and top-30)
+met every bound of the plan but one with the clock tree script
+(`clk_sample` skew over the top's registers 0.346 ns at slow against
+1.583 ns in 1.1, farthest register 0.191 ns, whole block 0.453 ns,
+partitions 0.044 / 0.014 ns apart and the top within 0.027 / 0.017 ns,
+capture 0.096 / 0.025 ns); `scan_top`'s skew stayed at 0.773 ns (bound
+0.50), set by the fabric tree's ungated registers. Its partition passed
+the sign-off; its top failed on one setup path at slow (-0.053 ns, after
+an ECO pin swap whose gain the routed layout did not keep) and on the
+recorded cell area. The ECO now repairs setup by sizing alone (commit
+`c679490`, replayed on run top-30's database: +0.138 ns), and the clean
+run of that commit is the release candidate. Until it passes, the figures
+and the hand-off views described below are release 1.1's, built by
+commit `e2d0e91`'s flow. The runs are in `runs/prml_clock_structure.rst`.
 
 Release 1.1 is the commit whose message begins "Release 1.1". It rebuilds
 the top's clock trees to the plan in the Dandelion-PRML plan, section
