@@ -361,7 +361,7 @@ sign-off or netlist simulation shows it.
        estimate by the clock tree script's flat reading of the extraction.
      - clock tree script at the tree step estimate and on the final
        extraction, slow and fast (``runs/prml_clock_structure.rst``)
-     - open: in run top-28-b the clock tree script put the partitions' register means 0.055 ns (slow) and 0.016 ns (fast) apart and the top's mean within 0.033 / 0.022 ns of each, the ECO's flat correction being -0.021 / -0.006 ns; the tree step still reads the pin plus the arrival file; no clean run of the structure has passed (``runs/prml_clock_structure.rst``)
+     - closed in release 1.2's clean run (runs part-19 and top-31): the clock tree script puts the partitions' register means 0.044 ns (slow) and 0.014 ns (fast) apart and the top's mean within 0.027 / 0.017 ns of each (bounds 0.10 and 0.05 ns); the tree step still reads the pin plus the arrival file, and the ECO corrects that once from the flat reading (``runs/clock_tree.rst``)
    * - U2
      - The 16 bypass registers are clocked from the partition mux's output
        with the pin, which must arrive a partition latency (about 1.4 ns
@@ -371,7 +371,7 @@ sign-off or netlist simulation shows it.
      - A bypass branch below each partition's trunk, delayed by trunk
        stages and buffers to the top's register mean at slow and fast.
      - clock tree script, bypass row
-     - open: the bypass registers lie 4.128 to 4.340 ns at slow against the top's mean of 4.198 ns in run top-28-b (within the top's 0.25 ns bound), not yet from a clean run
+     - closed in release 1.2's clean run: the 16 bypass registers lie 4.205 to 4.427 ns at slow against the top's mean of 4.298 ns (-0.093 to +0.129 ns, inside the 0.25 ns bound), and 1.827 to 1.911 ns against 1.876 ns at fast (``runs/clock_tree.rst``, bypass row)
    * - U3
      - ``u_sample_clock_mux`` drives only the top's registers and each
        partition's mux takes ``clk_sample`` from the port, so one trunk
@@ -381,7 +381,7 @@ sign-off or netlist simulation shows it.
      - Matched trunks from the entry: the five muxes sit at the root and
        each gets its own trunk along the same edges; no RTL change.
      - sign-off equivalence and benches of the final netlists
-     - open: no RTL change; sign-off equivalence passed on run top-28-b's netlist; benches of a clean run's netlists not yet run
+     - closed in release 1.2's clean run: no RTL change; the sign-off's equivalence and benches passed at both levels, and the shift, BIST and four-state simulations passed on the final netlists of runs part-19 and top-31
    * - U4
      - Without a trim stage at the tree step the ECO's partition trim has
        no buffer to resize or take out, only one to add; the extraction
@@ -398,7 +398,7 @@ sign-off or netlist simulation shows it.
        buffer is added or taken out on the extraction, since that leaves
        the changed nets without parasitics.
      - the ECO's trim lines and the clock tree script after it
-     - open: in run top-28 and top-28-b the ECO resized each branch's first stage and left the partitions within 0.033 ns of the top at slow by the clock tree script (top-28-b); the early target is the measured extraction shift of this structure
+     - closed in release 1.2's clean run: the ECO resized each branch's first stage (``part_k_u_part_trunk_4_1``) and the clock tree script put the top within 0.027 ns (slow) and 0.017 ns (fast) of each partition; the early target is the extraction shift measured on this structure, and at slow it left the partitions 0.22 to 0.24 ns early before the ECO in run top-30, which the resizes brought inside the bound (``runs/prml_clock_structure.rst``)
    * - U5
      - In capture all five domains take one ``clk_scan`` edge. A domain
        clock entering at its tap misses the trunk (about 2.4 ns slow,
@@ -411,4 +411,4 @@ sign-off or netlist simulation shows it.
        domain's partition register mean within 0.25 ns of ``scan_top``'s
        in capture, at slow and fast.
      - clock tree script in capture, capture hold of the final runs
-     - open: missed in run top-28-b (3.389 ns slow, 1.486 ns fast): placement buffers left on scan_part0's and scan_part1's nets after the gates moved; taken off in the flow since, not yet run
+     - closed in release 1.2's clean run: each domain's partition register mean lies within 0.096 ns (slow) and 0.025 ns (fast) of ``scan_top``'s top register mean in capture (bound 0.25 ns), after the placement buffers were taken off the domain gates' nets and ``scan_top``'s way to the fabric mux got its own buffer; the test-mode sign-off's hold passes (worst +0.054 ns at fast)

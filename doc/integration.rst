@@ -8,21 +8,22 @@ strip above them. All 254 signal pins are on the north edge in Metal2, and
 the supplies enter at five TopMetal2 taps per rail on the south edge. The
 block covers every metal layer over its outline.
 
-These notes describe release 1.1, built by the clean ``make signoff`` of
-commit ``e2d0e91`` (runs part-15 and top-27). Release 1.1 is not signed
-off: the sign-off command passes both levels, but the top's clock tree
-misses the skew bounds of its plan, which are listed in
-``signoff/pending`` (README, "State"). Release 1.0 (commit ``0ef3c96``,
-runs part-12 and top-18) remains the signed-off release, and its notes
-are this file at that commit. Release 1.1 changes the top's clock tree,
-the ECO and the timing views, which are now written from each corner's
-extraction, and keeps the outline, pins, taps, layers and constraints.
-Its erasure select stage adds 91 flops to the top's chains.
+These notes describe release 1.2, built by the clean ``make signoff`` of
+commit ``c679490`` (runs part-19 and top-31). Release 1.2 is not signed
+off: the sign-off command passes both levels, but the top's ``scan_top``
+skew misses its bound in the plan, which is listed in ``signoff/pending``
+(README, "State"). Release 1.0 (commit ``0ef3c96``, runs part-12 and
+top-18) remains the signed-off release, and its notes are this file at
+that commit; release 1.1's are this file at its release commit. Release
+1.2 changes the top's clock structure (trunks, taps and regions built by
+the flow, all clock muxes and scan domain gates at the root beside
+``clk_sample``), so every clock's insertion delay below is new; it keeps
+the outline, pins, taps, layers and constraints of release 1.1.
 
 The figures below name their run. The section "Clocks" is from release
-1.1's final runs. The outline, pins, taps, layers and port budgets come
+1.2's final runs. The outline, pins, taps, layers and port budgets come
 from the same floorplan scripts and constraints as release 1.0's, and
-their figures are run top-18's: run top-27's log gives the same die,
+their figures are run top-18's: run top-31's log gives the same die,
 partition and strip sizes, and its sign-off passes every port budget,
 but its port slacks were not read into the tables below. The hand-off
 views (``make handoff``) hold the GDS, LEF, Liberty at three corners,
@@ -182,8 +183,8 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are from our clock tree script (``scripts/clock_tree.sh``)
-on the netlists and SPEF files of release 1.1's final runs, part-15 and
-top-27 (the clean run of commit ``e2d0e91``), at the slow and fast
+on the netlists and SPEF files of release 1.2's final runs, part-19 and
+top-31 (the clean run of commit ``b4bce09``), at the slow and fast
 corners. The top is read flat, with the four partitions' netlists and
 parasitics, because the sign-off sees only one level's registers. A
 register's insertion delay is the latency of its active clock edge from
@@ -193,8 +194,7 @@ count from. Skew is the spread from the earliest to the latest register.
 The pin registers are the 96 flops that ``fe_sample``, ``servo_bin``,
 ``servo_valid`` and ``fmt_ready`` reach with no register between. The
 SRAM clock pins are given apart, since they are balanced on trees of
-their own. Release 1.0's figures (runs part-12 and top-18) are in the
-notes at commit ``0ef3c96``; the comparison is in ``runs/clock_tree.rst``.
+their own. Releases 1.0 and 1.1 are compared in ``runs/clock_tree.rst``.
 
 In func and bist (identical figures), in ns:
 
@@ -202,21 +202,24 @@ In func and bist (identical figures), in ns:
 clock           registers      count   min            mean           max            skew
                                        slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  ======  =============  =============  =============  =============
-``clk_sample``  all            18,958  3.699 / 1.626  4.068 / 1.781  5.282 / 2.267  1.583 / 0.642
-``clk_sample``  top's own      3,734   3.699 / 1.630  4.038 / 1.776  5.282 / 2.267  1.583 / 0.638
-``clk_sample``  partition 0    3,806   3.883 / 1.662  4.114 / 1.780  4.279 / 1.893  0.395 / 0.232
-``clk_sample``  partition 1    3,806   3.861 / 1.684  4.096 / 1.804  4.263 / 1.918  0.402 / 0.233
-``clk_sample``  partition 2    3,806   3.760 / 1.626  3.993 / 1.745  4.159 / 1.859  0.399 / 0.233
-``clk_sample``  partition 3    3,806   3.869 / 1.681  4.099 / 1.798  4.264 / 1.912  0.395 / 0.231
-``clk_sample``  pin registers  96      3.913 / 1.739  4.078 / 1.806  4.179 / 1.852  0.266 / 0.113
-``clk_sample``  SRAM pins      24      3.760 / 1.672  4.119 / 1.806  4.333 / 1.906  0.573 / 0.234
-``clk_fabric``  top's own      110     1.196 / 0.497  1.256 / 0.527  1.291 / 0.541  0.095 / 0.045
+``clk_sample``  all            18,958  4.036 / 1.760  4.292 / 1.885  4.489 / 2.007  0.453 / 0.247
+``clk_sample``  top's own      3,734   4.143 / 1.799  4.298 / 1.876  4.489 / 1.966  0.346 / 0.167
+``clk_sample``  partition 0    3,806   4.080 / 1.765  4.315 / 1.884  4.481 / 1.997  0.401 / 0.233
+``clk_sample``  partition 1    3,806   4.059 / 1.774  4.294 / 1.893  4.460 / 2.007  0.401 / 0.233
+``clk_sample``  partition 2    3,806   4.047 / 1.771  4.282 / 1.891  4.448 / 2.004  0.401 / 0.233
+``clk_sample``  partition 3    3,806   4.036 / 1.760  4.271 / 1.879  4.437 / 1.993  0.401 / 0.233
+``clk_sample``  pin registers  96      4.144 / 1.807  4.301 / 1.874  4.379 / 1.909  0.235 / 0.102
+``clk_sample``  bypass         16      4.205 / 1.827  4.305 / 1.864  4.427 / 1.911  0.222 / 0.085
+``clk_sample``  SRAM pins      24      3.863 / 1.679  4.318 / 1.897  4.530 / 1.996  0.667 / 0.317
+``clk_fabric``  top's own      110     0.824 / 0.334  1.244 / 0.514  1.348 / 0.558  0.524 / 0.224
 ==============  =============  ======  =============  =============  =============  =============
 
-The skew over the top's own registers misses the bound of the Dandelion-PRML
-plan, section "Clock trees" (0.50 ns at slow); it is listed in
-``signoff/pending``. The latest registers sit east of deskew buffer 1
-(``runs/prml_clock_trees.rst``).
+The top's own registers meet the bounds of the Dandelion-PRML plan,
+section "Clock trees" (0.50 ns of skew at slow, none farther than 0.25 ns
+from the mean), as do the partitions' means (within 0.10 ns of each other
+and 0.05 ns of the top's). ``clk_fabric``'s own registers spread 0.524 ns
+at slow: its gated and ungated branches are not balanced against each
+other (``runs/clock_tree.rst``).
 
 In capture and shift (identical figures), in ns. Each partition domain
 also clocks that partition's four bypass registers in the top:
@@ -225,22 +228,28 @@ also clocks that partition's four bypass registers in the top:
 clock           registers      count  min            mean           max            skew
                                       slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  =====  =============  =============  =============  =============
-``clk_scan``    its own        12     0.396 / 0.167  0.401 / 0.169  0.422 / 0.176  0.026 / 0.009
-``scan_top``    top's own      3,828  4.167 / 1.762  4.514 / 1.910  5.751 / 2.400  1.583 / 0.638
-``scan_top``    pin registers  96     4.382 / 1.871  4.547 / 1.938  4.647 / 1.984  0.266 / 0.113
-``scan_top``    SRAM pins      4      4.229 / 1.804  4.236 / 1.805  4.242 / 1.805  0.013 / 0.001
-``scan_part0``  all            3,810  5.192 / 2.130  5.423 / 2.248  5.588 / 2.362  0.395 / 0.232
-``scan_part0``  bypass         4      5.209 / 2.173  5.209 / 2.174  5.210 / 2.174  0.001 / 0.001
-``scan_part1``  all            3,810  4.215 / 1.766  4.451 / 1.886  4.705 / 1.999  0.490 / 0.233
-``scan_part1``  bypass         4      4.704 / 1.973  4.705 / 1.974  4.705 / 1.975  0.001 / 0.001
-``scan_part2``  all            3,810  3.482 / 1.471  3.715 / 1.590  3.880 / 1.704  0.399 / 0.233
-``scan_part2``  bypass         4      3.804 / 1.621  3.805 / 1.622  3.806 / 1.622  0.002 / 0.001
-``scan_part3``  all            3,810  3.297 / 1.357  3.528 / 1.475  3.693 / 1.588  0.395 / 0.231
-``scan_part3``  bypass         4      3.457 / 1.462  3.458 / 1.462  3.459 / 1.463  0.002 / 0.001
+``clk_scan``    top's own      12     0.398 / 0.171  0.407 / 0.175  0.412 / 0.177  0.014 / 0.006
+``scan_top``    top's own      3,828  5.856 / 2.539  6.435 / 2.818  6.631 / 2.911  0.774 / 0.372
+``scan_top``    pin registers  96     6.286 / 2.752  6.443 / 2.819  6.521 / 2.854  0.235 / 0.102
+``scan_top``    SRAM pins      4      6.005 / 2.623  6.041 / 2.638  6.076 / 2.652  0.071 / 0.029
+``scan_part0``  partition 0    3,806  6.146 / 2.678  6.381 / 2.797  6.546 / 2.911  0.401 / 0.233
+``scan_part0``  bypass         4      6.271 / 2.740  6.271 / 2.740  6.271 / 2.741  0.000 / 0.000
+``scan_part1``  partition 1    3,806  6.125 / 2.688  6.360 / 2.807  6.526 / 2.920  0.401 / 0.233
+``scan_part1``  bypass         4      6.493 / 2.825  6.493 / 2.825  6.493 / 2.825  0.000 / 0.000
+``scan_part2``  partition 2    3,806  6.116 / 2.686  6.351 / 2.805  6.517 / 2.919  0.401 / 0.233
+``scan_part2``  bypass         4      6.430 / 2.800  6.430 / 2.801  6.430 / 2.801  0.001 / 0.001
+``scan_part3``  partition 3    3,806  6.103 / 2.674  6.339 / 2.793  6.504 / 2.907  0.401 / 0.233
+``scan_part3``  bypass         4      6.293 / 2.744  6.294 / 2.744  6.294 / 2.744  0.000 / 0.000
 ==============  =============  =====  =============  =============  =============  =============
 
+``scan_top``'s skew over the top's registers misses the plan's bound
+(0.774 ns against 0.50 ns at slow): the fabric tree's ungated registers
+lie 0.579 ns before its mean. It is listed in ``signoff/pending``. Each
+domain's partition register mean lies within 0.096 ns (0.025 ns at fast)
+of ``scan_top``'s top register mean, inside the plan's 0.25 ns.
+
 The partition read alone, with its ``clk`` port driven as its constraints
-say, gives the same figures in all four modes (run part-15, whose
+say, gives the same figures in all four modes (run part-19, whose
 database is run part-12's), in ns:
 
 =======  =========  =====  =============  =============  =============  =============
@@ -255,10 +264,11 @@ The top's own means agree with the top's sign-off, and the partition's
 with its own (1.696 ns at slow). The sign-off's ``clocks`` check finds
 every port register within its limit of the clock's mean (0.5 ns for the
 functional clocks and ``clk_scan``, 1.2 ns for the domain clocks). The
-farthest are ``u_deskew.u_output.read_pointer[2]``, 0.141 ns after the
-``clk_sample`` mean, and ``u_ahb.hrdata[5]``, 0.059 ns before the
-``clk_fabric`` mean, at the slow corner in run top-27. In the partition
-the farthest port register lies 0.086 ns from the mean in func.
+farthest are ``fe_sample_q[42]``, 0.154 ns before the ``clk_sample``
+mean, ``u_ahb.hreadyout``, 0.419 ns before the ``clk_fabric`` mean, and
+the same register 0.578 ns before the ``scan_top`` mean in capture and
+shift, at the slow corner in run top-31. In the partition the farthest
+port register lies 0.086 ns from the mean in func (run part-19).
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -270,22 +280,33 @@ partition's views (Dandelion-PRML plan, section "Clock trees"). Each view
 is written in a session of its own from its corner's extraction, with the
 capacitance scaled by 1.12 at slow and 0.88 at fast as the sign-off
 scales it; ``scripts/view_check.sh`` found every delay arc of both levels
-within 0.04% of the flat timer at both corners (runs part-15 and top-27).
+within 0.04% of the flat timer at both corners (runs part-19 and
+top-31).
 
 =====================================  ==============================  ==============================  ==============================
 view and pin                           slow, min / max (ns)            typical, min / max (ns)         fast, min / max (ns)
 =====================================  ==============================  ==============================  ==============================
-``prml_part`` ``clk`` (part-15)        1.187, 1.179 / 1.637, 1.723     0.783, 0.783 / 1.079, 1.150     0.549, 0.547 / 0.782, 0.813
-``prml_top`` ``clk_sample`` (top-27)   3.462, 2.400 / 5.046, 5.208     1.464, 1.553 / 3.221, 3.362     1.007, 1.056 / 2.202, 2.283
-``prml_top`` ``clk_fabric`` (top-27)   1.031, 1.047 / 1.128, 1.210     0.664, 0.675 / 0.727, 0.787     0.448, 0.453 / 0.493, 0.531
+``prml_part`` ``clk`` (part-19)        1.187, 1.179 / 1.637, 1.723     0.783, 0.783 / 1.079, 1.150     0.549, 0.547 / 0.782, 0.813
+``prml_top`` ``clk_sample`` (top-31)   3.805, 3.947 / 2.810, 2.902     2.421, 2.548 / 1.767, 1.856     1.658, 1.731 / 1.199, 1.249
+``prml_top`` ``clk_fabric`` (top-31)   0.654, 0.725 / 1.179, 1.209     0.417, 0.466 / 0.753, 0.774     0.283, 0.310 / 0.508, 0.517
 =====================================  ==============================  ==============================  ==============================
 
 Each cell gives rise and fall. The views are written under the flow's
 constraints, which are those of func, so ``clk_scan`` has no arc in
 ``prml_top``'s views and no test-mode timing is in them. Beside each
 partition view, ``prml_part_CORNER.clock`` gives the partition's register
-mean behind its ``clk`` pin: 1.425 ns at slow, 0.938 ns at typical and
-0.669 ns at fast (run part-15).
+mean behind its ``clk`` pin, written with the top's last stage's
+transition on ``clk`` (0.088, 0.058 and 0.040 ns): 1.468 ns at slow,
+0.961 ns at typical and 0.682 ns at fast (run part-19; 1.425, 0.938 and
+0.669 ns for an ideal edge in release 1.1).
+
+In release 1.2's top view the minimum clock tree path of ``clk_sample``
+lies above the maximum one at every corner (3.805 against 2.810 ns at
+slow, rise), as the view writer gave them; in release 1.1 the minimum was
+below. The clock tree script's figures above, not these paths, are what
+the structure was judged by; why the writer orders them so was not
+looked into, and a tree builder that reads the view should take the
+register means of the next section instead.
 
 What the chip's tree must balance to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,29 +315,37 @@ The port budgets count from the mean clock arrival of the block's
 registers (``at_mean_arrival`` in the constraints). In the top's sign-off
 that mean is over the top's own registers of each clock, and for a
 partition domain over its four bypass registers. The table gives it after
-the clock pin, from the sign-off of run top-27 (release 1.0's, run top-18,
-in brackets).
+the clock pin, from the sign-off of run top-31 (release 1.1's, run top-27,
+in brackets), written by ``scripts/mean_table.py`` from the sign-off's
+``clocks`` items.
 
-==============  ===================  ===============  ===============  ===============
-clock           counted over         slow (ns)        typical (ns)     fast (ns)
-==============  ===================  ===============  ===============  ===============
-``clk_sample``  top's own registers  4.038 (4.059)    2.587 (2.581)    1.776 (1.761)
-``clk_fabric``  top's own registers  1.256 (1.294)    0.796 (0.818)    0.527 (0.541)
-``clk_scan``    its own registers    0.401 (0.391)    0.250 (0.244)    0.169 (0.165)
-``scan_top``    top's own registers  4.514 (4.250)    2.836 (2.666)    1.910 (1.791)
-``scan_part0``  bypass registers     5.209 (4.880)    3.241 (3.040)    2.174 (2.038)
-``scan_part1``  bypass registers     4.705 (4.582)    2.935 (2.864)    1.974 (1.930)
-``scan_part2``  bypass registers     3.805 (3.781)    2.388 (2.373)    1.622 (1.611)
-``scan_part3``  bypass registers     3.458 (3.287)    2.164 (2.065)    1.462 (1.404)
-==============  ===================  ===============  ===============  ===============
+==============  ===================  =============  =============  =============
+clock           counted over         slow (ns)      typical (ns)   fast (ns)
+==============  ===================  =============  =============  =============
+``clk_sample``  top's own registers  4.298 (4.038)  2.738 (2.587)  1.876 (1.776)
+``clk_fabric``  top's own registers  1.244 (1.256)  0.782 (0.796)  0.514 (0.527)
+``clk_scan``    its own registers    0.407 (0.401)  0.257 (0.250)  0.175 (0.169)
+``scan_top``    top's own registers  6.435 (4.514)  4.102 (2.836)  2.818 (1.910)
+``scan_part0``  bypass registers     6.271 (5.209)  4.005 (3.241)  2.740 (2.174)
+``scan_part1``  bypass registers     6.493 (4.705)  4.138 (2.935)  2.825 (1.974)
+``scan_part2``  bypass registers     6.430 (3.805)  4.101 (2.388)  2.801 (1.622)
+``scan_part3``  bypass registers     6.294 (3.458)  4.012 (2.164)  2.744 (1.462)
+==============  ===================  =============  =============  =============
+
+The functional means are 0.10 to 0.26 ns later than in release 1.1, since
+the new structure puts a top delay ahead of the trunk to meet the
+partitions (Dandelion-PRML plan, "Clock trees"); the test clocks' means are
+1.0 to 2.8 ns later, since every domain clock now starts at the root and
+takes its functional trunk, where in release 1.1 the partition domains
+entered near their partitions.
 
 For the budgets to hold as signed off, the chip's registers that drive or
 capture the block's ports must be clocked at the pin's arrival plus that
 mean. The Liberty's clock tree path differs from it, so a tree builder
 that balances to the Liberty alone needs the pin's insertion delay set to
 the mean. The flat view's mean, which takes in the partitions' registers
-too, now lies within 0.03 ns of the top's (``clk_sample`` at 4.068 ns at
-slow and 1.781 ns at fast, against the top's 4.038 and 1.776 ns), where in
+too, lies within 0.01 ns of the top's (``clk_sample`` at 4.292 ns at
+slow and 1.885 ns at fast, against the top's 4.298 and 1.876 ns), where in
 release 1.0 it lay 0.28 ns earlier at slow. The
 top's tree step repairs hold at the sample inputs against the flat mean
 as well, so the port budgets hold against either reference (see "Flat
@@ -508,7 +537,7 @@ functional reset.
 
 =====  ===================  ===========  ==================  ===================
 chain  partition segment    top segment  at the ports        all four bypassed
-       (part-15)            (top-27)     (``scan_bypass``    (``scan_bypass``
+       (part-19)            (top-31)     (``scan_bypass``    (``scan_bypass``
                                          0)                  f)
 =====  ===================  ===========  ==================  ===================
 0      952                  957          4,765               961
@@ -521,7 +550,7 @@ The lengths are those of the chain descriptions of both levels (release
 1.0's top segments were 937, 936, 936 and 936; release 1.1's erasure
 select stage adds 91 flops to the top). The top's chains are stitched at
 placement. The staggered shift simulation of the clean run measured the
-last two columns on the final netlists of runs part-15 and top-27. A full
+last two columns on the final netlists of runs part-19 and top-31. A full
 load of the longest chain takes 4,765 frames, 190.6 us at 8 ns.
 
 Memory BIST
@@ -545,7 +574,7 @@ Staggered shift simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/netlist_sim.sh shift`` runs the testbench ``tb/netlist/prml_shift_tb.v`` on the
-final netlists of runs part-15 and top-27 without delays, with the cells
+final netlists of runs part-19 and top-31 without delays, with the cells
 modelled from the typical library. Each run powers up in func, raises
 ``test_mode`` and checks the first phase 0 on edge 7, then shifts random
 bits through every chain, captures, and shifts again. It checks that one
@@ -562,8 +591,8 @@ run  ``scan_bypass``  seed  resets        capture  chain lengths found
 3    5                3     held          yes      2,863, 2,863, 2,861, 2,861
 ===  ===============  ====  ============  =======  ==================================
 
-All three runs passed on the final netlists of runs part-15 and top-27 in
-the clean run of release 1.1. The same script fails with every domain
+All three runs passed on the final netlists of runs part-19 and top-31 in
+the clean run of release 1.2. The same script fails with every domain
 gate held open and with one flop left out of a chain description (the
 same clean run).
 
@@ -669,27 +698,33 @@ These figures rest on a typical-only or an abstract model:
 Flat timing
 ~~~~~~~~~~~
 
-Our flat run times the top and four partition netlists of runs part-12
-and top-18 together in sta, with the sign-off runs' extracted parasitics.
+Our flat run times the top and four partition netlists of runs part-19
+and top-31 together in sta, with the sign-off runs' extracted parasitics.
 All eight sessions pass.
 
 =======  ==================  ===============  ==============
 mode     corner              setup (ns)       hold (ns)
 =======  ==================  ===============  ==============
-func     slow                +0.270           +0.126
-bist     slow                +0.270           +0.126
-capture  slow                +3.431           +0.126
-shift    slow                +2.367           +0.126
-func     fast                +2.856           +0.048
-bist     fast                +2.856           +0.048
-capture  fast                +4.143           +0.045
-shift    fast                +4.158           +0.045
+func     slow                +0.136           +0.202
+bist     slow                +0.136           +0.202
+capture  slow                +2.740           +0.202
+shift    slow                +2.728           +0.202
+func     fast                +2.800           +0.054
+bist     fast                +2.800           +0.054
+capture  fast                +3.850           +0.054
+shift    fast                +4.164           +0.054
 =======  ==================  ===============  ==============
 
-The worst hold in func and bist at the fast corner is inside the deskew
-(``u_deskew.slot_early[4]`` to ``u_deskew.u_read.early_q[4]``). The sample
-and servo inputs that missed hold in the flat view of runs part-11 and
-top-14 (down to -0.051 ns on ``servo_bin[5]``) are now repaired in the
+The worst setup and hold equal the top's sign-off's figures, whose paths
+are the deskew write side's horizon update
+(``u_deskew.write[0].u_arbiter.word_track[1]`` to
+``u_deskew.write[0].update_horizon[7]``) and the write data of deskew
+buffer 0 (``u_deskew.buffer_write_data[12]`` to its ``A_DIN[12]``); the
+flat reports' own paths were not read for this note. In release 1.0 (runs part-12 and
+top-18) the worst hold in func and bist at the fast corner was inside the
+deskew (``u_deskew.slot_early[4]`` to ``u_deskew.u_read.early_q[4]``). The
+sample and servo inputs that missed hold in the flat view of runs part-11
+and top-14 (down to -0.051 ns on ``servo_bin[5]``) are repaired in the
 top's tree step against the mean clock arrival of the whole block.
 
 Hand-off views
@@ -698,7 +733,7 @@ Hand-off views
 ``make handoff`` writes both levels' views from the flow's results into
 one folder per level, with a listing of sizes and SHA-256 checksums
 (``MANIFEST``). The views that go with this note are those of release
-1.1's clean run, runs part-15 and top-27 (commit ``e2d0e91``). The
+1.2's clean run, runs part-19 and top-31 (commit ``c679490``). The
 partition's database is identical to run part-12's.
 
 ===============================  ===============================  ==================================================

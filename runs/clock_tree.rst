@@ -23,6 +23,94 @@ on trees of their own. The pin registers are the flops that
 no register between: 79 input registers of the samples and the servo
 report, and 17 flops behind ``fmt_ready``.
 
+Release 1.2 (runs part-19 and top-31)
+--------------------------------------
+
+These are the final runs of release 1.2, from the clean ``make signoff``
+of commit ``c679490`` (``build/own/clock_tree``), whose top was built by
+the new structure (``runs/prml_clock_structure.rst``). The tables were
+written by ``scripts/clock_tables.py`` from the script's table.
+
+The partition read alone, every mode, in ns:
+
+=======  =========  =====  =============  =============  =============  =============
+clock    registers  count  min            mean           max            skew
+                           slow / fast    slow / fast    slow / fast    slow / fast
+=======  =========  =====  =============  =============  =============  =============
+``clk``  all        3,806  1.466 / 0.627  1.696 / 0.745  1.861 / 0.858  0.395 / 0.231
+``clk``  SRAM pins  5      1.619 / 0.699  1.812 / 0.797  1.916 / 0.849  0.297 / 0.150
+=======  =========  =====  =============  =============  =============  =============
+
+The top in the flat view, func and bist (identical figures), in ns:
+
+==============  =============  ======  =============  =============  =============  =============
+clock           registers      count   min            mean           max            skew
+                                       slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  ======  =============  =============  =============  =============
+``clk_sample``  all            18,958  4.036 / 1.760  4.292 / 1.885  4.489 / 2.007  0.453 / 0.247
+``clk_sample``  top's own      3,734   4.143 / 1.799  4.298 / 1.876  4.489 / 1.966  0.346 / 0.167
+``clk_sample``  partition 0    3,806   4.080 / 1.765  4.315 / 1.884  4.481 / 1.997  0.401 / 0.233
+``clk_sample``  partition 1    3,806   4.059 / 1.774  4.294 / 1.893  4.460 / 2.007  0.401 / 0.233
+``clk_sample``  partition 2    3,806   4.047 / 1.771  4.282 / 1.891  4.448 / 2.004  0.401 / 0.233
+``clk_sample``  partition 3    3,806   4.036 / 1.760  4.271 / 1.879  4.437 / 1.993  0.401 / 0.233
+``clk_sample``  pin registers  96      4.144 / 1.807  4.301 / 1.874  4.379 / 1.909  0.235 / 0.102
+``clk_sample``  bypass         16      4.205 / 1.827  4.305 / 1.864  4.427 / 1.911  0.222 / 0.085
+``clk_sample``  SRAM pins      24      3.863 / 1.679  4.318 / 1.897  4.530 / 1.996  0.667 / 0.317
+``clk_fabric``  top's own      110     0.824 / 0.334  1.244 / 0.514  1.348 / 0.558  0.524 / 0.224
+==============  =============  ======  =============  =============  =============  =============
+
+In capture and shift (identical figures), in ns. Each partition domain
+also clocks that partition's four bypass registers in the top:
+
+==============  =============  =====  =============  =============  =============  =============
+clock           registers      count  min            mean           max            skew
+                                      slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  =====  =============  =============  =============  =============
+``clk_scan``    top's own      12     0.398 / 0.171  0.407 / 0.175  0.412 / 0.177  0.014 / 0.006
+``scan_top``    top's own      3,828  5.856 / 2.539  6.435 / 2.818  6.631 / 2.911  0.774 / 0.372
+``scan_top``    pin registers  96     6.286 / 2.752  6.443 / 2.819  6.521 / 2.854  0.235 / 0.102
+``scan_top``    SRAM pins      4      6.005 / 2.623  6.041 / 2.638  6.076 / 2.652  0.071 / 0.029
+``scan_part0``  partition 0    3,806  6.146 / 2.678  6.381 / 2.797  6.546 / 2.911  0.401 / 0.233
+``scan_part0``  bypass         4      6.271 / 2.740  6.271 / 2.740  6.271 / 2.741  0.000 / 0.000
+``scan_part1``  partition 1    3,806  6.125 / 2.688  6.360 / 2.807  6.526 / 2.920  0.401 / 0.233
+``scan_part1``  bypass         4      6.493 / 2.825  6.493 / 2.825  6.493 / 2.825  0.000 / 0.000
+``scan_part2``  partition 2    3,806  6.116 / 2.686  6.351 / 2.805  6.517 / 2.919  0.401 / 0.233
+``scan_part2``  bypass         4      6.430 / 2.800  6.430 / 2.801  6.430 / 2.801  0.001 / 0.001
+``scan_part3``  partition 3    3,806  6.103 / 2.674  6.339 / 2.793  6.504 / 2.907  0.401 / 0.233
+``scan_part3``  bypass         4      6.293 / 2.744  6.294 / 2.744  6.294 / 2.744  0.000 / 0.000
+==============  =============  =====  =============  =============  =============  =============
+
+Against release 1.1 (runs part-15 and top-27) at slow: the ``clk_sample``
+skew over the top's registers fell from 1.583 to 0.346 ns (0.638 to
+0.167 ns at fast), the farthest top register from 1.244 to 0.191 ns from
+the mean, and over the whole block from 1.583 to 0.453 ns; the
+partitions' register means lie within 0.044 ns (0.014 ns at fast) of
+each other and the top's within 0.027 ns (0.017 ns) of each; the top's
+mean moved from 4.038 to 4.298 ns (fast 1.776 to 1.876 ns), 0.24 ns
+later, since the partitions' 1.4 ns behind their pins sets the top delay
+(the plan's aim was 4.26 / 2.16 ns at the tree step). In capture each
+domain's partition register mean lies within 0.096 ns (0.025 ns at fast)
+of ``scan_top``'s top register mean, against 0.986 ns in release 1.1.
+``scan_top``'s skew over the top's registers is 0.774 ns (bound 0.50):
+its earliest registers are the fabric tree's ungated ones
+(``u_ahb.hreadyout``, ``u_ahb.settle``, the acknowledge and reject
+synchronizers), 0.579 ns before its mean, where the latest
+(``u_deskew.track[4].start``) lie 0.196 ns after it. The fabric tree is the tree builder's,
+built per net (the fabric mux's net and each gate's net apart), and
+nothing balances its gated branch against its ungated one: ``clk_fabric``
+itself spreads 0.524 ns over its 110 registers (release 1.1: 0.095 ns).
+The bound is listed in ``signoff/pending``.
+
+The top's clock network, from the walk of each clock in the sign-off's
+power table (typical corner, workload window), has 1,921 cells and takes
+16.50 mW (1.1: 1,744 cells, 15.30 mW; 1.0: 1,661, 13.92 mW):
+``clk_sample`` 1,480 buffers, 288 inverters, 58 gates and 5 muxes to
+3,754 sinks (15.82 mW); ``clk_fabric`` 34 buffers (0.15 mW); each
+partition domain 29 to 30 buffers (0.71 to 0.73 mW). The walk of
+``scan_top`` meets 1,417 buffers, 293 inverters and 61 gates, most of
+them the ``clk_sample`` tree behind the clock muxes (13.08 mW in the
+functional workload window, not a shift figure).
+
 Release 1.1 (runs part-15 and top-27)
 --------------------------------------
 

@@ -479,3 +479,105 @@ Replayed on run top-30's routed database before its ECO (its
 repair, and +0.138 ns on a fresh extraction after the ECO's routing. The
 path is met on the extraction with the fix, so it was not changed in the
 RTL: logic depth alone does not make it miss.
+
+Run top-30's sign-off and clock figures
+---------------------------------------
+
+Run top-30 (``make signoff FLOW_CORES=8-14`` of commit ``b4bce09``, started
+at 23:14) gave::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL prml_top (not signed off): 29 passed; failed: slack, record; not applicable: frozen, rebuilt, faults
+      fail setup/func/slow_1p08V_125C: -0.053476 ns (at least 0), u_deskew.write[0].u_arbiter.word_track[0]$_DFF_P_/Q to u_deskew.write[0].update_horizon[7]$_DFF_P_/D; 1 of 8267 endpoints miss
+      fail cell_area_um2: 4.8738e+05, recorded as 4.9962e+05 (within 9.99e+03)
+
+The slack miss is the ECO's pin swap above; the record miss is the top's
+cell area against release 1.1's figure in ``runs/signoff.csv``, 2.4%
+smaller since the tree step's test-mode hold repair now runs one corner a
+session (145 hold buffers in its four sessions). Flat timing failed on the
+same path (-0.053 ns, func and bist at slow); the other own scripts passed (the
+shift, BIST and four-state simulations, the view check, IR at 1.25 times
+at both levels in func and shift, TopMetal2 spacing and both layout
+checks: the top's hold buffers 1.78% of its cell area, 531 cells) and
+every bad input was rejected. ``make signoff`` ended at 03:22 with
+``make signoff: failed: signoff_prml_top flat clock_tree``. Clock tree
+script, slow / fast::
+
+    CLOCK TREE BOUND clk_sample skew over the top registers, slow: 0.346 ns (at most 0.50)
+    CLOCK TREE BOUND clk_sample top register farthest from the mean, slow: 0.191 ns (at most 0.25)
+    CLOCK TREE BOUND clk_sample skew over all registers, slow: 0.453 ns (at most 0.90)
+    CLOCK TREE BOUND spread of the partition register means, slow_1p08V_125C: 0.044 ns (at most 0.10)
+    CLOCK TREE BOUND top register mean from a partition register mean, slow_1p08V_125C: 0.027 ns (at most 0.05)
+    CLOCK TREE BOUND capture: domain clock partition register mean from the scan_top top register mean, slow_1p08V_125C: 0.096 ns (at most 0.25)
+    CLOCK TREE BOUND spread of the partition register means, fast_1p32V_m40C: 0.014 ns (at most 0.10)
+    CLOCK TREE BOUND top register mean from a partition register mean, fast_1p32V_m40C: 0.017 ns (at most 0.05)
+    CLOCK TREE BOUND capture: domain clock partition register mean from the scan_top top register mean, fast_1p32V_m40C: 0.025 ns (at most 0.25)
+    CLOCK TREE BOUND scan_top skew over the top registers, slow: 0.773 ns (at most 0.50) MISSED
+    CLOCK TREE BOUND scan_top top register farthest from the mean, slow: 0.578 ns (at most 0.25) MISSED
+
+=================================================  ===============  ===============  ===============
+figure (clock tree script, slow / fast)            release 1.1      run top-28-b     run top-30
+=================================================  ===============  ===============  ===============
+``clk_sample`` skew, top's registers               1.583 / 0.638    0.593 / 0.223    0.346 / 0.167
+farthest top register from the mean, slow          1.244            0.438            0.191
+``clk_sample`` skew, all registers                 1.583 / 0.642    0.695 / 0.265    0.453 / 0.247
+partition means spread                             0.121 / 0.059    0.055 / 0.016    0.044 / 0.014
+top mean from a partition's                        0.076 / 0.031    0.033 / 0.022    0.027 / 0.017
+top register mean                                  4.038 / 1.776    4.198 / 1.833    4.298 / 1.876
+``scan_top`` skew, top's registers, slow           1.583            0.689            0.773
+capture: domain means from ``scan_top``'s          0.986 / 0.435    3.389 / 1.486    0.096 / 0.025
+top clock network, cells / power (typical, mW)     1,744 / 15.30    1,979 / 16.50    1,921 / 16.50
+=================================================  ===============  ===============  ===============
+
+The ``scan_top`` miss, read on run top-30's final database with the
+sign-off's slow extraction in capture: the earliest registers are
+``u_ahb.hreadyout``, ``u_ahb.settle[0]`` and ``[1]`` and the acknowledge
+and reject synchronizers' stages, all 0.578 ns before ``scan_top``'s
+mean of 6.435 ns; the latest, ``u_deskew.track[4].start``, +0.196 ns.
+These are the fabric tree's ungated registers. Its gated registers (the
+AHB request registers behind a gate) were the late ones on run
+top-28-b's database, and the fabric delay's trim now holds the fabric's
+mean at the sample registers', so the ungated ones fall early. The tree
+builder builds the fabric mux's net and each fabric gate's net apart
+(``clk_fabric`` spreads 0.524 ns over its 110 registers here, 0.095 ns in
+release 1.1, whose tree builder took the fabric clock whole), and no step
+balances the fabric's branches as the regions' are balanced. This is the
+one bound left; it is listed in ``signoff/pending``.
+
+Clean run of commit c679490 (runs part-19 and top-31): release 1.2
+------------------------------------------------------------------
+
+Run top-31 is the clean ``make signoff`` of commit ``c679490`` on cores 0
+to 7 (started at 01:38), the ECO's sizing-only setup repair being its
+only change to the flow of run top-30. The records commit ``c191e85``
+(the top's cell area in ``runs/signoff.csv`` recorded from run top-30, and
+this record's section on runs top-29 and top-30) was pulled into its
+checkout while the top's flow ran, before the sign-off step that reads
+it; no file that an earlier step reads differs. The partition's database
+and the top's up to its ECO are identical to run top-30's (the tree
+step's, hold sessions' and ECO extraction's logs agree line for line);
+the ECO's functional pass resized one cell on the horizon update, as in
+the replay (+0.062 to +0.140 ns read, +0.136 ns at the sign-off).
+
+Sign-off::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Top: setup +0.136 ns (func and bist at slow,
+``u_deskew.write[0].u_arbiter.word_track[1]`` to
+``u_deskew.write[0].update_horizon[7]``), hold +0.054 ns (every mode at
+fast, ``u_deskew.buffer_write_data[12]`` to deskew buffer 0's
+``A_DIN[12]``), power 228.92 mW with the partitions (workload), cell area
+487,382 um2, IR 0.72% at 1x. The clock tree script (its own session on
+this run's sign-off, before the clean run's own checks read the same
+files) gives the figures of run top-30 to the third decimal, except
+``scan_top``: 0.774 ns over the top's registers and 0.579 ns for the
+farthest (run top-30: 0.773 and 0.578 ns). Every other own script passed and rejected its bad
+input (the shift, BIST and four-state simulations, flat timing in every
+mode at slow and fast, the view check, IR at 1.25 times at both levels in
+func and shift, TopMetal2 spacing and both layout checks; the top's hold
+buffers 1.78% of its cell area). ``make signoff`` ended at 05:42 with
+``make signoff: failed: clock_tree``, the one listed bound. ``signoff run
+--release`` at both levels on its databases then gave ``SIGNOFF PASS
+prml_part: 29 passed`` and ``SIGNOFF PASS prml_top: 31 passed``.

@@ -61,3 +61,5 @@ part-17,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run o
 top-29,prml_top,eco,-0.140,,0.054,0,,,"clean run of commit 38d07e3 (the fixes of cddf231), stopped by hand in the top's sign-off: func setup at slow -0.140 ns on the deskew horizon update after the ECO's pin swap read a gain; tree step as top-28's"
 part-18,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit b4bce09: SIGNOFF PASS (29 passed); database identical to part-17's"
 top-30,prml_top,sign-off,-0.053,,0.054,0,0,487377,"clean run of commit b4bce09 on cores 8-14: sign-off failed slack (one path, func and bist slow, after an ECO pin swap) and record (cell area against 1.1's); clock tree script: clk_sample 0.346 ns over the top's registers, partitions 0.044/0.014 ns apart, top within 0.027/0.017 ns, capture 0.096/0.025 ns, scan_top 0.773 ns (missed); clock network 1,921 cells 16.50 mW; power 228.92 mW"
+part-19,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit c679490 (release 1.2): SIGNOFF PASS (29 passed); database identical to part-18's"
+top-31,prml_top,sign-off,0.136,,0.054,0,0,487382,"clean run of commit c679490 (release 1.2, records commit c191e85 pulled in before the sign-off step): SIGNOFF PASS (31 passed); clock tree script: clk_sample 0.346 ns over the top's registers (farthest 0.191), all 0.453, partitions 0.044/0.014 ns apart, top within 0.027/0.017 ns, capture 0.096/0.025 ns, scan_top 0.774 ns (missed, listed); power 228.92 mW; clock network 1,921 cells 16.50 mW"
