@@ -110,7 +110,8 @@ TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/re
 TOP_CTS_IN := $(STAMPS)/top-place flow/prml_top/config.mk sdc/prml_top.sdc flow/test_hold.tcl \
   flow/prml_top/pre_cts.tcl flow/prml_top/clock_trunk.tcl flow/prml_top/post_cts.tcl flow/prml_top/test_clocks.tcl $(CTS_FLOW)
 TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/fastroute.tcl flow/prml_top/partition_antennas.tcl $(ROUTE_FLOW)
-TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl scripts/clock_tree.tcl
+TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl flow/prml_top/test_clock_trim.tcl \
+  scripts/clock_tree.tcl
 TOP_FINAL_IN := $(STAMPS)/top-eco flow/prml_top/config.mk
 
 $(STAMPS)/top-synth: $(TOP_SYNTH_IN) FORCE

@@ -287,19 +287,69 @@ register mean at slow and fast. Buffers alone do not scale as the top's
 trunk does: in trial top-27-cts-b, 13 of them left partition 0's bypass
 registers 0.104 ns late at slow and 0.091 ns early at fast.
 
-Fabric and test clocks. ``clk_fabric``'s tree is the tree builder's. In
-test mode ``scan_top`` reaches the AHB registers through the fabric mux,
-2.7 mm east of the root. That way starts at ``scan_top_fabric_buffer``, an
-``sg13g2_buf_8`` beside the top gate, so that the gate drives the top's
-mux and one buffer, as each partition gate drives its mux alone: with the
-long net on the gate itself, the top's domain came 0.56 ns after the
-partitions' in capture (run top-28-b). ``sg13g2_buf_2`` stages ahead of
-the fabric mux's test input bring the fabric registers' mean within
-0.1 ns of the sample registers' at the slow corner
-(``flow/prml_top/test_clocks.tcl``); they are counted once legalized, and
-the last ones taken out while the fabric is late, since sized stacked at
-one point they left it 0.5 ns late (trial top-28-cts-a). The functional
-clocks are not changed. ``clk_scan`` gets a tree of its own, a root buffer at its pin and
+Fabric tree. The AHB slave sits along the north edge of regions 6 and 7,
+and its 110 ``clk_fabric`` registers all lie behind the fabric mux
+(``u_fabric_clock_mux``, at x = 3,143 um, y = 1,862 um). On run top-31's
+tree-step database (placement estimate) they fall into four groups:
+
+==================================  =========  ======  =======================  =======================
+group                               registers  region  mean at slow, ns         mean at fast, ns
+==================================  =========  ======  =======================  =======================
+request gate (``u_request_gate``)   49         6       1.411                    0.601
+inferred gate at x = 3,380 um       32         7       1.325                    0.564
+inferred gate at x = 2,900 um       17         6       1.293                    0.550
+ungated                             12         6       0.891                    0.380
+==================================  =========  ======  =======================  =======================
+
+The ungated registers are the bus response (``hreadyout``, ``hresp``), the
+request flag, the settle count and the up, acknowledge and reject
+synchronizers. The tree builder builds the mux's net and each gate's net
+on its own, so the ungated registers hang on the mux's tree one level
+below the gates and come 0.52 ns (slow) before the gated ones. After the
+tree, the fabric is balanced as a region is: buffers ahead of the ungated
+registers on each leaf net, and ahead of each gate's clock pin, bring each
+group's mean to the latest group's at slow and fast together, with one of
+five sizes a step. No buffer goes ahead of the mux, so the mux's test input
+sees the same tree. On run top-31's placement this took 12 buffers and left
+the group means 0.022 / 0.012 ns apart (slow / fast), the registers 1.405
+to 1.440 ns behind the pin at slow, and 1.442 to 1.517 ns after global
+routing. The bounds are those of the top's ``clk_sample``: at most 0.50 ns
+over the 110 registers at slow and none farther than 0.25 ns from their
+mean.
+
+Test clocks. In test mode ``scan_top`` reaches the AHB registers through
+the fabric mux, 3.1 mm east of the root. That way starts at
+``scan_top_fabric_buffer``, an ``sg13g2_buf_8`` beside the top gate, so
+that the gate drives the top's mux and one buffer, as each partition gate
+drives its mux alone: with the long net on the gate itself, the top's
+domain came 0.56 ns after the partitions' in capture (run top-28-b).
+``sg13g2_buf_2`` stages ahead of the mux's test input bring the fabric
+registers' mean within 0.1 ns of the other top registers' at the slow
+corner (``flow/prml_top/test_clocks.tcl``). They are counted once
+legalized, and the last ones are taken out while the fabric is late,
+because sized stacked at one point they left it 0.5 ns late (trial
+top-28-cts-a). The functional clocks are not changed.
+
+The fabric's distance from the other registers in test mode is bounded
+from ``scan_top``'s own bounds. The fabric's 110 registers move the mean of
+the top's 3,828 by under 3% of their offset ``d``, so the mean stays the
+other registers' mean. Those lie from about -0.16 to +0.20 ns of it at
+slow (run top-31). The fabric's registers lie within ``f`` of their own
+mean, so the farthest-register bound of 0.25 ns needs ``|d| + f <= 0.25``
+and the skew bound of 0.50 ns needs ``0.20 + f - d <= 0.50``. With ``f`` up
+to 0.15 ns, the fabric's spread on the extraction with margin, ``|d|`` may
+be 0.10 ns at most, and the clock tree script holds it to that at slow in
+capture. The tree step sets the stages on the placement estimate, and in
+run top-31 the extraction then moved the fabric 0.14 ns earlier against
+the other registers (0.020 ns early at the tree step, 0.159 ns on the
+extraction). So the ECO trims again: in each test-mode pass at slow, the
+line's buffers are resized one at a time, while one of four sizes brings
+the two means nearer on the extraction (``flow/prml_top/test_clock_trim.tcl``).
+A resize keeps every net's pins and the extraction stays valid. On run
+top-31's routed database the trim took the fabric from -0.160 to -0.003 ns
+with seven resizes.
+
+Scan clock. ``clk_scan`` gets a tree of its own, a root buffer at its pin and
 one ``sg13g2_buf_8`` for each group of at most 8 sinks no more than 300 um
 apart, so that the domain gates at the root and the phase counter at the
 east end take groups of their own; a far group is reached through
@@ -343,7 +393,13 @@ the four partitions' register means (slow and fast)         within 0.10 ns
 the top's register mean from each partition's (slow, fast)  within 0.05 ns
 ``clk_sample`` skew over all registers of the block         at most 0.90 ns
 ``scan_top`` skew over the top's registers                  at most 0.50 ns
+``clk_fabric`` skew over its registers                      at most 0.50 ns
+a domain's partition mean from ``scan_top``'s (slow, fast)  within 0.25 ns
+the fabric's mean from the other top registers' (capture)   within 0.10 ns
 ==========================================================  ===========
+
+The fast corner's figures of ``clk_fabric``, ``scan_top`` and the fabric's
+distance are reported without a bound.
 
 Insertion delay is not bounded. The structure's aim is given above; the
 final figures are in the clock tree record against releases 1.0 and 1.1.

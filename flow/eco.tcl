@@ -228,6 +228,11 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
   }
 }
 
+# TEST CLOCKS
+if { $test_pass && $::env(CORNERS) eq "slow" && [env_var_exists_and_non_empty ECO_TEST_CLOCKS_TCL] } {
+  source $::env(ECO_TEST_CLOCKS_TCL)
+}
+
 # SLEW
 # Design repair at placement works to 40% of each limit on estimated wires.
 # On the extraction at the slow corner, with the sign-off's 12% more

@@ -133,12 +133,24 @@ fi
 # likewise over the top's registers in capture. At both corners the four
 # partitions' register means within 0.10 ns of each other and the top's
 # within 0.05 ns of each; in capture, each domain clock's partition
-# register mean within 0.25 ns of scan_top's top register mean.
+# register mean within 0.25 ns of scan_top's top register mean. clk_fabric
+# over its registers as clk_sample over the top's, and in capture at the
+# slow corner the fabric's register mean within 0.10 ns of the top's other
+# registers' mean on scan_top. The fast figures of clk_fabric, scan_top and
+# the fabric's offset are reported.
 bounds=$(awk -F '\t' '
   function check(name, value, limit,   mark) {
     mark = ""
     if (value > limit + 1e-9) { mark = " MISSED"; missed++ }
     printf "CLOCK TREE BOUND %s: %.3f ns (at most %.2f)%s\n", name, value, limit, mark
+  }
+  function report(name, value) {
+    printf "CLOCK TREE FIGURE %s: %.3f ns\n", name, value
+  }
+  function farthest(key,   far) {
+    far = high[key] - mean[key]
+    if (mean[key] - low[key] > far) far = mean[key] - low[key]
+    return far
   }
   function need(key) {
     if (key in seen) return 1
@@ -148,7 +160,7 @@ bounds=$(awk -F '\t' '
   }
   $1 == "flat" {
     key = $2 " " $3 " " $4 " " $5
-    low[key] = $7; mean[key] = $8; high[key] = $9; skew[key] = $10; seen[key] = 1
+    low[key] = $7; mean[key] = $8; high[key] = $9; skew[key] = $10; count[key] = $6; seen[key] = 1
   }
   END {
     slow = "slow_1p08V_125C"
@@ -164,6 +176,22 @@ bounds=$(awk -F '\t' '
     }
     key = "func " slow " clk_sample all"
     if (need(key)) check("clk_sample skew over all registers, slow", skew[key], 0.90)
+    key = "func " slow " clk_fabric top"
+    if (need(key)) {
+      check("clk_fabric skew over its registers, slow", skew[key], 0.50)
+      check("clk_fabric register farthest from the mean, slow", farthest(key), 0.25)
+    }
+    fast = "fast_1p32V_m40C"
+    key = "func " fast " clk_fabric top"
+    if (need(key)) {
+      report("clk_fabric skew over its registers, fast", skew[key])
+      report("clk_fabric register farthest from the mean, fast", farthest(key))
+    }
+    key = "capture " fast " scan_top top"
+    if (need(key)) {
+      report("scan_top skew over the top registers, fast", skew[key])
+      report("scan_top top register farthest from the mean, fast", farthest(key))
+    }
     corners[1] = slow
     corners[2] = "fast_1p32V_m40C"
     for (c = 1; c <= 2; c++) {
@@ -192,6 +220,18 @@ bounds=$(awk -F '\t' '
         if (d > far) far = d
       }
       check("capture: domain clock partition register mean from the scan_top top register mean, " corners[c], far, 0.25)
+      fabric = "capture " corners[c] " scan_top fabric"
+      if (!need(fabric)) continue
+      if (count[top] <= count[fabric]) {
+        printf "CLOCK TREE BOUND scan_top: no top register outside the fabric MISSED\n"
+        missed++
+        continue
+      }
+      others = (count[top] * mean[top] - count[fabric] * mean[fabric]) / (count[top] - count[fabric])
+      d = mean[fabric] - others
+      if (d < 0) d = -d
+      if (c == 1) check("capture: fabric register mean from the mean of the other top registers on scan_top, " corners[c], d, 0.10)
+      else report("capture: fabric register mean from the mean of the other top registers on scan_top, " corners[c], d)
     }
     exit (missed > 0)
   }' "$table")

@@ -182,6 +182,48 @@ if { $level eq "flat" } {
   }
 }
 
+# FABRIC REGISTERS
+# The top's registers behind the fabric clock mux, through buffers and
+# clock gates. In test mode scan_top reaches them through the mux.
+set fabric_registers [dict create]
+if { $level eq "flat" } {
+  set mux ""
+  foreach cell [get_cells *] {
+    if { [string map {\\ {}} [get_full_name $cell]] eq "u_fabric_clock_mux.u_cell" } {
+      set mux $cell
+    }
+  }
+  if { $mux eq "" } {
+    error "no fabric clock mux u_fabric_clock_mux.u_cell"
+  }
+  set queue [list [sta::find_pin "[get_full_name $mux]/X"]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue driver]
+    set pins [$driver connected_pin_iterator]
+    while { [$pins has_next] } {
+      set load [$pins next]
+      if { ![$load is_load] || [$load is_hierarchical] || [$load is_top_level_port] } {
+        continue
+      }
+      set instance [$load instance]
+      set name [get_full_name $instance]
+      set master [get_property $instance ref_name]
+      set port [get_property [$load port] name]
+      if { [dict exists $registers $name] } {
+        dict set fabric_registers $name 1
+      } elseif { [regexp {^sg13g2_(buf|dly|dlygate)} $master] && $port eq "A" } {
+        lappend queue [sta::find_pin "$name/X"]
+      } elseif { [string match {sg13g2_*lgcp*} $master] && $port eq "CLK" } {
+        lappend queue [sta::find_pin "$name/GCLK"]
+      }
+    }
+    $pins finish
+  }
+  if { [dict size $fabric_registers] == 0 } {
+    error "the fabric clock mux reaches no register"
+  }
+}
+
 # GROUPS
 proc group_of { name } {
   if { [regexp {^part\[(\d)\]\.u_part/} $name -> index] } {
@@ -212,6 +254,9 @@ foreach pin $sinks {
       if { [is_bypass $name] } {
         lappend groups bypass
       }
+      if { [dict exists $::fabric_registers $name] } {
+        lappend groups fabric
+      }
     }
     foreach group [lsort -unique $groups] {
       dict lappend arrivals [list $clock $group] $time
@@ -227,7 +272,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lappend missing $clock
     continue
   }
-  foreach group {all top part0 part1 part2 part3 pin_registers bypass memories} {
+  foreach group {all top part0 part1 part2 part3 pin_registers bypass fabric memories} {
     if { ![dict exists $arrivals [list $clock $group]] } {
       continue
     }

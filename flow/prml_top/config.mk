@@ -67,3 +67,4 @@ export SCAN_END_RESET = 1
 # ECO
 # Setup margin of the repair on the extracted routed database
 export ECO_SETUP_MARGIN = 0.1
+export ECO_TEST_CLOCKS_TCL = $(FLOW_DIR)/prml_top/test_clock_trim.tcl

@@ -126,19 +126,19 @@ proc registers_below { net } {
 }
 
 # Mean arrival of a group of register clock pins (timing pins), {corner ns}
-proc group_mean { pins } {
+proc group_mean { pins {clock clk_sample} } {
   sta::worst_slack_cmd max
   set sums {}
   foreach pin $pins {
-    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_sample] {
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] {
       dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + [sta::time_sta_ui $time]}]
     }
   }
   return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
 }
 
-proc group_offsets { pins targets } {
-  set means [group_mean $pins]
+proc group_offsets { pins targets {clock clk_sample} } {
+  set means [group_mean $pins $clock]
   set offsets {}
   dict for {corner target} $targets {
     dict set offsets $corner [expr {[dict get $means $corner] - $target}]
@@ -341,6 +341,81 @@ for { set r 0 } { $r < 8 } { incr r } {
   puts [format "Clock balance: region %d, %.3f / %.3f ns (slow / fast) before, %d buffers, %.3f / %.3f ns after" \
     $r [dict get $before slow] [dict get $before fast] $added [dict get $after slow] [dict get $after fast]]
 }
+
+# FABRIC TREE
+# The tree builder builds the fabric mux's net and each fabric gate's net
+# apart, and nothing balances them: in run top-31 the ungated registers
+# (bus response, settle count, request and acknowledge synchronizers) came
+# 0.52 ns (slow) before the gated ones, and in test mode they were
+# scan_top's earliest registers. As in the regions, the ungated registers
+# on each leaf net and each gate's registers are brought to the latest
+# group, with buffers ahead of the group and never ahead of the mux.
+proc ungated_loads { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [$inst findITerm GCLK] ne "NULL" } {
+      continue
+    }
+    if { [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
+      lappend found $iterm
+    } elseif { [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL" } {
+      lappend found {*}[ungated_loads [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set fabric_net [[[$block findInst u_fabric_clock_mux.u_cell] findITerm X] getNet]
+set leaf_loads {}
+foreach load [ungated_loads $fabric_net] {
+  dict lappend leaf_loads [[$load getNet] getName] $load
+}
+set groups {}
+set index 0
+dict for {net_name loads} $leaf_loads {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  lappend groups [list fabric_ungated_[incr index]_delay $loads \
+    [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    [timing_pins [lmap load $loads { string cat [[$load getInst] getName] /CLK }]]]
+}
+set index 0
+foreach gate [gates_below $fabric_net] {
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  lappend groups [list fabric_gate_[incr index]_delay [list [$gate findITerm CLK]] \
+    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    [timing_pins [registers_below [[$gate findITerm GCLK] getNet]]]]
+}
+set means [lmap group $groups { group_mean [lindex $group 3] clk_fabric }]
+set target [latest_of $means]
+set low [tcl::mathfunc::min {*}[lmap mean $means { dict get $mean slow }]]
+set added 0
+foreach group $groups mean $means {
+  lassign $group label loads location pins
+  if { $mean ne $target } {
+    incr added [trim $label $loads $location [list corner_score_of 0.0 group_offsets $pins $target clk_fabric] 10]
+  }
+}
+set fabric_pins {}
+foreach group $groups {
+  lappend fabric_pins {*}[lindex $group 3]
+}
+set after [lmap group $groups { group_mean [lindex $group 3] clk_fabric }]
+puts [format "Clock balance: fabric, %d registers in %d groups (%d ungated leaves and %d gates), group means %.3f ns apart at slow before, %d buffers, %.3f / %.3f ns (slow / fast) after" \
+  [llength $fabric_pins] [llength $groups] [dict size $leaf_loads] [expr {[llength $groups] - [dict size $leaf_loads]}] \
+  [expr {[dict get $target slow] - $low}] $added \
+  [expr {[tcl::mathfunc::max {*}[lmap mean $after { dict get $mean slow }]] - [tcl::mathfunc::min {*}[lmap mean $after { dict get $mean slow }]]}] \
+  [expr {[tcl::mathfunc::max {*}[lmap mean $after { dict get $mean fast }]] - [tcl::mathfunc::min {*}[lmap mean $after { dict get $mean fast }]]}]]
 
 # The top's delay
 set ::partition_insts {}
