@@ -49,6 +49,107 @@ if { $out eq "" } {
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $out/$name.lef
 
+# CLOCK TREE PATHS
+# The writer picks the earliest and latest sink counting a partition view's
+# own clock tree path, then writes that sink's arrival without it, so the
+# top's maximum came out below its minimum. In a block with partitions,
+# each clock pin's paths are replaced by a flat reading of the routed
+# netlists and scaled extraction, partitions included, from the pin driven
+# by the constraints' port driver.
+set libraries $::env([string toupper $corner]_LIB_FILES)
+set views {}
+set blocks {}
+foreach library $libraries {
+  set folder [file dirname $library]
+  if { [file exists $folder/6_final.v] } {
+    lappend views $library
+    lappend blocks [file rootname [file tail $library]] $folder
+  }
+}
+if { $stage eq "6_final" && [llength $blocks] > 0 } {
+  set libraries [lmap library $libraries {
+    if { $library in $views } {
+      continue
+    }
+    set library
+  }]
+
+  # The partitions' memories come from the kit folder of the block's own,
+  # at the same corner.
+  set memories [lsearch -all -inline -glob $libraries */RM_IHPSG13_*.lib]
+  if { ![regexp {_bm_bist_(\w+)\.lib$} [lindex $memories 0] -> memory_corner] } {
+    error "no memory view among the $corner libraries"
+  }
+  set libraries [lsort -unique [concat $libraries [glob [file dirname [lindex $memories 0]]/RM_IHPSG13_*_$memory_corner.lib]]]
+
+  set netlists {}
+  set extractions {}
+  foreach {view folder} $blocks {
+    regsub "_$corner\$" $view {} cell
+    lappend netlists $folder/6_final.v
+    lappend extractions $cell $folder/6_final_$corner.spef
+  }
+  lappend netlists $::env(RESULTS_DIR)/6_final.v
+
+  set stream [open $::env(SDC_FILE)]
+  set constraints [read $stream]
+  close $stream
+  if { ![regexp -line {^set_driving_cell (.+) \[all_inputs\]$} $constraints -> driver] } {
+    error "no set_driving_cell for all inputs in $::env(SDC_FILE)"
+  }
+
+  set ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set table $out/${name}_${corner}_clock_paths.txt
+  exec env CLOCK_PATHS_LIBERTY=$libraries CLOCK_PATHS_NETLISTS=$netlists CLOCK_PATHS_DESIGN=$name \
+    CLOCK_PATHS_SDC=$::env(ABSTRACT_SDC) CLOCK_PATHS_PORTS=$ports CLOCK_PATHS_DRIVER=$driver \
+    CLOCK_PATHS_SPEF=$spef CLOCK_PATHS_BLOCKS=$extractions CLOCK_PATHS_OUT=$table \
+    $::env(OPENSTA_EXE) -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/clock_paths.tcl \
+    > $::env(LOG_DIR)/abstract_clock_paths_$corner.log 2>@1
+
+  set stream [open $table]
+  set paths [dict create]
+  set slews {}
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line port clock edge earliest latest count first last slew
+    dict set paths [list $port min_clock_tree_path $edge] $earliest
+    dict set paths [list $port max_clock_tree_path $edge] $latest
+    lappend slews "$port $edge $slew"
+  }
+  close $stream
+
+  # Each path's value line is found by its pin, timing type and edge.
+  set stream [open $out/${name}_$corner.lib]
+  set lines {}
+  set pin ""
+  set type ""
+  set edge ""
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set type ""
+    }
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge
+    set key [list $pin $type $edge]
+    if { [dict exists $paths $key] && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail] } {
+      set line $head[format %.5f [dict get $paths $key]]$tail
+      dict unset paths $key
+    }
+    lappend lines $line
+  }
+  close $stream
+  if { [dict size $paths] > 0 } {
+    error "no line for [join [dict keys $paths] {, }] in $out/${name}_$corner.lib"
+  }
+  set note "/* The min_clock_tree_path and max_clock_tree_path of [join $ports {, }] are the earliest and latest\n"
+  append note "   clock arrival at the flops, latches and memories behind the pin, the partitions' included,\n"
+  append note "   midway between early and late, read flat from the routed netlists and extraction by\n"
+  append note "   flow/clock_paths.tcl. They count from the pin driven by set_driving_cell $driver,\n"
+  append note "   which gives it these transitions (ns): [join $slews {, }]. */\n"
+  set stream [open $out/${name}_$corner.lib w]
+  puts -nonewline $stream $note[join $lines \n]
+  close $stream
+}
+
 # CLOCK ARRIVAL AT THE REGISTERS
 # The block's port budgets count from the mean clock arrival of all its
 # registers, the partitions' among them, which the top's session cannot see
