@@ -249,6 +249,7 @@ signoff: all
 	@$(call rejects,clock_tree_bad,env CLOCK_JOBS=3 scripts/clock_tree.sh --inject $(OWN)/clock_tree_bad,^CLOCK TREE FAIL: .*missing file)
 	@$(call own,view_check,scripts/view_check.sh $(OWN)/view_check)
 	@$(call rejects,view_check_bad,env VIEW_LEVELS=prml_part scripts/view_check.sh --inject $(OWN)/view_check_bad,^VIEW CHECK FAIL: .*differs by more than 2%)
+	@$(call rejects,view_check_path,env VIEW_LEVELS=prml_top VIEW_CORNERS=slow_1p08V_125C scripts/view_check.sh --inject-path $(OWN)/view_check_path,^VIEW CHECK FAIL: slow_1p08V_125C clk_sample max_clock_tree_path rise differs by more than 0.05 ns)
 	@for level in prml_part prml_top; do \
 	  odb=$(SIGNOFF_OUT)/$$level/layout/final.odb; \
 	  $(call own,ir_$${level}_func,scripts/ir_drop.sh $$level func $$odb $(OWN)/ir $(SIGNOFF_OUT)/$$level/power/instances.tsv); \

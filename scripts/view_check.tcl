@@ -10,7 +10,7 @@ proc require { path } {
 }
 
 # LIBRARIES
-set memory_corners {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C}
+set memory_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
 read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 foreach memory {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
@@ -74,12 +74,98 @@ if { $kind eq "view" } {
     read_verilog [require $::env(VIEW_TOP_NETLIST)]
   }
   link_design -no_black_boxes $level
-  read_parasitics $::env(VIEW_${level}_SPEF)
-  if { $level eq "prml_top" } {
-    foreach partition [get_cells -filter "ref_name == prml_part" *] {
-      read_parasitics $::env(VIEW_prml_part_SPEF) -path [get_full_name $partition]
+  proc read_all_parasitics {} {
+    read_parasitics $::env(VIEW_${::level}_SPEF)
+    if { $::level eq "prml_top" } {
+      foreach partition [get_cells -filter "ref_name == prml_part" *] {
+        read_parasitics $::env(VIEW_prml_part_SPEF) -path [get_full_name $partition]
+      }
     }
   }
+  if { $kind eq "flat" } {
+    read_all_parasitics
+  }
+}
+
+# CLOCK TREE PATHS
+# The flat reading of each clock's earliest and latest arrival at the flops,
+# latches and memories, partitions included, for the view's clock tree
+# paths. Each clock port is driven by the sign-off's sg13g2_buf_4, whose
+# transition the view states, and the parasitics are read after it so that
+# the driver reaches the clock nets' reduced models. An arrival is taken
+# midway between early and late, with the sign-off's derates, and counted
+# from the port's own.
+if { $kind eq "clock" } {
+  create_clock -name clk_sample -period 8.696 [get_ports clk_sample]
+  create_clock -name clk_fabric -period 10.0 [get_ports clk_fabric]
+  set_propagated_clock [all_clocks]
+  foreach port {test_mode scan_en bist_mode clk_scan} {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_sample clk_fabric}]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  read_all_parasitics
+  sta::worst_slack_cmd max
+
+  proc midway { pin } {
+    set vertex [lindex [$pin vertices] 0]
+    set times [dict create]
+    foreach transition {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $transition $side]
+        while { [$paths has_next] } {
+          set path [$paths next]
+          if { [regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark] } {
+            dict lappend times [list $clock [expr {$mark eq "^" ? "rise" : "fall"}] $transition $side] [$path arrival]
+          }
+        }
+        $paths finish
+      }
+    }
+    set found [dict create]
+    dict for {key values} $times {
+      lassign $key clock edge transition side
+      set late [list $clock $edge $transition max]
+      if { $side eq "min" && [dict exists $times $late] } {
+        set early [::tcl::mathfunc::min {*}$values]
+        set latest [::tcl::mathfunc::max {*}[dict get $times $late]]
+        dict lappend found [list $clock $edge] [sta::time_sta_ui [expr {($early + $latest) / 2.0}]]
+      }
+    }
+    return $found
+  }
+
+  set sinks 0
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { [string match {sg13g2_*lgcp*} [get_property [$pin instance] ref_name]] } {
+      continue
+    }
+    incr sinks
+    dict for {key times} [midway $pin] {
+      dict lappend arrivals $key {*}$times
+    }
+  }
+  foreach clock {clk_sample clk_fabric} {
+    set pin [sta::find_pin $clock]
+    set origins [midway $pin]
+    foreach edge {rise fall} {
+      set key [list $clock $edge]
+      if { ![dict exists $arrivals $key] || ![dict exists $origins $key] } {
+        error "no $edge arrival of $clock"
+      }
+      set origin [lindex [dict get $origins $key] 0]
+      set times [dict get $arrivals $key]
+      puts [format "VIEW CLOCK %s %s flat %s min_clock_tree_path %s %.4f %d" $level $corner $clock $edge \
+        [expr {[::tcl::mathfunc::min {*}$times] - $origin}] [llength $times]]
+      puts [format "VIEW CLOCK %s %s flat %s max_clock_tree_path %s %.4f %d" $level $corner $clock $edge \
+        [expr {[::tcl::mathfunc::max {*}$times] - $origin}] [llength $times]]
+      puts [format "VIEW SLEW %s %s flat %s %s %.4f" $level $corner $clock $edge [get_property $pin slew_max_$edge]]
+    }
+  }
+  puts "VIEW CLOCK SINKS $level $corner $sinks"
+  exit
 }
 
 # CONSTRAINTS
