@@ -197,7 +197,7 @@ $(STAMPS)/top-final: $(TOP_FINAL_IN) FORCE
 	  $(TOP) do-finish do-gds && \
 	  $(call stamp,$(TOP_FINAL_IN)); }
 
-TOP_ABSTRACT_IN := $(STAMPS)/top-final flow/abstract.tcl sdc/prml_top.sdc
+TOP_ABSTRACT_IN := $(STAMPS)/top-final flow/abstract.tcl flow/clock_paths.tcl sdc/prml_top.sdc
 
 $(STAMPS)/top-abstract: $(TOP_ABSTRACT_IN) FORCE
 	@$(call unchanged,$(TOP_ABSTRACT_IN)) || { \
