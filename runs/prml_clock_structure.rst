@@ -581,3 +581,113 @@ buffers 1.78% of its cell area). ``make signoff`` ended at 05:42 with
 ``make signoff: failed: clock_tree``, the one listed bound. ``signoff run
 --release`` at both levels on its databases then gave ``SIGNOFF PASS
 prml_part: 29 passed`` and ``SIGNOFF PASS prml_top: 31 passed``.
+
+Release 1.3: the fabric tree, the view's clock paths and the trunk rule
+======================================================================
+
+Release 1.2 met every bound of the plan but ``scan_top``'s over the top's
+registers (0.774 ns at slow, the farthest register 0.579 ns from the
+mean). The earliest registers were the fabric tree's twelve ungated ones,
+and ``clk_fabric`` itself spread 0.524 ns over its 110 registers. The
+fabric's branches are now balanced after the tree, the delay ahead of the
+fabric mux's test input is trimmed again on the extraction, and the clock
+tree script bounds both (plan, "Clock trees").
+
+The fabric on run top-31's tree-step database
+---------------------------------------------
+
+Run top-31's tree-step database, read on the placement estimate, gives the
+fabric's four groups (slow / fast, ns): the request gate's 49 registers
+at 1.411 / 0.601, the inferred gates' 32 and 17 at 1.325 / 0.564 and
+1.293 / 0.550, and the 12 ungated registers at 0.891 / 0.380. The
+ungated registers hang on the fabric mux's own tree one level below the
+gates. On its extraction the clock tree script read 0.824 to 1.348 ns.
+
+Trial top-31-fab-a: tree step, global route and the ECO
+-------------------------------------------------------
+
+The flow of commit ``4796edc`` from run top-31's placement (partition
+views of run part-19), on cores 0 to 7, through the tree step, the four
+test-mode hold sessions, global and detailed routing, the ECO as make runs
+it, a new extraction of the ECO's database and the clock tree script's
+flat sessions in func and capture at slow and fast. Tree step::
+
+    Clock balance: fabric, 110 registers in 5 groups (2 ungated leaves and 3 gates), group means 0.520 ns apart at slow before, 12 buffers, 0.022 / 0.012 ns (slow / fast) after
+    Test clocks: 15 delay buffers ahead of the fabric mux, fabric 0.070 ns early
+    Test clocks: 4 delay buffers taken out again, fabric 0.029 ns early
+
+The fabric's registers lay 1.405 to 1.440 ns behind the pin at slow on the
+placement estimate, and 1.442 to 1.517 ns at global route (no overflow,
+no setup violation). At global route the latest was ``u_ahb.hreadyout``,
+behind five balance buffers on the ungated leaf, the earliest
+``u_ahb.request_data[3]``, behind the request gate. The ECO's first
+test-mode pass at slow trimmed the test delay line::
+
+    Test clock trim: 110 fabric registers -0.083 ns from the other 3718 registers' mean on scan_top (slow), now -0.000 after test_clock_delay_3 sg13g2_buf_2 to sg13g2_buf_4, test_clock_delay_0 sg13g2_buf_2 to sg13g2_buf_4, test_clock_delay_1 sg13g2_buf_2 to sg13g2_buf_1, test_clock_delay_7 sg13g2_buf_2 to sg13g2_buf_8
+
+and the capture pass at slow found nothing left to trim. Every ECO pass
+routed. The clock tree script on the ECO's extraction (flow extraction,
+not the sign-off's), in ns:
+
+================================================================  ===============  =================
+figure, slow / fast                                               run top-31       trial top-31-fab-a
+================================================================  ===============  =================
+``clk_fabric`` over its registers                                 0.524 / 0.224    0.045 / 0.018
+``clk_fabric`` farthest register from its mean                    0.420 / 0.180    0.033 / 0.013
+``scan_top`` over the top's registers                             0.774 / 0.372    0.318 / 0.143
+``scan_top`` farthest top register from its mean                  0.579 / 0.279    0.170 / 0.073
+fabric's mean from the other top registers' on ``scan_top``       0.164 / 0.102    0.029 / 0.037
+``clk_sample`` over the top's registers                           0.346 / 0.167    0.318 / 0.143
+partition means spread                                            0.044 / 0.014    0.041 / 0.018
+top's mean from the farthest partition's                          0.027 / 0.017    0.026 / 0.028
+capture: domain partition means from ``scan_top``'s top mean      0.096 / 0.025    0.088 / 0.020
+================================================================  ===============  =================
+
+Every bound of the plan is met in the trial. ``clk_fabric``'s insertion
+grew with the balance, from a mean of 1.244 to 1.342 ns at slow.
+
+The ECO's trim on run top-31's routed database
+----------------------------------------------
+
+Before the trial, the trim alone was run on run top-31's final ECO
+database with its extraction, in capture at slow, without routing: the
+fabric's registers were 0.160 ns before the other registers (the clock
+tree script read 0.164 ns on the sign-off's extraction), and seven resizes
+took them to 0.003 ns.
+
+The top view's clock tree paths
+-------------------------------
+
+In release 1.2's top view the minimum clock tree path of ``clk_sample``
+lay above its maximum at every corner (3.805 against 2.810 ns at slow).
+Probes on run top-31's database with edited copies of the partition's
+view showed how ``write_timing_model`` derives them. It counts every
+clock sink, the partitions' ``clk`` pins among them, picks the earliest
+and the latest by its arrival plus the partition view's own clock tree
+path, and then writes the arrival at that sink alone. The maximum was
+partition 0's pin (2.810 ns, chosen for 2.810 + 1.64 ns), and the minimum
+a deskew memory's clock pin (3.805 ns). The writer ignores the derates
+and starts at an ideal pin. The flow now replaces each clock pin's paths
+in the top's views by a flat reading of both levels' netlists and
+extraction (``flow/clock_paths.tcl``), from the pin driven by the
+constraints' ``sg13g2_buf_4``, and the view check holds them to its own
+flat reading of the sign-off's netlists and SPEF within 0.05 ns at slow,
+typical and fast. On run top-31's databases, rise, min / max in ns:
+
+==============  =======  ===============  ===============  ===============
+clock           corner   1.2 view         flat-written     flat reading
+==============  =======  ===============  ===============  ===============
+``clk_sample``  slow     3.805 / 2.810    3.863 / 4.529    3.863 / 4.530
+``clk_sample``  typical  2.421 / 1.767    2.456 / 2.892    2.456 / 2.892
+``clk_sample``  fast     1.658 / 1.199    1.679 / 2.007    1.679 / 2.007
+``clk_fabric``  slow     0.654 / 1.179    0.824 / 1.348    0.824 / 1.348
+``clk_fabric``  typical  0.417 / 0.753    0.513 / 0.848    0.513 / 0.848
+``clk_fabric``  fast     0.283 / 0.508    0.334 / 0.558    0.334 / 0.558
+==============  =======  ===============  ===============  ===============
+
+Release 1.2's views fail the extended check (``clk_sample`` maximum
+1.720 ns under the flat 4.530 ns at slow), and a copy of the slow view with
+that path 0.10 ns later fails it too. The sign-off's SPEF and the flow's
+scaled copy come from the same extraction rules and scaling, so the check
+is independent of the flow in its code, constraints and netlists but not
+in its extraction.
