@@ -12,8 +12,12 @@ views and the ECO's test-mode passes themselves. Rows U1 to U5 come from a
 reading of the release 1.2 plan for the top's clock structure (a trunk
 built by the flow with a tap per region, local trees below the taps,
 test-mode hold repaired one corner a session) against the 1.1 records, the
-top's RTL, tree scripts, ECO and constraints. Every fix is now in the plan
-or the interface note.
+top's RTL, tree scripts, ECO and constraints. Rows V1 to V5 come from a
+reading of the release 1.3 plan (the fabric tree balanced, the top view's
+clock tree paths made true, another attempt at the trunks' routing rule)
+against the 1.2 records, the top's tree and ECO scripts and the clock tree
+and view check scripts. Every fix is now in the plan or the interface
+note.
 
 A row is serious when data, a table word or a transfer is lost, or when
 sign-off would pass a chip that fails. It is moderate when the fault needs a
@@ -412,3 +416,81 @@ sign-off or netlist simulation shows it.
        in capture, at slow and fast.
      - clock tree script in capture, capture hold of the final runs
      - closed in release 1.2's clean run: each domain's partition register mean lies within 0.096 ns (slow) and 0.025 ns (fast) of ``scan_top``'s top register mean in capture (bound 0.25 ns), after the placement buffers were taken off the domain gates' nets and ``scan_top``'s way to the fabric mux got its own buffer; the test-mode sign-off's hold passes (worst +0.054 ns at fast)
+   * - V1
+     - A trunk routing rule judged on detailed routing and the ECO's
+       functional pass alone would pass: in run top-28 and trial
+       top-27-cts-d the wide rule broke in a test-mode pass that touched no
+       net, after a clean functional pass, and a clean run would stop at
+       the top's ECO.
+     - moderate
+     - The rule is judged on the whole ECO sequence as make runs it (the
+       functional pass, then the four test-mode passes, each from the
+       previous pass's database) and kept only if every pass routes.
+     - the rule's trial through all five ECO passes
+     - open: trial in progress
+   * - V2
+     - The fabric's test-mode mean was set on the placement estimate. In
+       run top-31 the extraction moved it about 0.14 ns earlier (0.020 ns
+       early at the tree step, 0.159 ns on the extraction). A fabric
+       balanced in itself but still 0.16 ns early would leave its earliest
+       register about 0.31 ns from ``scan_top``'s mean, and both
+       ``scan_top`` bounds would stay missed while the new ``clk_fabric``
+       bound passed.
+     - serious
+     - The plan derives the allowed distance of the fabric's test-mode
+       mean from the other top registers' (0.10 ns at slow), the clock
+       tree script bounds it, and the ECO resizes the test delay line on
+       the extraction in each test-mode pass at slow.
+     - trial top-31-fab-a, then the clock tree script in capture on the
+       final run
+     - open: in trial top-31-fab-a the ECO's trim took the fabric from
+       -0.083 to -0.000 ns and the clock tree script read 0.029 ns on the
+       ECO's extraction; the clean run is pending
+   * - V3
+     - The view's clock tree paths and the clock tree script's figures
+       start from different pin conditions: the script drives the ports
+       through the constraints' ``sg13g2_buf_4``, the view starts at an
+       ideal pin, and in 1.2 ``clk_fabric``'s paths lay 0.17 ns under the
+       script's at both ends at slow. A view otherwise exact would fail a
+       0.05 ns comparison. The script also had no typical corner, where
+       the view's minimum lay above its maximum.
+     - moderate
+     - The view's paths are written from a flat reading with the pin
+       driven by the constraints' port driver, the view states the
+       transition, and the view check reads the sign-off's netlists and
+       SPEF at the same transition at slow, typical and fast.
+     - the view check on the final views at three corners, and once on a
+       view with a path changed
+     - open: on run top-31's databases the flat-written views agree within
+       0.001 ns at three corners, release 1.2's views fail, and a view with
+       ``clk_sample``'s maximum 0.10 ns later fails; the clean run is
+       pending
+   * - V4
+     - A true view still sends a chip's tree to the latest register. A
+       tree builder takes one figure as a macro pin's insertion delay
+       (OpenROAD's the maximum path), which lies 0.191 / 0.131 ns after
+       the register mean that the port budgets count from (run top-31,
+       slow / fast); in T2 a 0.164 ns offset cost run top-14 0.156 ns of
+       hold.
+     - serious
+     - The view stays true (earliest and latest). The integration notes
+       give the register mean at the stated transition as the pin's
+       insertion delay, how to set it in a tree builder, and what an error
+       costs at the sample inputs.
+     - the view check, and the notes' table from the final sign-off
+     - open: the notes' table waits for the clean run
+   * - V5
+     - Release 1.2's README read the worst setup path's clock arrivals
+       with their derates (launch 0.26 ns after the mean, capture 0.19 ns
+       before it). Without the 5% derates they are 4.344 and 4.327 ns,
+       0.017 ns apart, and a search of taps and gates for a 0.45 ns skew
+       would find none.
+     - moderate
+     - Both arrivals are read with the derates cancelled, with the
+       report's reconvergence credit, and the point where the two clock
+       paths split is named. Only a later split point is a structural gain.
+     - the final run's path report at slow with its reconvergence credit
+     - open: on run top-31 the paths split after the trunk's level-1 stage
+       (``clk_trunk_1_8``, launch in region 2, capture in region 4), the
+       credit was 0.213 ns, and the derates on the 2.35 / 2.11 ns below the
+       split cost 0.237 ns of setup; the final run is pending

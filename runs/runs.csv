@@ -63,3 +63,4 @@ part-18,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run o
 top-30,prml_top,sign-off,-0.053,,0.054,0,0,487377,"clean run of commit b4bce09 on cores 8-14: sign-off failed slack (one path, func and bist slow, after an ECO pin swap) and record (cell area against 1.1's); clock tree script: clk_sample 0.346 ns over the top's registers, partitions 0.044/0.014 ns apart, top within 0.027/0.017 ns, capture 0.096/0.025 ns, scan_top 0.773 ns (missed); clock network 1,921 cells 16.50 mW; power 228.92 mW"
 part-19,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit c679490 (release 1.2): SIGNOFF PASS (29 passed); database identical to part-18's"
 top-31,prml_top,sign-off,0.136,,0.054,0,0,487382,"clean run of commit c679490 (release 1.2, records commit c191e85 pulled in before the sign-off step): SIGNOFF PASS (31 passed); clock tree script: clk_sample 0.346 ns over the top's registers (farthest 0.191), all 0.453, partitions 0.044/0.014 ns apart, top within 0.027/0.017 ns, capture 0.096/0.025 ns, scan_top 0.774 ns (missed, listed); power 228.92 mW; clock network 1,921 cells 16.50 mW"
+top-31-fab-a,prml_top,eco,,,,0,,,"trial: flow of commit 4796edc from run top-31's placement to the ECO and a new extraction (not signed off): fabric groups 0.520 ns apart before the balance, 0.022/0.012 ns after (12 buffers); the ECO's test clock trim -0.083 to -0.000 ns (four resizes); clock tree script on the ECO's extraction: clk_fabric 0.045/0.018 ns, scan_top 0.318/0.143 ns, fabric 0.029 ns from the other top registers in capture at slow, clk_sample 0.318 ns over the top's registers, partitions 0.041/0.018 ns apart, top within 0.026/0.028 ns; every ECO pass routed"
