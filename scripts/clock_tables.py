@@ -17,7 +17,7 @@ for r in rows:
     lv,mode,corner,clk,grp,n,lo,mean,hi,sk=r
     c='slow' if corner.startswith('slow') else 'fast'
     d[(lv,mode,clk,grp,c)]=(int(n),float(lo),float(mean),float(hi),float(sk))
-names={'all':'all','top':"top's own",'part0':'partition 0','part1':'partition 1','part2':'partition 2','part3':'partition 3','pin_registers':'pin registers','bypass':'bypass','memories':'SRAM pins'}
+names={'all':'all','top':"top's own",'part0':'partition 0','part1':'partition 1','part2':'partition 2','part3':'partition 3','pin_registers':'pin registers','bypass':'bypass','memories':'SRAM pins','fabric':'fabric'}
 def table(lv,mode,items):
     out=[]
     hdr=['clock','registers','count','min','mean','max','skew']
@@ -41,7 +41,7 @@ print(table('prml_part','func',[('clk','all'),('clk','memories')]))
 print()
 print(table('flat','func',[('clk_sample',g) for g in ['all','top','part0','part1','part2','part3','pin_registers','bypass','memories']]+[('clk_fabric','top')]))
 print()
-items=[('clk_scan','top'),('scan_top','top'),('scan_top','pin_registers'),('scan_top','memories')]
+items=[('clk_scan','top'),('scan_top','top'),('scan_top','fabric'),('scan_top','pin_registers'),('scan_top','memories')]
 for k in range(4): items+= [('scan_part%d'%k,'part%d'%k),('scan_part%d'%k,'bypass')]
 print(table('flat','capture',items))
 print()
