@@ -427,7 +427,13 @@ sign-off or netlist simulation shows it.
        functional pass, then the four test-mode passes, each from the
        previous pass's database) and kept only if every pass routes.
      - the rule's trial through all five ECO passes
-     - open: trial in progress
+     - closed for the rule, not built: on twice the width and spacing the
+       ECO's router wrote rerouted wide segments as single points and the
+       next pass broke those nets; twice the spacing on Metal3 to Metal5 at
+       the default width routed the route stage and all five ECO passes in
+       trial top-31-ndr-a (``runs/trunk_rule_trial.rst``). The trial ended
+       after release 1.3's clean run had started, so release 1.3's trunks
+       are on the default rule
    * - V2
      - The fabric's test-mode mean was set on the placement estimate. In
        run top-31 the extraction moved it about 0.14 ns earlier (0.020 ns
@@ -443,9 +449,11 @@ sign-off or netlist simulation shows it.
        the extraction in each test-mode pass at slow.
      - trial top-31-fab-a, then the clock tree script in capture on the
        final run
-     - open: in trial top-31-fab-a the ECO's trim took the fabric from
-       -0.083 to -0.000 ns and the clock tree script read 0.029 ns on the
-       ECO's extraction; the clean run is pending
+     - closed in release 1.3's clean run: the ECO's trim took the fabric
+       from -0.083 to -0.000 ns (four resizes), and the clock tree script
+       read 0.029 ns at slow (0.037 ns at fast) in capture on run top-32,
+       ``scan_top`` 0.318 ns over the top's registers with its farthest
+       register 0.170 ns from the mean
    * - V3
      - The view's clock tree paths and the clock tree script's figures
        start from different pin conditions: the script drives the ports
@@ -461,10 +469,10 @@ sign-off or netlist simulation shows it.
        SPEF at the same transition at slow, typical and fast.
      - the view check on the final views at three corners, and once on a
        view with a path changed
-     - open: on run top-31's databases the flat-written views agree within
-       0.001 ns at three corners, release 1.2's views fail, and a view with
-       ``clk_sample``'s maximum 0.10 ns later fails; the clean run is
-       pending
+     - closed in release 1.3's clean run: the view check passed on run
+       top-32's views at slow, typical and fast and rejected a view with
+       ``clk_sample``'s maximum 0.10 ns later; on run top-31's databases
+       release 1.2's views fail it
    * - V4
      - A true view still sends a chip's tree to the latest register. A
        tree builder takes one figure as a macro pin's insertion delay
@@ -478,7 +486,11 @@ sign-off or netlist simulation shows it.
        insertion delay, how to set it in a tree builder, and what an error
        costs at the sample inputs.
      - the view check, and the notes' table from the final sign-off
-     - open: the notes' table waits for the clean run
+     - closed in release 1.3: the integration notes give the earliest,
+       mean and latest arrival of each functional clock at three corners
+       from run top-32 (``clk_sample`` 3.857 / 4.288 / 4.529 ns at slow),
+       OpenROAD's tree builder's use of ``max_clock_tree_path`` from a
+       probe, and the hold at the sample inputs with the pin 0.19 ns late
    * - V5
      - Release 1.2's README read the worst setup path's clock arrivals
        with their derates (launch 0.26 ns after the mean, capture 0.19 ns
@@ -490,7 +502,10 @@ sign-off or netlist simulation shows it.
        report's reconvergence credit, and the point where the two clock
        paths split is named. Only a later split point is a structural gain.
      - the final run's path report at slow with its reconvergence credit
-     - open: on run top-31 the paths split after the trunk's level-1 stage
-       (``clk_trunk_1_8``, launch in region 2, capture in region 4), the
-       credit was 0.213 ns, and the derates on the 2.35 / 2.11 ns below the
-       split cost 0.237 ns of setup; the final run is pending
+     - closed in release 1.3's README: in run top-32 the worst setup
+       path's clocks arrive 4.329 and 4.303 ns after the pin with the
+       derates taken out, 0.026 ns apart; the paths split after the
+       trunk's level-1 stage (``clk_trunk_1_8``, launch in region 2,
+       capture in region 4), the credit is 0.214 ns, and the derates below
+       the split cost 0.243 ns (run top-31: 0.017 ns apart, 0.213 ns
+       credit, same split)

@@ -8,24 +8,25 @@ strip above them. All 254 signal pins are on the north edge in Metal2, and
 the supplies enter at five TopMetal2 taps per rail on the south edge. The
 block covers every metal layer over its outline.
 
-These notes describe release 1.2, built by the clean ``make signoff`` of
-commit ``c679490`` (runs part-19 and top-31). Release 1.2 is not signed
-off: the sign-off command passes both levels, but the top's ``scan_top``
-skew misses its bound in the plan, which is listed in ``signoff/pending``
-(README, "State"). Release 1.0 (commit ``0ef3c96``, runs part-12 and
-top-18) remains the signed-off release, and its notes are this file at
-that commit; release 1.1's are this file at its release commit. Release
-1.2 changes the top's clock structure (trunks, taps and regions built by
-the flow, all clock muxes and scan domain gates at the root beside
-``clk_sample``), so every clock's insertion delay below is new; it keeps
-the outline, pins, taps, layers and constraints of release 1.1.
+These notes describe release 1.3, built by the clean ``make signoff`` of
+commit ``66ad2bb`` (runs part-20 and top-32). Release 1.3 is signed off:
+the sign-off command passes both levels, its release run too, and every
+bound of the Dandelion-PRML plan's "Clock trees" is met (README,
+"Releases"). It supersedes release 1.0 (commit ``0ef3c96``), whose notes
+are this file at that commit, as are release 1.1's and 1.2's at theirs.
+Release 1.3 keeps release 1.2's clock structure and balances the fabric
+tree's branches as well, so ``clk_fabric``'s insertion delay below is new.
+It writes the top view's clock tree paths from a flat reading, and it
+keeps the outline, pins, taps, layers, constraints and partition of
+release 1.2.
 
 The figures below name their run. The section "Clocks" is from release
-1.2's final runs. The outline, pins, taps, layers and port budgets come
+1.3's final runs. The outline, pins, taps, layers and port budgets come
 from the same floorplan scripts and constraints as release 1.0's, and
-their figures are run top-18's: run top-31's log gives the same die,
+their figures are run top-18's: run top-32's log gives the same die,
 partition and strip sizes, and its sign-off passes every port budget,
-but its port slacks were not read into the tables below. The hand-off
+but its port slacks were not read into the tables below except the AHB
+groups'. The hand-off
 views (``make handoff``) hold the GDS, LEF, Liberty at three corners,
 netlist, SPEF, constraints, pin list and chain description of both
 levels (see "Hand-off views").
@@ -183,18 +184,19 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are from our clock tree script (``scripts/clock_tree.sh``)
-on the netlists and SPEF files of release 1.2's final runs, part-19 and
-top-31 (the clean run of commit ``b4bce09``), at the slow and fast
+on the netlists and SPEF files of release 1.3's final runs, part-20 and
+top-32 (the clean run of commit ``66ad2bb``), at the slow and fast
 corners. The top is read flat, with the four partitions' netlists and
 parasitics, because the sign-off sees only one level's registers. A
 register's insertion delay is the latency of its active clock edge from
-the clock port, midway between its early and late arrival so that the 5%
-derates cancel. The mean of these is the figure that the port budgets
-count from. Skew is the spread from the earliest to the latest register.
-The pin registers are the 96 flops that ``fe_sample``, ``servo_bin``,
-``servo_valid`` and ``fmt_ready`` reach with no register between. The
-SRAM clock pins are given apart, since they are balanced on trees of
-their own. Releases 1.0 and 1.1 are compared in ``runs/clock_tree.rst``.
+the clock port driven by the constraints' ``sg13g2_buf_4``, midway between
+its early and late arrival so that the 5% derates cancel. The mean of
+these is the figure that the port budgets count from. Skew is the spread
+from the earliest to the latest register. The pin registers are the 96
+flops that ``fe_sample``, ``servo_bin``, ``servo_valid`` and ``fmt_ready``
+reach with no register between. The SRAM clock pins are given apart, since
+they are balanced on trees of their own. Earlier releases are compared in
+``runs/clock_tree.rst``.
 
 In func and bist (identical figures), in ns:
 
@@ -202,54 +204,57 @@ In func and bist (identical figures), in ns:
 clock           registers      count   min            mean           max            skew
                                        slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  ======  =============  =============  =============  =============
-``clk_sample``  all            18,958  4.036 / 1.760  4.292 / 1.885  4.489 / 2.007  0.453 / 0.247
-``clk_sample``  top's own      3,734   4.143 / 1.799  4.298 / 1.876  4.489 / 1.966  0.346 / 0.167
-``clk_sample``  partition 0    3,806   4.080 / 1.765  4.315 / 1.884  4.481 / 1.997  0.401 / 0.233
-``clk_sample``  partition 1    3,806   4.059 / 1.774  4.294 / 1.893  4.460 / 2.007  0.401 / 0.233
-``clk_sample``  partition 2    3,806   4.047 / 1.771  4.282 / 1.891  4.448 / 2.004  0.401 / 0.233
-``clk_sample``  partition 3    3,806   4.036 / 1.760  4.271 / 1.879  4.437 / 1.993  0.401 / 0.233
-``clk_sample``  pin registers  96      4.144 / 1.807  4.301 / 1.874  4.379 / 1.909  0.235 / 0.102
-``clk_sample``  bypass         16      4.205 / 1.827  4.305 / 1.864  4.427 / 1.911  0.222 / 0.085
-``clk_sample``  SRAM pins      24      3.863 / 1.679  4.318 / 1.897  4.530 / 1.996  0.667 / 0.317
-``clk_fabric``  top's own      110     0.824 / 0.334  1.244 / 0.514  1.348 / 0.558  0.524 / 0.224
+``clk_sample``  all            18,958  4.038 / 1.761  4.295 / 1.885  4.480 / 2.011  0.443 / 0.251
+``clk_sample``  top's own      3,734   4.138 / 1.799  4.288 / 1.870  4.456 / 1.943  0.318 / 0.143
+``clk_sample``  partition 0    3,806   4.080 / 1.764  4.314 / 1.883  4.480 / 1.996  0.401 / 0.233
+``clk_sample``  partition 1    3,806   4.064 / 1.777  4.299 / 1.896  4.465 / 2.010  0.401 / 0.233
+``clk_sample``  partition 2    3,806   4.065 / 1.779  4.300 / 1.898  4.466 / 2.011  0.401 / 0.233
+``clk_sample``  partition 3    3,806   4.038 / 1.761  4.273 / 1.880  4.439 / 1.994  0.401 / 0.233
+``clk_sample``  pin registers  96      4.138 / 1.803  4.295 / 1.869  4.371 / 1.898  0.232 / 0.095
+``clk_sample``  bypass         16      4.200 / 1.824  4.311 / 1.865  4.431 / 1.912  0.231 / 0.089
+``clk_sample``  SRAM pins      24      3.857 / 1.677  4.321 / 1.898  4.530 / 2.000  0.673 / 0.323
+``clk_fabric``  top's own      110     1.330 / 0.551  1.342 / 0.556  1.375 / 0.569  0.045 / 0.018
 ==============  =============  ======  =============  =============  =============  =============
 
-The top's own registers meet the bounds of the Dandelion-PRML plan,
-section "Clock trees" (0.50 ns of skew at slow, none farther than 0.25 ns
-from the mean), as do the partitions' means (within 0.10 ns of each other
-and 0.05 ns of the top's). ``clk_fabric``'s own registers spread 0.524 ns
-at slow: its gated and ungated branches are not balanced against each
-other (``runs/clock_tree.rst``).
+Every register group meets the bounds of the Dandelion-PRML plan, section
+"Clock trees": the top's own ``clk_sample`` registers and ``clk_fabric``'s
+within 0.50 ns at slow and none farther than 0.25 ns from their mean, the
+partitions' means within 0.10 ns of each other and the top's within
+0.05 ns of each, at slow and fast.
 
 In capture and shift (identical figures), in ns. Each partition domain
-also clocks that partition's four bypass registers in the top:
+also clocks that partition's four bypass registers in the top, and the
+fabric rows are the AHB slave's registers, which ``scan_top`` reaches
+through the fabric mux:
 
 ==============  =============  =====  =============  =============  =============  =============
 clock           registers      count  min            mean           max            skew
                                       slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  =====  =============  =============  =============  =============
-``clk_scan``    top's own      12     0.398 / 0.171  0.407 / 0.175  0.412 / 0.177  0.014 / 0.006
-``scan_top``    top's own      3,828  5.856 / 2.539  6.435 / 2.818  6.631 / 2.911  0.774 / 0.372
-``scan_top``    pin registers  96     6.286 / 2.752  6.443 / 2.819  6.521 / 2.854  0.235 / 0.102
-``scan_top``    SRAM pins      4      6.005 / 2.623  6.041 / 2.638  6.076 / 2.652  0.071 / 0.029
-``scan_part0``  partition 0    3,806  6.146 / 2.678  6.381 / 2.797  6.546 / 2.911  0.401 / 0.233
-``scan_part0``  bypass         4      6.271 / 2.740  6.271 / 2.740  6.271 / 2.741  0.000 / 0.000
-``scan_part1``  partition 1    3,806  6.125 / 2.688  6.360 / 2.807  6.526 / 2.920  0.401 / 0.233
-``scan_part1``  bypass         4      6.493 / 2.825  6.493 / 2.825  6.493 / 2.825  0.000 / 0.000
-``scan_part2``  partition 2    3,806  6.116 / 2.686  6.351 / 2.805  6.517 / 2.919  0.401 / 0.233
-``scan_part2``  bypass         4      6.430 / 2.800  6.430 / 2.801  6.430 / 2.801  0.001 / 0.001
-``scan_part3``  partition 3    3,806  6.103 / 2.674  6.339 / 2.793  6.504 / 2.907  0.401 / 0.233
-``scan_part3``  bypass         4      6.293 / 2.744  6.294 / 2.744  6.294 / 2.744  0.000 / 0.000
+``clk_scan``    top's own      12     0.397 / 0.171  0.407 / 0.175  0.412 / 0.177  0.014 / 0.007
+``scan_top``    top's own      3,828  6.277 / 2.741  6.425 / 2.811  6.595 / 2.884  0.318 / 0.143
+``scan_top``    fabric         110    6.385 / 2.770  6.397 / 2.775  6.430 / 2.788  0.045 / 0.018
+``scan_top``    pin registers  96     6.277 / 2.744  6.433 / 2.811  6.509 / 2.839  0.232 / 0.095
+``scan_top``    SRAM pins      4      5.995 / 2.619  6.030 / 2.630  6.066 / 2.642  0.071 / 0.023
+``scan_part0``  partition 0    3,806  6.142 / 2.674  6.377 / 2.793  6.543 / 2.907  0.401 / 0.233
+``scan_part0``  bypass         4      6.262 / 2.735  6.262 / 2.735  6.262 / 2.735  0.000 / 0.000
+``scan_part1``  partition 1    3,806  6.126 / 2.688  6.361 / 2.807  6.527 / 2.921  0.401 / 0.233
+``scan_part1``  bypass         4      6.493 / 2.823  6.493 / 2.823  6.493 / 2.823  0.000 / 0.000
+``scan_part2``  partition 2    3,806  6.130 / 2.690  6.365 / 2.809  6.531 / 2.923  0.401 / 0.233
+``scan_part2``  bypass         4      6.438 / 2.801  6.438 / 2.801  6.438 / 2.801  0.001 / 0.001
+``scan_part3``  partition 3    3,806  6.102 / 2.672  6.337 / 2.791  6.503 / 2.905  0.401 / 0.233
+``scan_part3``  bypass         4      6.306 / 2.747  6.306 / 2.747  6.306 / 2.747  0.000 / 0.000
 ==============  =============  =====  =============  =============  =============  =============
 
-``scan_top``'s skew over the top's registers misses the plan's bound
-(0.774 ns against 0.50 ns at slow): the fabric tree's ungated registers
-lie 0.579 ns before its mean. It is listed in ``signoff/pending``. Each
-domain's partition register mean lies within 0.096 ns (0.025 ns at fast)
-of ``scan_top``'s top register mean, inside the plan's 0.25 ns.
+``scan_top`` spreads 0.318 ns over the top's registers at slow, and its
+farthest register lies 0.170 ns from the mean (release 1.2: 0.774 and
+0.579 ns). The fabric's mean lies 0.029 ns (0.037 ns at fast) from the
+other top registers' mean, inside the plan's 0.10 ns, and each domain's
+partition register mean lies within 0.088 ns (0.020 ns at fast) of
+``scan_top``'s top register mean, inside the plan's 0.25 ns.
 
 The partition read alone, with its ``clk`` port driven as its constraints
-say, gives the same figures in all four modes (run part-19, whose
+say, gives the same figures in all four modes (run part-20, whose
 database is run part-12's), in ns:
 
 =======  =========  =====  =============  =============  =============  =============
@@ -264,92 +269,162 @@ The top's own means agree with the top's sign-off, and the partition's
 with its own (1.696 ns at slow). The sign-off's ``clocks`` check finds
 every port register within its limit of the clock's mean (0.5 ns for the
 functional clocks and ``clk_scan``, 1.2 ns for the domain clocks). The
-farthest are ``fe_sample_q[42]``, 0.154 ns before the ``clk_sample``
-mean, ``u_ahb.hreadyout``, 0.419 ns before the ``clk_fabric`` mean, and
-the same register 0.578 ns before the ``scan_top`` mean in capture and
-shift, at the slow corner in run top-31. In the partition the farthest
-port register lies 0.086 ns from the mean in func (run part-19).
+farthest are ``fe_sample_q[42]``, 0.149 ns before the ``clk_sample`` mean,
+``u_ahb.hreadyout``, 0.033 ns after the ``clk_fabric`` mean (0.419 ns
+before it in release 1.2), and ``fe_sample_q[42]`` again, 0.148 ns before
+the ``scan_top`` mean in capture and shift, at the slow corner in run
+top-32. In the partition the farthest port register lies 0.086 ns from
+the mean in func (run part-20).
 
 Liberty views
 ~~~~~~~~~~~~~
 
 The Liberty views carry each tree as clock tree paths, rise and fall, at
-each corner. A tree builder that reads the views takes these as the
-latency of the block's clock pins, as the top's tree builder does with the
-partition's views (Dandelion-PRML plan, section "Clock trees"). Each view
-is written in a session of its own from its corner's extraction, with the
-capacitance scaled by 1.12 at slow and 0.88 at fast as the sign-off
-scales it; ``scripts/view_check.sh`` found every delay arc of both levels
-within 0.04% of the flat timer at both corners (runs part-19 and
-top-31).
+each corner. Each view is written in a session of its own from its
+corner's extraction, with the capacitance scaled by 1.12 at slow and 0.88
+at fast as the sign-off scales it, and ``scripts/view_check.sh`` found
+every delay arc of both levels within 0.04% of the flat timer at both
+corners (runs part-20 and top-32).
+
+In the top's views the two paths of each clock pin are the earliest and
+the latest clock arrival at the flops, latches and memories behind the
+pin, the partitions' included, midway between early and late so that the
+derates cancel. They count from the pin driven by the constraints'
+``sg13g2_buf_4``, whose transition each view states in a comment at its
+head (``clk_sample`` 0.055 / 0.024 ns at slow / fast, rise,
+``clk_fabric`` 0.147 / 0.052 ns). OpenSTA's ``write_timing_model`` does
+not give these. It picks the earliest and latest sink counting a
+partition view's own clock tree path, then writes the arrival at that
+sink's pin without it, and it starts at an ideal pin, so in release 1.2's
+top view the minimum of ``clk_sample`` lay above the maximum (3.805
+against 2.810 ns at slow). The flow therefore writes the top's paths from
+a flat reading of both levels' routed netlists and extraction
+(``flow/clock_paths.tcl``), and the view check holds each of them to its
+own flat reading of the sign-off's netlists and SPEF within 0.05 ns at
+slow, typical and fast. The sign-off's SPEF and the flow's scaled copy
+come from the same extraction, so that check is independent of the flow
+in its code, constraints and netlists, not in its extraction.
 
 =====================================  ==============================  ==============================  ==============================
 view and pin                           slow, min / max (ns)            typical, min / max (ns)         fast, min / max (ns)
 =====================================  ==============================  ==============================  ==============================
-``prml_part`` ``clk`` (part-19)        1.187, 1.179 / 1.637, 1.723     0.783, 0.783 / 1.079, 1.150     0.549, 0.547 / 0.782, 0.813
-``prml_top`` ``clk_sample`` (top-31)   3.805, 3.947 / 2.810, 2.902     2.421, 2.548 / 1.767, 1.856     1.658, 1.731 / 1.199, 1.249
-``prml_top`` ``clk_fabric`` (top-31)   0.654, 0.725 / 1.179, 1.209     0.417, 0.466 / 0.753, 0.774     0.283, 0.310 / 0.508, 0.517
+``prml_part`` ``clk`` (part-20)        1.187, 1.179 / 1.637, 1.723     0.783, 0.783 / 1.079, 1.150     0.549, 0.547 / 0.782, 0.813
+``prml_top`` ``clk_sample`` (top-32)   3.857, 3.988 / 4.529, 4.692     2.452, 2.572 / 2.897, 3.049     1.677, 1.746 / 2.011, 2.088
+``prml_top`` ``clk_fabric`` (top-32)   1.330, 1.305 / 1.375, 1.410     0.837, 0.822 / 0.858, 0.883     0.551, 0.540 / 0.569, 0.581
 =====================================  ==============================  ==============================  ==============================
 
-Each cell gives rise and fall. The views are written under the flow's
-constraints, which are those of func, so ``clk_scan`` has no arc in
-``prml_top``'s views and no test-mode timing is in them. Beside each
-partition view, ``prml_part_CORNER.clock`` gives the partition's register
-mean behind its ``clk`` pin, written with the top's last stage's
-transition on ``clk`` (0.088, 0.058 and 0.040 ns): 1.468 ns at slow,
-0.961 ns at typical and 0.682 ns at fast (run part-19; 1.425, 0.938 and
-0.669 ns for an ideal edge in release 1.1).
-
-In release 1.2's top view the minimum clock tree path of ``clk_sample``
-lies above the maximum one at every corner (3.805 against 2.810 ns at
-slow, rise), as the view writer gave them; in release 1.1 the minimum was
-below. The clock tree script's figures above, not these paths, are what
-the structure was judged by; why the writer orders them so was not
-looked into, and a tree builder that reads the view should take the
-register means of the next section instead.
+Each cell gives rise and fall. The earliest ``clk_sample`` sink is a
+deskew buffer's clock pin and the latest a partition's survivor memory at
+slow and typical, and a partition flop at fast. The partition's own paths
+are the writer's, from an ideal edge at ``clk``; the partition has no
+block inside. The views are written under the flow's constraints, which
+are those of func, so ``clk_scan`` has no arc in ``prml_top``'s views and
+no test-mode timing is in them. Beside each partition view,
+``prml_part_CORNER.clock`` gives the partition's register mean behind its
+``clk`` pin, written with the top's last stage's transition on ``clk``
+(0.088, 0.058 and 0.040 ns): 1.468 ns at slow, 0.961 ns at typical and
+0.682 ns at fast (run part-20, as run part-19).
 
 What the chip's tree must balance to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival of the block's
-registers (``at_mean_arrival`` in the constraints). In the top's sign-off
-that mean is over the top's own registers of each clock, and for a
-partition domain over its four bypass registers. The table gives it after
-the clock pin, from the sign-off of run top-31 (release 1.1's, run top-27,
-in brackets), written by ``scripts/mean_table.py`` from the sign-off's
+The port budgets count from neither clock tree path. They count from the
+mean clock arrival of the block's registers (``at_mean_arrival`` in the
+constraints). In the top's sign-off that mean is over the top's own
+registers of each clock, and for a partition domain over its four bypass
+registers. The table gives it after the clock pin, driven as the view
+states, from the sign-off of run top-32 (release 1.2's, run top-31, in
+brackets), written by ``scripts/mean_table.py`` from the sign-off's
 ``clocks`` items.
 
 ==============  ===================  =============  =============  =============
 clock           counted over         slow (ns)      typical (ns)   fast (ns)
 ==============  ===================  =============  =============  =============
-``clk_sample``  top's own registers  4.298 (4.038)  2.738 (2.587)  1.876 (1.776)
-``clk_fabric``  top's own registers  1.244 (1.256)  0.782 (0.796)  0.514 (0.527)
-``clk_scan``    its own registers    0.407 (0.401)  0.257 (0.250)  0.175 (0.169)
-``scan_top``    top's own registers  6.435 (4.514)  4.102 (2.836)  2.818 (1.910)
-``scan_part0``  bypass registers     6.271 (5.209)  4.005 (3.241)  2.740 (2.174)
-``scan_part1``  bypass registers     6.493 (4.705)  4.138 (2.935)  2.825 (1.974)
-``scan_part2``  bypass registers     6.430 (3.805)  4.101 (2.388)  2.801 (1.622)
-``scan_part3``  bypass registers     6.294 (3.458)  4.012 (2.164)  2.744 (1.462)
+``clk_sample``  top's own registers  4.288 (4.298)  2.730 (2.738)  1.870 (1.876)
+``clk_fabric``  top's own registers  1.342 (1.244)  0.844 (0.782)  0.556 (0.514)
+``clk_scan``    its own registers    0.407 (0.407)  0.257 (0.257)  0.175 (0.175)
+``scan_top``    top's own registers  6.425 (6.435)  4.093 (4.102)  2.811 (2.818)
+``scan_part0``  bypass registers     6.262 (6.271)  3.998 (4.005)  2.735 (2.740)
+``scan_part1``  bypass registers     6.493 (6.493)  4.137 (4.138)  2.823 (2.825)
+``scan_part2``  bypass registers     6.438 (6.430)  4.104 (4.101)  2.801 (2.801)
+``scan_part3``  bypass registers     6.306 (6.294)  4.018 (4.012)  2.747 (2.744)
 ==============  ===================  =============  =============  =============
 
-The functional means are 0.10 to 0.26 ns later than in release 1.1, since
-the new structure puts a top delay ahead of the trunk to meet the
-partitions (Dandelion-PRML plan, "Clock trees"); the test clocks' means are
-1.0 to 2.8 ns later, since every domain clock now starts at the root and
-takes its functional trunk, where in release 1.1 the partition domains
-entered near their partitions.
+``clk_fabric``'s mean is 0.10 ns later than in release 1.2 at slow, since
+its ungated registers now wait behind balance buffers for its gated ones
+(Dandelion-PRML plan, "Clock trees"). The other means move by 0.013 ns at
+most.
 
 For the budgets to hold as signed off, the chip's registers that drive or
 capture the block's ports must be clocked at the pin's arrival plus that
-mean. The Liberty's clock tree path differs from it, so a tree builder
-that balances to the Liberty alone needs the pin's insertion delay set to
-the mean. The flat view's mean, which takes in the partitions' registers
-too, lies within 0.01 ns of the top's (``clk_sample`` at 4.292 ns at
-slow and 1.885 ns at fast, against the top's 4.298 and 1.876 ns), where in
-release 1.0 it lay 0.28 ns earlier at slow. The
-top's tree step repairs hold at the sample inputs against the flat mean
-as well, so the port budgets hold against either reference (see "Flat
-timing").
+mean, so the chip's tree must give the pin the mean as its insertion
+delay, at the transition stated in the view. The view's paths lie on
+either side of it:
+
+============  =======  =============  =============  =============  =============
+clock         corner   earliest (ns)  mean (ns)      latest (ns)    latest - mean
+============  =======  =============  =============  =============  =============
+clk_sample    slow     3.857          4.288          4.529          0.241
+clk_sample    typical  2.452          2.730          2.897          0.167
+clk_sample    fast     1.677          1.870          2.011          0.141
+clk_fabric    slow     1.330          1.342          1.375          0.033
+clk_fabric    typical  0.837          0.844          0.858          0.014
+clk_fabric    fast     0.551          0.556          0.569          0.013
+============  =======  =============  =============  =============  =============
+
+A tree builder takes a single figure as a block pin's insertion delay.
+OpenROAD's ``clock_tree_synthesis`` reads it from the macro's Liberty view
+and takes ``max_clock_tree_path``. We checked this with the flow's
+OpenROAD on a small tree of 32 flops beside one ``prml_part`` whose view
+carried 1.0 ns as its minimum and 2.0 ns as its maximum path, at the
+typical corner:
+
+- The flops landed 1.82 ns after the partition's pin.
+- With the two figures swapped they landed 0.85 ns after it.
+- With ``-no_insertion_delay`` they landed 0.19 ns before it.
+- A ``set_clock_latency`` on the partition's pin before the tree step left
+  the tree unchanged.
+
+The chip's tree step should therefore read a copy of the hand-off view at
+its corner with both clock tree paths of each pin set to the mean above.
+Timing, repair and sign-off go on with the hand-off view itself, whose
+paths are the true extremes. The hand-off does not carry that copy. A
+tool that takes a pin's insertion delay from a command is given the mean
+directly. The mean holds for the transition stated in the view, and a
+chip whose last stage gives the pin a much slower edge must measure it
+again.
+
+An error there costs hold at the sample inputs (``fe_sample``,
+``fe_dropout``, ``servo_bin``, ``servo_valid`` and ``fmt_ready``), whose
+minimum input delay is 0.0 ns from the ``clk_sample`` mean, with 0.05 ns of
+hold uncertainty. The chip may change these inputs at its own clock edge,
+so the block's hold slack there is the only margin. A pin clocked ``e``
+late, for example by an insertion delay set ``e`` short of the mean, loses
+``e`` of hold at each of them. We take ``e`` = 0.19 ns, the distance from
+the mean to the latest top register at slow in release 1.2 (run top-31),
+and apply it at the fast corner, where the hold slack at the inputs (sta
+on the sign-off's netlist and SPEF, partitions as their views) falls as
+follows (ns):
+
+==============  ==================  ==================  ==================
+input group     hold slack,         pin 0.19 ns late,   pin 0.19 ns late,
+                run top-32          run top-32          run top-31
+==============  ==================  ==================  ==================
+fe_sample       0.266               0.076               0.093
+fe_dropout      0.341               0.151               0.145
+servo_bin       0.219               0.029               0.040
+servo_valid     0.222               0.032               0.290
+fmt_ready       0.221               0.031               0.109
+==============  ==================  ==================  ==================
+
+An error the other way, such as a tree builder taking the latest path,
+clocks the pin early. Hold at the sample inputs then gains ``e`` and their
+setup loses it, as does hold at the block's outputs, whose minimum output
+delay is also 0.0 ns. At the fast corner, where hold is checked, the
+latest ``clk_sample`` path lies 0.141 ns after the mean (a partition flop
+in run top-32). A tree builder that takes it would take the worst hold at
+the ``clk_sample`` outputs (``fmt_channel[1]``, +0.215 ns at fast in run
+top-32) down to about +0.074 ns.
 
 In test mode the tester's budgets count from ``scan_top`` for the
 functional ports and ``scan_out``, from ``scan_part0`` for ``scan_in``,
@@ -431,6 +506,27 @@ database, parasitics and constraints.
      - 5.0 from the pin, no hold, and held at 1 in bist
      - two-stage synchronizer ``u_bist_sync``
      - +4.384
+
+The AHB budgets count from ``clk_fabric``'s register mean, which the
+fabric tree's balance moved 0.10 ns later in release 1.3 (see "What the
+chip's tree must balance to"). The sign-off's port skew of ``clk_fabric``
+at slow fell from 0.419 ns (``u_ahb.hreadyout`` early, run top-31) to
+0.033 ns (``u_ahb.hreadyout`` late, run top-32). The AHB groups' worst
+slacks, read by sta on each sign-off's netlist and SPEF with the
+partitions as their views, setup at slow and hold at fast, in ns:
+
+=================================  ===================  ===================
+group                              run top-31 (1.2)     run top-32 (1.3)
+=================================  ===================  ===================
+AHB inputs                         +0.513 / +0.367      +0.409 / +0.406
+``rst_fabric_n``                   +2.220 / +0.274      +2.210 / +0.251
+``hreadyout``, ``hresp``,          +3.540 / +0.150      +3.666 / +0.144
+``hrdata``
+=================================  ===================  ===================
+
+The inputs' worst setup is at the enable of one of the slave's inferred
+clock gates in both runs (``_24281_`` in run top-31, ``_24282_`` in run
+top-32).
 
 ``test_mode`` and ``scan_en`` are held at 0 in func and bist, and
 ``clk_scan`` is held still. ``scan_phase`` is not timed there, because the
@@ -698,31 +794,32 @@ These figures rest on a typical-only or an abstract model:
 Flat timing
 ~~~~~~~~~~~
 
-Our flat run times the top and four partition netlists of runs part-19
-and top-31 together in sta, with the sign-off runs' extracted parasitics.
+Our flat run times the top and four partition netlists of runs part-20
+and top-32 together in sta, with the sign-off runs' extracted parasitics.
 All eight sessions pass.
 
 =======  ==================  ===============  ==============
 mode     corner              setup (ns)       hold (ns)
 =======  ==================  ===============  ==============
-func     slow                +0.136           +0.202
-bist     slow                +0.136           +0.202
-capture  slow                +2.740           +0.202
-shift    slow                +2.728           +0.202
-func     fast                +2.800           +0.054
-bist     fast                +2.800           +0.054
-capture  fast                +3.850           +0.054
-shift    fast                +4.164           +0.054
+func     slow                +0.219           +0.198
+bist     slow                +0.219           +0.198
+capture  slow                +2.711           +0.198
+shift    slow                +2.807           +0.198
+func     fast                +2.992           +0.059
+bist     fast                +2.992           +0.059
+capture  fast                +3.840           +0.042
+shift    fast                +4.162           +0.042
 =======  ==================  ===============  ==============
 
-The worst setup and hold equal the top's sign-off's figures, whose paths
-are the deskew write side's horizon update
+The worst setup and hold equal the top's sign-off's figures. The setup
+path is the deskew write side's horizon update
 (``u_deskew.write[0].u_arbiter.word_track[1]`` to
-``u_deskew.write[0].update_horizon[7]``) and the write data of deskew
-buffer 0 (``u_deskew.buffer_write_data[12]`` to its ``A_DIN[12]``); the
-flat reports' own paths were not read for this note. In release 1.0 (runs part-12 and
-top-18) the worst hold in func and bist at the fast corner was inside the
-deskew (``u_deskew.slot_early[4]`` to ``u_deskew.u_read.early_q[4]``). The
+``u_deskew.write[0].update_horizon[4]``), and the hold path in capture and
+shift the scan clock's wait count into the top domain gate's enable
+(``u_scan_clock.wait_count[0]`` to ``u_scan_clock.u_top_gate``). In func
+and bist at fast the flat view reads +0.059 ns where the top's sign-off,
+with the partitions as views, reads +0.065 ns (the write data of deskew
+buffer 1); the flat reports' own paths were not read for this note. The
 sample and servo inputs that missed hold in the flat view of runs part-11
 and top-14 (down to -0.051 ns on ``servo_bin[5]``) are repaired in the
 top's tree step against the mean clock arrival of the whole block.
@@ -733,7 +830,7 @@ Hand-off views
 ``make handoff`` writes both levels' views from the flow's results into
 one folder per level, with a listing of sizes and SHA-256 checksums
 (``MANIFEST``). The views that go with this note are those of release
-1.2's clean run, runs part-19 and top-31 (commit ``c679490``). The
+1.3's clean run, runs part-20 and top-32 (commit ``66ad2bb``). The
 partition's database is identical to run part-12's.
 
 ===============================  ===============================  ==================================================

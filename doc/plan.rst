@@ -377,9 +377,15 @@ Metal5 at the default width and spacing. A rule of twice the width and
 twice the spacing on them routed clean in full routing, but in the ECO's
 test-mode passes the detailed router broke trunk nets on the rule
 (DRT-0206, checkConnectivity), once with no net touched by the pass (the
-clean run of commit ``57d71e1``, run top-28), so the rule is not used. The
-trunks' stages are fixed after the tree step's balance, so that no later
-legalisation moves them.
+clean run of commit ``57d71e1``, run top-28), so the rule is not used in
+release 1.3. The cause is the width: the ECO's router wrote some
+double-width segments that it had rerouted as single points, and the next
+pass read those nets open. Twice the spacing on Metal3 to Metal5 at the
+default width, with the default rule on Metal2 where the stages' pins are
+reached, routed the route stage and all five ECO passes in trial
+top-31-ndr-a, and is the rule for the next build. The trunks' stages are
+fixed after the tree step's balance, so that no later legalisation moves
+them.
 
 The targets at the slow corner, measured by ``scripts/clock_tree.sh`` on the
 sign-off netlists and parasitics:

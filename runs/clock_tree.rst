@@ -23,6 +23,92 @@ on trees of their own. The pin registers are the flops that
 no register between: 79 input registers of the samples and the servo
 report, and 17 flops behind ``fmt_ready``.
 
+Release 1.3 (runs part-20 and top-32)
+--------------------------------------
+
+These are the final runs of release 1.3, from the clean ``make signoff``
+of commit ``66ad2bb`` (``build/own/clock_tree``), whose top adds the
+fabric tree's balance and the ECO's test clock trim to release 1.2's
+structure (``runs/prml_clock_structure.rst``). The tables were written by
+``scripts/clock_tables.py`` from the script's table. The partition's
+database is identical to run part-19's, and so are its figures.
+
+The partition read alone, every mode, in ns:
+
+=======  =========  =====  =============  =============  =============  =============
+clock    registers  count  min            mean           max            skew
+                           slow / fast    slow / fast    slow / fast    slow / fast
+=======  =========  =====  =============  =============  =============  =============
+``clk``  all        3,806  1.466 / 0.627  1.696 / 0.745  1.861 / 0.858  0.395 / 0.231
+``clk``  SRAM pins  5      1.619 / 0.699  1.812 / 0.797  1.916 / 0.849  0.297 / 0.150
+=======  =========  =====  =============  =============  =============  =============
+
+The top in the flat view, func and bist (identical figures), in ns:
+
+==============  =============  ======  =============  =============  =============  =============
+clock           registers      count   min            mean           max            skew
+                                       slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  ======  =============  =============  =============  =============
+``clk_sample``  all            18,958  4.038 / 1.761  4.295 / 1.885  4.480 / 2.011  0.443 / 0.251
+``clk_sample``  top's own      3,734   4.138 / 1.799  4.288 / 1.870  4.456 / 1.943  0.318 / 0.143
+``clk_sample``  partition 0    3,806   4.080 / 1.764  4.314 / 1.883  4.480 / 1.996  0.401 / 0.233
+``clk_sample``  partition 1    3,806   4.064 / 1.777  4.299 / 1.896  4.465 / 2.010  0.401 / 0.233
+``clk_sample``  partition 2    3,806   4.065 / 1.779  4.300 / 1.898  4.466 / 2.011  0.401 / 0.233
+``clk_sample``  partition 3    3,806   4.038 / 1.761  4.273 / 1.880  4.439 / 1.994  0.401 / 0.233
+``clk_sample``  pin registers  96      4.138 / 1.803  4.295 / 1.869  4.371 / 1.898  0.232 / 0.095
+``clk_sample``  bypass         16      4.200 / 1.824  4.311 / 1.865  4.431 / 1.912  0.231 / 0.089
+``clk_sample``  SRAM pins      24      3.857 / 1.677  4.321 / 1.898  4.530 / 2.000  0.673 / 0.323
+``clk_fabric``  top's own      110     1.330 / 0.551  1.342 / 0.556  1.375 / 0.569  0.045 / 0.018
+==============  =============  ======  =============  =============  =============  =============
+
+In capture and shift (identical figures), in ns. Each partition domain
+also clocks that partition's four bypass registers in the top, and the
+fabric rows are the AHB slave's registers behind the fabric mux:
+
+==============  =============  =====  =============  =============  =============  =============
+clock           registers      count  min            mean           max            skew
+                                      slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  =====  =============  =============  =============  =============
+``clk_scan``    top's own      12     0.397 / 0.171  0.407 / 0.175  0.412 / 0.177  0.014 / 0.007
+``scan_top``    top's own      3,828  6.277 / 2.741  6.425 / 2.811  6.595 / 2.884  0.318 / 0.143
+``scan_top``    fabric         110    6.385 / 2.770  6.397 / 2.775  6.430 / 2.788  0.045 / 0.018
+``scan_top``    pin registers  96     6.277 / 2.744  6.433 / 2.811  6.509 / 2.839  0.232 / 0.095
+``scan_top``    SRAM pins      4      5.995 / 2.619  6.030 / 2.630  6.066 / 2.642  0.071 / 0.023
+``scan_part0``  partition 0    3,806  6.142 / 2.674  6.377 / 2.793  6.543 / 2.907  0.401 / 0.233
+``scan_part0``  bypass         4      6.262 / 2.735  6.262 / 2.735  6.262 / 2.735  0.000 / 0.000
+``scan_part1``  partition 1    3,806  6.126 / 2.688  6.361 / 2.807  6.527 / 2.921  0.401 / 0.233
+``scan_part1``  bypass         4      6.493 / 2.823  6.493 / 2.823  6.493 / 2.823  0.000 / 0.000
+``scan_part2``  partition 2    3,806  6.130 / 2.690  6.365 / 2.809  6.531 / 2.923  0.401 / 0.233
+``scan_part2``  bypass         4      6.438 / 2.801  6.438 / 2.801  6.438 / 2.801  0.001 / 0.001
+``scan_part3``  partition 3    3,806  6.102 / 2.672  6.337 / 2.791  6.503 / 2.905  0.401 / 0.233
+``scan_part3``  bypass         4      6.306 / 2.747  6.306 / 2.747  6.306 / 2.747  0.000 / 0.000
+==============  =============  =====  =============  =============  =============  =============
+
+Against release 1.2 (runs part-19 and top-31) at slow: ``clk_fabric``'s
+skew over its 110 registers fell from 0.524 to 0.045 ns (0.224 to
+0.018 ns at fast), and its farthest register from 0.420 to 0.033 ns from
+the mean. ``scan_top``'s skew over the top's registers fell from 0.774 to
+0.318 ns (0.372 to 0.143 ns at fast), its farthest register from 0.579 to
+0.170 ns, and the fabric's mean lies 0.029 ns from the other top
+registers' mean on ``scan_top`` (0.164 ns in release 1.2). ``clk_fabric``'s
+mean moved from 1.244 to 1.342 ns (fast 0.514 to 0.556 ns), since its
+ungated registers now wait behind five balance buffers for its gated
+ones. ``clk_sample``'s figures moved by 0.03 ns at most: 0.318 ns over the
+top's registers (1.2: 0.346), 0.443 ns over the block (0.453), partition
+means 0.041 ns apart (0.044) and the top within 0.026 / 0.028 ns of each
+at slow / fast (0.027 / 0.017); the cause of the 0.011 ns rise at fast
+was not looked into. In capture each
+domain's partition register mean lies within 0.088 ns (0.020 ns at fast)
+of ``scan_top``'s top register mean (0.096 / 0.025 ns). Every bound of the
+plan is met at both corners.
+
+The top's clock network, from the walk of each clock in the sign-off's
+power table (typical corner, workload window), has 1,932 cells and takes
+16.53 mW (1.2: 1,921 cells, 16.50 mW): ``clk_fabric`` 46 buffers where it
+had 34 (0.18 mW, 1.2: 0.15 mW), ``clk_sample`` 1,480 buffers, 288
+inverters, 58 gates and 5 muxes to 3,754 sinks (15.82 mW), each partition
+domain 29 to 30 buffers (0.71 to 0.73 mW).
+
 Release 1.2 (runs part-19 and top-31)
 --------------------------------------
 

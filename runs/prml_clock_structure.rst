@@ -691,3 +691,61 @@ that path 0.10 ns later fails it too. The sign-off's SPEF and the flow's
 scaled copy come from the same extraction rules and scaling, so the check
 is independent of the flow in its code, constraints and netlists but not
 in its extraction.
+
+Clean run of commit 66ad2bb (runs part-20 and top-32): release 1.3
+------------------------------------------------------------------
+
+Run top-32 is the clean ``make signoff`` of commit ``66ad2bb`` on cores 0
+to 7, from 08:01 to 11:39, with the locked targets beside it and nothing
+pulled into its checkout. The partition's database is identical to run
+part-19's. The top's tree step, hold sessions and ECO logged the same
+lines as trial top-31-fab-a, whose flow differed only in the views'
+writer, which runs after the ECO.
+
+Sign-off::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Top: setup +0.219 ns (func and bist at slow,
+``u_deskew.write[0].u_arbiter.word_track[1]`` to
+``u_deskew.write[0].update_horizon[4]``), hold +0.042 ns (capture and
+shift at fast, ``u_scan_clock.wait_count[0]`` to the top domain gate's
+enable), power 228.95 mW with the partitions, cell area 487,126 um2, hold
+buffers 1.73% of it (516 cells). Every own script passed and rejected its
+bad input, the clock tree script among them, with every bound met:
+
+==============================================================  ===============  ===============
+figure, slow / fast (ns)                                        run top-31       run top-32
+==============================================================  ===============  ===============
+``clk_fabric`` over its registers                               0.524 / 0.224    0.045 / 0.018
+``scan_top`` over the top's registers                           0.774 / 0.372    0.318 / 0.143
+``scan_top``'s farthest top register from its mean              0.579 / 0.279    0.170 / 0.073
+fabric's mean from the other top registers' on ``scan_top``     0.164 / 0.102    0.029 / 0.037
+``clk_sample`` over the top's registers                         0.346 / 0.167    0.318 / 0.143
+partition means spread                                          0.044 / 0.014    0.041 / 0.018
+top's mean from the farthest partition's                        0.027 / 0.017    0.026 / 0.028
+capture: domain partition means from ``scan_top``'s top mean    0.096 / 0.025    0.088 / 0.020
+==============================================================  ===============  ===============
+
+The figures equal the trial's on the ECO's own extraction to the third
+decimal. The ECO's partition trim read partition 1 at -0.061 ns at slow
+after its resize, where the clock tree script read +0.011 ns; its
+estimate from the pin is corrected once, before the resizes, and a resize
+of the branch's first stage moves the partition's registers more than the
+estimate shows. The view check held the new top views' clock tree paths
+to its flat reading at slow, typical and fast, and rejected a view with
+``clk_sample``'s maximum 0.10 ns later. ``signoff run --release`` at both
+levels on the clean run's databases is given in the README.
+
+The kit's extra DRC rules
+-------------------------
+
+Release 1.2's GDS (run top-31) passed the kit's extra rules
+(``signoff/prml_top.extra_rules.toml``, ``--only drc``) in 10,376 s, run
+from 07:20 on three cores at low priority: every deck ended with no
+marker. The slowest decks were ``extra4``, the latch-up rules ``LU.c`` and
+``LU.c1``, in 2 h 43 min, and ``extra0`` in 2 h 4 min. In the earlier runs
+on release 1.2's layouts these decks shared the cores with clean runs and
+had not finished after 3.5 hours. Release 1.3's run is given in the
+README.

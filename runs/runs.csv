@@ -64,3 +64,6 @@ top-30,prml_top,sign-off,-0.053,,0.054,0,0,487377,"clean run of commit b4bce09 o
 part-19,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit c679490 (release 1.2): SIGNOFF PASS (29 passed); database identical to part-18's"
 top-31,prml_top,sign-off,0.136,,0.054,0,0,487382,"clean run of commit c679490 (release 1.2, records commit c191e85 pulled in before the sign-off step): SIGNOFF PASS (31 passed); clock tree script: clk_sample 0.346 ns over the top's registers (farthest 0.191), all 0.453, partitions 0.044/0.014 ns apart, top within 0.027/0.017 ns, capture 0.096/0.025 ns, scan_top 0.774 ns (missed, listed); power 228.92 mW; clock network 1,921 cells 16.50 mW"
 top-31-fab-a,prml_top,eco,,,,0,,,"trial: flow of commit 4796edc from run top-31's placement to the ECO and a new extraction (not signed off): fabric groups 0.520 ns apart before the balance, 0.022/0.012 ns after (12 buffers); the ECO's test clock trim -0.083 to -0.000 ns (four resizes); clock tree script on the ECO's extraction: clk_fabric 0.045/0.018 ns, scan_top 0.318/0.143 ns, fabric 0.029 ns from the other top registers in capture at slow, clk_sample 0.318 ns over the top's registers, partitions 0.041/0.018 ns apart, top within 0.026/0.028 ns; every ECO pass routed"
+top-31-ndr-a,prml_top,eco,,,,0,0,,"trial on 4 threads: trunks on twice the spacing on Metal3 to Metal5 at the default width (default on Metal2) from run top-31's tree-step database; route stage and all five ECO passes routed, no single-point segment, 100 trunk nets on the rule; not signed off; found after the release 1.3 clean run had started, so not in that run"
+part-20,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit 66ad2bb (release 1.3): SIGNOFF PASS (29 passed); database identical to part-19's"
+top-32,prml_top,sign-off,0.219,,0.042,0,0,487126,"clean run of commit 66ad2bb (release 1.3): SIGNOFF PASS (31 passed), every own script passed; clock tree script: clk_fabric 0.045/0.018 ns, scan_top 0.318/0.143 ns (farthest 0.170), fabric 0.029 ns from the other top registers in capture, clk_sample 0.318 ns over the top's registers (farthest 0.168), all 0.443, partitions 0.041/0.018 ns apart, top within 0.026/0.028 ns, capture 0.088/0.020 ns; power 228.95 mW; clock network 1,932 cells 16.53 mW; hold buffers 1.73%"
