@@ -383,7 +383,9 @@ double-width segments that it had rerouted as single points, and the next
 pass read those nets open. Twice the spacing on Metal3 to Metal5 at the
 default width, with the default rule on Metal2 where the stages' pins are
 reached, routed the route stage and all five ECO passes in trial
-top-31-ndr-a, and is the rule for the next build. The trunks' stages are
+top-31-ndr-a. The flow assigns that rule to every trunk net at the end of
+the tree step since the commit after release 1.3, whose trunks are on the
+default rule; no clean run has built it yet. The trunks' stages are
 fixed after the tree step's balance, so that no later legalisation moves
 them.
 

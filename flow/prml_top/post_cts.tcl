@@ -502,13 +502,18 @@ foreach partition $::partition_insts {
     [dict get $bypass_after slow] [dict get $bypass_after fast]]
 }
 
-# TRUNK ROUTING
-# The trunks' nets are routed as every clock net, on Metal2 to Metal5 at
-# the default width and spacing. On a rule of twice the width and spacing,
-# the detailed router broke trunk nets in the ECO's test-mode passes
-# (DRT-0206, checkConnectivity) in trial top-27-cts-d and again in the run
-# of commit 0b4a263's flow on it, with the trunks' stages fixed and their
-# nets untouched by the ECO.
+# TRUNK ROUTING RULE
+# The trunks' nets get twice the spacing on Metal3 to Metal5 at the default
+# width, and the default rule on Metal2, where the stages' pins are reached.
+# With twice the width as well, the ECO's detailed router wrote some wide
+# segments that it had rerouted as single points, and the next pass read
+# those nets open (DRT-0206). The tree builder's rules, twice the spacing
+# at the default width, kept every segment in the same passes.
+create_ndr -name prml_clock_trunk -spacing {Metal3:Metal5 *2}
+foreach net_name $::trunk_nets {
+  assign_ndr -ndr prml_clock_trunk -net $net_name
+}
+puts "Clock structure: [llength $::trunk_nets] trunk nets on rule prml_clock_trunk"
 
 # The trunks' stages, legalised with the tree and balanced, are fixed from
 # here on, so that no later legalisation moves them.

@@ -230,8 +230,10 @@ Open points:
   not visited`). A rule of twice the spacing on Metal3 to Metal5 at the
   default width routed the route stage and all five ECO passes from run
   top-31's tree-step database. The trial ended after the release's clean
-  run had started, so the rule is not in release 1.3; it has not been
-  through a sign-off.
+  run had started, so the rule is not in release 1.3. Main's flow assigns
+  it at the end of the tree step since the commit after the release, so
+  main's flow is ahead of release 1.3 by that rule; no clean run or
+  sign-off has built it yet.
 - The tree step reads a partition's register mean as its pin's arrival
   plus the view's arrival file; the ECO corrects that once, from the clock
   tree script's flat reading of the extraction, and trims by resizing the
