@@ -118,3 +118,14 @@ Not covered
 - The Makefile's last copy of the ECO's database to the routed database
   was not made. Diagnostic sessions shared the 4 cores for the first
   minutes of global routing.
+
+Main's flow after release 1.3
+-----------------------------
+
+The rule went into the flow after release 1.3 (commit ``4f74e01``, with
+the fabric balance of release 1.3 ahead of it in the tree step). Its tree
+step and four test-mode hold sessions were run once on run top-31's
+placement, on 8 threads: they logged ``Clock structure: 100 trunk nets on
+rule prml_clock_trunk``, and the fabric balance, register spread and test
+clock lines equal run top-32's. Routing, the ECO and the sign-off were not
+run on this flow.
