@@ -217,10 +217,10 @@ Open points:
   that had started it was restarted, with `extra0`, `extra3`, `extra4` (the latch-up rules
   `LU.c` and `LU.c1`), `extra5` and the main decks unfinished, and it was
   not started again, since on release 1.2's GDS those decks took 2 h 43 min
-  and the session ended before that. The top's sign-off ran the main decks
-  with no marker. Release 1.2's GDS, which differs from 1.3's in the
-  fabric tree's buffers and the test delay line's sizes and their nets,
-  passed every extra deck (see above).
+  and a new run could not have ended before this release was made. The
+  top's sign-off ran the main decks with no marker. Release 1.2's GDS,
+  which differs from 1.3's in the fabric tree's balance buffers, the ECO's
+  resizes and their nets, passed every extra deck (see above).
 - The trunks are still routed on the default rule in release 1.3. Trial
   top-31-ndr-a (`runs/trunk_rule_trial.rst`) found why the plan's rule of
   twice the width and spacing broke in the ECO's passes: the detailed
