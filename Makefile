@@ -26,7 +26,7 @@ all: part top handoff
 SYNTH_FLOW := flow/common.mk flow/synth.tcl
 FLOORPLAN_FLOW := flow/common.mk flow/derates.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl \
   flow/scan_replace.tcl flow/pin_order.tcl flow/layer_directions.tcl doc/interface.rst
-PLACE_FLOW := flow/common.mk flow/derates.tcl flow/place_repair.tcl flow/scan_stitch.tcl
+PLACE_FLOW := flow/common.mk flow/derates.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 # PARTITION
 PART_RTL := $(wildcard rtl/part/*.v) $(wildcard rtl/lib/*.v)
@@ -106,7 +106,7 @@ TOP_SYNTH_IN := $(TOP_RTL) sdc/prml_top.sdc flow/prml_top/config.mk $(SYNTH_FLOW
 TOP_FLOORPLAN_IN := $(STAMPS)/top-synth $(STAMPS)/part-abstract flow/prml_top/config.mk flow/prml_top/fastroute.tcl \
   flow/prml_top/die_size.tcl flow/prml_top/floorplan.tcl flow/prml_top/pdn.tcl \
   flow/prml_top/supply_pins.tcl $(FLOORPLAN_FLOW)
-TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/read_registers.tcl $(PLACE_FLOW)
+TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/global_place.tcl flow/prml_top/read_registers.tcl $(PLACE_FLOW)
 TOP_CTS_IN := $(STAMPS)/top-place flow/prml_top/config.mk sdc/prml_top.sdc flow/test_hold.tcl \
   flow/prml_top/pre_cts.tcl flow/prml_top/clock_trunk.tcl flow/prml_top/post_cts.tcl flow/prml_top/test_clocks.tcl $(CTS_FLOW)
 TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/fastroute.tcl flow/prml_top/partition_antennas.tcl $(ROUTE_FLOW)

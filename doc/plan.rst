@@ -750,6 +750,181 @@ partition 0 and part of partition 1, and the samples of partitions 2 and 3
 run up to about 3 mm along the strip. The top therefore registers them at
 the pins and again beside each partition.
 
+Spare cells
+-----------
+
+A fix after sign-off is made in metal alone, on the signed-off database,
+and judged by the sign-off's ``[frozen]`` table with ``keep`` holding
+``base_layers``: the same cells in the same places. Every cell such a fix
+needs must therefore be in the layout before it is frozen, and that
+includes the antenna diodes and hold delay cells that its rerouted nets
+will need. Every reroute of our ECOs so far has needed one or the other
+(part-10: diodes on three nets in two rounds and 2 hold buffers; top-10 and
+top-11: 7 and 6 hold buffers), and the kit's cumulative antenna ratio of
+200 lets only about 240 um of Metal1-width wire hang on an ``inv_1``
+input. Both levels therefore carry groups of spare cells.
+
+Group
+~~~~~
+
+A group is one row of abutted cells, 60.5 um wide and 228.6 um2:
+
+=========  ========================  ========  ===================================
+kind       cell                      in group  used for
+=========  ========================  ========  ===================================
+``inv``    ``sg13g2_inv_2``          2         polarity, small buffering
+``nand2``  ``sg13g2_nand2_1``        2         decode terms, enables
+``nor2``   ``sg13g2_nor2_1``         2         decode terms, set and clear
+``aoi21``  ``sg13g2_a21oi_1``        1         merging a term into an OR tree
+``oai21``  ``sg13g2_o21ai_1``        1         merging a term into an AND tree
+``mux2``   ``sg13g2_mux2_1``         1         a hold or select path
+``xor2``   ``sg13g2_xor2_1``         1         parity, compare
+``buf``    ``sg13g2_buf_4``          1         a long new net
+``dff``    ``sg13g2_sdfrbpq_1``      1         a new register (the design's scan flop with reset)
+``ant``    ``sg13g2_antennanp``      2         antenna repair of the fix's nets
+``dly``    ``sg13g2_dlygate4sd3_1``  1         hold repair (the hold repair's own cell)
+``tie``    ``sg13g2_tielo``          4         ties of the 30 inputs above
+=========  ========================  ========  ===================================
+
+Every input, the diodes' included, is tied low by a tie cell of its own
+group. A tie takes at most 8 inputs (the kit's fanout limit) and sits in
+the same 60.5 um row, so no tie net is longer than the group. Outputs are
+left open. The gates, diodes, delay cell and ties are ``dont_touch``, so
+that no repair, buffer removal or sweep takes them out. The flop is not,
+because the tree builder stops on a ``dont_touch`` flop (ODB-0370). It is
+kept because its placement is held (below) and no step after placement
+removes a flop; the spare check counts it on the final database.
+
+The flop's clock, data, scan and reset pins are all tied low, so it sits in
+reset with Q low, takes no clock power and is no sink of any tree. This
+holds for both clocks of the top (``clk_sample`` and ``clk_fabric``) and for
+the partition's ``clk``. Clocked spares would have added sinks to the
+leaf clusters, changed the trees and their balance, and cost clock power in
+every group, while the trees' leaf nets already reach every register within
+about 60 um (the tree builder's cluster diameter). An ECO that uses a spare
+flop connects its clock pin to the nearest leaf net of the right clock that
+has fewer than 8 sinks. Its arrival is then that of the net's other sinks
+within the wire to it, and the clock tree script is run on the result, so
+the bounds of "Clock trees" hold. For ``clk_fabric`` the leaf nets lie only
+around the AHB slave (x 2,825 to 3,459 um, y 1,828 to 1,884 um in run
+top-32), so a fabric-clock fix takes its flop from the groups nearest the
+slave.
+
+The chains are stitched before the spares exist, so no spare is on a
+chain. An ECO flop stays off the chains unless the fix needs it tested,
+and then the cost is its own stuck-at faults and those of the cone that
+only it observes, a few dozen faults. If it must be tested, it is stitched
+in metal at the end of a chain of its own domain, before the chain's scan
+output: its scan data from the chain's last flop, its scan enable from the
+domain's scan enable net, its Q into the scan output path. At the top this
+makes one of the three 936-flop chains 937 long, so the chains stay
+balanced to one flop; in the partition the chain grows by one in all four
+instances. The test-mode clocks need nothing new, because the flop's leaf
+net carries its domain's scan clock in shift and capture, and no lockup
+latch is needed within one domain.
+
+Grid
+~~~~
+
+Groups are created after global placement (``flow/spares.tcl``, run after
+the top's read registers are placed). Grid points are laid out in rows,
+odd rows half a pitch west, and points beyond the core are brought to its
+edge so that the edges are reached. Each group goes to the free stretch of
+a row nearest its grid point, at most the snap distance away, and is placed
+FIRM, so that no later legalisation moves it. Rows are cut around the
+macros and their halos, so no group lands there. Points with no free
+stretch in reach are left out. At the top, groups also stay off the clock
+trunks' rows (y = 1,549 to 1,590 um, the top trunk at 1,559.2 um and the
+partition trunks above it), the deskew read registers' rows under each
+buffer (y = 1,643 to 1,667 um) and the pin rows (y above 1,870 um). The
+band between the partitions and the deskew buffers thus gets groups below
+and above the trunks.
+
+Every spare is named ``spare_RR_CC_KIND_I`` (grid row, column, kind and
+index) and its tie nets ``spare_RR_CC_low_K``, so that scripts, the views
+and a later ``[frozen]`` ``except`` find them by name. They are ordinary
+cells in the final netlist, the hand-off views, LVS and the GDS. The
+sign-off's ``equiv`` and ``rtl`` compare the design's registers and
+outputs; a spare reaches neither, and the sign-off's guidance on ECOs
+asks for no entry for spares.
+
+=================================  ======================  ======================
+figure                             partition               top
+=================================  ======================  ======================
+grid origin, pitch (x, y)          125, 45; 250, 195 um    190, 1,500; 380, 200 um
+snap distance                      60 um                   110 um
+groups                             32                      27
+cells, share of the level's cells  608, 1.8% of 34,207     513, 2.0% of 25,382
+area                               7,315 um2               6,172 um2
+farthest register from a group     at most 150 um          at most 210 um
+=================================  ======================  ======================
+
+The cell counts are those of runs part-20 and top-32. The top's standard
+cells fill 45% of a strip 3.8 mm long, so each of its cells has about
+2.7 times the area of a partition cell around it, and a 150 um reach would
+take about 36 groups, 2.7% of its cells (placement of run top-32 with the
+flow's grid code). We keep the top at 2% and state its reach at 210 um,
+which is still within the antenna figure above for a buffered net. The
+partition's spares add 7,315 um2 to its 548,059 um2, 52.5% of its free core
+of 1,056,965 um2 (51% to 53% required) and 1.3% more cell area, within the
+2% that the sign-off's ``record`` check allows against ``runs/signoff.csv``;
+the top's add 1.3%.
+
+Sizing cases
+~~~~~~~~~~~~
+
+The mix is sized from three fixes worked through on the RTL and placed
+where their logic lies in runs part-20 and top-32, and one fabric-clock
+case:
+
+- Error counters cleared on read. In ``prml_registers`` the three counters
+  clear on ``accept & write & is_...``; the fix clears them on
+  ``accept & ~write & is_...``. An inverter beside the counters (x 3,173 to
+  3,423 um, y 1,605 to 1,710 um at the top) drives the three clear terms
+  in place of ``write``, and where synthesis folded ``write`` into a
+  complex gate that gate is rebuilt from a NAND2 and a NOR2.
+- A sticky status bit in the same register file on ``clk_sample``, set by
+  ``overrun`` and cleared by a write to the status word, read as bit 4 of
+  it. A new flop; its next state from two NOR2 (hold or set, then clear);
+  the clear from the decoded status write with a NAND2 and an inverter; the
+  read term merged into bit 4 of the read data with an AOI21 and an
+  inverter.
+- One channel's erasure flag held one sample longer, in the partition on
+  ``clk``. A new flop beside ``dropout_q[0]`` (x 197 um, y 1,100 um in run
+  part-20) holds the flag while ``sample_valid`` is low (MUX2), and the
+  packer's marked flags take the OR of both (NOR2 and inverter) at the
+  channel's collect registers about 130 um west.
+- Fabric clock: a sticky error flag in ``prml_ahb_slave``, set by an ERROR
+  response and read in a free bit of the ID word. A new flop on
+  ``clk_fabric`` with its next state from a NOR2 pair, and the ID bit's
+  constant input replaced by the flop's Q.
+
+==============================  ============================================  ======  =====  ======  ===============
+case                            spare cells                                   diodes  delay  groups  longest new net
+==============================  ============================================  ======  =====  ======  ===============
+counters cleared on read (top)  1 ``inv``, 2 ``nand2``, 2 ``nor2``            1       1      1       about 250 um
+sticky status bit (top)         1 ``dff``, 2 ``nor2``, 1 ``nand2``,           2       1      1       about 200 um
+                                2 ``inv``, 1 ``aoi21``
+erasure flag held (partition)   1 ``dff``, 1 ``mux2``, 1 ``nor2``, 1 ``inv``  1       1      1       about 150 um
+fabric error flag (top)         1 ``dff``, 2 ``nor2``                         1       0      1       about 100 um
+==============================  ============================================  ======  =====  ======  ===============
+
+The diodes count the new nets longer than about 150 um (the counters'
+inverted write, the overrun and clear nets of the status bit, the held
+flag, and the error flag's net to the read data), and each case keeps one
+delay cell for a hold miss on a rerouted neighbour, as each earlier ECO
+had. Every case fits in one group, and the nearest group is within the
+reach above, so a fix that needs two cases at once takes two neighbouring
+groups.
+
+The spare check (``scripts/spare_check.sh``, run by ``make signoff`` at
+both levels on the final database and netlist) counts each kind against the
+table, requires every input tied by its own group's ties and no output
+loaded, every group within its snap distance of its grid point, no spare on
+a chain, and gives the farthest register from a spare of each kind against
+the reach above. It fails on a missing or unparsed item, and on a spare with
+a floating input and on a missing group.
+
 Sizing
 ------
 

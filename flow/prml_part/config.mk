@@ -30,6 +30,15 @@ export PDN_TCL = $(FLOW_DIR)/prml_part/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
+# SPARE CELLS
+# Grid origin and pitch in um (X0 Y0 DX DY), odd rows half a pitch west;
+# a group may sit up to SPARE_SNAP um from its grid point (plan, "Spare
+# cells").
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_GRID = 125 45 250 195
+export SPARE_CLOCK_NET = clk
+export SPARE_SNAP = 60
+
 # ROUTING
 # The nets between the array and the traceback channel pass the gaps beside
 # the upper survivor memory, where Metal2 kept two gcells of overflow at an

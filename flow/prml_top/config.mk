@@ -42,7 +42,16 @@ export POST_PDN_TCL = $(FLOW_DIR)/prml_top/supply_pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prml_top/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/prml_top/global_place.tcl
+
+# SPARE CELLS
+# Groups stay off the clock trunks' rows (the band at y = 1,559.2 um and the
+# partition trunks above it), the deskew read registers' rows under each
+# buffer and the pin rows.
+export SPARE_GRID = 190 1500 380 200
+export SPARE_CLOCK_NET = clk_top_sample
+export SPARE_SNAP = 110
+export SPARE_KEEPOUT = 0 1549 3802 1590  1140 1643 1826 1667  1976 1643 2662 1667  0 1870 3802 1890
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/prml_top/pre_cts.tcl
