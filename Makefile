@@ -263,6 +263,10 @@ signoff: all
 	  $(call own,layout_$$level,env LAYOUT_ODB=$(RESULTS)/$$level/base/6_final.odb openroad -no_init -threads 3 -exit scripts/check_layout.tcl); \
 	  $(call rejects,layout_$${level}_bad,env LAYOUT_INJECT=1 LAYOUT_ODB=$(RESULTS)/$$level/base/6_final.odb openroad -no_init -threads 3 -exit scripts/check_layout.tcl,^CHECK LAYOUT .* FAIL); \
 	done
+	@$(call own,spare_prml_part,scripts/spare_check.sh prml_part $(OWN)/spare)
+	@$(call own,spare_prml_top,scripts/spare_check.sh prml_top $(OWN)/spare)
+	@$(call rejects,spare_floating,scripts/spare_check.sh prml_part $(OWN)/spare_bad --inject floating,^SPARE CHECK FAIL prml_part: .*inputs not tied .*nand2 B)
+	@$(call rejects,spare_group,scripts/spare_check.sh prml_top $(OWN)/spare_bad --inject group,^SPARE CHECK FAIL prml_top: .*[0-9]+ groups. [0-9]+ expected)
 	@echo "The SDC sets no slew limit on clock paths, so no clock-tree slew script runs."
 	@! test -s $(OWN)/failed || { echo "make signoff: failed: $$(tr '\n' ' ' < $(OWN)/failed)"; exit 1; }
 
