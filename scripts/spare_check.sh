@@ -46,7 +46,7 @@ done
 groups=${SPARE_GROUPS:-${plan_groups[$level]}}
 reach=${SPARE_REACH:-${plan_reach[$level]}}
 
-# The grid and snap distance are the flow's own, read from the level's config.
+# Grid and snap from the level's config
 config_value() {
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" "print-$1" 2> /dev/null \
     | sed -n "s/^$1: *//p"

@@ -55,7 +55,7 @@ if { [$block getName] ne $level } {
 }
 
 # SPARE TABLE
-# Kind, master and cells per group, as the plan's "Spare cells" lists them
+# Kind, master and cells per group
 set kinds {
   inv   sg13g2_inv_2         2
   nand2 sg13g2_nand2_1       2
@@ -413,8 +413,7 @@ puts "Spare flops: [llength $spare_flops], [llength $loose_flops] SCD, SCE or Q 
 list_errors $loose_flops
 
 # REACH
-# Registers are the sequential cells other than clock gates, spares, the
-# memories and the partitions.
+# Sequential cells less clock gates, spares, memories and partitions
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -464,10 +463,8 @@ foreach {kind master count} $kinds {
 }
 
 # NETLIST
-# Read without the tools' Verilog reader, so that every statement is known
-# to be understood. Each spare must be there with its master, each tie's
-# net must carry the same pins as in the database, and each spare output
-# must stand alone.
+# Read here rather than by read_verilog, so that any statement not
+# understood fails the check.
 if { ![file readable $netlist_file] } {
   puts "Netlist: missing file $netlist_file: [verdict 0 "missing file $netlist_file"]"
   finish
