@@ -874,3 +874,44 @@ The chain description is plain text, one record a line:
 The partition's description has a ``design`` and a ``clock clk`` record,
 ``chain`` records without the bypassed length, and ``flop`` records without
 the segment field.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later fix in metal alone.
+Each group is one row of 19 abutted cells, 60.5 um wide: two
+``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an
+``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an
+``sg13g2_xor2_1``, an ``sg13g2_buf_4``, an ``sg13g2_sdfrbpq_1``, two
+``sg13g2_antennanp``, an ``sg13g2_dlygate4sd3_1`` and four
+``sg13g2_tielo``. The partition has 30 groups and the top 27, on the grid
+of the plan's "Spare cells", which puts every register within 155 um
+(partition) and 210 um (top) of a group.
+
+Every cell is named ``spare_RR_CC_KIND_I`` after its grid row and column,
+kind and index, and the group's tie nets ``spare_RR_CC_low_K``. Every input
+is tied low by the group's own ties, the outputs are open, and the
+placement status is FIRM. The gates, diodes, delay cell and ties are
+``dont_touch``. The flop's clock pin is a sink of its region's tree
+(``clk`` in the partition, ``clk_sample`` through ``clk_top_sample`` at the
+top), and its data, scan and reset pins are tied low, so it sits in reset.
+No spare is on a chain. ``scripts/spare_check.sh`` reports the groups,
+ties and reach of a level's final database and netlist.
+
+A fix is made on the signed-off database:
+
+- Take the cells from the nearest group and disconnect their inputs from
+  the tie nets; connect them to the fix's nets. A flop's reset goes to its
+  domain's reset net. A flop for ``clk_fabric`` is moved in metal from its
+  ``clk_sample`` leaf net to the nearest ``clk_fabric`` leaf net with fewer
+  than 8 sinks.
+- Route the changed nets incrementally, add the group's diodes to nets
+  that break the antenna rule, and put the group's delay cell in front of
+  a hold miss.
+- If the new flop must be tested, stitch it at the end of a chain of its
+  own domain (see "Chains and bypass"); otherwise it stays off the chains.
+- Sign off with a ``[frozen]`` table that starts from the signed-off
+  database and keeps ``base_layers``, so that the sign-off fails the fix
+  if any cell was added, moved or resized. ``files.synth`` is then the
+  resynthesised netlist of the changed RTL, and ``equiv`` proves the layout
+  against it.

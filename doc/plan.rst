@@ -838,7 +838,12 @@ trunks' rows (y = 1,549 to 1,590 um, the top trunk at 1,559.2 um and the
 partition trunks above it), the deskew read registers' rows under each
 buffer (y = 1,643 to 1,667 um) and the pin rows (y above 1,870 um). The
 band between the partitions and the deskew buffers thus gets groups below
-and above the trunks.
+and above the trunks. In the partition they stay off the pin rows and off
+the strips beside the lower survivor memory (y below 152 um), where no
+register lies: in trial part-20-spare-a two spare flops there drew the
+register tree south, its mean leaf wire grew from 993 to 1,360 um and its
+latest register from 2.15 to 2.44 ns at the placement estimate, and with
+them left out (trial part-20-spare-b) the mean leaf wire was 990 um.
 
 Every spare is named ``spare_RR_CC_KIND_I`` (grid row, column, kind and
 index) and its tie nets ``spare_RR_CC_low_K``, so that scripts, the views
@@ -853,10 +858,10 @@ figure                             partition               top
 =================================  ======================  ======================
 grid origin, pitch (x, y)          125, 45; 250, 195 um    190, 1,500; 380, 200 um
 snap distance                      60 um                   110 um
-groups                             32                      27
-cells, share of the level's cells  608, 1.8% of 34,207     513, 2.0% of 25,382
-area                               7,315 um2               6,172 um2
-farthest register from a group     at most 150 um          at most 210 um
+groups                             30                      27
+cells, share of the level's cells  570, 1.7% of 34,207     513, 2.0% of 25,382
+area                               6,858 um2               6,172 um2
+farthest register from a group     at most 155 um          at most 210 um
 =================================  ======================  ======================
 
 The cell counts are those of runs part-20 and top-32. The top's standard
@@ -865,8 +870,8 @@ cells fill 45% of a strip 3.8 mm long, so each of its cells has about
 take about 36 groups, 2.7% of its cells (placement of run top-32 with the
 flow's grid code). We keep the top at 2% and state its reach at 210 um,
 which is still within the antenna figure above for a buffered net. The
-partition's spares add 7,315 um2 to its 548,059 um2, 52.5% of its free core
-of 1,056,965 um2 (51% to 53% required) and 1.3% more cell area, within the
+partition's spares add 6,858 um2 to its 548,059 um2, 52.5% of its free core
+of 1,056,965 um2 (51% to 53% required) and 1.25% more cell area, within the
 2% that the sign-off's ``record`` check allows against ``runs/signoff.csv``;
 the top's add 1.3%.
 

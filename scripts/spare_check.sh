@@ -2,11 +2,10 @@
 set -u
 
 # PLAN FIGURES
-# Spare groups expected and the largest register-to-spare distance (um) per
-# level. Provisional until the plan's "Spare cells" sets them; SPARE_GROUPS
-# and SPARE_REACH override them.
-declare -A plan_groups=([prml_part]=30 [prml_top]=26)
-declare -A plan_reach=([prml_part]=150 [prml_top]=170)
+# Groups and the farthest register from a spare of each kind (um), from the
+# plan's "Spare cells"
+declare -A plan_groups=([prml_part]=30 [prml_top]=27)
+declare -A plan_reach=([prml_part]=155 [prml_top]=210)
 
 usage() {
   echo "usage: $0 prml_part|prml_top OUTPUT_DIR [--inject floating|group]" >&2

@@ -187,6 +187,8 @@ list_errors $wrong_masters
 # Every input of a spare gate, flop or diode sits on a net that a tie of its
 # own group drives, and a tie's net carries nothing but such inputs.
 set tie_errors {}
+set clock_errors {}
+set clocked 0
 set not_tied [dict create]
 set flagged [dict create]
 set inputs 0
@@ -199,23 +201,34 @@ dict for {name inst} $spares {
     if { ![$iterm isInputSignal] } {
       continue
     }
-    incr inputs
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
+    set drivers {}
+    if { $net ne "NULL" } {
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          lappend drivers "[plain_name [$other getInst]]/[[$other getMTerm] getName]"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend drivers "port [$bterm getName]"
+      }
+    }
+
+    # The flop's clock is a sink of its region's tree
+    if { [dict get $spare_kind $name] eq "dff" && $pin eq "CLK" } {
+      incr clocked
+      if { [llength $drivers] != 1 || [string match spare_* [lindex $drivers 0]] } {
+        lappend clock_errors "$name/CLK not on a clock net: [expr {$net eq "NULL" ? {no net} : "net [plain_name $net] has [expr {[llength $drivers] ? [join $drivers {, }] : {no driver}}]"}]"
+      }
+      continue
+    }
+    incr inputs
     if { $net eq "NULL" } {
       lappend tie_errors "$name/$pin input not tied: no net"
       dict incr not_tied "[dict get $spare_kind $name] $pin"
       dict set flagged $name/$pin 1
       continue
-    }
-    set drivers {}
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        lappend drivers "[plain_name [$other getInst]]/[[$other getMTerm] getName]"
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lappend drivers "port [$bterm getName]"
     }
     if { [llength $drivers] != 1 || ![regexp "^spare_${group}_tie_\[0-9\]+/L_LO\$" [lindex $drivers 0]] } {
       lappend tie_errors "$name/$pin input not tied to its group: net [plain_name $net] has [expr {[llength $drivers] ? [join $drivers {, }] : {no driver}}]"
@@ -267,6 +280,9 @@ if { $loose_inputs } {
 set ok [expr {$inputs > 0 && [llength $tie_errors] == 0}]
 puts "Ties: $inputs spare inputs, [llength $loads] ties driving $load_range inputs each (at most $tie_load_limit), [llength $tie_errors] errors: [verdict $ok $reason]"
 list_errors $tie_errors
+set ok [expr {$clocked > 0 && [llength $clock_errors] == 0}]
+puts "Clocks: $clocked spare flops, [llength $clock_errors] not clocked by a tree: [verdict $ok [expr {$clocked ? "spare flops not clocked" : "no spare flops"}]]"
+list_errors $clock_errors
 
 # OUTPUTS
 set output_errors {}
@@ -296,8 +312,8 @@ puts "Outputs: $outputs spare outputs besides the ties', [llength $output_errors
 list_errors $output_errors
 
 # PLACEMENT
-# Anchor of group RR_CC at X0 + CC * DX, shifted by DX / 2 on odd rows, and
-# Y0 + RR * DY; each cell's centre within SPARE_SNAP + 40 um of it.
+# Anchor of group RR_CC at X0 + CC * DX, odd rows DX / 2 west, and Y0 + RR *
+# DY, brought into the core; each cell's centre within SPARE_SNAP + 40 um.
 set grid_ok [expr {[llength $grid] == 4 && [string is double -strict $snap]}]
 foreach value $grid {
   set grid_ok [expr {$grid_ok && [string is double -strict $value]}]
@@ -307,6 +323,11 @@ if { !$grid_ok } {
   puts "Placement: SPARE_GRID \"$grid\" and SPARE_SNAP \"$snap\" are not X0 Y0 DX DY and a distance: [verdict 0 "no spare grid"]"
 } else {
   lassign $grid x0 y0 dx dy
+  set core [$block getCoreArea]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
   set limit [expr {$snap + $snap_margin}]
   set placement_errors {}
   set statuses [dict create]
@@ -316,8 +337,8 @@ if { !$grid_ok } {
     lassign [split $group _] row column
     scan $row %d row
     scan $column %d column
-    set anchor_x [expr {$x0 + $column * $dx + ($row % 2 ? $dx / 2.0 : 0.0)}]
-    set anchor_y [expr {$y0 + $row * $dy}]
+    set anchor_x [expr {min(max($x0 + $column * $dx - ($row % 2 ? $dx / 2.0 : 0.0), $core_x0), $core_x1)}]
+    set anchor_y [expr {min(max($y0 + $row * $dy, $core_y0), $core_y1)}]
     set farthest 0.0
     foreach name $names {
       set inst [dict get $spares $name]

@@ -38,6 +38,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_GRID = 125 45 250 195
 export SPARE_CLOCK_NET = clk
 export SPARE_SNAP = 60
+# No register lies beside the lower survivor memory, and spare flops there
+# drew the register tree south (trial part-20-spare-a: mean leaf wire 993 to
+# 1,360 um, latest register 0.29 ns later); the pin rows are kept clear too.
+export SPARE_KEEPOUT = 0 0 930.24 152  0 1420 930.24 1443.96
 
 # ROUTING
 # The nets between the array and the traceback channel pass the gaps beside
