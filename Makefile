@@ -169,7 +169,8 @@ eco_clock = env CLOCK_LEVEL=flat PRML_MODE=func CLOCK_CORNER=$$library \
   > $(BUILD)/logs/ihp-sg13g2/prml_top/base/5_4_eco_clock_$$corner.log 2>&1
 
 # In the top, hold is then repaired once more under each test mode's
-# constraints, one pass a mode and corner on the functional pass's database.
+# constraints, one pass a mode and corner on the functional pass's database,
+# each on an extraction of the database that the pass before it wrote.
 $(STAMPS)/top-eco: $(TOP_ECO_IN) FORCE
 	@$(call unchanged,$(TOP_ECO_IN)) || { \
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
@@ -184,6 +185,8 @@ $(STAMPS)/top-eco: $(TOP_ECO_IN) FORCE
 	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  for mode in $$($(TOP) print-TEST_HOLD_MODES | sed 's/^TEST_HOLD_MODES: *//'); do \
 	    for corner in slow fast; do \
+	      $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$${mode}_$$corner \
+	        ECO_MODE=$$mode && \
 	      $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner \
 	        ECO_MODE=$$mode CORNERS=$$corner || exit 1; \
 	    done; \

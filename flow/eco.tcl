@@ -24,11 +24,14 @@ if { $test_pass } {
 # than the global-route estimate that the flow repaired against, and hold at
 # the fast corner up to 0.03 ns short, so the last misses are repaired here,
 # against the extraction of the routed database.
+# A test-mode pass reads the extraction of its own input database
+# (flow/eco_extract.tcl with ECO_MODE), not the routed database's.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+set parasitics [expr {$test_pass ? "5_4_eco_test" : "5_4_eco"}]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${parasitics}_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -386,3 +389,44 @@ if { ![design_is_routed] } {
   error "the ECO left nets unrouted"
 }
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# PARTITION CLOCKS AFTER ROUTING
+# On the extraction that they read, the trims' estimates agree with the
+# clock tree script's flat reading of the same resizes within 0.003 ns. But
+# every net of a resized buffer is routed again above, and in run top-32
+# the new routes of part[1]'s trunk nets had 39% and 43% more capacitance
+# behind its buf_2: the clock tree script read that partition at +0.011 ns
+# (slow) where the trim had left it at -0.061 ns. The routed result is
+# therefore extracted once the database is written, since extraction drops
+# the router's patches, and each partition is read again on it against
+# the top's mean read again, with the same flat correction.
+if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/5_4_eco_routed_nominal.spef
+  write_spef $nominal
+  file delete $::env(DESIGN_NAME).totCap
+  set stream [open $nominal r]
+  set text [read $stream]
+  close $stream
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF"]
+    if { $scaled eq $text } {
+      error "no C_UNIT line of 1 PF in $nominal"
+    }
+    set stream [open $::env(RESULTS_DIR)/5_4_eco_routed_$corner.spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed_$corner.spef
+  }
+  lassign [::clock_arrival::measure [sta::find_clock clk_sample]] name registers top_means
+  foreach partition [$block getInsts] {
+    if { [[$partition getMaster] getName] eq "prml_part" } {
+      set offsets [lindex [partition_score $partition] 1]
+      puts [format "ECO: %s clock %+.3f / %+.3f ns (slow / fast) from the top's mean after routing" \
+        [$partition getName] [dict get $offsets slow] [dict get $offsets fast]]
+    }
+  }
+}
