@@ -923,7 +923,7 @@ reach above, so a fix that needs two cases at once takes two neighbouring
 groups.
 
 The spare check (``scripts/spare_check.sh``, run by ``make signoff`` at
-both levels on the final database and netlist) counts each kind against the
+both levels on the final database and the hand-off netlist) counts each kind against the
 table, requires every input tied by its own group's ties and no output
 loaded, every group within its snap distance of its grid point, no spare on
 a chain, and gives the farthest register from a spare of each kind against

@@ -35,9 +35,10 @@ command -v openroad > /dev/null || fail "no openroad"
 mkdir -p "$output" || fail "cannot make $output"
 
 # INPUTS
+# The hand-off netlist, since the flow's own drops the antenna diodes.
 results=$root/build/flow/results/ihp-sg13g2/$level/base
 odb=${SPARE_ODB:-$results/6_final.odb}
-netlist=${SPARE_NETLIST:-$results/6_final.v}
+netlist=${SPARE_NETLIST:-$root/build/handoff/$level/$level.v}
 chains=${SPARE_CHAINS:-$results/$level.chains}
 for path in "$odb" "$netlist" "$chains"; do
   [ -f "$path" ] || fail "missing file $path"
