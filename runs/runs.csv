@@ -67,3 +67,4 @@ top-31-fab-a,prml_top,eco,,,,0,,,"trial: flow of commit 4796edc from run top-31'
 top-31-ndr-a,prml_top,eco,,,,0,0,,"trial on 4 threads: trunks on twice the spacing on Metal3 to Metal5 at the default width (default on Metal2) from run top-31's tree-step database; route stage and all five ECO passes routed, no single-point segment, 100 trunk nets on the rule; not signed off; found after the release 1.3 clean run had started, so not in that run"
 part-20,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit 66ad2bb (release 1.3): SIGNOFF PASS (29 passed); database identical to part-19's"
 top-32,prml_top,sign-off,0.219,,0.042,0,0,487126,"clean run of commit 66ad2bb (release 1.3): SIGNOFF PASS (31 passed), every own script passed; clock tree script: clk_fabric 0.045/0.018 ns, scan_top 0.318/0.143 ns (farthest 0.170), fabric 0.029 ns from the other top registers in capture, clk_sample 0.318 ns over the top's registers (farthest 0.168), all 0.443, partitions 0.041/0.018 ns apart, top within 0.026/0.028 ns, capture 0.088/0.020 ns; power 228.95 mW; clock network 1,932 cells 16.53 mW; hold buffers 1.73%"
+top-32-ndr-b,prml_top,route,,,,0,0,,"trial on 3 threads: run top-32's tree-step database routed again with the 100 trunk nets on prml_clock_trunk; route stage routed, one antenna violation left on a signal net; against run top-32's route stage on the extraction: trunk total 4,736.8 to 3,083.0 fF, coupling 2,772.6 to 32.0 fF (58.5% to 1.0%; the kit's rules give coupling only at minimum spacing), other clock nets within 0.3%; clock tree script flat func before the ECO: clk_sample insertion 4.115 to 3.896 ns at slow and 1.827 to 1.737 at fast, skew over the top's registers 0.318 to 0.337 ns, partitions 0.035 to 0.027 ns apart, clk_fabric unchanged; ECO and sign-off not run"
