@@ -34,7 +34,7 @@ PART_SYNTH_IN := $(PART_RTL) sdc/prml_part.sdc flow/prml_part/config.mk $(SYNTH_
 PART_FLOORPLAN_IN := $(STAMPS)/part-synth flow/prml_part/config.mk flow/prml_part/core_size.tcl \
   flow/prml_part/floorplan.tcl flow/prml_part/pdn.tcl $(FLOORPLAN_FLOW)
 PART_PLACE_IN := $(STAMPS)/part-floorplan flow/prml_part/config.mk $(PLACE_FLOW)
-CTS_FLOW := flow/common.mk flow/derates.tcl flow/post_cts.tcl
+CTS_FLOW := flow/common.mk flow/derates.tcl flow/post_cts.tcl flow/spare_clocks.tcl
 ROUTE_FLOW := flow/common.mk flow/derates.tcl flow/fastroute.tcl
 PART_CTS_IN := $(STAMPS)/part-place flow/prml_part/config.mk sdc/prml_part.sdc $(CTS_FLOW)
 PART_ROUTE_IN := $(STAMPS)/part-cts flow/prml_part/config.mk $(ROUTE_FLOW)

@@ -372,22 +372,25 @@ trial top-27-cts-d, against 4.059 ns (release 1.0) and 4.038 ns (release
 1.1) at slow. The structure aims at balance, not at a shorter insertion:
 the partitions' 1.4 ns behind their pins sets the top delay.
 
-Trunk routing. The trunks' nets are routed as every clock net, on Metal2 to
-Metal5 at the default width and spacing. A rule of twice the width and
-twice the spacing on them routed clean in full routing, but in the ECO's
-test-mode passes the detailed router broke trunk nets on the rule
-(DRT-0206, checkConnectivity), once with no net touched by the pass (the
-clean run of commit ``57d71e1``, run top-28), so the rule is not used in
-release 1.3. The cause is the width: the ECO's router wrote some
-double-width segments that it had rerouted as single points, and the next
-pass read those nets open. Twice the spacing on Metal3 to Metal5 at the
-default width, with the default rule on Metal2 where the stages' pins are
-reached, routed the route stage and all five ECO passes in trial
-top-31-ndr-a. The flow assigns that rule to every trunk net at the end of
-the tree step since the commit after release 1.3, whose trunks are on the
-default rule; no clean run has built it yet. The trunks' stages are
-fixed after the tree step's balance, so that no later legalisation moves
-them.
+Trunk routing. The trunks' 100 nets (the top's trunk and taps, the gate
+taps and the partition trunks down to their last stage) are routed with
+twice the spacing on Metal3 to Metal5 at the default width, and the
+default rule on Metal2, where the stages' pins are reached. The flow
+assigns the rule at the end of the tree step. A rule of twice the width
+and spacing routed clean in full routing, but the ECO's detailed router
+wrote some double-width segments that it had rerouted as single points,
+and the next pass read those nets open (DRT-0206, run top-28). The
+spaced rule routed the route stage and all five ECO passes in trial
+top-31-ndr-a. The sign-off has no crosstalk analysis, so what the rule
+buys is read from the extraction: on run top-32's tree-step database
+routed with and without it (trial top-32-ndr-b), the trunks' capacitance
+fell from 4,737 to 3,083 fF and ``clk_sample``'s insertion from 4.115 to
+3.896 ns at slow, while the skew over the top's registers rose from
+0.318 to 0.337 ns. The kit's extraction rules give coupling only at
+minimum spacing, so the fall of the trunks' coupling from 2,773 to 32 fF
+is an upper bound (record ``runs/trunk_rule_trial.rst``). The trunks'
+stages are fixed after the tree step's balance, so that no later
+legalisation moves them.
 
 The targets at the slow corner, measured by ``scripts/clock_tree.sh`` on the
 sign-off netlists and parasitics:

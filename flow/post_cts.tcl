@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/spare_clocks.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only now, so the SDC is read again before timing repair.

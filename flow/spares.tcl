@@ -2,11 +2,11 @@
 # Created after global placement on a staggered grid, each group in one row
 # near its grid point, then held (FIRM) so that no later legalisation moves
 # them. Inputs are tied low through the group's own tie cells and outputs
-# are left open. The flop is clocked from SPARE_CLOCK_NET, so that the tree
-# builder makes it a sink of its region's tree; a flop with its clock tied
-# fails the sign-off's constrained check. Gates and ties are dont_touch. The
-# flop is not, because the tree builder stops on a dont_touch flop
-# (ODB-0370), and no step of the flow removes a flop.
+# are left open. The flop is clocked from SPARE_CLOCK_NET, since a flop with
+# its clock tied fails the sign-off's constrained check, and the tree step
+# moves it onto a leaf net (flow/spare_clocks.tcl). Gates and ties are
+# dont_touch. The flop is not, because the tree builder stops on a
+# dont_touch flop (ODB-0370), and no step of the flow removes a flop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

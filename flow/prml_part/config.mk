@@ -35,6 +35,7 @@ export PLACE_DENSITY = 0.62
 # a group may sit up to SPARE_SNAP um from its grid point (plan, "Spare
 # cells").
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/spare_clocks.tcl
 export SPARE_GRID = 125 45 250 195
 export SPARE_CLOCK_NET = clk
 export SPARE_SNAP = 60

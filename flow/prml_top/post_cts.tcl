@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/spare_clocks.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
