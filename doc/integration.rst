@@ -892,9 +892,10 @@ Every cell is named ``spare_RR_CC_KIND_I`` after its grid row and column,
 kind and index, and the group's tie nets ``spare_RR_CC_low_K``. Every input
 is tied low by the group's own ties, the outputs are open, and the
 placement status is FIRM. The gates, diodes, delay cell and ties are
-``dont_touch``. The flop's clock pin is a sink of its region's tree
-(``clk`` in the partition, ``clk_sample`` through ``clk_top_sample`` at the
-top), and its data, scan and reset pins are tied low, so it sits in reset.
+``dont_touch``. The flop's clock pin is on a leaf net of the level's sample
+clock (``clk`` in the partition, ``clk_sample`` through ``clk_top_sample``
+at the top), joined after the tree was built, and its data, scan and reset
+pins are tied low, so it sits in reset.
 No spare is on a chain. ``scripts/spare_check.sh`` reports the groups,
 ties and reach of a level's final database and netlist.
 

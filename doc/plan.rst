@@ -798,20 +798,25 @@ because the tree builder stops on a ``dont_touch`` flop (ODB-0370). It is
 kept because its placement is held (below) and no step after placement
 removes a flop; the spare check counts it on the final database.
 
-The flop's clock, data, scan and reset pins are all tied low, so it sits in
-reset with Q low, takes no clock power and is no sink of any tree. This
-holds for both clocks of the top (``clk_sample`` and ``clk_fabric``) and for
-the partition's ``clk``. Clocked spares would have added sinks to the
-leaf clusters, changed the trees and their balance, and cost clock power in
-every group, while the trees' leaf nets already reach every register within
-about 60 um (the tree builder's cluster diameter). An ECO that uses a spare
-flop connects its clock pin to the nearest leaf net of the right clock that
-has fewer than 8 sinks. Its arrival is then that of the net's other sinks
-within the wire to it, and the clock tree script is run on the result, so
-the bounds of "Clock trees" hold. For ``clk_fabric`` the leaf nets lie only
-around the AHB slave (x 2,825 to 3,459 um, y 1,828 to 1,884 um in run
-top-32), so a fabric-clock fix takes its flop from the groups nearest the
-slave.
+The flop's data, scan and reset pins are tied low, so it sits in reset with
+Q low. Its clock pin cannot be tied: the sign-off's ``constrained`` check
+fails every register clock pin that no clock reaches (32 of them in an
+early run on trial part-20-spare-a). It is clocked by the level's sample
+clock, ``clk`` in the partition and ``clk_sample`` at the top (through
+``clk_top_sample``), so each spare flop is one more sink at 115 MHz. Nor
+is it a sink of the tree builder's: left as sinks, the builder hung a
+spare flop of trial part-20-spare-c on an upper level of the partition's
+tree 322 um from its driver, and its clock pin read 153 ps of slew at the
+typical corner against the limit of 150 ps. So the tree step takes the
+spare flops off the clock net before the tree builder runs and puts each
+on the nearest leaf net of that clock that has fewer than 8 sinks, after
+it (``flow/spare_clocks.tcl``). The trees are then built as without
+spares, each flop's arrival is that of its leaf's registers within the
+wire to it, and the clock tree script counts it among the registers. A
+fix that needs a ``clk_fabric`` flop moves a spare flop near the AHB
+slave (x 2,825 to 3,459 um, y 1,828 to 1,884 um in run top-32) from its
+``clk_sample`` leaf to the nearest ``clk_fabric`` leaf net with fewer than
+8 sinks, in metal, and the clock tree script is run on the result.
 
 The chains are stitched before the spares exist, so no spare is on a
 chain. An ECO flop stays off the chains unless the fix needs it tested,

@@ -32,6 +32,13 @@ if { [llength $on_root] > 0 } {
 }
 
 # AFTER THE TREE
+# The top's tree step sources this again at its end, by then with nothing
+# left to do.
+if { [llength [lmap pin $flops { expr {[$pin getNet] eq "NULL" ? $pin : [continue]} }]] == 0 } {
+  puts "Spare clocks: [llength $flops] spare flops already on leaf nets"
+  return
+}
+
 # A leaf net is driven by a buffer, reaches register clock pins and no
 # further stage, and traces back through buffers to the root net, so gated
 # branches are left out. Each flop takes the leaf with a register or driver
