@@ -299,9 +299,10 @@ $(BUILD)/prml_%_congestion.log: $(STAMPS)/%-place scripts/placed_congestion.tcl
 # the README)
 runs/prml_%_die.png: $(STAMPS)/%-final scripts/die_picture.py scripts/clock_segments.tcl
 	CLOCK_ODB=$(RESULTS)/prml_$*/base/6_final.odb CLOCK_SEGMENTS=$(BUILD)/prml_$*_clock.txt \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_segments.tcl
+	  CLOCK_SPARES=$(BUILD)/prml_$*_spares.txt openroad -no_init -no_splash -threads 1 -exit scripts/clock_segments.tcl
 	klayout -zz -r scripts/die_picture.py -rd gds=$(RESULTS)/prml_$*/base/6_final.gds \
-	  -rd segments=$(CURDIR)/$(BUILD)/prml_$*_clock.txt -rd png=$(CURDIR)/$@ $(if $(filter part,$*),-rd width=700)
+	  -rd segments=$(CURDIR)/$(BUILD)/prml_$*_clock.txt -rd spares=$(CURDIR)/$(BUILD)/prml_$*_spares.txt \
+	  -rd png=$(CURDIR)/$@ $(if $(filter part,$*),-rd width=700)
 
 runs/prml_%_placed.png: $(STAMPS)/%-place scripts/layout_picture.py
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/prml_$*/config.mk run \

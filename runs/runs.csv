@@ -68,3 +68,10 @@ top-31-ndr-a,prml_top,eco,,,,0,0,,"trial on 4 threads: trunks on twice the spaci
 part-20,prml_part,sign-off,0.814,,0.054,0,0,548059,"partition of the clean run of commit 66ad2bb (release 1.3): SIGNOFF PASS (29 passed); database identical to part-19's"
 top-32,prml_top,sign-off,0.219,,0.042,0,0,487126,"clean run of commit 66ad2bb (release 1.3): SIGNOFF PASS (31 passed), every own script passed; clock tree script: clk_fabric 0.045/0.018 ns, scan_top 0.318/0.143 ns (farthest 0.170), fabric 0.029 ns from the other top registers in capture, clk_sample 0.318 ns over the top's registers (farthest 0.168), all 0.443, partitions 0.041/0.018 ns apart, top within 0.026/0.028 ns, capture 0.088/0.020 ns; power 228.95 mW; clock network 1,932 cells 16.53 mW; hold buffers 1.73%"
 top-32-ndr-b,prml_top,route,,,,0,0,,"trial on 3 threads: run top-32's tree-step database routed again with the 100 trunk nets on prml_clock_trunk; route stage routed, one antenna violation left on a signal net; against run top-32's route stage on the extraction: trunk total 4,736.8 to 3,083.0 fF, coupling 2,772.6 to 32.0 fF (58.5% to 1.0%; the kit's rules give coupling only at minimum spacing), other clock nets within 0.3%; clock tree script flat func before the ECO: clk_sample insertion 4.115 to 3.896 ns at slow and 1.827 to 1.737 at fast, skew over the top's registers 0.318 to 0.337 ns, partitions 0.035 to 0.027 ns apart, clk_fabric unchanged; ECO and sign-off not run"
+part-20-spare-a,prml_part,grt,0.028,0.00,-0.047,0,,557237,"trial on 4 threads from run part-20's floorplan: 32 spare groups, spare flops as tree sinks; two groups beside the lower survivor memory drew the register tree south (mean leaf wire 993 to 1,360 um); an early sign-off with the spare clocks tied low failed constrained (32 register clock pins with no clock)"
+part-20-spare-b,prml_part,grt,0.445,0.00,0.100,0,,554657,"trial on 4 threads: groups kept above y = 152 um and off the pin rows, 30 groups; mean leaf wire 990 um; Metal2 49.89%, Metal3 32.64%; wns and hold from a placement estimate session (+0.877 / +0.100 ns)"
+top-32-spare-a,prml_top,eco,,,0.024,0,,493869,"trial on 4 threads of commit c580ca0 from run top-32's floorplan with run part-20's views: 27 spare groups, trunks on their rule; global route Metal2 30.01%, Metal3 35.98%, no overflow, the band under the west deskew buffer unchanged; every ECO pass routed; clock tree script on the ECO's extraction: clk_sample 0.419 ns over the top's registers, a bypass register 0.270 ns from their mean (bound 0.25); not signed off"
+part-20-spare-c,prml_part,sign-off,0.902,,0.040,0,0,554710,"trial of commit b498f0d at 8 threads on 4 cores: sign-off 28 passed, clocks failed (spare_01_01_dff_0/CLK 153.12 ps at typical, limit 150, a spare flop 322 um from its seventh-level driver); equiv, rtl, lvs, structure, record passed; power 48.894 mW"
+top-32-extra,prml_top,drc,,,,,0,,"the kit's extra DRC rules on run top-32's GDS (release 1.3), six cores: PASS in 7,566 s, no marker in any deck; extra4 (LU.c, LU.c1) 7,109 s, extra0 5,382 s"
+top-32-eco-a,prml_top,eco,,,0.053,,,,"trial on copies of run top-32's databases: the four test-mode passes each on an extraction of its own input database; capture at fast ended at +0.053 ns as read the sign-off's way (run top-32: the pass read +0.063, the sign-off +0.0416); not signed off"
+top-32-eco-b,prml_top,eco,,,,,,,"trial on copies of run top-32's databases: the functional pass reads the partitions again on an extraction of its routed result, within 0.002 ns of the clock tree script's flat reading (part1 +0.010 / +0.026 ns against +0.011 / +0.026); not signed off"

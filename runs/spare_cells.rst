@@ -98,3 +98,113 @@ The band under the west deskew buffer (x = 1,140 to 1,826 um, y = 1,452
 to 1,667 um) is read from the routing guides as nets per 7.2 um gcell. Its
 Metal2 and Metal3 figures did not move. Metal3 usage over the whole top
 rose by 0.7 points, as in trial top-31-ndr-a, from the trunks' spacing.
+
+The partition through sign-off
+------------------------------
+
+Trial part-20-spare-c ran the partition of commit ``b498f0d`` from
+synthesis to its views at 8 threads on 4 cores, and then the sign-off on
+it. Equivalence with the synthesised netlist, the RTL comparison, LVS,
+structure, DRC, antennas and the ``record`` item passed with the 570
+spare cells in. The sign-off failed one item::
+
+    FAIL  clocks       16 of 20 items passed
+        fail slew/func/typ_1p20V_25C: 153.12 ps (at most 150), spare_01_01_dff_0/CLK; 1 of 3836 pins over
+
+The tree builder had taken the spare flops as sinks and hung
+``spare_01_01_dff_0`` (in the traceback channel) alone on a net of its
+seventh level, 322 um from that net's driver. At the typical corner the
+other register clock pins read 30 to 80 ps. Five spare flops in all sat on
+upper-level nets 115 to 322 um from their drivers.
+
+The fix takes the spare flops off the clock net before the tree builder
+runs and puts each on the nearest leaf net of the level's sample clock
+with fewer than 8 sinks after it (``flow/spare_clocks.tcl``). A leaf net
+reaches register clock pins and no further buffer, and traces back through
+buffers alone to the clock's root net, so gated branches are left out.
+Choosing by the nearest register or driver of the net, rather than the
+nearest driver alone, keeps the new pin next to a pin whose slew is
+already met. On the trials' placements the farthest flop was 216 um from
+a register or driver of its leaf in the partition and 392 um at the top,
+in a corner and at the east edge where the nearer leaves were full.
+
+The spare check first failed on the trial's netlist: the flow's
+``6_final.v`` leaves the antenna diodes out, so all 60 spare diodes were
+missing from it. The check now reads the hand-off netlist, which keeps
+them, and passed on the same database.
+
+======================  ===========  ================
+figure                  run part-20  part-20-spare-c
+======================  ===========  ================
+cell area               548,059 um2  554,710 um2
+setup / hold            +0.814 /     +0.902 /
+                        +0.054 ns    +0.040 ns
+``power_mw``            48.690       48.894
+wire length             1,340,650    1,349,600 um
+sign-off                PASS         clocks failed
+======================  ===========  ================
+
+The trunks' rule and the bypass registers
+-----------------------------------------
+
+Trial top-32-spare-a ran the top of commit ``c580ca0`` (spares as tree
+sinks, the trunks on their rule, the ECO's new readings) from run top-32's
+floorplan through the ECO, with run part-20's views, at 4 threads. Every
+pass routed with no error, and after routing the ECO read the partitions
+within -0.030 to +0.005 ns of the top's mean at slow. On the extraction
+of its result the clock tree script read ``clk_sample`` 0.419 ns over the
+top's registers (bound 0.50) and one register 0.270 ns after their mean
+(bound 0.25): a partition's bypass register. The bypass registers' mean
+was 0.115 ns after the top's, where run top-32 had 0.023 ns.
+
+The trunk comparison (trial top-32-ndr-b, ``runs/trunk_rule_trial.rst``)
+shows the same on one database: with the rule the bypass registers sit
+0.075 ns after the top's mean, without it 0.026 ns. The rule took the
+coupling off the trunks, but not off the delay lines of trunk stages that
+the tree step's balance puts ahead of the top's trunk and of each
+partition's bypass registers, so the bypass path sped up less than the
+top's. These 29 nets are now on the rule too (100 trunk nets and 29
+delay line nets); the tree step's balance, on placement estimates, is
+unchanged.
+
+The kit's extra DRC rules
+-------------------------
+
+On release 1.3's GDS (run top-32) the extra rules ran to the end from
+14:03 on six cores beside the trials, with no marker in any deck:
+``SIGNOFF PARTIAL prml_top``, ``PASS drc 3 of 3 items passed, 7566 s``.
+
+==========  ==========  ======
+deck        time (s)    errors
+==========  ==========  ======
+``extra0``  5,382       0
+``extra1``  1,170       0
+``extra2``  527         0
+``extra3``  765         0
+``extra4``  7,109       0
+``extra5``  591         0
+==========  ==========  ======
+
+The top's checked GDS holds only the top's own cells (24,528 logic cells,
+848 diodes and 224,168 filler cells, in 2.0 mm2 of rows); the partitions
+and the SRAMs are black boxes. To find where ``extra4`` (``LU.c`` and
+``LU.c1``) spends its time, the deck was run alone on clips of that GDS,
+one thread each, on shared cores:
+
+=========================================  ========
+clip (x, y in um)                          time (s)
+=========================================  ========
+strip west quarter, 10 to 950              779
+strip, 950 to 1,900                        270
+strip, 1,900 to 2,850                      227
+strip east quarter, 2,850 to 3,792         716
+above the band, full width, y 1,667+       939
+band, west half (y 1,451 to 1,667)         1,118
+=========================================  ========
+
+The four quarters together take 1,992 s, a fifth of the whole deck. The
+rules grow each abutted tie region inside the connected active area in
+0.21 um steps up to 6 um, in flat mode, and in the band between the
+partitions and the deskew buffers the rows run unbroken for 3.78 mm, so
+the work grows faster than the area there: the band's west half alone
+takes longer than the whole strip above it.

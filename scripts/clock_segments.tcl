@@ -51,3 +51,30 @@ if { $count == 0 } {
   error "no clock net in $::env(CLOCK_ODB)"
 }
 puts "$count clock flight lines, [llength [lsearch -all $kinds trunk]] of them on the designed structure"
+
+# SPARE GROUPS
+# One box a group of spare cells (plan, "Spare cells"), for the picture
+if { [info exists ::env(CLOCK_SPARES)] } {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^spare_(\d+_\d+)_} [$inst getName] -> group] } {
+      set box [$inst getBBox]
+      if { [dict exists $groups $group] } {
+        lassign [dict get $groups $group] x0 y0 x1 y1
+        dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      } else {
+        dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set stream [open $::env(CLOCK_SPARES) w]
+  dict for {group box} $groups {
+    puts $stream "$box $group"
+  }
+  close $stream
+  if { [dict size $groups] == 0 } {
+    error "no spare group in $::env(CLOCK_ODB)"
+  }
+  puts "[dict size $groups] spare groups"
+}

@@ -52,6 +52,19 @@ if "segments" in globals():
             lines += 1
     if lines == 0:
         raise RuntimeError(f"no clock flight lines in {segments}")
+# Spare groups (scripts/clock_segments.tcl) as green boxes 20 um larger on
+# every side than the group's row, so that they show at the picture's scale
+spare = picture.layer(7, 0)
+groups = 0
+if "spares" in globals():
+    with open(spares) as stream:
+        for line in stream:
+            x1, y1, x2, y2 = (int(value) for value in line.split()[:4])
+            margin = int(20 / source.dbu)
+            die.shapes(spare).insert(pya.Box(x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+            groups += 1
+    if groups == 0:
+        raise RuntimeError(f"no spare group in {spares}")
 if counts != expected:
     raise RuntimeError(f"expected {expected} in {gds}, found {counts}")
 
@@ -72,6 +85,7 @@ for layer, fill, frame, pattern, line in (
         (straps, 0xf4b183, 0xf4b183, 0, 1),
         (clock, 0xe06060, 0xe06060, 0, 1),
         (trunk, 0x002060, 0x002060, 0, 2),
+        (spare, 0x00b050, 0x00b050, 0, 1),
         (partitions, 0xffffff, 0x1f3864, 1, 2),
         (outline, 0xffffff, 0x000000, 1, 2)):
     properties = pya.LayerPropertiesNode()
@@ -88,4 +102,4 @@ width = int(globals().get("width", 1000))
 view.zoom_box(box.enlarged(box.width() * 0.005))
 view.save_image(png, width, int(width * box.height() / box.width()))
 print(f"{png}: {counts['partitions']} partitions, {counts['memories']} SRAMs, "
-      f"{top.shapes(strap_layer).size()} strap shapes, {lines} clock flight lines")
+      f"{top.shapes(strap_layer).size()} strap shapes, {lines} clock flight lines, {groups} spare groups")
