@@ -16,8 +16,12 @@ top's RTL, tree scripts, ECO and constraints. Rows V1 to V5 come from a
 reading of the release 1.3 plan (the fabric tree balanced, the top view's
 clock tree paths made true, another attempt at the trunks' routing rule)
 against the 1.2 records, the top's tree and ECO scripts and the clock tree
-and view check scripts. Every fix is now in the plan or the interface
-note.
+and view check scripts. Rows W1 to W4 come from a reading of the release
+1.4 plan (spare cell groups at both levels, the trunks' spaced rule built
+by a clean run, the kit's extra DRC rules run to the end, two timing
+readings of the ECO) against the 1.3 records, the RTL, the floorplan, the
+scan, tree and ECO scripts and the sign-off command's help on frozen
+layouts. Every fix is now in the plan or the interface note.
 
 A row is serious when data, a table word or a transfer is lost, or when
 sign-off would pass a chip that fails. It is moderate when the fault needs a
@@ -509,3 +513,65 @@ sign-off or netlist simulation shows it.
        capture in region 4), the credit is 0.214 ns, and the derates below
        the split cost 0.243 ns (run top-31: 0.017 ns apart, 0.213 ns
        credit, same split)
+   * - W1
+     - A fix judged by ``[frozen]`` with ``base_layers`` can add no cell,
+       yet every reroute of our ECOs has needed antenna diodes or hold
+       buffers (part-10: diodes on three nets in two rounds and 2 hold
+       buffers; top-10 and top-11: 7 and 6 hold buffers), and the kit's
+       cumulative antenna ratio of 200 lets about 240 um of narrow wire
+       hang on an ``inv_1`` input. The first mix had neither, and 40
+       groups with them would have added about 11,300 um2 to the
+       partition, past the ``record`` check's 2% of cell area.
+     - moderate
+     - Each group holds two ``sg13g2_antennanp`` and an
+       ``sg13g2_dlygate4sd3_1``, and each worked case names the diodes and
+       delay cells it takes. The partition has 30 groups of 228.6 um2
+       (6,858 um2, 1.25% of its cell area).
+     - the spare check's counts, the partition's utilization and the
+       clean run's ``record`` item
+     - closed in release 1.4: every group of both levels holds two
+       diodes and a delay cell (spare check, runs part-21 and top-33); the
+       partition's spares take 6,858 um2, utilization 52.5%, and the
+       ``record`` item passed at both levels (cell area +1.2% and +1.9%)
+   * - W2
+     - Leaving out the whole band between the partitions and the deskew
+       buffers (y = 1,451.5 to 1,667.0 um) would leave the deskew read
+       registers under the middle of the west buffer (x = 1,140.5 to
+       1,826.0 um, y = 1,653.2 um) about 350 um from any group.
+     - moderate
+     - Only the trunks' rows (y = 1,549 to 1,590 um), the read registers'
+       rows under each buffer (y = 1,643 to 1,667 um) and the pin rows
+       are left out; groups sit above and below the trunks. Metal2 and
+       Metal3 in the band are judged at global route.
+     - the spare check's reach at the top, global route of trial
+       top-32-spare-a
+     - closed in release 1.4: the farthest top register from a spare
+       of any kind is 190.8 um (bound 210, run top-33); trial
+       top-32-spare-a routed globally with no overflow and the same Metal2
+       and Metal3 figures under the west deskew buffer as run top-32
+   * - W3
+     - The first sizing case made an error counter saturate, but the three
+       counters in ``prml_registers`` already saturate, and they and the
+       status word are on ``clk_sample`` in the register file, not in the
+       fabric-clock slave.
+     - moderate
+     - The cases are read off the RTL: the counters cleared on read, a
+       sticky status bit in the register file on ``clk_sample``, a
+       partition's erasure flag held one sample longer, and for
+       ``clk_fabric`` an error flag in ``prml_ahb_slave``.
+     - the plan's worked cases against the spare check's counts
+     - closed in release 1.4: each worked case fits one group, and the
+       spare check found every kind in every group at both levels (runs
+       part-21 and top-33)
+   * - W4
+     - Comparing the trunks' capacitance, insertion and skew with release
+       1.3's final run would credit the rule with the spares' and the ECO
+       readings' changes too.
+     - moderate
+     - One tree-step database (run top-32's) is routed with and without
+       the rule and both are extracted.
+     - trial top-32-ndr-b and run top-32's route stage
+     - closed in release 1.4: trial top-32-ndr-b, run top-32's
+       tree-step database routed with the rule against its own route
+       stage (trunk capacitance 4,737 to 3,083 fF, ``clk_sample`` 0.219 ns
+       earlier at slow)

@@ -200,11 +200,90 @@ strip, 1,900 to 2,850                      227
 strip east quarter, 2,850 to 3,792         716
 above the band, full width, y 1,667+       939
 band, west half (y 1,451 to 1,667)         1,118
+band, full width (y 1,451 to 1,667)        5,451
 =========================================  ========
 
-The four quarters together take 1,992 s, a fifth of the whole deck. The
-rules grow each abutted tie region inside the connected active area in
-0.21 um steps up to 6 um, in flat mode, and in the band between the
-partitions and the deskew buffers the rows run unbroken for 3.78 mm, so
-the work grows faster than the area there: the band's west half alone
-takes longer than the whole strip above it.
+The four quarters together take 1,992 s, a fifth of the whole deck, and
+the band between the partitions and the deskew buffers alone takes
+5,451 s, 77% of it. The rules grow each abutted tie region inside the
+connected active area in 0.21 um steps up to 6 um, in flat mode. In the
+band the rows run unbroken for 3.78 mm, so the connected regions are
+long, and the work grows with about the square of their length: twice
+the band's width took 4.9 times as long (1,118 to 5,451 s). Above the
+band the deskew buffers cut the rows into three, and the whole strip
+there took 939 s. The clips ran beside other jobs, so their times are
+rough.
+
+Clean run
+---------
+
+One ``make signoff`` of commit ``5db3e56`` from a clean checkout and an
+empty build folder (runs part-21 and top-33, cores 0 to 7, 16:55 to
+19:34) gave SIGNOFF PASS at both levels (29 and 31 items), and every own
+script passed and rejected its bad input except the clock tree script::
+
+    CLOCK TREE BOUND clk_sample skew over the top registers, slow: 1.200 ns (at most 0.50) MISSED
+    CLOCK TREE BOUND clk_sample top register farthest from the mean, slow: 0.960 ns (at most 0.25) MISSED
+    CLOCK TREE BOUND scan_top skew over the top registers, slow: 1.316 ns (at most 0.50) MISSED
+    CLOCK TREE BOUND capture: fabric register mean from the mean of the other top registers on scan_top, slow_1p08V_125C: 0.301 ns (at most 0.10) MISSED
+
+Two causes lie behind these.
+
+- The spare clock attach counts clock gates as registers, since the kit
+  marks them sequential, so a net that feeds only clock gates passed as a
+  leaf. Two top spare flops went onto the gate taps' nets,
+  ``spare_01_04_dff_0`` 1.011 ns before the top's mean at the tree step's
+  estimate and 0.96 ns before it on the extraction, and in the partition
+  ``spare_04_02_dff_0`` onto a delay net ahead of two gates, 0.43 ns
+  early. The fix lets a spare flop onto nets that reach flops and the tree
+  builder's dummy loads alone. On run top-33's placement the tree step
+  then left every top spare flop within +0.094 ns of the top's mean at
+  the estimate.
+- The trunks' rule took the coupling off the trunks and delay lines that
+  carry ``clk_sample`` and, in test mode, ``scan_top`` to the top's
+  registers, but not off the fabric's test clock delay line and tree. The
+  tree step balances both on placement estimates, which model no
+  coupling, so on the extraction the top's registers came earlier against
+  the fabric: 0.301 ns in capture, where the ECO's trim, by resizing alone,
+  took off 0.009 ns.
+
+Trial top-33-fix-a ran the fixed attach on run top-33's placement, with
+run part-21's views, through the ECO at 4 threads:
+
+=========================================  ==========  ===============
+figure at slow (bound)                     run top-33  top-33-fix-a
+=========================================  ==========  ===============
+``clk_sample`` over the top's registers    1.200       0.396
+(0.50)
+earliest top register from the mean        -0.960      -0.137
+latest top register from the mean (0.25)   +0.240      +0.259 (bypass)
+fabric from the other top registers in     0.301       about 0.28
+capture (0.10)
+=========================================  ==========  ===============
+
+With the attach fixed, the rule still leaves the bypass registers and the
+fabric late. Run top-32, without the rule, met both (0.168 and 0.029 ns).
+Main's flow after release 1.4 therefore keeps the fixed attach and takes
+the trunks' rule out again; no clean run has built it.
+
+Spares in the clean run:
+
+=================================  ======================  ======================
+figure                             partition (part-21)     top (top-33)
+=================================  ======================  ======================
+groups, cells                      30, 570                 27, 513
+area                               6,858 um2               6,172 um2
+power, typical, workload           145.8 uW                131.0 uW
+leakage, typical                   0.084 uW                0.075 uW
+farthest register, by kind         139.9 to 145.1 um       187.0 to 190.8 um
+cell area of the level             554,575 um2 (+1.19%)    496,391 um2 (+1.90%)
+=================================  ======================  ======================
+
+Each group holds two each of ``inv``, ``nand2``, ``nor2`` and ``ant``,
+one each of ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``, ``dff`` and
+``dly``, and four ``tie``, so the partition has 60 inverters and 30 flops
+and the top 54 and 27. The spares' power is almost all the spare flops'
+clock pins. The partition
+figures are for one partition. The ``record`` item passed at both levels,
+the top's cell area 1.90% over release 1.3's, near the 2% limit, and
+``runs/signoff.csv`` was recorded from the clean run's databases.

@@ -10,14 +10,15 @@ table and two survivor memories each) under the top `prml_top` (deskew
 buffers, links, AHB, memory BIST and staggered scan clocking): 12 tracks,
 14 SRAMs.
 
-![routed die of release 1.3, run top-32: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue and the local trees in red as flight lines between buffers, gates, muxes and block pins](runs/prml_top_die.png)
+![routed die of release 1.4, run top-33: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue, the local trees in red as flight lines between buffers, gates, muxes and block pins, and the 27 spare groups of the top in green](runs/prml_top_die.png)
 
-The picture is drawn from the final GDS and database of run top-32 by
+The picture is drawn from the final GDS and database of run top-33 by
 `scripts/die_picture.py` and `scripts/clock_segments.tcl`
 (`make runs/prml_top_die.png`). Register clock pins are left out of the
-clock tree. `runs/prml_part_die.png` shows the partition's routed layout
-with its clock tree in the same way (run part-15's database, identical to
-run part-20's). The other pictures in `runs/` are of earlier runs.
+clock tree, and each spare group is drawn 20 um larger than its row so
+that it shows at this scale. `runs/prml_part_die.png` shows the partition's routed layout
+with its clock tree in the same way (run part-15's database, before the
+spares). The other pictures in `runs/` are of earlier runs.
 
 ## RTL freeze and outline
 
@@ -33,8 +34,97 @@ strip of 442.20 um, with channels of 20 um.
 
 ## Releases
 
+Release 1.3 is the signed-off release. Release 1.4, the commit whose
+message begins "Release 1.4", is not signed off: its clean run passed the
+sign-off command at both levels, `--release` included, and every own
+script but the clock tree script, which found four of the plan's clock
+bounds missed. It was built by one `make signoff` of commit `5db3e56`
+from a clean checkout and an empty build folder, with the locked targets
+and testbench beside it (runs part-21 and top-33, cores 0 to 7, 16:55 to
+19:34, 2 h 39 min). Nothing was pulled into that checkout. The release
+commit differs from that commit only in the documents, the run records,
+`runs/runs.csv`, `runs/signoff.csv`, `signoff/pending`, the picture, and
+the picture's scripts and Makefile rule (the spare groups drawn). The
+clean run ended:
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+    make signoff: failed: clock_tree
+
+and `signoff run --release` on its databases gave SIGNOFF PASS at both
+levels (29 and 31 passed). `runs/signoff.csv` was recorded from the clean
+run's databases by `signoff run --record`.
+
+Release 1.4 keeps release 1.3's design and clock structure and adds:
+
+- Spare cells at both levels for fixes in metal alone (plan, "Spare
+  cells"): groups of 19 cells (inverters, NAND2, NOR2, AOI21, OAI21, a
+  mux, an XOR, a strong buffer, a scan flop with reset, two antenna
+  diodes, a hold delay cell and four ties), 30 in the partition and 27 at
+  the top on a staggered grid, named `spare_RR_CC_KIND_I`, inputs tied
+  within the group, held in place. The spare flops go onto leaf nets of
+  the level's sample clock after the tree is built. The spare check
+  (`scripts/spare_check.sh`) passed at both levels and rejected a
+  floating input and a missing group. The integration notes say how a fix
+  uses the spares and how it is signed off.
+- The trunks' spaced routing rule built through every stage, with the top
+  delay and the bypass delay lines on it too (134 nets).
+- The ECO's two readings corrected (`runs/eco_readings.rst`): each
+  test-mode pass reads an extraction of its own input database, and the
+  functional pass reads the partitions' clocks again on its routed result.
+  The top's worst hold rose from +0.042 to +0.064 ns.
+
+The clock bounds that release 1.4 misses, at slow (`scripts/clock_tree.sh`):
+
+| bound | 1.4 (top-33) | cause |
+|---|---|---|
+| `clk_sample` over the top's registers, at most 0.50 ns; farthest from the mean 0.25 ns; over all registers 0.90 ns | 1.200, 0.960, 1.200 ns | two top spare flops on the nets ahead of the gate taps' clock gates, 0.96 ns before the top's mean |
+| `scan_top` over the top's registers, 0.50 ns; farthest 0.25 ns | 1.316, 0.968 ns | the same two spare flops |
+| the fabric's mean from the other top registers' in capture, within 0.10 ns | 0.301 ns | the trunks' rule: it takes the coupling off the paths to the top's registers, which the tree step balanced on placement estimates that do not see it; the ECO's resizing trim cut 0.009 ns of it |
+
+The spare clock attach counted clock gates as registers; the fix (flow
+after the release commit) lets a spare flop onto nets of flops alone.
+Trial top-33-fix-a ran it on run top-33's placement through the ECO:
+`clk_sample` 0.396 ns over the top's registers, the earliest 0.137 ns
+before their mean, but a bypass register 0.259 ns after it (bound 0.25)
+and the fabric about 0.28 ns late in capture, both from the rule.
+Without the rule, release 1.3 met both (0.168 and 0.029 ns). Main's flow
+after the release commit therefore takes the rule out again, as the plan
+allowed; no clean run has built that flow. The items stay in
+`signoff/pending`.
+
+| figure (slow corner unless stated) | release 1.3 (part-20, top-32) | release 1.4 (part-21, top-33) |
+|---|---|---|
+| cells, partition / top (sign-off, placed) | 34,204 / 25,376 | 34,778 / 25,944 |
+| cell area, partition / top | 548,059 / 487,126 um2 | 554,575 / 496,391 um2 |
+| partition utilization | 51.9% | 52.5% |
+| spare cells, partition / top | none | 570 / 513 (30 and 27 groups) |
+| spare area, partition / top | none | 6,858 / 6,172 um2 |
+| spare power, partition / top (typical, workload; leakage) | none | 145.8 / 131.0 uW (0.084 / 0.075 uW) |
+| farthest register from a spare of any kind, partition / top | none | 145.1 / 190.8 um (bounds 155 / 210) |
+| top setup / hold (sign-off, worst mode) | +0.219 / +0.042 ns | +0.245 / +0.064 ns |
+| partition setup / hold | +0.814 / +0.054 ns | +0.830 / +0.052 ns |
+| `power_mw`, partition / top with partitions | 48.69 / 228.95 mW | 48.78 / 229.84 mW |
+| top's clock network: cells, power (typical, workload) | 1,932 cells, 16.53 mW | 1,959 cells, 16.88 mW |
+| `clk_sample` insertion, top's register mean, slow / fast | 4.288 / 1.870 ns | 4.118 / 1.807 ns |
+| `clk_fabric` insertion, mean, slow / fast | 1.342 / 0.556 ns | 1.294 / 0.542 ns |
+| `clk_sample` over the top's registers, slow | 0.318 ns | 1.200 ns (two spare flops; missed) |
+| `clk_fabric` over its registers, slow / fast | 0.045 / 0.018 ns | 0.078 / 0.023 ns |
+| partition register means spread, slow / fast | 0.041 / 0.018 ns | 0.025 / 0.009 ns |
+| top from a partition's mean, slow / fast | 0.026 / 0.028 ns | 0.023 / 0.028 ns |
+| capture: fabric from the other top registers, slow | 0.029 ns | 0.301 ns (missed) |
+| top IR at 1.25x, func / shift VDD (share 1.125%) | 0.896% / 0.857% | 0.880% / 0.870% |
+| hold buffers, partition / top | 0.88% / 1.73% | 0.87% / 2.03% |
+| flat timing, every mode | setup +0.219, hold +0.042 ns | setup +0.245, hold +0.052 ns |
+
+Clock figures are from `scripts/clock_tree.sh` on the sign-off netlists
+and extraction, the top read flat with its partitions; the spare figures
+from the spare check and the sign-off's power table. The record of the
+release's runs is `runs/spare_cells.rst`, with `runs/trunk_rule_trial.rst`
+and `runs/eco_readings.rst`.
+
 Release 1.3 is the commit whose message begins "Release 1.3", and it is
-the signed-off release. It supersedes release 1.0 (commit `0ef3c96`). It
+the signed-off release. It superseded release 1.0 (commit `0ef3c96`). It
 was built by one `make signoff` of commit `66ad2bb` from a clean checkout
 and an empty build folder, with the locked targets and testbench beside
 it (runs part-20 and top-32, cores 0 to 7, 08:01 to 11:39, 3 h 38 min).
@@ -163,86 +253,85 @@ file at their release commits.
 
 ## Targets and results
 
-This table is release 1.3's, from runs part-20 and top-32, the clean
-`make signoff` of commit `66ad2bb`. Earlier releases' tables are in this
-file at their release commits. Runs are listed in `runs/runs.csv` and
-described in `runs/*.rst`. Sign-off figures are from `signoff run` on the
-final GDS, with extracted parasitics, at the slow and fast corners in
-func, bist, capture and shift. The SRAMs have the kit's Liberty views at
-all three corners.
+This table is release 1.4's, from runs part-21 and top-33, the clean
+`make signoff` of commit `5db3e56`; release 1.3's is in this file at its
+release commit. Runs are listed in `runs/runs.csv` and described in
+`runs/*.rst`. Sign-off figures are from `signoff run` on the final GDS,
+with extracted parasitics, at the slow and fast corners in func, bist,
+capture and shift. The SRAMs have the kit's Liberty views at all three
+corners.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 12 bits per cycle at 3 channels a partition (goal `bench_bits_per_cycle` >= 12) | 12.0 bits per cycle, 12 tracks | top bench workload |
-| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.814 ns, hold +0.054 ns (worst of all modes and corners) | part-20 |
-| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.219 ns (func and bist, slow), hold +0.042 ns (capture and shift, fast) | top-32 |
-| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.219 ns (func and bist, slow), hold +0.042 ns (capture and shift, fast) | part-20, top-32 |
-| partition utilization | 52% (our band 51% to 53%) | 51.9% (548,059 um2 of cells in 1,056,965 um2 of core less macros) | part-20 |
-| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-32 |
-| static IR drop, `signoff ir` at 1x | within each level's share | partition 0.15%, top 0.72% | part-20, top-32 |
-| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.19% (func), 0.24% and 0.18% (shift); top 0.90% and 0.87% (func), 0.86% and 0.82% (shift), VDD and VSS | part-20, top-32 |
-| hold buffers | under 10% of cell area | partition 0.88%, top 1.73% of cell area | part-20, top-32 |
-| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-20, top-32 |
-| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-20, top-32 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-32 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off and release runs); the kit's extra rules on the top: see "State" | part-20, top-32 |
-| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | `clk_sample` 0.318 ns, farthest 0.168 ns, all 0.443 ns; `scan_top` 0.318 ns, farthest 0.170 ns; `clk_fabric` 0.045 ns, farthest 0.033 ns; partitions 0.041 / 0.018 ns apart, top within 0.026 / 0.028 ns; capture 0.088 / 0.020 ns, fabric 0.029 ns: all met | top-32 |
+| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.830 ns, hold +0.052 ns (worst of all modes and corners) | part-21 |
+| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.245 ns (func and bist, slow), hold +0.064 ns | top-33 |
+| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.245 ns (func and bist, slow), hold +0.052 ns (fast) | part-21, top-33 |
+| partition utilization | 52% (our band 51% to 53%) | 52.5% (554,575 um2 of cells in 1,056,965 um2 of core less macros) | part-21 |
+| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-33 |
+| static IR drop, `signoff ir` at 1x | within each level's share | partition 0.14%, top 0.70% | part-21, top-33 |
+| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.17% (func), 0.20% and 0.19% (shift); top 0.88% and 0.87% (func), 0.87% and 0.86% (shift), VDD and VSS | part-21, top-33 |
+| hold buffers | under 10% of cell area | partition 0.87%, top 2.03% of cell area | part-21, top-33 |
+| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-21, top-33 |
+| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-21, top-33 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-33 |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off and release runs); the kit's extra rules on the top: see "State" | part-21, top-33 |
+| spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 190.8 um (top) | part-21, top-33 |
+| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | missed: `clk_sample` 1.200 ns, farthest 0.960 ns, all 1.200 ns; `scan_top` 1.316 ns, farthest 0.968 ns; fabric in capture 0.301 ns. Met: `clk_fabric` 0.078 ns, farthest 0.055 ns; partitions 0.025 / 0.009 ns apart, top within 0.023 / 0.028 ns; capture 0.105 / 0.015 ns | top-33 |
 | benches | every run passes | partition 15 of 15 and top 16 of 16 bench items | `signoff run` |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.8% | `signoff run` |
 | mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 20 of 20, top 27 of 30 and 18 of 20; the survivors are argued in `runs/mutants.rst` | `signoff run` |
 
 ## State
 
-Release 1.3 is made and signed off, and `signoff/pending` is empty.
+Release 1.3 is the signed-off release. Release 1.4 is made and not signed
+off: the clock tree script misses four of the plan's bounds in its clean
+run (see "Releases"), and those items are in `signoff/pending`.
 
-Closed in release 1.3, each by the clean run: `scan_top`'s skew over the
-top's registers (0.774 to 0.318 ns) and its farthest register (0.579 to
-0.170 ns), by the fabric tree's balance and the ECO's trim of the test
-clock's delay line; `clk_fabric`'s skew (0.524 to 0.045 ns) under its new
-bound; the top view's clock tree paths, now the earliest and latest
-register arrival behind each pin at three corners and checked; the kit's
-extra DRC rules on release 1.2's GDS, which passed in 10,376 s (run
-top-31's GDS, started at 07:20 on three cores at low priority, every deck
-with no marker; the slowest were `extra4`, the latch-up rules `LU.c` and
-`LU.c1`, in 2 h 43 min, and `extra0` in 2 h 4 min).
+Closed in release 1.4, each by the clean run or by the trial named:
+
+- Spare cells at both levels, in the final netlists, hand-off views, LVS
+  and GDS, with equivalence and every sign-off item passing with them in,
+  and the spare check passing at both levels.
+- The trunks' spaced rule built from a clean checkout through every stage,
+  with no routing error; what it buys is read on one tree-step database
+  routed with and without it (trial top-32-ndr-b): the trunks' capacitance
+  4,737 to 3,083 fF, `clk_sample`'s insertion 0.219 ns earlier at slow.
+- The kit's extra DRC rules on release 1.3's GDS: PASS in 7,566 s, no
+  marker in any deck (`extra4`, `LU.c` and `LU.c1`, 7,109 s). Clips of that
+  GDS put 77% of `extra4`'s time in the band between the partitions and the
+  deskew buffers, where the standard-cell rows run unbroken for 3.78 mm.
+- Hold: the ECO's test-mode passes read a fresh extraction of their own
+  input database (the earlier extraction missed four rerouted nets and a
+  hold buffer of the path), and the top's worst hold at sign-off rose from
+  +0.042 to +0.064 ns.
+- The ECO's partition estimate: the trim's own estimate was right; the
+  0.072 ns came from rerouting the resized buffers' nets, and the ECO now
+  reads the partitions again on its routed result (-0.022 to +0.003 ns at
+  slow in run top-33).
 
 Open points:
 
-- The kit's extra DRC rules on release 1.3's GDS: not finished, so this check is
-  open for release 1.3. The run (`signoff/prml_top.extra_rules.toml`,
-  `--only drc`, its own folder) started on run top-32's GDS at 09:46 on
-  four cores beside the clean run's sign-off, and on twelve once the
-  clean run had ended. Decks `extra1` and `extra2` finished with no
-  marker (11:17 and 11:08). The run ended at 12:23, when the shell
-  that had started it was restarted, with `extra0`, `extra3`, `extra4` (the latch-up rules
-  `LU.c` and `LU.c1`), `extra5` and the main decks unfinished, and it was
-  not started again, since on release 1.2's GDS those decks took 2 h 43 min
-  and a new run could not have ended before this release was made. The
-  top's sign-off ran the main decks with no marker. Release 1.2's GDS,
-  which differs from 1.3's in the fabric tree's balance buffers, the ECO's
-  resizes and their nets, passed every extra deck (see above).
-- The trunks are still routed on the default rule in release 1.3. Trial
-  top-31-ndr-a (`runs/trunk_rule_trial.rst`) found why the plan's rule of
-  twice the width and spacing broke in the ECO's passes: the detailed
-  router wrote some double-width trunk segments that it had rerouted as
-  single points, and the next pass read those nets open
-  (`[ERROR DRT-0206] checkConnectivity error`, `clk_trunk_2_0_3_x 1 pin
-  not visited`). A rule of twice the spacing on Metal3 to Metal5 at the
-  default width routed the route stage and all five ECO passes from run
-  top-31's tree-step database. The trial ended after the release's clean
-  run had started, so the rule is not in release 1.3. Main's flow assigns
-  it at the end of the tree step since the commit after the release, so
-  main's flow is ahead of release 1.3 by that rule; no clean run or
-  sign-off has built it yet.
-- The tree step reads a partition's register mean as its pin's arrival
-  plus the view's arrival file; the ECO corrects that once, from the clock
-  tree script's flat reading of the extraction, and trims by resizing the
-  branch's stages only. In run top-32 the partitions reached the ECO 0.19
-  to 0.23 ns early at slow, where the tree step had aimed at 0.19 ns.
-- The hold margin of 1.3 (+0.042 ns, the scan clock's top gate enable in
-  capture and shift at fast) is below 1.0's and 1.2's; the ECO's test-mode
-  passes repair hold to 0.05 ns on their own extraction, and why the
-  sign-off reads 0.008 ns less on this path was not looked into.
+- The clock bounds that release 1.4 misses (see "Releases"): two top spare
+  flops on the nets ahead of the gate taps' clock gates, fixed in main's
+  flow after the release commit; and the bypass registers and the fabric
+  in capture late against the top's registers under the trunks' rule,
+  which main's flow after the release commit takes out again. No clean run
+  has built that flow.
+- The kit's extra DRC rules on release 1.4's GDS: started at 18:12 on run
+  top-33's GDS as soon as it existed (`signoff/prml_top.extra_rules.toml`,
+  `--only drc`, its own folder, six cores), with a sign-off of run
+  part-21's database (SIGNOFF PASS, run in its own folder ahead of the
+  clean run's) beside it for the partition. Decks `extra0` to `extra3` and
+  `extra5` ended with no marker (`extra0` in 4,543 s); `extra4` (`LU.c`,
+  `LU.c1`) was still running when the release commit was made, so this
+  check is open.
+- Main's flow is ahead of release 1.4 by the spare clock fix and by
+  taking the trunks' rule out. Release 1.3's flow, without the rule and
+  without spares, met every clock bound; main's flow with both changes has
+  been run only to its tree step (the attach) and not through a clean run.
+- A test-mode pass still reads its own repairs on the extraction it began
+  with; the next pass and the sign-off read them fresh.
 - A tree builder that takes the view's maximum clock tree path as the
   block's insertion delay would clock the block early against its port
   budgets; the integration notes ("What the chip's tree must balance to")
@@ -255,9 +344,10 @@ Open points:
   (`scripts/flat_unconstrained.tsv`). The view check bounds a view's setup
   arcs only without derates, since a view's setup arc carries no derate on
   the paths behind it, and its clock tree paths are read from the same
-  extraction as the flow's. The mutants left alive at both levels are
-  argued equivalent or unobservable at the ports in `runs/mutants.rst`,
-  not killed.
+  extraction as the flow's. The spare check reads the reach from cell
+  centres in a straight line, not along routes. The mutants left alive at
+  both levels are argued equivalent or unobservable at the ports in
+  `runs/mutants.rst`, not killed.
 
 An ECO stage (`flow/eco.tcl`) repairs the last setup (by sizing alone),
 hold, slew and antenna misses on the routed database of each level, trims
