@@ -372,23 +372,22 @@ trial top-27-cts-d, against 4.059 ns (release 1.0) and 4.038 ns (release
 1.1) at slow. The structure aims at balance, not at a shorter insertion:
 the partitions' 1.4 ns behind their pins sets the top delay.
 
-Trunk routing. The trunks' 100 nets (the top's trunk and taps, the gate
-taps and the partition trunks down to their last stage) are routed with
-twice the spacing on Metal3 to Metal5 at the default width, and the
-default rule on Metal2, where the stages' pins are reached. The flow
-assigns the rule at the end of the tree step. A rule of twice the width
-and spacing routed clean in full routing, but the ECO's detailed router
-wrote some double-width segments that it had rerouted as single points,
-and the next pass read those nets open (DRT-0206, run top-28). The
-spaced rule routed the route stage and all five ECO passes in trial
-top-31-ndr-a. The sign-off has no crosstalk analysis, so what the rule
-buys is read from the extraction: on run top-32's tree-step database
-routed with and without it (trial top-32-ndr-b), the trunks' capacitance
-fell from 4,737 to 3,083 fF and ``clk_sample``'s insertion from 4.115 to
-3.896 ns at slow, while the skew over the top's registers rose from
-0.318 to 0.337 ns. The kit's extraction rules give coupling only at
-minimum spacing, so the fall of the trunks' coupling from 2,773 to 32 fF
-is an upper bound (record ``runs/trunk_rule_trial.rst``). The trunks'
+Trunk routing. The trunks' nets are routed as every clock net, on Metal2
+to Metal5 at the default width and spacing. A rule of twice the width and
+spacing broke trunk nets in the ECO's passes (DRT-0206, run top-28): the
+router wrote some double-width segments that it had rerouted as single
+points. Twice the spacing on Metal3 to Metal5 at the default width routed
+every pass (trial top-31-ndr-a) and took 35% of the trunks' capacitance
+off on one tree-step database (4,737 to 3,083 fF, ``clk_sample`` 0.219 ns
+earlier at slow, trial top-32-ndr-b; the kit's extraction rules give
+coupling only at minimum spacing, so its drop from 2,773 to 32 fF is an
+upper bound). Release 1.4 built it on the trunks and on the delay lines of
+trunk stages, but the tree step balances on placement estimates, which see
+no coupling, so the paths off the rule came late on the extraction: the
+fabric 0.301 ns behind the other top registers in capture (run top-33) and
+a bypass register 0.259 ns after the top's mean (trial top-33-fix-a). The
+rule is therefore not used after release 1.4 (record
+``runs/trunk_rule_trial.rst``, ``runs/spare_cells.rst``). The trunks'
 stages are fixed after the tree step's balance, so that no later
 legalisation moves them.
 
@@ -809,8 +808,11 @@ spare flop of trial part-20-spare-c on an upper level of the partition's
 tree 322 um from its driver, and its clock pin read 153 ps of slew at the
 typical corner against the limit of 150 ps. So the tree step takes the
 spare flops off the clock net before the tree builder runs and puts each
-on the nearest leaf net of that clock that has fewer than 8 sinks, after
-it (``flow/spare_clocks.tcl``). The trees are then built as without
+on the nearest leaf net of that clock that reaches flops alone and has
+fewer than 8 sinks, after it (``flow/spare_clocks.tcl``). The kit marks
+clock gates sequential, and in release 1.4 a leaf test that took them for
+registers put two top spare flops on the nets ahead of the gate taps'
+gates, 0.96 ns before the top's registers. The trees are then built as without
 spares, each flop's arrival is that of its leaf's registers within the
 wire to it, and the clock tree script counts it among the registers. A
 fix that needs a ``clk_fabric`` flop moves a spare flop near the AHB

@@ -39,9 +39,11 @@ if { [llength [lmap pin $flops { expr {[$pin getNet] eq "NULL" ? $pin : [continu
   return
 }
 
-# A leaf net is driven by a buffer, reaches register clock pins and no
-# further stage, and traces back through buffers to the root net, so gated
-# branches are left out. Each flop takes the leaf with a register or driver
+# A leaf net is driven by a buffer, reaches flop clock pins and nothing
+# else but the tree builder's dummy loads, and traces back through buffers
+# to the root net, so gated branches are left out. Clock gates count as
+# sequential, and in the clean run of commit 5db3e56 two spare flops went
+# onto the nets ahead of the top's gates, about 1 ns before the registers. Each flop takes the leaf with a register or driver
 # nearest to it, so that its slew is close to that register's.
 proc spare_center { inst } {
   set box [$inst getBBox]
@@ -83,8 +85,8 @@ foreach net [$block getNets] {
     continue
   }
   set sinks 0
-  set registers 0
-  set stages 0
+  set flop_sinks 0
+  set others 0
   set points [list [spare_center $driver]]
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -92,14 +94,15 @@ foreach net [$block getNets] {
     }
     incr sinks
     set inst [$iterm getInst]
-    if { [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
-      incr registers
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+      incr flop_sinks
       lappend points [spare_center $inst]
-    } elseif { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-      incr stages
+    } elseif { ![string match clkload* [$inst getName]] } {
+      incr others
     }
   }
-  if { $registers > 0 && $stages == 0 && $sinks < 8 && [spare_root $net] eq $::env(SPARE_CLOCK_NET) } {
+  if { $flop_sinks > 0 && $others == 0 && $sinks < 8 && [spare_root $net] eq $::env(SPARE_CLOCK_NET) } {
     lappend leaves [list $net $sinks $points]
   }
 }

@@ -504,32 +504,14 @@ foreach partition $::partition_insts {
     [dict get $bypass_after slow] [dict get $bypass_after fast]]
 }
 
-# TRUNK ROUTING RULE
-# The trunks' nets get twice the spacing on Metal3 to Metal5 at the default
-# width, and the default rule on Metal2, where the stages' pins are reached.
-# With twice the width as well, the ECO's detailed router wrote some wide
-# segments that it had rerouted as single points, and the next pass read
-# those nets open (DRT-0206). The tree builder's rules, twice the spacing
-# at the default width, kept every segment in the same passes.
-#
-# The delay lines of trunk stages that the balance puts ahead of the top's
-# trunk and of each partition's bypass registers take the rule too. With
-# the trunks alone on it, the bypass registers came 0.05 ns later against
-# the top's registers on the extraction than without the rule (trial
-# top-32-ndr-b), and 0.27 ns from the top's mean in trial top-32-spare-a,
-# since their delay lines kept the coupling that the rule took off the
-# trunks.
-set delay_nets {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq $::trunk_cell && [regexp {^(clk_top_delay|.*_bypass_delay)_[0-9]+$} [$inst getName]] } {
-    lappend delay_nets [[[$inst findITerm X] getNet] getName]
-  }
-}
-create_ndr -name prml_clock_trunk -spacing {Metal3:Metal5 *2}
-foreach net_name [concat $::trunk_nets $delay_nets] {
-  assign_ndr -ndr prml_clock_trunk -net $net_name
-}
-puts "Clock structure: [llength $::trunk_nets] trunk nets and [llength $delay_nets] delay line nets on rule prml_clock_trunk"
+# TRUNK ROUTING
+# The trunks stay on the default rule. Twice the spacing on Metal3 to
+# Metal5, on the trunks and the delay lines of trunk stages, took their
+# coupling off on the extraction, but the balance above works on placement
+# estimates, which see no coupling, and the paths left off the rule came
+# late: the fabric 0.301 ns behind the other top registers in capture and
+# a bypass register 0.259 ns after the top's mean (release 1.4's clean run
+# and trial top-33-fix-a; bounds 0.10 and 0.25 ns).
 
 # The trunks' stages, legalised with the tree and balanced, are fixed from
 # here on, so that no later legalisation moves them.

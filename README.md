@@ -89,9 +89,9 @@ Trial top-33-fix-a ran it on run top-33's placement through the ECO:
 before their mean, but a bypass register 0.259 ns after it (bound 0.25)
 and the fabric about 0.28 ns late in capture, both from the rule.
 Without the rule, release 1.3 met both (0.168 and 0.029 ns). Main's flow
-after the release commit therefore takes the rule out again, as the plan
-allowed; no clean run has built that flow. The items stay in
-`signoff/pending`.
+after the release commit therefore takes the rule out again; no clean run
+has built that flow, whose tree step alone was run on run top-33's
+placement. The items stay in `signoff/pending`.
 
 | figure (slow corner unless stated) | release 1.3 (part-20, top-32) | release 1.4 (part-21, top-33) |
 |---|---|---|
