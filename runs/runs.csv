@@ -78,3 +78,4 @@ top-32-eco-b,prml_top,eco,,,,,,,"trial on copies of run top-32's databases: the 
 part-21,prml_part,sign-off,0.830,,0.052,0,0,554575,"partition of the clean run of commit 5db3e56 (release 1.4): SIGNOFF PASS (29 passed), --release PASS; 30 spare groups (570 cells, 6,858 um2), spare check passed, farthest register 145.1 um; utilization 52.5%; power 48.78 mW"
 top-33,prml_top,sign-off,0.245,,0.064,0,0,496391,"clean run of commit 5db3e56 (release 1.4, not signed off): SIGNOFF PASS (31 passed), --release PASS; every own script passed except the clock tree script: clk_sample 1.200 ns over the top's registers and scan_top 1.316 ns (two spare flops on the gate taps' nets), fabric 0.301 ns late in capture (the trunks' rule); 27 spare groups (513 cells), farthest register 190.8 um; 134 nets on the trunks' rule; power 229.84 mW; clock network 1,959 cells 16.88 mW; hold buffers 2.03%"
 top-33-fix-a,prml_top,eco,,,,0,,,"trial on 4 threads: the spare attach to leaf nets of flops alone, from run top-33's placement with run part-21's views, through the ECO; clock tree script on the ECO's extraction: clk_sample 0.396 ns over the top's registers, earliest -0.137 ns, a bypass register +0.259 ns from the mean (bound 0.25), fabric about 0.28 ns late in capture (0.10); not signed off"
+top-33-extra,prml_top,drc,,,,,0,,"the kit's extra DRC rules on run top-33's GDS (release 1.4), six cores, started as soon as the GDS existed: PASS in 6,443 s, no marker in any deck; extra4 (LU.c, LU.c1) 6,113 s, extra0 4,543 s"

@@ -287,3 +287,9 @@ clock pins. The partition
 figures are for one partition. The ``record`` item passed at both levels,
 the top's cell area 1.90% over release 1.3's, near the 2% limit, and
 ``runs/signoff.csv`` was recorded from the clean run's databases.
+
+On release 1.4's GDS (run top-33) the extra rules ran from 18:12, as soon
+as the GDS existed, on six cores, with a sign-off of run part-21's
+database beside it for the partition, and passed with no marker in any
+deck in 6,443 s (``extra4`` 6,113 s, ``extra0`` 4,543 s, the others 393 to
+712 s).

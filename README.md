@@ -37,8 +37,8 @@ strip of 442.20 um, with channels of 20 um.
 Release 1.3 is the signed-off release. Release 1.4, the commit whose
 message begins "Release 1.4", is not signed off: its clean run passed the
 sign-off command at both levels, `--release` included, and every own
-script but the clock tree script, which found four of the plan's clock
-bounds missed. It was built by one `make signoff` of commit `5db3e56`
+script but the clock tree script, which found six of its bound lines
+missed, from two causes. It was built by one `make signoff` of commit `5db3e56`
 from a clean checkout and an empty build folder, with the locked targets
 and testbench beside it (runs part-21 and top-33, cores 0 to 7, 16:55 to
 19:34, 2 h 39 min). Nothing was pulled into that checkout. The release
@@ -275,7 +275,7 @@ corners.
 | chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-21, top-33 |
 | staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-21, top-33 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-33 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off and release runs); the kit's extra rules on the top: see "State" | part-21, top-33 |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off and release runs); the kit's extra rules on the top's GDS passed with no marker (6,443 s) | part-21, top-33 |
 | spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 190.8 um (top) | part-21, top-33 |
 | clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | missed: `clk_sample` 1.200 ns, farthest 0.960 ns, all 1.200 ns; `scan_top` 1.316 ns, farthest 0.968 ns; fabric in capture 0.301 ns. Met: `clk_fabric` 0.078 ns, farthest 0.055 ns; partitions 0.025 / 0.009 ns apart, top within 0.023 / 0.028 ns; capture 0.105 / 0.015 ns | top-33 |
 | benches | every run passes | partition 15 of 15 and top 16 of 16 bench items | `signoff run` |
@@ -285,8 +285,8 @@ corners.
 ## State
 
 Release 1.3 is the signed-off release. Release 1.4 is made and not signed
-off: the clock tree script misses four of the plan's bounds in its clean
-run (see "Releases"), and those items are in `signoff/pending`.
+off: the clock tree script misses six of its bound lines in its clean run
+(see "Releases"), and that item is in `signoff/pending`.
 
 Closed in release 1.4, each by the clean run or by the trial named:
 
@@ -301,6 +301,13 @@ Closed in release 1.4, each by the clean run or by the trial named:
   marker in any deck (`extra4`, `LU.c` and `LU.c1`, 7,109 s). Clips of that
   GDS put 77% of `extra4`'s time in the band between the partitions and the
   deskew buffers, where the standard-cell rows run unbroken for 3.78 mm.
+- The kit's extra DRC rules on release 1.4's GDS: PASS in 6,443 s, no
+  marker in any deck (`extra4` 6,113 s, `extra0` 4,543 s). They started at
+  18:12 on run top-33's GDS as soon as it existed
+  (`signoff/prml_top.extra_rules.toml`, `--only drc`, its own folder, six
+  cores), with a sign-off of run part-21's database (SIGNOFF PASS, run in
+  its own folder ahead of the clean run's) beside it for the partition, and
+  ended at 20:00, after the release commit.
 - Hold: the ECO's test-mode passes read a fresh extraction of their own
   input database (the earlier extraction missed four rerouted nets and a
   hold buffer of the path), and the top's worst hold at sign-off rose from
@@ -318,14 +325,6 @@ Open points:
   in capture late against the top's registers under the trunks' rule,
   which main's flow after the release commit takes out again. No clean run
   has built that flow.
-- The kit's extra DRC rules on release 1.4's GDS: started at 18:12 on run
-  top-33's GDS as soon as it existed (`signoff/prml_top.extra_rules.toml`,
-  `--only drc`, its own folder, six cores), with a sign-off of run
-  part-21's database (SIGNOFF PASS, run in its own folder ahead of the
-  clean run's) beside it for the partition. Decks `extra0` to `extra3` and
-  `extra5` ended with no marker (`extra0` in 4,543 s); `extra4` (`LU.c`,
-  `LU.c1`) was still running when the release commit was made, so this
-  check is open.
 - Main's flow is ahead of release 1.4 by the spare clock fix and by
   taking the trunks' rule out. Release 1.3's flow, without the rule and
   without spares, met every clock bound; main's flow with both changes has
