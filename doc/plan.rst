@@ -286,6 +286,19 @@ and then buffers ahead of the branch buffer bring their mean to the top's
 register mean at slow and fast. Buffers alone do not scale as the top's
 trunk does: in trial top-27-cts-b, 13 of them left partition 0's bypass
 registers 0.104 ns late at slow and 0.091 ns early at fast.
+The tree step balances them on placement estimates, and the extraction
+does not keep that balance: in trial top-33-nr (this flow on run top-33's
+tree step, the trunks on the default rule) the top's delay line and trunk
+came 0.30 ns earlier on the extraction than on the estimate and the
+partitions' branches did not, which left the bypass registers +0.130 to
++0.398 ns after the top's mean at slow where the estimate had +0.023 to
++0.095 ns; in release 1.3's run the top moved 0.105 ns and the bypass
+registers stayed within -0.088 to +0.143 ns. So the ECO's functional
+pass trims them on its own extraction, as it trims the partitions: it
+resizes the tree step's trim buffers and the branch buffer, one resize at
+a time, while a resize brings the four registers' mean nearer the top's
+at both corners. On the same database this left them within +0.001 to
++0.004 ns at slow by one to five resizes each.
 
 Fabric tree. The AHB slave sits along the north edge of regions 6 and 7,
 and its 110 ``clk_fabric`` registers all lie behind the fabric mux

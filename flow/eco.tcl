@@ -231,6 +231,120 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
   }
 }
 
+# BYPASS REGISTER CLOCKS
+# The tree step balances each partition's four bypass registers to the
+# top's register mean on placement estimates (flow/prml_top/post_cts.tcl).
+# On the extraction the top's delay line and trunk came 0.30 ns earlier
+# than estimated where the partitions' branches did not (trial
+# top-33-nr: the top's mean 4.608 ns on the estimate and 4.306 ns on the
+# extraction at slow, the bypass registers +0.023 to +0.095 ns from it on
+# the first and +0.130 to +0.402 ns on the second; release 1.3's run had
+# -0.105 ns and -0.088 to +0.143 ns). The partitions' branches are
+# corrected above; the bypass registers are top registers, so this
+# session reads them on its own extraction with no correction, and the
+# buffers between the bypass delay line and the registers (the tree
+# step's trim buffers and the bypass tap) are resized, one at a time,
+# while a resize brings the four registers' mean nearer the top's mean
+# at both corners.
+proc bypass_offsets { registers top_means } {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach register $registers {
+    set pin [sta::find_pin "[$register getName]/CLK"]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_sample] {
+      if { ![dict exists $sums $corner] } {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + [sta::time_sta_ui $time]}]
+    }
+  }
+  set offsets {}
+  dict for {corner sum} $sums {
+    dict set offsets $corner [expr {$sum / [llength $registers] - [sta::time_sta_ui [dict get $top_means $corner]]}]
+  }
+  return $offsets
+}
+proc bypass_score { registers top_means } {
+  set score 0.0
+  dict for {corner offset} [bypass_offsets $registers $top_means] {
+    set score [expr {max($score, abs($offset))}]
+  }
+  return $score
+}
+if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
+  lassign [::clock_arrival::measure [sta::find_clock clk_sample]] name registers ::bypass_top_means
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set ::bypass_groups {}
+  foreach partition [$block getInsts] {
+    if { [[$partition getMaster] getName] ne "prml_part" } {
+      continue
+    }
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} [$partition getName] _] _]
+    set tap [$block findInst ${label}_bypass_tap]
+    if { $tap eq "NULL" } {
+      error "ECO: no bypass tap ${label}_bypass_tap"
+    }
+    set bypass {}
+    foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend bypass [$iterm getInst]
+      }
+    }
+    if { [llength $bypass] != 4 } {
+      error "ECO: ${label}_bypass_tap drives [llength $bypass] pins, not the four bypass registers"
+    }
+    dict set ::bypass_groups $label $bypass
+    set candidates [list $tap]
+    set stage $tap
+    while { 1 } {
+      set driver ""
+      foreach iterm [[[$stage findITerm A] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || ![regexp "^${label}_bypass_clock_\\d+\$" [$driver getName]] } {
+        break
+      }
+      lappend candidates $driver
+      set stage $driver
+    }
+    set start [bypass_offsets $bypass $::bypass_top_means]
+    set score [bypass_score $bypass $::bypass_top_means]
+    set changes {}
+    for { set step 0 } { $step < 8 } { incr step } {
+      set best ""
+      set best_score [expr {$score - 0.005}]
+      foreach candidate $candidates {
+        set own [[$candidate getMaster] getName]
+        foreach size $sizes {
+          if { $size eq $own } {
+            continue
+          }
+          $candidate swapMaster [[ord::get_db] findMaster $size]
+          set trial [bypass_score $bypass $::bypass_top_means]
+          $candidate swapMaster [[ord::get_db] findMaster $own]
+          if { $trial < $best_score } {
+            set best [list $candidate $size]
+            set best_score $trial
+          }
+        }
+      }
+      if { $best eq "" } {
+        break
+      }
+      lassign $best candidate size
+      lappend changes "[$candidate getName] [[$candidate getMaster] getName] to $size"
+      $candidate swapMaster [[ord::get_db] findMaster $size]
+      set score [bypass_score $bypass $::bypass_top_means]
+    }
+    set offsets [bypass_offsets $bypass $::bypass_top_means]
+    puts [format "ECO: %s bypass registers %+.3f / %+.3f ns (slow / fast) from the top's mean, now %+.3f / %+.3f after %s (%d buffers to resize)" \
+      $label [dict get $start slow] [dict get $start fast] [dict get $offsets slow] [dict get $offsets fast] \
+      [expr {[llength $changes] ? [join $changes {, }] : "no change"}] [llength $candidates]]
+  }
+}
+
 # TEST CLOCKS
 if { $test_pass && $::env(CORNERS) eq "slow" && [env_var_exists_and_non_empty ECO_TEST_CLOCKS_TCL] } {
   source $::env(ECO_TEST_CLOCKS_TCL)
@@ -428,5 +542,10 @@ if { !$test_pass && [env_var_exists_and_non_empty PARTITION_CLOCKS] } {
       puts [format "ECO: %s clock %+.3f / %+.3f ns (slow / fast) from the top's mean after routing" \
         [$partition getName] [dict get $offsets slow] [dict get $offsets fast]]
     }
+  }
+  dict for {label bypass} $::bypass_groups {
+    set offsets [bypass_offsets $bypass $top_means]
+    puts [format "ECO: %s bypass registers %+.3f / %+.3f ns (slow / fast) from the top's mean after routing" \
+      $label [dict get $offsets slow] [dict get $offsets fast]]
   }
 }
