@@ -79,3 +79,8 @@ part-21,prml_part,sign-off,0.830,,0.052,0,0,554575,"partition of the clean run o
 top-33,prml_top,sign-off,0.245,,0.064,0,0,496391,"clean run of commit 5db3e56 (release 1.4, not signed off): SIGNOFF PASS (31 passed), --release PASS; every own script passed except the clock tree script: clk_sample 1.200 ns over the top's registers and scan_top 1.316 ns (two spare flops on the gate taps' nets), fabric 0.301 ns late in capture (the trunks' rule); 27 spare groups (513 cells), farthest register 190.8 um; 134 nets on the trunks' rule; power 229.84 mW; clock network 1,959 cells 16.88 mW; hold buffers 2.03%"
 top-33-fix-a,prml_top,eco,,,,0,,,"trial on 4 threads: the spare attach to leaf nets of flops alone, from run top-33's placement with run part-21's views, through the ECO; clock tree script on the ECO's extraction: clk_sample 0.396 ns over the top's registers, earliest -0.137 ns, a bypass register +0.259 ns from the mean (bound 0.25), fabric about 0.28 ns late in capture (0.10); not signed off"
 top-33-extra,prml_top,drc,,,,,0,,"the kit's extra DRC rules on run top-33's GDS (release 1.4), six cores, started as soon as the GDS existed: PASS in 6,443 s, no marker in any deck; extra4 (LU.c, LU.c1) 6,113 s, extra0 4,543 s"
+top-33-nr,prml_top,eco,,,,0,0,,"trial on 4 threads of main's flow after release 1.4 (spare flops on leaf nets of flops alone, trunks on the default rule) from its tree step on run top-33's placement with run part-21's views, through routing and the five ECO passes; clock tree script on the ECO's extraction: clk_sample 0.561 ns over the top's registers (0.50), the latest +0.402 ns from the mean (0.25), bypass registers +0.130 to +0.402 ns; scan_top 0.262 ns; fabric 0.002 ns in capture; not signed off"
+part-22,prml_part,sign-off,0.863,,0.056,0,0,554470,"partition of the clean run of commit 92cbf53, signed off in a folder of its own beside the run: SIGNOFF PASS (29 passed); power 48.76 mW; the run was stopped by hand in the top's hand-off views"
+top-34,prml_top,eco,,,,0,,,"clean run of commit 92cbf53, stopped by hand at 22:03 after the top's flow: the ECO's flat reading before its first pass put the bypass registers +0.193 ns after the top's mean, the latest +0.316 ns (bound 0.25), and the pass did not trim them"
+top-33-nr-b,prml_top,eco,,,,,,,"the ECO's functional pass with the bypass trim on trial top-33-nr's database, 4 threads: bypass registers +0.130 to +0.398 ns before, +0.001 to +0.049 ns after routing at slow (1 to 5 resizes each); not signed off"
+top-34-b,prml_top,eco,,,,,,,"the ECO's functional pass with the bypass trim on a copy of run top-34's databases, 3 threads: bypass registers +0.074 to +0.312 ns before, -0.004 to +0.032 ns after routing at slow (1 to 3 resizes each); not signed off"

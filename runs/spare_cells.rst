@@ -293,3 +293,92 @@ as the GDS existed, on six cores, with a sign-off of run part-21's
 database beside it for the partition, and passed with no marker in any
 deck in 6,443 s (``extra4`` 6,113 s, ``extra0`` 4,543 s, the others 393 to
 712 s).
+
+The bypass registers on the default rule
+----------------------------------------
+
+Trial top-33-nr ran main's flow after release 1.4 (the fixed attach, the
+trunks on the default rule) from its tree step on run top-33's placement,
+with run part-21's views, through the hold passes, global and detailed
+routing and all five ECO passes at 4 threads, and then the clock tree
+script's flat sessions on an extraction of the ECO's result. The spare
+flops and the fabric were then inside their bounds, and the bypass
+registers were not:
+
+=========================================  ==========  ===========
+figure at slow (bound)                     run top-33  top-33-nr
+=========================================  ==========  ===========
+``clk_sample`` over the top's registers    1.200       0.561
+(0.50)
+earliest top register from the mean        -0.960      -0.159
+latest top register from the mean (0.25)   +0.240      +0.402
+                                                       (bypass)
+``clk_sample`` over all registers (0.90)   1.200       0.835
+``scan_top`` over the top's registers      1.316       0.262
+(0.50)
+fabric from the other top registers in     0.301       0.002
+capture (0.10)
+=========================================  ==========  ===========
+
+The tree step's log had the four partitions' bypass register means
+-0.011 to +0.041 ns from the top's mean on its placement estimate, and
+the extraction put the registers +0.130 to +0.402 ns after it. An
+OpenROAD session on the ECO's database with the slow corner alone read
+them +0.023 to +0.095 ns on the estimate and +0.130 to +0.402 ns on the
+extraction: the top's register mean fell from 4.608 to 4.306 ns, the
+bypass registers' own paths hardly moved (one of part[1]'s by +0.064 ns),
+and the clock path of a top register near the mean shows where:
+
+==================================  ===============  ===============
+slow corner, ns (estimate /         release 1.3      top-33-nr
+extraction)                         (run top-32)
+==================================  ===============  ===============
+top delay line                      5 stages,        6 stages,
+                                    0.687 / 0.631    0.831 / 0.707
+first trunk stage (the wire from    0.129 / 0.109    0.203 / 0.126
+the delay line's last stage)
+the 13 trunk stages after it        1.721 / 1.734    1.727 / 1.668
+top register mean                   4.393 / 4.288    4.608 / 4.306
+bypass registers from the mean      +0.015 / +0.024  +0.046 / +0.264
+==================================  ===============  ===============
+
+The estimate gives every clock wire the same resistance and capacitance
+per um, and the extraction reads the wires as routed: in both runs the
+13 trunk stages after the first drive more capacitance on the extraction
+than on the estimate (release 1.3: 1.185 against 0.858 pF summed; trial
+top-33-nr: 1.050 against 0.816 pF) in about the same time, and in the
+trial less of it, so they came 0.059 ns early where release 1.3's came
+0.013 ns late. With an even number of delay stages the line's last stage
+stands at its far end, 545 um of wire from the first trunk stage, which
+the estimate reads 0.077 ns slower than the extraction. The partitions'
+branches, which the ECO trims on the extraction, and the bypass delay
+lines, which it did not, moved little. The tree step cannot see this, and a fixed early target for
+the bypass registers would have put release 1.3's earliest of them
+0.28 ns before the mean, so the ECO's functional pass now trims the
+bypass registers on its own extraction, as it trims the partitions, by
+resizing the tree step's trim buffers and the bypass tap.
+
+One clean run of commit ``92cbf53`` (runs part-22 and top-34, cores 0 to
+7, from 20:35) had built both flows when the ECO's flat reading before
+its first pass put the bypass registers +0.193 ns after the top's mean
+(the latest +0.316 ns, bound 0.25), with the pass not trimming them; the
+run was stopped by hand at 22:03, in the hand-off views. Its partition,
+signed off beside it in a folder of its own, gave SIGNOFF PASS (29
+passed, setup +0.863 ns, hold +0.056 ns).
+
+The new pass was run on copies of both databases (4 and 3 threads):
+
+===================  ===========================  ===========================
+partition's bypass   top-33-nr: before / after    top-34: before / after
+registers, slow      routing, ns (resizes)        routing, ns (resizes)
+===================  ===========================  ===========================
+part[0]              +0.130 / +0.001 (1)          +0.074 / -0.001 (1)
+part[1]              +0.398 / +0.049 (5)          +0.312 / +0.032 (3)
+part[2]              +0.348 / +0.046 (3)          +0.249 / -0.002 (2)
+part[3]              +0.180 / +0.023 (2)          +0.115 / -0.004 (1)
+===================  ===========================  ===========================
+
+"Before" is the pass's reading on the extraction that it starts from,
+"after" its reading on the extraction of its routed result; each trim
+left the registers within 0.009 ns of the mean at slow on the first, and
+rerouting the resized buffers' nets moved them by up to 0.045 ns.

@@ -352,7 +352,9 @@ An ECO stage (`flow/eco.tcl`) repairs the last setup (by sizing alone),
 hold, slew and antenna misses on the routed database of each level, trims
 the partitions' clock branches on the top's (by resizing the stages
 ahead of each named last stage, against the clock tree script's flat
-reading of the extraction) and `scan_top`'s delay line to the fabric mux
+reading of the extraction), each partition's bypass registers (by
+resizing the buffers ahead of them, on the pass's own extraction) and
+`scan_top`'s delay line to the fabric mux
 (by resizing, in the test-mode passes at slow), and repairs the top's hold
 once more in each test mode, one corner a session.
 
