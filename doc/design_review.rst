@@ -530,9 +530,10 @@ sign-off or netlist simulation shows it.
      - the spare check's counts, the partition's utilization and the
        clean run's ``record`` item
      - closed in release 1.4: every group of both levels holds two
-       diodes and a delay cell (spare check, runs part-21 and top-33); the
+       diodes and a delay cell (spare check, runs part-24 and top-36); the
        partition's spares take 6,858 um2, utilization 52.5%, and the
-       ``record`` item passed at both levels (cell area +1.2% and +1.9%)
+       ``record`` item passed at both levels (cell area +1.17% and +1.74%
+       over release 1.3's)
    * - W2
      - Leaving out the whole band between the partitions and the deskew
        buffers (y = 1,451.5 to 1,667.0 um) would leave the deskew read
@@ -546,7 +547,7 @@ sign-off or netlist simulation shows it.
      - the spare check's reach at the top, global route of trial
        top-32-spare-a
      - closed in release 1.4: the farthest top register from a spare
-       of any kind is 190.8 um (bound 210, run top-33); trial
+       of any kind is 197.0 um (bound 210, run top-36); trial
        top-32-spare-a routed globally with no overflow and the same Metal2
        and Metal3 figures under the west deskew buffer as run top-32
    * - W3
@@ -562,7 +563,7 @@ sign-off or netlist simulation shows it.
      - the plan's worked cases against the spare check's counts
      - closed in release 1.4: each worked case fits one group, and the
        spare check found every kind in every group at both levels (runs
-       part-21 and top-33)
+       part-24 and top-36)
    * - W4
      - Comparing the trunks' capacitance, insertion and skew with release
        1.3's final run would credit the rule with the spares' and the ECO

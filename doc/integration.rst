@@ -8,20 +8,22 @@ strip above them. All 254 signal pins are on the north edge in Metal2, and
 the supplies enter at five TopMetal2 taps per rail on the south edge. The
 block covers every metal layer over its outline.
 
-These notes describe release 1.3, built by the clean ``make signoff`` of
-commit ``66ad2bb`` (runs part-20 and top-32). Release 1.3 is signed off:
+These notes describe release 1.4, built by the clean ``make signoff`` of
+commit ``6b82a6b`` (runs part-24 and top-36). Release 1.4 is signed off:
 the sign-off command passes both levels, its release run too, and every
 bound of the Dandelion-PRML plan's "Clock trees" is met (README,
-"Releases"). It supersedes release 1.0 (commit ``0ef3c96``), whose notes
-are this file at that commit, as are release 1.1's and 1.2's at theirs.
-Release 1.3 keeps release 1.2's clock structure and balances the fabric
-tree's branches as well, so ``clk_fabric``'s insertion delay below is new.
-It writes the top view's clock tree paths from a flat reading, and it
-keeps the outline, pins, taps, layers, constraints and partition of
-release 1.2.
+"Releases"). It supersedes release 1.3 (the commit whose message begins
+"Release 1.3"), whose notes are this file at that commit, as are release
+1.0's to 1.2's at theirs. Release 1.4 keeps the outline, pins, taps,
+layers, constraints and clock structure of release 1.3 and adds spare
+cells at both levels (see "Spare cells"); the ECO trims each partition's
+bypass registers to the top's mean on the extraction.
 
-The figures below name their run. The section "Clocks" is from release
-1.3's final runs. The outline, pins, taps, layers and port budgets come
+The figures below name their run. In the section "Clocks" the insertion
+tables and the means the chip's tree must balance to are from release
+1.4's final runs; the Liberty views' figures and the clock tree paths
+there are release 1.3's (runs part-20 and top-32), not read again for
+release 1.4 beyond the view check passing in its clean run. The outline, pins, taps, layers and port budgets come
 from the same floorplan scripts and constraints as release 1.0's, and
 their figures are run top-18's: run top-32's log gives the same die,
 partition and strip sizes, and its sign-off passes every port budget,
@@ -184,8 +186,8 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are from our clock tree script (``scripts/clock_tree.sh``)
-on the netlists and SPEF files of release 1.3's final runs, part-20 and
-top-32 (the clean run of commit ``66ad2bb``), at the slow and fast
+on the netlists and SPEF files of release 1.4's final runs, part-24 and
+top-36 (the clean run of commit ``6b82a6b``), at the slow and fast
 corners. The top is read flat, with the four partitions' netlists and
 parasitics, because the sign-off sees only one level's registers. A
 register's insertion delay is the latency of its active clock edge from
@@ -204,23 +206,25 @@ In func and bist (identical figures), in ns:
 clock           registers      count   min            mean           max            skew
                                        slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  ======  =============  =============  =============  =============
-``clk_sample``  all            18,958  4.038 / 1.761  4.295 / 1.885  4.480 / 2.011  0.443 / 0.251
-``clk_sample``  top's own      3,734   4.138 / 1.799  4.288 / 1.870  4.456 / 1.943  0.318 / 0.143
-``clk_sample``  partition 0    3,806   4.080 / 1.764  4.314 / 1.883  4.480 / 1.996  0.401 / 0.233
-``clk_sample``  partition 1    3,806   4.064 / 1.777  4.299 / 1.896  4.465 / 2.010  0.401 / 0.233
-``clk_sample``  partition 2    3,806   4.065 / 1.779  4.300 / 1.898  4.466 / 2.011  0.401 / 0.233
-``clk_sample``  partition 3    3,806   4.038 / 1.761  4.273 / 1.880  4.439 / 1.994  0.401 / 0.233
-``clk_sample``  pin registers  96      4.138 / 1.803  4.295 / 1.869  4.371 / 1.898  0.232 / 0.095
-``clk_sample``  bypass         16      4.200 / 1.824  4.311 / 1.865  4.431 / 1.912  0.231 / 0.089
-``clk_sample``  SRAM pins      24      3.857 / 1.677  4.321 / 1.898  4.530 / 2.000  0.673 / 0.323
-``clk_fabric``  top's own      110     1.330 / 0.551  1.342 / 0.556  1.375 / 0.569  0.045 / 0.018
+``clk_sample``  all            19,105  4.137 / 1.808  4.376 / 1.924  4.581 / 2.054  0.444 / 0.247
+``clk_sample``  top's own      3,761   4.235 / 1.844  4.380 / 1.912  4.497 / 1.970  0.262 / 0.126
+``clk_sample``  partition 0    3,836   4.177 / 1.820  4.401 / 1.930  4.581 / 2.047  0.404 / 0.227
+``clk_sample``  partition 1    3,836   4.144 / 1.828  4.367 / 1.937  4.547 / 2.054  0.404 / 0.226
+``clk_sample``  partition 2    3,836   4.137 / 1.815  4.361 / 1.925  4.541 / 2.042  0.404 / 0.227
+``clk_sample``  partition 3    3,836   4.146 / 1.808  4.370 / 1.917  4.550 / 2.035  0.404 / 0.227
+``clk_sample``  pin registers  96      4.239 / 1.844  4.359 / 1.904  4.476 / 1.944  0.237 / 0.100
+``clk_sample``  bypass         16      4.375 / 1.884  4.387 / 1.898  4.416 / 1.915  0.041 / 0.031
+``clk_sample``  SRAM pins      24      4.003 / 1.731  4.425 / 1.952  4.628 / 2.052  0.625 / 0.321
+``clk_fabric``  top's own      110     1.325 / 0.549  1.345 / 0.557  1.412 / 0.574  0.087 / 0.025
 ==============  =============  ======  =============  =============  =============  =============
 
 Every register group meets the bounds of the Dandelion-PRML plan, section
 "Clock trees": the top's own ``clk_sample`` registers and ``clk_fabric``'s
 within 0.50 ns at slow and none farther than 0.25 ns from their mean, the
 partitions' means within 0.10 ns of each other and the top's within
-0.05 ns of each, at slow and fast.
+0.05 ns of each, at slow and fast. The top's own ``clk_sample`` registers now include the 27 spare
+flops, and the bypass registers lie -0.005 to +0.036 ns from the top's
+mean at slow after the ECO's trim (release 1.3: -0.088 to +0.143 ns).
 
 In capture and shift (identical figures), in ns. Each partition domain
 also clocks that partition's four bypass registers in the top, and the
@@ -231,50 +235,50 @@ through the fabric mux:
 clock           registers      count  min            mean           max            skew
                                       slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  =====  =============  =============  =============  =============
-``clk_scan``    top's own      12     0.397 / 0.171  0.407 / 0.175  0.412 / 0.177  0.014 / 0.007
-``scan_top``    top's own      3,828  6.277 / 2.741  6.425 / 2.811  6.595 / 2.884  0.318 / 0.143
-``scan_top``    fabric         110    6.385 / 2.770  6.397 / 2.775  6.430 / 2.788  0.045 / 0.018
-``scan_top``    pin registers  96     6.277 / 2.744  6.433 / 2.811  6.509 / 2.839  0.232 / 0.095
-``scan_top``    SRAM pins      4      5.995 / 2.619  6.030 / 2.630  6.066 / 2.642  0.071 / 0.023
-``scan_part0``  partition 0    3,806  6.142 / 2.674  6.377 / 2.793  6.543 / 2.907  0.401 / 0.233
-``scan_part0``  bypass         4      6.262 / 2.735  6.262 / 2.735  6.262 / 2.735  0.000 / 0.000
-``scan_part1``  partition 1    3,806  6.126 / 2.688  6.361 / 2.807  6.527 / 2.921  0.401 / 0.233
-``scan_part1``  bypass         4      6.493 / 2.823  6.493 / 2.823  6.493 / 2.823  0.000 / 0.000
-``scan_part2``  partition 2    3,806  6.130 / 2.690  6.365 / 2.809  6.531 / 2.923  0.401 / 0.233
-``scan_part2``  bypass         4      6.438 / 2.801  6.438 / 2.801  6.438 / 2.801  0.001 / 0.001
-``scan_part3``  partition 3    3,806  6.102 / 2.672  6.337 / 2.791  6.503 / 2.905  0.401 / 0.233
-``scan_part3``  bypass         4      6.306 / 2.747  6.306 / 2.747  6.306 / 2.747  0.000 / 0.000
+``clk_scan``    top's own      12     0.395 / 0.170  0.405 / 0.174  0.411 / 0.177  0.016 / 0.007
+``scan_top``    top's own      3,855  6.350 / 2.776  6.495 / 2.844  6.612 / 2.902  0.262 / 0.126
+``scan_top``    fabric         110    6.474 / 2.811  6.495 / 2.819  6.561 / 2.836  0.087 / 0.025
+``scan_top``    pin registers  96     6.354 / 2.776  6.474 / 2.836  6.591 / 2.876  0.237 / 0.100
+``scan_top``    SRAM pins      4      6.118 / 2.664  6.174 / 2.690  6.230 / 2.717  0.112 / 0.053
+``scan_part0``  partition 0    3,836  6.216 / 2.722  6.440 / 2.831  6.620 / 2.948  0.404 / 0.227
+``scan_part0``  bypass         4      6.420 / 2.804  6.420 / 2.804  6.420 / 2.804  0.000 / 0.000
+``scan_part1``  partition 1    3,836  6.183 / 2.730  6.407 / 2.839  6.587 / 2.956  0.404 / 0.226
+``scan_part1``  bypass         4      6.450 / 2.812  6.452 / 2.814  6.456 / 2.816  0.006 / 0.005
+``scan_part2``  partition 2    3,836  6.177 / 2.717  6.401 / 2.826  6.581 / 2.944  0.404 / 0.227
+``scan_part2``  bypass         4      6.420 / 2.795  6.420 / 2.795  6.420 / 2.795  0.000 / 0.000
+``scan_part3``  partition 3    3,836  6.188 / 2.710  6.412 / 2.819  6.592 / 2.937  0.404 / 0.227
+``scan_part3``  bypass         4      6.417 / 2.786  6.417 / 2.786  6.417 / 2.787  0.000 / 0.000
 ==============  =============  =====  =============  =============  =============  =============
 
-``scan_top`` spreads 0.318 ns over the top's registers at slow, and its
-farthest register lies 0.170 ns from the mean (release 1.2: 0.774 and
-0.579 ns). The fabric's mean lies 0.029 ns (0.037 ns at fast) from the
+``scan_top`` spreads 0.262 ns over the top's registers at slow, and its
+farthest register lies 0.145 ns from the mean (release 1.3: 0.318 and
+0.170 ns). The fabric's mean lies 0.000 ns (0.026 ns at fast) from the
 other top registers' mean, inside the plan's 0.10 ns, and each domain's
-partition register mean lies within 0.088 ns (0.020 ns at fast) of
+partition register mean lies within 0.094 ns (0.025 ns at fast) of
 ``scan_top``'s top register mean, inside the plan's 0.25 ns.
 
 The partition read alone, with its ``clk`` port driven as its constraints
-say, gives the same figures in all four modes (run part-20, whose
-database is run part-12's), in ns:
+say, gives the same figures in all four modes (run part-24), in ns:
 
 =======  =========  =====  =============  =============  =============  =============
 clock    registers  count  min            mean           max            skew
                            slow / fast    slow / fast    slow / fast    slow / fast
 =======  =========  =====  =============  =============  =============  =============
-``clk``  flops      3,806  1.466 / 0.627  1.696 / 0.745  1.861 / 0.858  0.395 / 0.231
-``clk``  SRAM pins  5      1.619 / 0.699  1.812 / 0.797  1.916 / 0.849  0.297 / 0.150
+``clk``  all        3,836  1.481 / 0.640  1.699 / 0.748  1.878 / 0.865  0.396 / 0.225
+``clk``  SRAM pins  5      1.639 / 0.716  1.829 / 0.813  1.933 / 0.864  0.294 / 0.148
 =======  =========  =====  =============  =============  =============  =============
 
 The top's own means agree with the top's sign-off, and the partition's
-with its own (1.696 ns at slow). The sign-off's ``clocks`` check finds
+with its own (1.699 ns at slow). The sign-off's ``clocks`` check finds
 every port register within its limit of the clock's mean (0.5 ns for the
 functional clocks and ``clk_scan``, 1.2 ns for the domain clocks). The
-farthest are ``fe_sample_q[42]``, 0.149 ns before the ``clk_sample`` mean,
-``u_ahb.hreadyout``, 0.033 ns after the ``clk_fabric`` mean (0.419 ns
-before it in release 1.2), and ``fe_sample_q[42]`` again, 0.148 ns before
-the ``scan_top`` mean in capture and shift, at the slow corner in run
-top-32. In the partition the farthest port register lies 0.086 ns from
-the mean in func (run part-20).
+farthest are ``fe_sample_q[48]``, 0.142 ns before the ``clk_sample`` mean,
+``u_ahb.settle[2]``, 0.067 ns after the ``clk_fabric`` mean, and
+``fe_sample_q[48]`` again, 0.141 ns before the ``scan_top`` mean in
+capture and shift, at the slow corner in run top-36 (run top-32:
+``fe_sample_q[42]`` 0.149 ns, ``u_ahb.hreadyout`` 0.033 ns). In the
+partition the farthest port register, ``table_control.tbl_rdata[13]``,
+lies 0.113 ns before the mean in func (run part-24; run part-20: 0.086 ns).
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -333,27 +337,29 @@ mean clock arrival of the block's registers (``at_mean_arrival`` in the
 constraints). In the top's sign-off that mean is over the top's own
 registers of each clock, and for a partition domain over its four bypass
 registers. The table gives it after the clock pin, driven as the view
-states, from the sign-off of run top-32 (release 1.2's, run top-31, in
-brackets), written by ``scripts/mean_table.py`` from the sign-off's
-``clocks`` items.
+states, from the sign-off of run top-36, written by
+``scripts/mean_table.py`` from the sign-off's ``clocks`` items (release
+1.3's table, from run top-32, is in this file at its release commit).
 
-==============  ===================  =============  =============  =============
-clock           counted over         slow (ns)      typical (ns)   fast (ns)
-==============  ===================  =============  =============  =============
-``clk_sample``  top's own registers  4.288 (4.298)  2.730 (2.738)  1.870 (1.876)
-``clk_fabric``  top's own registers  1.342 (1.244)  0.844 (0.782)  0.556 (0.514)
-``clk_scan``    its own registers    0.407 (0.407)  0.257 (0.257)  0.175 (0.175)
-``scan_top``    top's own registers  6.425 (6.435)  4.093 (4.102)  2.811 (2.818)
-``scan_part0``  bypass registers     6.262 (6.271)  3.998 (4.005)  2.735 (2.740)
-``scan_part1``  bypass registers     6.493 (6.493)  4.137 (4.138)  2.823 (2.825)
-``scan_part2``  bypass registers     6.438 (6.430)  4.104 (4.101)  2.801 (2.801)
-``scan_part3``  bypass registers     6.306 (6.294)  4.018 (4.012)  2.747 (2.744)
-==============  ===================  =============  =============  =============
+==============  ===================  =========  ============  =========
+clock           counted over         slow (ns)  typical (ns)  fast (ns)
+==============  ===================  =========  ============  =========
+``clk_sample``  top's own registers  4.380      2.794         1.912
+``clk_fabric``  top's own registers  1.345      0.846         0.557
+``clk_scan``    its own registers    0.405      0.256         0.174
+``scan_top``    top's own registers  6.495      4.143         2.844
+``scan_part0``  bypass registers     6.420      4.095         2.804
+``scan_part1``  bypass registers     6.452      4.105         2.814
+``scan_part2``  bypass registers     6.420      4.088         2.795
+``scan_part3``  bypass registers     6.417      4.084         2.786
+==============  ===================  =========  ============  =========
 
-``clk_fabric``'s mean is 0.10 ns later than in release 1.2 at slow, since
-its ungated registers now wait behind balance buffers for its gated ones
-(Dandelion-PRML plan, "Clock trees"). The other means move by 0.013 ns at
-most.
+Against release 1.3 (run top-32) the ``clk_sample`` mean is 0.092 ns
+later at slow (4.380 against 4.288 ns) and 0.042 ns at fast, ``scan_top``'s
+0.070 ns, with the trunks, the spares and the trims of this release;
+``clk_fabric``'s moves by 0.003 ns. The partition domains' means follow
+their bypass registers, which the ECO now trims to the top's mean: they
+lie within 0.035 ns of one another at slow (release 1.3: 0.231 ns).
 
 For the budgets to hold as signed off, the chip's registers that drive or
 capture the block's ports must be clocked at the pin's arrival plus that

@@ -23,6 +23,88 @@ on trees of their own. The pin registers are the flops that
 no register between: 79 input registers of the samples and the servo
 report, and 17 flops behind ``fmt_ready``.
 
+Release 1.4 (runs part-24 and top-36)
+--------------------------------------
+
+These are the final runs of release 1.4, from the clean ``make signoff``
+of commit ``6b82a6b`` (``build/own/clock_tree``): release 1.3's structure
+with the spare flops on leaf nets of flops alone (27 at the top, 30 in
+each partition) and the ECO's trim of each partition's bypass registers
+(``runs/spare_cells.rst``). The tables were written by
+``scripts/clock_tables.py`` from the script's table.
+
+The partition read alone, every mode, in ns:
+
+=======  =========  =====  =============  =============  =============  =============
+clock    registers  count  min            mean           max            skew
+                           slow / fast    slow / fast    slow / fast    slow / fast
+=======  =========  =====  =============  =============  =============  =============
+``clk``  all        3,836  1.481 / 0.640  1.699 / 0.748  1.878 / 0.865  0.396 / 0.225
+``clk``  SRAM pins  5      1.639 / 0.716  1.829 / 0.813  1.933 / 0.864  0.294 / 0.148
+=======  =========  =====  =============  =============  =============  =============
+
+The top read flat with its partitions, func and bist (identical), in ns:
+
+==============  =============  ======  =============  =============  =============  =============
+clock           registers      count   min            mean           max            skew
+                                       slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  ======  =============  =============  =============  =============
+``clk_sample``  all            19,105  4.137 / 1.808  4.376 / 1.924  4.581 / 2.054  0.444 / 0.247
+``clk_sample``  top's own      3,761   4.235 / 1.844  4.380 / 1.912  4.497 / 1.970  0.262 / 0.126
+``clk_sample``  partition 0    3,836   4.177 / 1.820  4.401 / 1.930  4.581 / 2.047  0.404 / 0.227
+``clk_sample``  partition 1    3,836   4.144 / 1.828  4.367 / 1.937  4.547 / 2.054  0.404 / 0.226
+``clk_sample``  partition 2    3,836   4.137 / 1.815  4.361 / 1.925  4.541 / 2.042  0.404 / 0.227
+``clk_sample``  partition 3    3,836   4.146 / 1.808  4.370 / 1.917  4.550 / 2.035  0.404 / 0.227
+``clk_sample``  pin registers  96      4.239 / 1.844  4.359 / 1.904  4.476 / 1.944  0.237 / 0.100
+``clk_sample``  bypass         16      4.375 / 1.884  4.387 / 1.898  4.416 / 1.915  0.041 / 0.031
+``clk_sample``  SRAM pins      24      4.003 / 1.731  4.425 / 1.952  4.628 / 2.052  0.625 / 0.321
+``clk_fabric``  top's own      110     1.325 / 0.549  1.345 / 0.557  1.412 / 0.574  0.087 / 0.025
+==============  =============  ======  =============  =============  =============  =============
+
+Capture and shift (identical), in ns:
+
+==============  =============  =====  =============  =============  =============  =============
+clock           registers      count  min            mean           max            skew
+                                      slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  =====  =============  =============  =============  =============
+``clk_scan``    top's own      12     0.395 / 0.170  0.405 / 0.174  0.411 / 0.177  0.016 / 0.007
+``scan_top``    top's own      3,855  6.350 / 2.776  6.495 / 2.844  6.612 / 2.902  0.262 / 0.126
+``scan_top``    fabric         110    6.474 / 2.811  6.495 / 2.819  6.561 / 2.836  0.087 / 0.025
+``scan_top``    pin registers  96     6.354 / 2.776  6.474 / 2.836  6.591 / 2.876  0.237 / 0.100
+``scan_top``    SRAM pins      4      6.118 / 2.664  6.174 / 2.690  6.230 / 2.717  0.112 / 0.053
+``scan_part0``  partition 0    3,836  6.216 / 2.722  6.440 / 2.831  6.620 / 2.948  0.404 / 0.227
+``scan_part0``  bypass         4      6.420 / 2.804  6.420 / 2.804  6.420 / 2.804  0.000 / 0.000
+``scan_part1``  partition 1    3,836  6.183 / 2.730  6.407 / 2.839  6.587 / 2.956  0.404 / 0.226
+``scan_part1``  bypass         4      6.450 / 2.812  6.452 / 2.814  6.456 / 2.816  0.006 / 0.005
+``scan_part2``  partition 2    3,836  6.177 / 2.717  6.401 / 2.826  6.581 / 2.944  0.404 / 0.227
+``scan_part2``  bypass         4      6.420 / 2.795  6.420 / 2.795  6.420 / 2.795  0.000 / 0.000
+``scan_part3``  partition 3    3,836  6.188 / 2.710  6.412 / 2.819  6.592 / 2.937  0.404 / 0.227
+``scan_part3``  bypass         4      6.417 / 2.786  6.417 / 2.786  6.417 / 2.787  0.000 / 0.000
+==============  =============  =====  =============  =============  =============  =============
+
+Every bound of the plan is met at both corners: ``clk_sample`` 0.262 ns
+over the top's registers at slow, the farthest 0.145 ns from the mean,
+0.444 ns over all registers; the partition means 0.040 / 0.020 ns apart
+and the top's within 0.021 / 0.025 ns of each; ``clk_fabric`` 0.087 ns;
+in capture the fabric's mean 0.000 ns from the other top registers' and
+each domain's partition mean within 0.094 ns of ``scan_top``'s.
+
+The top's clock network, from the walk of each clock in the sign-off's
+power table (typical corner, workload window), has 1,975 cells and takes
+17.16 mW (release 1.3: 1,932 cells, 16.53 mW); the script's table::
+
+    clock	buffers	inverters	delay_cells	gates	muxes	sinks	power_mw
+    clk_sample	1530	279	0	58	5	3784	16.444
+    clk_fabric	46	5	0	3	1	110	0.193
+    clk_scan	1618	284	0	66	6	3906	17.139
+    scan_part0	31	0	0	0	1	7	0.717
+    scan_part1	32	0	0	0	1	8	0.798
+    scan_part2	32	0	0	0	1	7	0.774
+    scan_part3	32	0	0	0	1	7	0.736
+    scan_top	1472	284	0	61	2	3865	13.592
+    all	1975 cells						17.159
+
+
 Release 1.3 (runs part-20 and top-32)
 --------------------------------------
 

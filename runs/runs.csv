@@ -84,3 +84,8 @@ part-22,prml_part,sign-off,0.863,,0.056,0,0,554470,"partition of the clean run o
 top-34,prml_top,eco,,,,0,,,"clean run of commit 92cbf53, stopped by hand at 22:03 after the top's flow: the ECO's flat reading before its first pass put the bypass registers +0.193 ns after the top's mean, the latest +0.316 ns (bound 0.25), and the pass did not trim them"
 top-33-nr-b,prml_top,eco,,,,,,,"the ECO's functional pass with the bypass trim on trial top-33-nr's database, 4 threads: bypass registers +0.130 to +0.398 ns before, +0.001 to +0.049 ns after routing at slow (1 to 5 resizes each); not signed off"
 top-34-b,prml_top,eco,,,,,,,"the ECO's functional pass with the bypass trim on a copy of run top-34's databases, 3 threads: bypass registers +0.074 to +0.312 ns before, -0.004 to +0.032 ns after routing at slow (1 to 3 resizes each); not signed off"
+part-23,prml_part,sign-off,0.863,,0.056,0,0,554470,"partition of the clean run of commit 8fb358a, signed off in a folder of its own beside the run: SIGNOFF PASS (29 passed), the same figures as run part-22; power 48.76 mW. The machine was shut down while the run's own checks ran, and its build folder and logs were lost; figures as read from the log before that"
+top-35,prml_top,sign-off,,,,,,,"clean run of commit 8fb358a: the ECO's bypass trim took the bypass registers from +0.074 to +0.312 ns to -0.004 to +0.032 ns from the top's mean at slow after routing; make signoff printed SIGNOFF PASS prml_top (31 passed); the machine was shut down while the own checks ran (shift, BIST, four-state and flat timing had passed; the clock tree script's result was not seen), and the build folder and logs were lost"
+part-24,prml_part,sign-off,0.863,,0.056,0,0,554472,"partition of the clean run of commit 6b82a6b (release 1.4, signed off): SIGNOFF PASS (29 passed), --release PASS; 30 spare groups (570 cells); power 48.76 mW; utilization 52.5%"
+top-36,prml_top,sign-off,0.094,,0.050,0,0,495592,"clean run of commit 6b82a6b (release 1.4, signed off): SIGNOFF PASS (31 passed), --release PASS; every own script passed and rejected its bad input; every clock bound met (clk_sample 0.262 ns over the top's registers, farthest 0.145 ns, all 0.444 ns; scan_top 0.262 ns; fabric 0.000 ns in capture); the ECO's bypass trim took the bypass registers from +0.074 to +0.312 ns to -0.004 to +0.032 ns after routing; worst setup fmt_ready into the output word's clock gate; 27 spare groups (513 cells); power 230.03 mW; clock network 1,975 cells 17.16 mW; flat timing setup +0.100, hold +0.050 ns"
+top-36-extra,prml_top,drc,,,,,,,"the kit's extra DRC rules on run top-36's GDS (release 1.4), cores 9 to 14, started at 03:02 as soon as the GDS existed: not finished when the release commit was made (06:00); extra1 (9,026 s), extra2 (7,511 s) and the well tables (1,690 s) ended with no marker; extra0 and extra4 still running, extra3 and extra5 not started; open"

@@ -382,3 +382,99 @@ part[3]              +0.180 / +0.023 (2)          +0.115 / -0.004 (1)
 "after" its reading on the extraction of its routed result; each trim
 left the registers within 0.009 ns of the mean at slow on the first, and
 rerouting the resized buffers' nets moved them by up to 0.045 ns.
+
+A clean run of commit ``8fb358a`` (runs part-23 and top-35), with the
+bypass trim, printed SIGNOFF PASS at both levels; the machine was shut
+down while its own checks ran, and its build folder and logs went with
+it. The figures read from its log before that (the partition's setup
++0.863 ns and hold +0.056 ns, the bypass trim's readings) are the same as
+run top-36's below, built from the same flow.
+
+Clean run of release 1.4, signed off
+------------------------------------
+
+One ``make signoff`` of commit ``6b82a6b`` (the flow of ``8fb358a``, with
+records after it) from a clean checkout and an empty build folder (runs
+part-24 and top-36, cores 0 to 7, 00:55 to 05:55) gave SIGNOFF PASS at
+both levels (29 and 31 items), and every own script passed and rejected
+its bad input. ``signoff run --release`` on its databases, each in a
+folder of its own, gave SIGNOFF PASS at both levels.
+
+The ECO's functional pass trimmed the bypass registers as on run top-34's
+copy (the same partition and the same top up to the ECO):
+
+===================  ==============================  ====================
+partition's bypass   before the trim, slow / fast    after routing, slow
+registers            (ns from the top's mean)        / fast
+===================  ==============================  ====================
+part[0]              +0.074 / +0.016                 -0.001 / -0.010
+part[1]              +0.312 / +0.102                 +0.032 / -0.000
+part[2]              +0.249 / +0.075                 -0.002 / -0.019
+part[3]              +0.115 / +0.018                 -0.004 / -0.027
+===================  ==============================  ====================
+
+The clock tree script on the sign-off netlists and extraction, at slow
+(bounds of the plan, "Clock trees"):
+
+=========================================  ===========  ==========
+figure at slow (bound)                     run top-33   run top-36
+=========================================  ===========  ==========
+``clk_sample`` over the top's registers    1.200        0.262
+(0.50)
+top register farthest from the mean        0.960        0.145
+(0.25)
+``clk_sample`` over all registers (0.90)   1.200        0.444
+bypass registers from the top's mean       not read     -0.005 to
+                                                        +0.036
+``scan_top`` over the top's registers      1.316        0.262
+(0.50)
+``clk_fabric`` over its registers (0.50)   0.078        0.087
+fabric from the other top registers in     0.301        0.000
+capture (0.10)
+partition means spread, slow / fast        0.025 /      0.040 /
+(0.10)                                     0.009        0.020
+top from a partition's mean, slow / fast   0.023 /      0.021 /
+(0.05)                                     0.028        0.025
+=========================================  ===========  ==========
+
+Spares in the clean run:
+
+=================================  ======================  ======================
+figure                             partition (part-24)     top (top-36)
+=================================  ======================  ======================
+groups, cells                      30, 570                 27, 513
+area                               6,858 um2               6,172 um2
+power, typical, workload           145.8 uW                131.1 uW
+leakage, typical                   0.084 uW                0.075 uW
+farthest register, by kind         139.9 to 145.1 um                189.3 to 197.0 um
+cell area of the level             554,472 um2 (+1.17%)    495,592 um2 (+1.74%)
+=================================  ======================  ======================
+
+The cell area is against release 1.3's (548,059 and 487,126 um2). The
+``record`` item passed at both levels against the figures recorded from
+run top-33, and ``runs/signoff.csv`` was then recorded from this run's
+databases by ``signoff run --record`` with the checks that give its
+figures (bench, size, placement, routing, power, slack, constrained,
+exceptions, goals).
+
+The kit's extra DRC rules started at 03:02 on run top-36's GDS, as soon as
+it existed, on cores 9 to 14 (``signoff/prml_top.extra_rules.toml``,
+``--only drc``, a folder of their own), beside the clean run's sign-off
+and own checks, the release runs and the record runs. They had not
+finished when the release commit was made (06:00):
+
+==================================  ================  ===============  ======
+deck                                release 1.3 (s)   run top-36 (s)   errors
+==================================  ================  ===============  ======
+``extra1``                          1,170             9,026            0
+``extra2`` (``LU.d``)               527               7,511            0
+the kit's well tables               not timed apart   1,690            0
+``extra0``                          5,382             over 9,900       open
+``extra4`` (``LU.c``, ``LU.c1``)    7,109             over 9,900       open
+the main deck's tiled parts         not timed apart   started          open
+``extra3``, ``extra5``              765, 591          not started      open
+==================================  ================  ===============  ======
+
+Why the decks that ended took 8 to 14 times as long as on release 1.3's
+GDS was not found: the other runs shared the machine, but the decks were
+pinned to six cores of their own and each uses one thread.

@@ -10,9 +10,9 @@ table and two survivor memories each) under the top `prml_top` (deskew
 buffers, links, AHB, memory BIST and staggered scan clocking): 12 tracks,
 14 SRAMs.
 
-![routed die of release 1.4, run top-33: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue, the local trees in red as flight lines between buffers, gates, muxes and block pins, and the 27 spare groups of the top in green](runs/prml_top_die.png)
+![routed die of release 1.4, run top-36: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue, the local trees in red as flight lines between buffers, gates, muxes and block pins, and the 27 spare groups of the top in green](runs/prml_top_die.png)
 
-The picture is drawn from the final GDS and database of run top-33 by
+The picture is drawn from the final GDS and database of run top-36 by
 `scripts/die_picture.py` and `scripts/clock_segments.tcl`
 (`make runs/prml_top_die.png`). Register clock pins are left out of the
 clock tree, and each spare group is drawn 20 um larger than its row so
@@ -34,26 +34,43 @@ strip of 442.20 um, with channels of 20 um.
 
 ## Releases
 
-Release 1.3 is the signed-off release. Release 1.4, the commit whose
-message begins "Release 1.4", is not signed off: its clean run passed the
-sign-off command at both levels, `--release` included, and every own
-script but the clock tree script, which found six of its bound lines
-missed, from two causes. It was built by one `make signoff` of commit `5db3e56`
-from a clean checkout and an empty build folder, with the locked targets
-and testbench beside it (runs part-21 and top-33, cores 0 to 7, 16:55 to
-19:34, 2 h 39 min). Nothing was pulled into that checkout. The release
-commit differs from that commit only in the documents, the run records,
-`runs/runs.csv`, `runs/signoff.csv`, `signoff/pending`, the picture, and
-the picture's scripts and Makefile rule (the spare groups drawn). The
-clean run ended:
+Release 1.4 is the signed-off release: the commit whose message begins
+"Release 1.4, signed off". It supersedes release 1.3 (commit `4c108cf`).
+It was built by one `make signoff` of commit `6b82a6b` from a clean
+checkout and an empty build folder, with the locked targets and testbench
+beside it (runs part-24 and top-36, cores 0 to 7, 00:55 to 05:55, 5 h 0 min, beside the
+kit's extra DRC rules and the release runs).
+Nothing was pulled into that checkout. The release commit differs from
+that commit only in the documents, the run records, `runs/runs.csv`,
+`runs/signoff.csv`, `signoff/pending` and the picture. The clean run
+ended with every own script passing and rejecting its bad input:
 
     SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
-    make signoff: failed: clock_tree
 
-and `signoff run --release` on its databases gave SIGNOFF PASS at both
-levels (29 and 31 passed). `runs/signoff.csv` was recorded from the clean
-run's databases by `signoff run --record`.
+and `signoff run --release` on its databases, in its checkout and each
+in a folder of its own, gave SIGNOFF PASS at both levels (29 and 31
+passed). `runs/signoff.csv` was recorded from the clean run's databases
+by `signoff run --record` with the checks that give its figures (bench,
+size, placement, routing, power, slack, constrained, exceptions, goals).
+The kit's extra DRC rules on the release's GDS had not finished when the
+release commit was made (see "State").
+
+An earlier commit, whose message begins "Release 1.4, not signed off"
+(`a4c4c0b`, clean run of `5db3e56`, runs part-21 and top-33), passed the
+sign-off command at both levels but missed six of the clock tree
+script's bound lines: two top spare flops had gone onto the nets ahead
+of the gate taps' clock gates, about 0.96 ns before the top's registers,
+and under the trunks' spaced rule the fabric came 0.301 ns late in
+capture. The flow after it lets a spare flop onto leaf nets of flops
+alone, takes the trunks' rule out again, and has the ECO trim each
+partition's bypass registers on its own extraction. A clean run of
+`92cbf53` (runs part-22 and top-34) was stopped by hand when the ECO's
+first reading put a bypass register 0.316 ns after the top's mean, which
+that flow did not trim. A clean run of `8fb358a` (runs part-23 and
+top-35) printed SIGNOFF PASS at both levels and was lost with its build
+folder and logs when the machine was shut down during its own checks.
+The record is `runs/spare_cells.rst`.
 
 Release 1.4 keeps release 1.3's design and clock structure and adds:
 
@@ -67,55 +84,59 @@ Release 1.4 keeps release 1.3's design and clock structure and adds:
   (`scripts/spare_check.sh`) passed at both levels and rejected a
   floating input and a missing group. The integration notes say how a fix
   uses the spares and how it is signed off.
-- The trunks' spaced routing rule built through every stage, with the top
-  delay and the bypass delay lines on it too (134 nets).
 - The ECO's two readings corrected (`runs/eco_readings.rst`): each
   test-mode pass reads an extraction of its own input database, and the
   functional pass reads the partitions' clocks again on its routed result.
-  The top's worst hold rose from +0.042 to +0.064 ns.
+  The top's worst hold, the scan clock's wait count into a domain gate's
+  enable at fast, is +0.050 ns (release 1.3: +0.042 ns).
+- The ECO trims each partition's bypass registers on its own extraction,
+  by resizing the buffers ahead of them, as it trims the partitions: the
+  tree step balances them on placement estimates, and on the extraction
+  the top's delay line and trunk come earlier than estimated while the
+  partitions' branches do not. In run top-36 the pass took them from
+  +0.074 to +0.312 ns after the top's mean at slow to -0.004 to +0.032 ns
+  after routing.
 
-The clock bounds that release 1.4 misses, at slow (`scripts/clock_tree.sh`):
+The trunks stay on the default routing rule. The spaced rule (twice the
+spacing on Metal3 to Metal5 at the default width) was built through every
+stage in run top-33, and on one tree-step database routed with and
+without it (trial top-32-ndr-b, `runs/trunk_rule_trial.rst`) it took the
+trunk nets' capacitance from 4,737 to 3,083 fF, their coupling from 58.5%
+to 1.0% of it, and `clk_sample`'s insertion 0.219 ns earlier at slow. The
+sign-off has no crosstalk analysis, so that gain is not judged there. It
+was taken out because the tree step balances on placement estimates that
+see no coupling: under the rule the fabric came 0.301 ns late in capture
+(bound 0.10) and a bypass register 0.259 ns after the top's mean (bound
+0.25); the ECO's resizing trim took 0.009 ns off the first.
 
-| bound | 1.4 (top-33) | cause |
+| figure (slow corner unless stated) | release 1.3 (part-20, top-32) | release 1.4 (part-24, top-36) |
 |---|---|---|
-| `clk_sample` over the top's registers, at most 0.50 ns; farthest from the mean 0.25 ns; over all registers 0.90 ns | 1.200, 0.960, 1.200 ns | two top spare flops on the nets ahead of the gate taps' clock gates, 0.96 ns before the top's mean |
-| `scan_top` over the top's registers, 0.50 ns; farthest 0.25 ns | 1.316, 0.968 ns | the same two spare flops |
-| the fabric's mean from the other top registers' in capture, within 0.10 ns | 0.301 ns | the trunks' rule: it takes the coupling off the paths to the top's registers, which the tree step balanced on placement estimates that do not see it; the ECO's resizing trim cut 0.009 ns of it |
-
-The spare clock attach counted clock gates as registers; the fix (flow
-after the release commit) lets a spare flop onto nets of flops alone.
-Trial top-33-fix-a ran it on run top-33's placement through the ECO:
-`clk_sample` 0.396 ns over the top's registers, the earliest 0.137 ns
-before their mean, but a bypass register 0.259 ns after it (bound 0.25)
-and the fabric about 0.28 ns late in capture, both from the rule.
-Without the rule, release 1.3 met both (0.168 and 0.029 ns). Main's flow
-after the release commit therefore takes the rule out again; no clean run
-has built that flow, whose tree step alone was run on run top-33's
-placement. The items stay in `signoff/pending`.
-
-| figure (slow corner unless stated) | release 1.3 (part-20, top-32) | release 1.4 (part-21, top-33) |
-|---|---|---|
-| cells, partition / top (sign-off, placed) | 34,204 / 25,376 | 34,778 / 25,944 |
-| cell area, partition / top | 548,059 / 487,126 um2 | 554,575 / 496,391 um2 |
+| cells, partition / top (sign-off, placed) | 34,204 / 25,376 | 34,767 / 25,962 |
+| cell area, partition / top | 548,059 / 487,126 um2 | 554,472 / 495,592 um2 (+1.17% / +1.74%) |
 | partition utilization | 51.9% | 52.5% |
 | spare cells, partition / top | none | 570 / 513 (30 and 27 groups) |
 | spare area, partition / top | none | 6,858 / 6,172 um2 |
-| spare power, partition / top (typical, workload; leakage) | none | 145.8 / 131.0 uW (0.084 / 0.075 uW) |
-| farthest register from a spare of any kind, partition / top | none | 145.1 / 190.8 um (bounds 155 / 210) |
-| top setup / hold (sign-off, worst mode) | +0.219 / +0.042 ns | +0.245 / +0.064 ns |
-| partition setup / hold | +0.814 / +0.054 ns | +0.830 / +0.052 ns |
-| `power_mw`, partition / top with partitions | 48.69 / 228.95 mW | 48.78 / 229.84 mW |
-| top's clock network: cells, power (typical, workload) | 1,932 cells, 16.53 mW | 1,959 cells, 16.88 mW |
-| `clk_sample` insertion, top's register mean, slow / fast | 4.288 / 1.870 ns | 4.118 / 1.807 ns |
-| `clk_fabric` insertion, mean, slow / fast | 1.342 / 0.556 ns | 1.294 / 0.542 ns |
-| `clk_sample` over the top's registers, slow | 0.318 ns | 1.200 ns (two spare flops; missed) |
-| `clk_fabric` over its registers, slow / fast | 0.045 / 0.018 ns | 0.078 / 0.023 ns |
-| partition register means spread, slow / fast | 0.041 / 0.018 ns | 0.025 / 0.009 ns |
-| top from a partition's mean, slow / fast | 0.026 / 0.028 ns | 0.023 / 0.028 ns |
-| capture: fabric from the other top registers, slow | 0.029 ns | 0.301 ns (missed) |
-| top IR at 1.25x, func / shift VDD (share 1.125%) | 0.896% / 0.857% | 0.880% / 0.870% |
-| hold buffers, partition / top | 0.88% / 1.73% | 0.87% / 2.03% |
-| flat timing, every mode | setup +0.219, hold +0.042 ns | setup +0.245, hold +0.052 ns |
+| spare power, partition / top (typical, workload; leakage) | none | 145.8 / 131.1 uW (0.084 / 0.075 uW) |
+| farthest register from a spare of any kind, partition / top | none | 145.1 / 197.0 um (bounds 155 / 210) |
+| top setup / hold (sign-off, worst mode) | +0.219 / +0.042 ns | +0.094 / +0.050 ns |
+| partition setup / hold | +0.814 / +0.054 ns | +0.863 / +0.056 ns |
+| `power_mw`, partition / top with partitions | 48.69 / 228.95 mW | 48.76 / 230.03 mW |
+| top's clock network: cells, power (typical, workload) | 1,932 cells, 16.53 mW | 1,975 cells, 17.16 mW |
+| `clk_sample` insertion, top's register mean, slow / fast | 4.288 / 1.870 ns | 4.380 / 1.912 ns |
+| `clk_fabric` insertion, mean, slow / fast | 1.342 / 0.556 ns | 1.345 / 0.557 ns |
+| `clk_sample` over the top's registers, slow / fast (bound 0.50 at slow) | 0.318 / 0.143 ns | 0.262 / 0.126 ns |
+| top register farthest from the mean, slow (bound 0.25) | 0.168 ns | 0.145 ns |
+| `clk_sample` over all registers, slow (bound 0.90) | 0.443 ns | 0.444 ns |
+| bypass registers from the top's mean, slow | +0.024 ns (mean) | -0.005 to +0.036 ns |
+| `scan_top` over the top's registers, slow (bound 0.50) | 0.318 ns | 0.262 ns |
+| `clk_fabric` over its registers, slow / fast | 0.045 / 0.018 ns | 0.087 / 0.025 ns |
+| partition register means spread, slow / fast (bound 0.10) | 0.041 / 0.018 ns | 0.040 / 0.020 ns |
+| top from a partition's mean, slow / fast (bound 0.05) | 0.026 / 0.028 ns | 0.021 / 0.025 ns |
+| capture: domain partition means from `scan_top`'s top mean, slow / fast (bound 0.25) | 0.088 / 0.020 ns | 0.094 / 0.025 ns |
+| capture: fabric from the other top registers, slow (bound 0.10) | 0.029 ns | 0.000 ns |
+| top IR at 1.25x, func / shift VDD (share 1.125%) | 0.896% / 0.857% | 0.883% / 0.876% |
+| hold buffers, partition / top | 0.88% / 1.73% | 0.85% / 1.93% (290 / 586 cells) |
+| flat timing, every mode | setup +0.219, hold +0.042 ns | setup +0.100, hold +0.050 ns |
 
 Clock figures are from `scripts/clock_tree.sh` on the sign-off netlists
 and extraction, the top read flat with its partitions; the spare figures
@@ -123,8 +144,27 @@ from the spare check and the sign-off's power table. The record of the
 release's runs is `runs/spare_cells.rst`, with `runs/trunk_rule_trial.rst`
 and `runs/eco_readings.rst`.
 
-Release 1.3 is the commit whose message begins "Release 1.3", and it is
-the signed-off release. It superseded release 1.0 (commit `0ef3c96`). It
+The worst setup path of release 1.4 (+0.094 ns, func and bist at slow;
+the flat timer reads +0.100 ns) runs from the formatter's ready input
+`fmt_ready` to the enable of the output word's clock gate
+(`u_deskew.u_output.u_word_gate`). The input's budget of 4.2 ns counts
+from the top's register mean (the sign-off's reference register reads
+4.601 ns with the late derate, 4.38 ns without). The data path takes
+2.88 ns, 0.60 ns of it in a hold delay cell at the port. The gate's clock
+comes from the gate tap of region 1 at 3.528 ns with the early derate,
+about 0.67 ns before the register mean without derates, since a gate tap
+leads the registers by the gate and its tree. The two clock paths share
+the port buffer, the mux, the top delay and the trunk down to
+`clk_trunk_2_0_4`, but a path launched from an input port gets no
+reconvergence credit, so the derates on that common part (2.65 ns late
+against 2.40 ns early) cost the path 0.26 ns. Run top-33's worst path
+(+0.245 ns) was not named in its records, and its reports went with its
+build folder, so what brought this path below it and below release 1.3's
+(+0.219 ns) was not found; the RTL, the constraint and the structure were
+not changed for it.
+
+Release 1.3 is the commit whose message begins "Release 1.3", and it was
+the signed-off release until release 1.4. It superseded release 1.0 (commit `0ef3c96`). It
 was built by one `make signoff` of commit `66ad2bb` from a clean checkout
 and an empty build folder, with the locked targets and testbench beside
 it (runs part-20 and top-32, cores 0 to 7, 08:01 to 11:39, 3 h 38 min).
@@ -253,8 +293,8 @@ file at their release commits.
 
 ## Targets and results
 
-This table is release 1.4's, from runs part-21 and top-33, the clean
-`make signoff` of commit `5db3e56`; release 1.3's is in this file at its
+This table is release 1.4's, from runs part-24 and top-36, the clean
+`make signoff` of commit `6b82a6b`; release 1.3's is in this file at its
 release commit. Runs are listed in `runs/runs.csv` and described in
 `runs/*.rst`. Sign-off figures are from `signoff run` on the final GDS,
 with extracted parasitics, at the slow and fast corners in func, bist,
@@ -264,71 +304,77 @@ corners.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 12 bits per cycle at 3 channels a partition (goal `bench_bits_per_cycle` >= 12) | 12.0 bits per cycle, 12 tracks | top bench workload |
-| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.830 ns, hold +0.052 ns (worst of all modes and corners) | part-21 |
-| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.245 ns (func and bist, slow), hold +0.064 ns | top-33 |
-| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.245 ns (func and bist, slow), hold +0.052 ns (fast) | part-21, top-33 |
-| partition utilization | 52% (our band 51% to 53%) | 52.5% (554,575 um2 of cells in 1,056,965 um2 of core less macros) | part-21 |
-| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-33 |
-| static IR drop, `signoff ir` at 1x | within each level's share | partition 0.14%, top 0.70% | part-21, top-33 |
-| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.17% (func), 0.20% and 0.19% (shift); top 0.88% and 0.87% (func), 0.87% and 0.86% (shift), VDD and VSS | part-21, top-33 |
-| hold buffers | under 10% of cell area | partition 0.87%, top 2.03% of cell area | part-21, top-33 |
-| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-21, top-33 |
-| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-21, top-33 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-33 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off and release runs); the kit's extra rules on the top's GDS passed with no marker (6,443 s) | part-21, top-33 |
-| spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 190.8 um (top) | part-21, top-33 |
-| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | missed: `clk_sample` 1.200 ns, farthest 0.960 ns, all 1.200 ns; `scan_top` 1.316 ns, farthest 0.968 ns; fabric in capture 0.301 ns. Met: `clk_fabric` 0.078 ns, farthest 0.055 ns; partitions 0.025 / 0.009 ns apart, top within 0.023 / 0.028 ns; capture 0.105 / 0.015 ns | top-33 |
+| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.863 ns, hold +0.056 ns (worst of all modes and corners) | part-24 |
+| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.094 ns (func and bist, slow), hold +0.050 ns (capture and shift, fast) | top-36 |
+| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.100 ns (func and bist, slow), hold +0.050 ns (capture and shift, fast) | part-24, top-36 |
+| partition utilization | 52% (our band 51% to 53%) | 52.5% (554,472 um2 of cells in 1,056,965 um2 of core less macros) | part-24 |
+| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-36 |
+| static IR drop, `signoff ir` at 1x | within each level's share | partition 0.14%, top 0.71% | part-24, top-36 |
+| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.17% (func), 0.20% and 0.19% (shift); top 0.88% and 0.86% (func), 0.88% and 0.81% (shift), VDD and VSS | part-24, top-36 |
+| hold buffers | under 10% of cell area | partition 0.85%, top 1.93% of cell area | part-24, top-36 |
+| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-24, top-36 |
+| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-24, top-36 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-36 |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off and release runs); the kit's extra rules on the top's GDS: four of six decks and the well tables without a marker, two decks not finished (see "State") | part-24, top-36 |
+| spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 197.0 um (top) | part-24, top-36 |
+| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | met: `clk_sample` 0.262 ns, farthest 0.145 ns, all 0.444 ns; `scan_top` 0.262 ns, farthest 0.145 ns; `clk_fabric` 0.087 ns, farthest 0.067 ns; partitions 0.040 / 0.020 ns apart, top within 0.021 / 0.025 ns; capture 0.094 / 0.025 ns, fabric 0.000 ns | top-36 |
 | benches | every run passes | partition 15 of 15 and top 16 of 16 bench items | `signoff run` |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.8% | `signoff run` |
 | mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 20 of 20, top 27 of 30 and 18 of 20; the survivors are argued in `runs/mutants.rst` | `signoff run` |
 
 ## State
 
-Release 1.3 is the signed-off release. Release 1.4 is made and not signed
-off: the clock tree script misses six of its bound lines in its clean run
-(see "Releases"), and that item is in `signoff/pending`.
+Release 1.4 is the signed-off release (see "Releases"): SIGNOFF PASS at
+both levels, `--release` included, and every own script passing and
+rejecting its bad input in one clean run. `signoff/pending` is empty.
 
 Closed in release 1.4, each by the clean run or by the trial named:
 
 - Spare cells at both levels, in the final netlists, hand-off views, LVS
   and GDS, with equivalence and every sign-off item passing with them in,
   and the spare check passing at both levels.
-- The trunks' spaced rule built from a clean checkout through every stage,
-  with no routing error; what it buys is read on one tree-step database
-  routed with and without it (trial top-32-ndr-b): the trunks' capacitance
-  4,737 to 3,083 fF, `clk_sample`'s insertion 0.219 ns earlier at slow.
+- Every clock bound of the plan with the spares in: the spare flops on
+  leaf nets of flops alone, the trunks on the default rule, and the
+  bypass registers trimmed by the ECO (`clk_sample` 0.262 ns over the
+  top's registers, the farthest 0.145 ns from the mean; the fabric 0.000
+  ns from the other top registers in capture; run top-36).
+- The trunks' spaced rule: built from a clean checkout through every
+  stage with no routing error (run top-33), and what it buys read on one
+  tree-step database routed with and without it (trial top-32-ndr-b): the
+  trunks' capacitance 4,737 to 3,083 fF, `clk_sample`'s insertion 0.219 ns
+  earlier at slow. It is not in the release, for the balance (see
+  "Releases").
 - The kit's extra DRC rules on release 1.3's GDS: PASS in 7,566 s, no
   marker in any deck (`extra4`, `LU.c` and `LU.c1`, 7,109 s). Clips of that
   GDS put 77% of `extra4`'s time in the band between the partitions and the
   deskew buffers, where the standard-cell rows run unbroken for 3.78 mm.
-- The kit's extra DRC rules on release 1.4's GDS: PASS in 6,443 s, no
-  marker in any deck (`extra4` 6,113 s, `extra0` 4,543 s). They started at
-  18:12 on run top-33's GDS as soon as it existed
-  (`signoff/prml_top.extra_rules.toml`, `--only drc`, its own folder, six
-  cores), with a sign-off of run part-21's database (SIGNOFF PASS, run in
-  its own folder ahead of the clean run's) beside it for the partition, and
-  ended at 20:00, after the release commit.
+- The kit's extra DRC rules on release 1.4's GDS: not finished, so
+  open. They started at 03:02 on run top-36's GDS, as soon as it existed
+  (`signoff/prml_top.extra_rules.toml`, `--only drc`, a folder of its own,
+  cores 9 to 14), beside the clean run's sign-off and own checks and the
+  release runs. When the release commit was made (06:00), `extra1` (9,026
+  s) and `extra2` (7,511 s) and the kit's well tables (1,690 s) had ended
+  with no marker; `extra0` and `extra4` had run 2 h 45 min, the main
+  deck's two tiled parts had begun, and `extra3` and `extra5` had not
+  started. On release 1.3's GDS `extra1` and `extra2` took 1,170 and 527
+  s; why these decks run 8 to 14 times longer on this GDS was not found.
 - Hold: the ECO's test-mode passes read a fresh extraction of their own
   input database (the earlier extraction missed four rerouted nets and a
-  hold buffer of the path), and the top's worst hold at sign-off rose from
-  +0.042 to +0.064 ns.
+  hold buffer of the path); the top's worst hold at sign-off is +0.050 ns
+  (release 1.3: +0.042 ns), on the same class of path, the scan clock's
+  wait count into partition 1's domain gate enable.
 - The ECO's partition estimate: the trim's own estimate was right; the
   0.072 ns came from rerouting the resized buffers' nets, and the ECO now
-  reads the partitions again on its routed result (-0.022 to +0.003 ns at
-  slow in run top-33).
+  reads the partitions again on its routed result.
 
 Open points:
 
-- The clock bounds that release 1.4 misses (see "Releases"): two top spare
-  flops on the nets ahead of the gate taps' clock gates, fixed in main's
-  flow after the release commit; and the bypass registers and the fabric
-  in capture late against the top's registers under the trunks' rule,
-  which main's flow after the release commit takes out again. No clean run
-  has built that flow.
-- Main's flow is ahead of release 1.4 by the spare clock fix and by
-  taking the trunks' rule out. Release 1.3's flow, without the rule and
-  without spares, met every clock bound; main's flow with both changes has
-  been run only to its tree step (the attach) and not through a clean run.
+- The top's setup margin is +0.094 ns (release 1.3: +0.219 ns), on the
+  formatter's ready input into the output word's clock gate; what moved it
+  was not found (see "Releases").
+- The tree step balances on placement estimates; the ECO corrects the
+  partitions and their bypass registers on the extraction by resizing
+  alone, which leaves the top's own groups as the estimate put them.
 - A test-mode pass still reads its own repairs on the extraction it began
   with; the next pass and the sign-off read them fresh.
 - A tree builder that takes the view's maximum clock tree path as the
