@@ -175,12 +175,16 @@ dropout flag. The top keeps each track's erased bytes as up to four
 intervals of byte positions. An erased byte next to the newest interval
 extends it, and a fifth separate interval is merged into the newest, which
 then also covers the clean bytes between them. Output flags are exact while
-at most four separate erased runs lie within the 64 words of a track's
-buffer, and are a superset of the exact flags otherwise.
+at most four separate erased runs lie between the later of the first byte
+that slot ``j - 2`` reads (``j`` the slot being read) and the word 63 before
+the newest, and the newest word written, and are a superset of the exact
+flags otherwise.
 
 ``fmt_valid`` stays low while the sample domain is in reset, during BIST and
 while DETECT_ENABLE is clear. A word held with ``fmt_valid`` high keeps its
-value until it is accepted.
+value until it is accepted, unless DETECT_ENABLE is cleared, the sample
+domain enters reset or BIST starts, which withdraw it. The first slot sent
+after detection starts is slot 0.
 
 Formatter stalls
 ----------------
@@ -202,7 +206,8 @@ taps. The first detected sample ``S0`` is the switch sample of the first
 servo report that is accepted while DETECT_ENABLE is set and detection is
 not running. Clearing DETECT_ENABLE stops detection at once in every
 channel, clears the path metrics, the decision packing, the decision links,
-the deskew buffers' pointers, the erasure intervals and the output FIFO.
+the deskew buffers' pointers, the erasure intervals and the output FIFO,
+and drops the LMS updates not yet applied to the taps.
 Settings in CTRL and DESKEW_DELAY must only be changed while detection is
 stopped. The cycle at which a change made while running takes effect is
 unspecified.
@@ -271,9 +276,11 @@ and AHB accesses, in that priority. The outcome for an AHB access to word
 When one bin is in more than one role (a switch back to the bin awaiting
 write-back), the first matching row applies. An AHB write is seen by every
 switch sample that follows its OKAY response by more than 8 cycles of
-``clk_sample`` and by no switch sample before its request crossed to
-``clk_sample``. In between, the order of the write and the switch is free,
-but the write is never lost.
+``clk_sample``. Switch samples are timed by the cycle in which they are at
+the ``fe_sample`` pins, and none before the address phase sees the write. In
+between, the order of the write and the switch is free, but the write is
+never lost. A read returns the word as it stands at one point between its
+address phase and its OKAY.
 
 Table word layout: tap 0 in bits ``[7:0]``, tap 1 ``[15:8]``, tap 2 ``[23:16]``,
 tap 3 ``[31:24]``, each two's complement with two fraction bits (units of a
@@ -321,19 +328,19 @@ ERROR is the two-cycle AHB response. It is given:
    * - 0x000C
      - SERVO_DROP_COUNT
      - RW
-     - [15:0] reports discarded by any partition, saturating; a write clears it
+     - [15:0] reports discarded by any partition, saturating; a write of any size clears it
    * - 0x0010
      - OVERRUN_COUNT
      - RW
-     - [15:0] output slots dropped, saturating; a write clears it
+     - [15:0] output slots dropped, saturating; a write of any size clears it
    * - 0x0014
      - LINK_LOSS_COUNT
      - RW
-     - [15:0] decision words lost in a partition, saturating; a write clears it
+     - [15:0] decision words lost in a partition, saturating; a write of any size clears it
    * - 0x0040 + 4t
      - DESKEW_DELAY(t)
      - RW
-     - [10:0] delay ``D(t)`` in bits for ``t`` below ``T``, reset 0; a value over DMAX = 1,951 is stored as 1,951
+     - [10:0] delay ``D(t)`` in bits for ``t`` below ``T``, reset 0; a value over DMAX = 1,951 is stored as 1,951; addresses of ``t`` from ``T`` up are not in the map
    * - 0x1000 + 0x400 p + 16 B + 4 c
      - TABLE(p, B, c)
      - RW
@@ -384,7 +391,7 @@ this order.
    * - ``tbl_req``
      - in
      - 1
-     - table request, held with its address and data until ``tbl_ack``
+     - table request, held with its address and data until ``tbl_ack``; low for at least one cycle between requests; a request still high after its ``tbl_ack`` is not served again
    * - ``tbl_write``
      - in
      - 1
@@ -476,6 +483,11 @@ this order.
      - test mode (static), not read inside the partition, since the top
        holds ``rst_n`` inactive and selects the partition's clock
 
+The outcome table of "Target table accesses" applies to ``tbl_req``: a write
+is seen by every switch sample more than 8 cycles after its ``tbl_ack`` and
+by none before ``tbl_req`` rises, and a read returns the word as it stands
+at one point in between.
+
 Decision link
 -------------
 
@@ -488,7 +500,9 @@ decoded block of 64 samples in the same cycle. A block's words are sent word
 ``2k`` of channels 0 to ``C-1``, then word ``2k+1`` of channels 0 to ``C-1``. A partition
 keeps eight words waiting; a word that finds no room is lost, ``dec_lost``
 pulses, and LINK_LOSS_COUNT counts it. With the top draining its FIFOs at the
-rate of the streams no word is lost.
+rate of the streams no word is lost. A clear (``cfg_enable`` low) gives the
+partition its four credits again, and the top empties its link FIFOs without
+returning credits.
 
 Resets
 ------
@@ -535,7 +549,10 @@ link FIFOs, deskew pointers, erasure intervals, output packing and FIFO are
 held in reset, ``fmt_valid`` is low, and table accesses get ERROR.
 ``bist_done`` rises when all five engines have finished, and ``bist_fail``
 with it if any found a fault. Both stay until ``bist_mode`` falls. BIST
-overwrites the target tables and deskew buffers, so software reloads the
+runs, for the ERROR rule, ``fmt_valid`` and STATUS bit 3, from the rise of
+``bist_mode`` until it falls. ``bist_mode`` high when a sample reset ends
+starts BIST as a rise does. BIST overwrites the target tables and deskew
+buffers, so software reloads the
 tables afterwards. The live taps are then not valid and detection restarts
 with the next servo report.
 
