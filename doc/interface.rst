@@ -197,6 +197,8 @@ would overwrite a word that a pending slot still needs, the oldest pending
 slot is dropped on all tracks together. The drop adds one to OVERRUN_COUNT,
 and the next slot that is sent has all four erasure flags set on every
 track. Slot numbering continues across a drop, so the tracks stay aligned.
+While words stored during a stall are waiting and ``fmt_ready`` is high,
+``fmt_valid`` is high in every cycle.
 
 Detection start
 ---------------

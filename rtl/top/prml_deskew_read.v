@@ -31,32 +31,37 @@ module prml_deskew_read #(
 );
 
     // SEQUENCER
-    // A slot takes TRACKS + 2 steps. Buffer 0 reads in steps 0 to
-    // TRACKS - 1 and buffer 1 two steps later, each in groups of four: the
-    // low words of two tracks, then their high words. From step 2 on every
-    // step completes one output word, in track order.
+    // Buffer 0 reads a slot in TRACKS steps, in groups of four: the low words
+    // of two tracks, then their high words. Buffer 1 takes the same steps two
+    // cycles later, so from its third step on every cycle completes one output
+    // word, in track order. The next slot starts on buffer 0 in the cycle
+    // after its last step, while buffer 1 finishes the slot before.
     //
-    // A slot starts only when all its words fit in the output FIFO. A burst
+    // A slot starts only when all its words fit in the output FIFO. A slot
     // that waited for the formatter would leave its words in the buffers
-    // unprotected while an overrun drops later slots.
-    localparam STEP_BITS = $clog2(TRACKS + 2);
-    localparam [STEP_BITS-1:0] LAG = 2;                  // buffer 1 behind buffer 0
-    localparam [STEP_BITS-1:0] READ_END = TRACKS;        // reads of each buffer in a slot
-    localparam [STEP_BITS-1:0] LAST_STEP = TRACKS + 1;
-    localparam CREDIT_BITS = $clog2(TRACKS + 2);
+    // unprotected while an overrun drops later slots. The FIFO holds two
+    // slots, so one can start while the words of the last are still queued.
+    localparam STEP_BITS = $clog2(TRACKS);
+    localparam [STEP_BITS-1:0] LAST_STEP = TRACKS - 1;
+    localparam CREDIT_BITS = $clog2(2 * TRACKS + 1);
     localparam [CREDIT_BITS-1:0] SLOT_WORDS = TRACKS;
-    localparam [CREDIT_BITS-1:0] CREDITS = TRACKS + 1;   // output FIFO plus output register
+    localparam [CREDIT_BITS-1:0] CREDITS = 2 * TRACKS;   // output FIFO plus output register
 
-    reg                    active;
-    reg  [STEP_BITS-1:0]   step;
-    reg  [7:0]             slot_q;
-    reg  [5:0]             early_q;
-    reg                    mark_q;
+    reg                    active0;
+    reg  [STEP_BITS-1:0]   step0;
+    reg                    lag_active;
+    reg  [STEP_BITS-1:0]   lag_step;
+    reg                    active1;
+    reg  [STEP_BITS-1:0]   step1;
+    reg  [7:0]             slot0;
+    reg  [5:0]             early0;
+    reg                    mark0;
+    reg  [7:0]             slot1;
+    reg  [5:0]             early1;
+    reg                    mark1;
     reg  [CREDIT_BITS-1:0] credits;
-    wire [STEP_BITS-1:0]   step1;
+    wire                   out0;
     wire                   produces;
-    wire                   op0;
-    wire                   op1;
     wire [2:0]             local0;
     wire [2:0]             local1;
     wire                   high0;
@@ -67,57 +72,90 @@ module prml_deskew_read #(
     wire [10:0]            delay0;
     wire [10:0]            delay1;
     wire [10:0]            delay_out;
+    wire [7:0]             slot_out;
+    wire [5:0]             early_out;
+    wire                   mark_out;
     wire [5:0]             word0;
     wire [5:0]             word1;
 
-    assign issue = ~active & ready & ~clear & (credits >= SLOT_WORDS);
-    assign produces = (step >= LAG);
+    assign issue = (~active0 | (step0 == LAST_STEP)) & ready & ~clear & (credits >= SLOT_WORDS);
 
-    assign step1 = step - LAG;
-    assign op0 = active & (step < READ_END);
-    assign op1 = active & produces;
-    assign local0 = {step[3:2], step[0]};
+    assign local0 = {step0[3:2], step0[0]};
     assign local1 = {step1[3:2], step1[0]};
-    assign high0 = step[1];
+    assign high0 = step0[1];
     assign high1 = step1[1];
     assign track0 = {local0[2:1], 1'b0, local0[0]};
     assign track1 = {local1[2:1], 1'b1, local1[0]};
-    assign track_out = (op0 & high0) ? track0 : track1;
-
     assign delay0 = delays[11*track0 +: 11];
     assign delay1 = delays[11*track1 +: 11];
-    assign delay_out = (op0 & high0) ? delay0 : delay1;
 
     // Low word j - W - 1, high word j - W, with W the word delay.
-    assign word0 = slot_q[5:0] - delay0[10:5] - 6'd1 + {5'd0, high0};
-    assign word1 = slot_q[5:0] - delay1[10:5] - 6'd1 + {5'd0, high1};
+    assign word0 = slot0[5:0] - delay0[10:5] - 6'd1 + {5'd0, high0};
+    assign word1 = slot1[5:0] - delay1[10:5] - 6'd1 + {5'd0, high1};
+
+    // The word completed in this step, from whichever buffer reads a high word
+    assign out0 = active0 & high0;
+    assign produces = out0 | (active1 & high1);
+    assign track_out = out0 ? track0 : track1;
+    assign delay_out = out0 ? delay0 : delay1;
+    assign slot_out = out0 ? slot0 : slot1;
+    assign early_out = out0 ? early0 : early1;
+    assign mark_out = out0 ? mark0 : mark1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active <= 1'b0;
-            step <= 0;
+            active0 <= 1'b0;
+            step0 <= 0;
             credits <= CREDITS;
         end else if (clear) begin
-            active <= 1'b0;
-            step <= 0;
+            active0 <= 1'b0;
+            step0 <= 0;
             credits <= CREDITS;
         end else begin
             if (issue) begin
-                active <= 1'b1;
-                step <= 0;
-            end else if (active) begin
-                active <= (step != LAST_STEP);
-                step <= step + 1;
+                active0 <= 1'b1;
+                step0 <= 0;
+            end else if (active0) begin
+                active0 <= (step0 != LAST_STEP);
+                step0 <= step0 + 1;
             end
-            credits <= credits - op1 + accepted;
+            credits <= credits - (issue ? SLOT_WORDS : 0) + accepted;
         end
     end
 
     always @(posedge clk) begin
         if (issue) begin
-            slot_q <= slot;
-            early_q <= slot_early;
-            mark_q <= slot_mark;
+            slot0 <= slot;
+            early0 <= slot_early;
+            mark0 <= slot_mark;
+        end
+    end
+
+    // Buffer 1, two cycles behind
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag_active <= 1'b0;
+            lag_step <= 0;
+            active1 <= 1'b0;
+            step1 <= 0;
+        end else if (clear) begin
+            lag_active <= 1'b0;
+            lag_step <= 0;
+            active1 <= 1'b0;
+            step1 <= 0;
+        end else begin
+            lag_active <= active0;
+            lag_step <= step0;
+            active1 <= lag_active;
+            step1 <= lag_step;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lag_active && lag_step == 0) begin
+            slot1 <= slot0;
+            early1 <= early0;
+            mark1 <= mark0;
         end
     end
 
@@ -127,8 +165,8 @@ module prml_deskew_read #(
             read_enable0 <= 1'b0;
             read_enable1 <= 1'b0;
         end else begin
-            read_enable0 <= op0 & ~clear;
-            read_enable1 <= op1 & ~clear;
+            read_enable0 <= active0 & ~clear;
+            read_enable1 <= active1 & ~clear;
         end
     end
 
@@ -144,13 +182,13 @@ module prml_deskew_read #(
     wire        straddle;
 
     // Stream bits before the first decision read as 0 and flag their bytes.
-    assign negative_bits = {1'b0, delay_out} - {1'b0, early_q, 5'd0};
+    assign negative_bits = {1'b0, delay_out} - {1'b0, early_out, 5'd0};
     assign negative[0] = ($signed(negative_bits) > 0);
     assign negative[1] = ($signed(negative_bits) > 8);
     assign negative[2] = ($signed(negative_bits) > 16);
     assign negative[3] = ($signed(negative_bits) > 24);
     assign straddle = (delay_out[2:0] != 3'd0);
-    assign first_byte = {slot_q, 2'b00} - {2'b00, delay_out[10:3]} - {9'd0, straddle};
+    assign first_byte = {slot_out, 2'b00} - {2'b00, delay_out[10:3]} - {9'd0, straddle};
 
     reg         valid1;
     reg         valid2;
@@ -188,7 +226,7 @@ module prml_deskew_read #(
             valid2 <= 1'b0;
             valid3 <= 1'b0;
         end else begin
-            valid1 <= op1;
+            valid1 <= produces;
             valid2 <= valid1;
             valid3 <= valid2;
         end
@@ -197,11 +235,11 @@ module prml_deskew_read #(
     always @(posedge clk) begin
         track_1 <= track_out;
         offset_1 <= delay_out[4:0];
-        zero_1 <= {(early_q < delay_out[10:5]), (early_q <= delay_out[10:5])};
-        forced_1 <= negative | {4{mark_q}};
+        zero_1 <= {(early_out < delay_out[10:5]), (early_out <= delay_out[10:5])};
+        forced_1 <= negative | {4{mark_out}};
         first_byte_1 <= first_byte;
         straddle_1 <= straddle;
-        source_1 <= ~(op0 & high0);
+        source_1 <= ~out0;
         offset_2 <= offset_1;
         zero_2 <= zero_1;
         forced_2 <= forced_1;
@@ -233,8 +271,8 @@ module prml_deskew_read #(
 
     // ALIGNMENT
     // Each buffer keeps its last two reads, so a high word meets the low
-    // word read two steps before it. A burst never pauses, so two reads
-    // back is two cycles back.
+    // word read two steps before it. A slot's steps never pause, so two
+    // reads back is two cycles back.
     reg  [31:0] previous0;
     reg  [31:0] older0;
     reg  [31:0] previous1;

@@ -1,4 +1,4 @@
-// Output FIFO to the formatter, one slot deep behind the output register.
+// Output FIFO to the formatter, two slots deep with the output register.
 module prml_output_fifo #(
     parameter TRACKS = 12
 ) (
@@ -15,10 +15,11 @@ module prml_output_fifo #(
     output wire        accepted
 );
 
-    localparam POINTER_BITS = $clog2(TRACKS);
-    localparam COUNT_BITS = $clog2(TRACKS + 1);
-    localparam [POINTER_BITS-1:0] LAST_ENTRY = TRACKS - 1;
-    localparam [COUNT_BITS-1:0] FULL = TRACKS;
+    localparam DEPTH = 2 * TRACKS - 1;
+    localparam POINTER_BITS = $clog2(DEPTH);
+    localparam COUNT_BITS = $clog2(DEPTH + 1);
+    localparam [POINTER_BITS-1:0] LAST_ENTRY = DEPTH - 1;
+    localparam [COUNT_BITS-1:0] FULL = DEPTH;
     localparam [3:0] LAST_CHANNEL = TRACKS - 1;
 
     reg  [POINTER_BITS-1:0] write_pointer;
@@ -30,7 +31,7 @@ module prml_output_fifo #(
     wire [COUNT_BITS-1:0]   count_pushed;
     wire [POINTER_BITS-1:0] write_next;
     wire [POINTER_BITS-1:0] read_next;
-    wire [36*TRACKS-1:0]    entries;
+    wire [36*DEPTH-1:0]     entries;
 
     assign accepted = fmt_valid & fmt_ready;
     // fmt_ready arrives late in the cycle, so both outcomes are prepared
@@ -46,7 +47,7 @@ module prml_output_fifo #(
     // Each entry has its own clock gate in place of a hold multiplexer.
     genvar e;
     generate
-        for (e = 0; e < TRACKS; e = e + 1) begin : entry
+        for (e = 0; e < DEPTH; e = e + 1) begin : entry
             wire        entry_clk;
             reg  [35:0] word;
 
