@@ -606,7 +606,18 @@ is the largest word delay of any track.
 
 Each buffer serves two reads per output word on its one read port. The
 formatter order alternates between the buffers every two tracks, so the
-output FIFO evens this out to one word per cycle.
+output FIFO evens this out to one word per cycle. Buffer 0 reads a slot in
+``T`` steps and buffer 1 takes the same steps two cycles later. The next
+slot starts on buffer 0 right after its last step, while buffer 1 finishes
+the slot before, so a backlog leaves at one word per cycle.
+
+A slot starts only when all its words fit in the output FIFO and register,
+so its reads never wait for the formatter and its words never sit in the
+buffers while an overrun drops later slots. A word takes about six cycles
+from its read step to the FIFO, so at the start of the next slot about 8
+words of the last are still on their way or queued, and the FIFO must hold
+``T + 8`` words to keep the rate. It holds two slots (``2T - 1`` entries
+and the output register), which leaves four words of margin at ``T = 12``.
 
 Erasure intervals
 -----------------
