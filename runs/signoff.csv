@@ -17,17 +17,17 @@ prml_top,bench_power_from_ns,176174
 prml_top,bench_power_to_ns,211792
 prml_top,bench_tracks,12
 prml_top,bits_per_track,1
-prml_top,cell_area_um2,495592
+prml_top,cell_area_um2,538438
 prml_top,core_area_um2,7.11833e+06
 prml_top,die_area_um2,7.22973e+06
-prml_top,excepted_endpoints,8916
+prml_top,excepted_endpoints,9798
 prml_top,exceptions,21
-prml_top,hold_slack_ns,0.050478
+prml_top,hold_slack_ns,0.060201
 prml_top,max_delays_ns,5
 prml_top,multicycles,4
 prml_top,period_ns,8.696
 prml_top,power_mw,230.031
-prml_top,setup_slack_ns,0.093539
-prml_top,synth_cells,16314
-prml_top,timed_endpoints,37908
-prml_top,wire_length_um,2.37503e+06
+prml_top,setup_slack_ns,0.167114
+prml_top,synth_cells,17347
+prml_top,timed_endpoints,41835
+prml_top,wire_length_um,2.4512e+06
