@@ -17,7 +17,10 @@ bound of the Dandelion-PRML plan's "Clock trees" is met (README,
 1.0's to 1.2's at theirs. Release 1.4 keeps the outline, pins, taps,
 layers, constraints and clock structure of release 1.3 and adds spare
 cells at both levels (see "Spare cells"); the ECO trims each partition's
-bypass registers to the top's mean on the extraction.
+bypass registers to the top's mean on the extraction. The design on main
+after release 1.4 is not signed off: its deskew read overlaps slots and
+its output FIFO holds two slots, which puts 1,064 or 1,065 top flops on
+each chain where release 1.4 has 957 (README, "Releases").
 
 The figures below name their run. In the section "Clocks" the insertion
 tables and the means the chip's tree must balance to are from release

@@ -89,3 +89,6 @@ top-35,prml_top,sign-off,,,,,,,"clean run of commit 8fb358a: the ECO's bypass tr
 part-24,prml_part,sign-off,0.863,,0.056,0,0,554472,"partition of the clean run of commit 6b82a6b (release 1.4, signed off): SIGNOFF PASS (29 passed), --release PASS; 30 spare groups (570 cells); power 48.76 mW; utilization 52.5%"
 top-36,prml_top,sign-off,0.094,,0.050,0,0,495592,"clean run of commit 6b82a6b (release 1.4, signed off): SIGNOFF PASS (31 passed), --release PASS; every own script passed and rejected its bad input; every clock bound met (clk_sample 0.262 ns over the top's registers, farthest 0.145 ns, all 0.444 ns; scan_top 0.262 ns; fabric 0.000 ns in capture); the ECO's bypass trim took the bypass registers from +0.074 to +0.312 ns to -0.004 to +0.032 ns after routing; worst setup fmt_ready into the output word's clock gate; 27 spare groups (513 cells); power 230.03 mW; clock network 1,975 cells 17.16 mW; flat timing setup +0.100, hold +0.050 ns"
 top-36-extra,prml_top,drc,,,,,,,"the kit's extra DRC rules on run top-36's GDS (release 1.4), cores 9 to 14, started at 03:02 as soon as the GDS existed: not finished when the release commit was made (06:00); extra1 (9,026 s), extra2 (7,511 s) and the well tables (1,690 s) ended with no marker; extra0 and extra4 still running, extra3 and extra5 not started; open"
+part-25,prml_part,sign-off,0.863,,0.056,0,0,554472,"partition of the clean run of commit 2d08c6a (deskew drain): RTL and flow of release 1.4, same figures as run part-24; SIGNOFF PASS (29 passed); power 48.76 mW"
+top-37,prml_top,sign-off,0.167,,0.060,0,0,538438,"clean run of commit 2d08c6a: the deskew read overlaps slots and the output FIFO holds two slots (switch run 256 words in the 256 cycles after its stall, was 156); SIGNOFF FAIL on gatesim alone, the locked bench's scan run on the final netlist, which searches chains of at most 1,000 top flops while the top's hold 1,065 and 1,064 (4,257 scan flops, was 3,828); listed in signoff/pending (OPEN); worst setup haddr[14] into u_ahb.hresp; every clock bound met (clk_sample 0.332 ns over the top's registers, farthest 0.215 ns, all 0.467 ns); flat timing setup +0.167, hold +0.056 ns; power 230.5 mW; not signed off"
+top-37-extra,prml_top,drc,,,,,,,"the kit's extra DRC rules on run top-37's GDS, cores 11 to 14, started at 23:03 as soon as the GDS existed: extra2 ended with no marker after 6,098 s; the other decks still running when the records were committed; open"

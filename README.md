@@ -10,9 +10,9 @@ table and two survivor memories each) under the top `prml_top` (deskew
 buffers, links, AHB, memory BIST and staggered scan clocking): 12 tracks,
 14 SRAMs.
 
-![routed die of release 1.4, run top-36: four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue, the local trees in red as flight lines between buffers, gates, muxes and block pins, and the 27 spare groups of the top in green](runs/prml_top_die.png)
+![routed die of run top-37 (main, not signed off): four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue, the local trees in red as flight lines between buffers, gates, muxes and block pins, and the 27 spare groups of the top in green](runs/prml_top_die.png)
 
-The picture is drawn from the final GDS and database of run top-36 by
+The picture is drawn from the final GDS and database of run top-37 by
 `scripts/die_picture.py` and `scripts/clock_segments.tcl`
 (`make runs/prml_top_die.png`). Register clock pins are left out of the
 clock tree, and each spare group is drawn 20 um larger than its row so
@@ -23,19 +23,64 @@ spares). The other pictures in `runs/` are of earlier runs.
 ## RTL freeze and outline
 
 The RTL is frozen at commit `77812d9`. Later RTL changes need a reason from
-a report, a review or a failing test. One has been made since, for release
-1.1: the erasure flags of the deskew read select a track's intervals in one
-stage and compare them in the next, because the path report showed 7.15 ns
-of logic in that stage (`runs/prml_clock_trees.rst`). The latency is
-unchanged and the benches pass unchanged. The die outline is locked at
+a report, a review or a failing test. Two have been made since. For
+release 1.1 the erasure flags of the deskew read select a track's
+intervals in one stage and compare them in the next, because the path
+report showed 7.15 ns of logic in that stage (`runs/prml_clock_trees.rst`).
+For release 1.5 the deskew read starts a slot while buffer 1 finishes the
+one before, and the output FIFO holds two slots, because the locked top
+bench's switch run counted 156 words in the 256 cycles after a stall where
+the plan ("Deskew") gives one a cycle (`runs/deskew_drain.rst`). The
+latency of the decisions is unchanged by either. The die outline is locked at
 3,802.56 x 1,901.28 um (7.23 mm2). At 52% partition utilization on the
 final layout the floorplan gives partitions of 930.24 x 1,443.96 um under a
 strip of 442.20 um, with channels of 20 um.
 
 ## Releases
 
-Release 1.4 is the signed-off release: the commit whose message begins
-"Release 1.4, signed off". It supersedes release 1.3 (commit `4c108cf`).
+The design on main is not signed off. Its deskew read lets a formatter
+stall's backlog leave at one word per cycle (see "RTL freeze and
+outline"), and its top's scan chains have grown past what the locked top
+bench's scan run searches. One `make signoff` of commit `2d08c6a` from a
+clean checkout and an empty build folder, with the locked targets and
+testbench beside it (runs part-25 and top-37, cores 0 to 7, 20:11 to
+01:33; the partition's stages from 20:11, the rest from 21:02), gave:
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL prml_top (not signed off): 30 passed; failed: gatesim; not applicable: frozen, rebuilt, faults
+
+The partition's stages were built first by `make abstract` in the same
+checkout, and `make signoff` found their inputs unchanged. Two commits
+that change no file read by the flow were pulled into that checkout before
+the top's sign-off step read them: the plan's "Deskew" section, and
+`runs/signoff.csv` with the top's figures recorded from run top-37's
+database by `signoff run --record` in a clone (bench, size, placement,
+routing, power, slack, constrained, exceptions, goals). That record run,
+with no partition sign-off folder beside it, read the top's power alone
+(35.45 mW), so `power_mw` keeps release 1.4's 230.03 mW; the clean run
+read 230.5 mW and passed the record check.
+
+The one failing item is the scan run on the top's final netlist: the
+locked bench looks for each chain's length up to 1,004 frames (four
+bypass registers and at most 1,000 top flops), and the top's chains now
+hold 1,065, 1,064, 1,064 and 1,064 flops. The output FIFO and register
+must hold 20 words to keep one word per cycle, 252 flops more than
+release 1.4's 13, and 1,000 flops a chain leave room for 172, so the
+drain rate and this search limit cannot both be met with this read
+pipeline and the FIFO in flip-flops. The item stands in `signoff/pending`, and with it the top's
+verdict is SIGNOFF OPEN. The scan run passes on the RTL and the
+synthesized netlist, and the project's shift simulation carries every
+chain of the final netlists through (1,069 frames with the partitions
+bypassed). Every own script passed and rejected its bad input (shift, BIST and four-state simulations, flat timing, the clock tree script with every bound of the plan met, the view check, IR at 1.25 times, TopMetal2 spacing, the layout and spare checks). No ECO script or patch was written for this change:
+the layout is a full run of the changed RTL, and no earlier ECO script
+or patch exists that it no longer needs. The record is
+`runs/deskew_drain.rst`.
+
+Release 1.4 is the last signed-off release: the commit whose message begins
+"Release 1.4, signed off". It was signed off against the locked bench of
+its time; the locked top bench now also measures the drain after its
+switch run's stall, and release 1.4's RTL fails that run with 156 words
+in the 256 cycles after the stall. It supersedes release 1.3 (commit `4c108cf`).
 It was built by one `make signoff` of commit `6b82a6b` from a clean
 checkout and an empty build folder, with the locked targets and testbench
 beside it (runs part-24 and top-36, cores 0 to 7, 00:55 to 05:55, 5 h 0 min, beside the
@@ -293,9 +338,9 @@ file at their release commits.
 
 ## Targets and results
 
-This table is release 1.4's, from runs part-24 and top-36, the clean
-`make signoff` of commit `6b82a6b`; release 1.3's is in this file at its
-release commit. Runs are listed in `runs/runs.csv` and described in
+This table is main's, from runs part-25 and top-37, the clean
+`make signoff` of commit `2d08c6a`, which is not signed off (see
+"Releases"); release 1.4's is in this file at its release commit. Runs are listed in `runs/runs.csv` and described in
 `runs/*.rst`. Sign-off figures are from `signoff run` on the final GDS,
 with extracted parasitics, at the slow and fast corners in func, bist,
 capture and shift. The SRAMs have the kit's Liberty views at all three
@@ -304,29 +349,46 @@ corners.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 12 bits per cycle at 3 channels a partition (goal `bench_bits_per_cycle` >= 12) | 12.0 bits per cycle, 12 tracks | top bench workload |
-| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.863 ns, hold +0.056 ns (worst of all modes and corners) | part-24 |
-| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.094 ns (func and bist, slow), hold +0.050 ns (capture and shift, fast) | top-36 |
-| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.100 ns (func and bist, slow), hold +0.050 ns (capture and shift, fast) | part-24, top-36 |
-| partition utilization | 52% (our band 51% to 53%) | 52.5% (554,472 um2 of cells in 1,056,965 um2 of core less macros) | part-24 |
-| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-36 |
-| static IR drop, `signoff ir` at 1x | within each level's share | partition 0.14%, top 0.71% | part-24, top-36 |
-| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.17% (func), 0.20% and 0.19% (shift); top 0.88% and 0.86% (func), 0.88% and 0.81% (shift), VDD and VSS | part-24, top-36 |
-| hold buffers | under 10% of cell area | partition 0.85%, top 1.93% of cell area | part-24, top-36 |
-| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 957, 957, 957, 957 | part-24, top-36 |
-| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-24, top-36 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-36 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off and release runs); the kit's extra rules on the top's GDS: four of six decks and the well tables without a marker, two decks not finished (see "State") | part-24, top-36 |
-| spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 197.0 um (top) | part-24, top-36 |
-| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | met: `clk_sample` 0.262 ns, farthest 0.145 ns, all 0.444 ns; `scan_top` 0.262 ns, farthest 0.145 ns; `clk_fabric` 0.087 ns, farthest 0.067 ns; partitions 0.040 / 0.020 ns apart, top within 0.021 / 0.025 ns; capture 0.094 / 0.025 ns, fabric 0.000 ns | top-36 |
-| benches | every run passes | partition 15 of 15 and top 16 of 16 bench items | `signoff run` |
+| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.863 ns, hold +0.056 ns (worst of all modes and corners) | part-25 |
+| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.167 ns (func and bist, slow, `haddr[14]` into `u_ahb.hresp`), hold +0.060 ns (every mode, fast, deskew buffer 0's write data) | top-37 |
+| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.167 ns (func and bist, slow), hold +0.056 ns (every mode, fast) | part-25, top-37 |
+| partition utilization | 52% (our band 51% to 53%) | 52.5% (554,472 um2 of cells in 1,056,965 um2 of core less macros) | part-25 |
+| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-37 |
+| static IR drop, `signoff ir` at 1x | within each level's share | passed at both levels | part-25, top-37 |
+| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.17% (func), 0.20% and 0.19% (shift); top 0.88% and 0.87% (func), 0.87% and 0.80% (shift), VDD and VSS | part-25, top-37 |
+| hold buffers | under 10% of cell area | partition 0.85%, top 1.92% of cell area | part-25, top-37 |
+| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 1,065, 1,064, 1,064, 1,064 | part-25, top-37 |
+| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-25, top-37 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-37 |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off); the kit's extra rules on the top's GDS: not finished (see "State") | part-25, top-37 |
+| spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 194.6 um (top) | part-25, top-37 |
+| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | met: `clk_sample` 0.332 ns, farthest 0.215 ns, all 0.467 ns; `scan_top` 0.332 ns, farthest 0.216 ns; `clk_fabric` 0.075 ns, farthest 0.042 ns; partitions 0.063 / 0.005 ns apart, top within 0.036 / 0.015 ns; capture 0.100 / 0.020 ns, fabric 0.005 ns | top-37 |
+| benches | every run passes | partition 15 of 15 and top 16 of 16 bench items on the RTL; on the netlists the partition passes and the top 21 of 22 (the scan run on the final netlist, listed in `signoff/pending`, see "Releases") | `signoff run`, top-37 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.8% | `signoff run` |
 | mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 20 of 20, top 27 of 30 and 18 of 20; the survivors are argued in `runs/mutants.rst` | `signoff run` |
 
 ## State
 
-Release 1.4 is the signed-off release (see "Releases"): SIGNOFF PASS at
-both levels, `--release` included, and every own script passing and
-rejecting its bad input in one clean run. `signoff/pending` is empty.
+Main is not signed off (see "Releases"). Its clean run (runs part-25 and
+top-37) gave SIGNOFF PASS for the partition and every item of the top but
+the scan run on the top's final netlist, which stands in
+`signoff/pending`: the locked bench searches chains of at most 1,000 top
+flops, and the output FIFO that keeps a stall's backlog leaving at one
+word per cycle puts 1,064 or 1,065 on each. Every own script passed and rejected its bad input. Release 1.4 is the
+last signed-off release.
+
+Open on main:
+
+- The top's scan run on the final netlist (above). The ways out that were
+  seen, none tried: a FIFO that holds its words outside flip-flops, a
+  shorter path from the read step to the FIFO with fewer words added
+  (still about 180 flops, against room for 172), or a bench that searches
+  longer chains.
+- The kit's extra DRC rules on run top-37's GDS: started at 23:03, as
+  soon as the GDS existed (cores 11 to 14, beside the sign-off); at 01:20
+  `extra2` had ended after 1 h 42 min (release 1.3's GDS: 527 s) and the
+  other decks were still running. They run many times longer than on
+  release 1.3's GDS, as on release 1.4's, and the cause was not found.
 
 Closed in release 1.4, each by the clean run or by the trial named:
 
@@ -369,9 +431,10 @@ Closed in release 1.4, each by the clean run or by the trial named:
 
 Open points:
 
-- The top's setup margin is +0.094 ns (release 1.3: +0.219 ns), on the
-  formatter's ready input into the output word's clock gate; what moved it
-  was not found (see "Releases").
+- Release 1.4's top setup margin was +0.094 ns (release 1.3: +0.219 ns),
+  on the formatter's ready input into the output word's clock gate, and
+  what moved it was not found (see "Releases"). In run top-37 the margin
+  is +0.167 ns, on `haddr[14]` into `u_ahb.hresp`.
 - The tree step balances on placement estimates; the ECO corrects the
   partitions and their bypass registers on the extraction by resizing
   alone, which leaves the top's own groups as the estimate put them.
