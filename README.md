@@ -446,6 +446,13 @@ Open points:
   give the mean to use instead and the cost of an error.
 - Neither level turns on the kit's density rules, and the block carries no
   metal fill, which is left to the chip.
+- An overrun drop can fall while a slot is still being read, when a
+  track at the lead limit gets both words of a decoded block within that
+  slot's 14 cycles of reads, and the drop's write then takes the row of a
+  word still to be read. Release 1.4's RTL has the same exposure. A probe
+  over 128 stall lengths on both RTLs found no failing case
+  (`runs/deskew_drain.rst`); it was found by reasoning and is neither
+  shown nor ruled out.
 - Known weaknesses of our own checks: the flat script sees only the
   endpoints that `check_setup` lists, so a false path set directly on an
   endpoint, or a cut D input on a partition output net, can go unseen
