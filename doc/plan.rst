@@ -127,15 +127,15 @@ moved there. The functional clock gates (``sg13g2_slgcp_1``)
 open on the scan enable. The flow writes each level's chains, flop by flop,
 to ``<level>.chains`` beside its results.
 
-=========  ==========  ======================  ==========================
-level      scan flops  chain lengths           scan enable
-=========  ==========  ======================  ==========================
-partition  3,806       952, 952, 951, 951      ``scan_en`` port
-top        3,745       937, 936, 936, 936      registered ``scan_enable``
-=========  ==========  ======================  ==========================
+=========  ==========  ==========================  ==========================
+level      scan flops  chain lengths               scan enable
+=========  ==========  ==========================  ==========================
+partition  3,806       952, 952, 951, 951          ``scan_en`` port
+top        4,257       1,065, 1,064, 1,064, 1,064  registered ``scan_enable``
+=========  ==========  ==========================  ==========================
 
 A chain at the block ports is therefore four partition segments of 951 or
-952 flops, or a bypass register each, and a top segment of 936 or 937.
+952 flops, or a bypass register each, and a top segment of 1,064 or 1,065.
 
 Clock trees
 ~~~~~~~~~~~
@@ -345,15 +345,17 @@ top-28-cts-a). The functional clocks are not changed.
 
 The fabric's distance from the other registers in test mode is bounded
 from ``scan_top``'s own bounds. The fabric's 110 registers move the mean of
-the top's 3,828 by under 3% of their offset ``d``, so the mean stays the
-other registers' mean. Those lie from about -0.16 to +0.20 ns of it at
-slow (run top-31). The fabric's registers lie within ``f`` of their own
-mean, so the farthest-register bound of 0.25 ns needs ``|d| + f <= 0.25``
-and the skew bound of 0.50 ns needs ``0.20 + f - d <= 0.50``. With ``f`` up
-to 0.15 ns, the fabric's spread on the extraction with margin, ``|d|`` may
-be 0.10 ns at most, and the clock tree script holds it to that at slow in
-capture. The tree step sets the stages on the placement estimate, and in
-run top-31 the extraction then moved the fabric 0.14 ns earlier against
+the top's 4,284 (the 4,257 scan flops and 27 spare flops of run top-37) by
+2.6% of their offset ``d``, so the mean stays the other registers' mean.
+Those lie from -0.216 to +0.116 ns of it at slow (run top-37). The
+fabric's registers lie within ``f`` of their own mean, so the
+farthest-register bound of 0.25 ns needs ``|d| + f <= 0.25``, and the skew
+bound of 0.50 ns needs ``0.216 + f + d <= 0.50`` with the fabric late and
+``0.116 + f - d <= 0.50`` with it early. With ``f`` up to 0.15 ns, the
+fabric's spread on the extraction with margin, the first bound holds
+``|d|`` to 0.10 ns and the skew bound is then met, and the clock tree
+script holds ``|d|`` to 0.10 ns at slow in capture. The tree step sets
+the stages on the placement estimate, and in run top-31 the extraction then moved the fabric 0.14 ns earlier against
 the other registers (0.020 ns early at the tree step, 0.159 ns on the
 extraction). So the ECO trims again: in each test-mode pass at slow, the
 line's buffers are resized one at a time, while one of four sizes brings
@@ -851,7 +853,7 @@ only it observes, a few dozen faults. If it must be tested, it is stitched
 in metal at the end of a chain of its own domain, before the chain's scan
 output: its scan data from the chain's last flop, its scan enable from the
 domain's scan enable net, its Q into the scan output path. At the top this
-makes one of the three 936-flop chains 937 long, so the chains stay
+makes one of the three 1,064-flop chains 1,065 long, so the chains stay
 balanced to one flop; in the partition the chain grows by one in all four
 instances. The test-mode clocks need nothing new, because the flop's leaf
 net carries its domain's scan clock in shift and capture, and no lockup
