@@ -8,33 +8,31 @@ strip above them. All 254 signal pins are on the north edge in Metal2, and
 the supplies enter at five TopMetal2 taps per rail on the south edge. The
 block covers every metal layer over its outline.
 
-These notes describe release 1.4, built by the clean ``make signoff`` of
-commit ``6b82a6b`` (runs part-24 and top-36). Release 1.4 is signed off:
+These notes describe release 1.5, built by the clean ``make signoff`` of
+commit ``c7fcb0d`` (runs part-26 and top-38). Release 1.5 is signed off:
 the sign-off command passes both levels, its release run too, and every
 bound of the Dandelion-PRML plan's "Clock trees" is met (README,
-"Releases"). It supersedes release 1.3 (the commit whose message begins
-"Release 1.3"), whose notes are this file at that commit, as are release
-1.0's to 1.2's at theirs. Release 1.4 keeps the outline, pins, taps,
-layers, constraints and clock structure of release 1.3 and adds spare
-cells at both levels (see "Spare cells"); the ECO trims each partition's
-bypass registers to the top's mean on the extraction. The design on main
-after release 1.4 is not signed off: its deskew read overlaps slots and
-its output FIFO holds two slots, which puts 1,064 or 1,065 top flops on
-each chain where release 1.4 has 957 (README, "Releases").
+"Releases"). It supersedes release 1.4 (the commit whose message begins
+"Release 1.4"), whose notes are this file at that commit, as are release
+1.0's to 1.3's at theirs. Release 1.5 keeps the outline, pins, taps,
+layers, constraints, clock structure and spare cells of release 1.4. Its
+deskew read lets a formatter stall's backlog leave at one word per cycle,
+and its output FIFO holds two slots, which puts 1,064 or 1,065 top flops
+on each chain where release 1.4 has 957 (see "Chains and bypass").
 
 The figures below name their run. In the section "Clocks" the insertion
 tables and the means the chip's tree must balance to are from release
-1.4's final runs; the Liberty views' figures and the clock tree paths
-there are release 1.3's (runs part-20 and top-32), not read again for
-release 1.4 beyond the view check passing in its clean run. The outline, pins, taps, layers and port budgets come
-from the same floorplan scripts and constraints as release 1.0's, and
-their figures are run top-18's: run top-32's log gives the same die,
-partition and strip sizes, and its sign-off passes every port budget,
-but its port slacks were not read into the tables below except the AHB
-groups'. The hand-off
+1.5's final runs, as are the top view's clock tree paths; the partition
+view's paths and the views' arc figures there are release 1.3's (runs
+part-20 and top-32), not read again for release 1.5 beyond the view check
+passing in its clean run. The outline, pins, taps, layers and port
+budgets come from the same floorplan scripts and constraints as release
+1.0's, and their figures are run top-18's: run top-38's log gives the same
+die, partition and strip sizes, and its sign-off passes every port budget,
+but its port slacks were not read into the tables below. The hand-off
 views (``make handoff``) hold the GDS, LEF, Liberty at three corners,
-netlist, SPEF, constraints, pin list and chain description of both
-levels (see "Hand-off views").
+netlist, SPEF, constraints, pin list and chain description of both levels
+(see "Hand-off views").
 
 Outline and placement
 ---------------------
@@ -189,15 +187,15 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are from our clock tree script (``scripts/clock_tree.sh``)
-on the netlists and SPEF files of release 1.4's final runs, part-24 and
-top-36 (the clean run of commit ``6b82a6b``), at the slow and fast
+on the netlists and SPEF files of release 1.5's final runs, part-26 and
+top-38 (the clean run of commit ``c7fcb0d``), at the slow and fast
 corners. The top is read flat, with the four partitions' netlists and
 parasitics, because the sign-off sees only one level's registers. A
 register's insertion delay is the latency of its active clock edge from
 the clock port driven by the constraints' ``sg13g2_buf_4``, midway between
 its early and late arrival so that the 5% derates cancel. The mean of
 these is the figure that the port budgets count from. Skew is the spread
-from the earliest to the latest register. The pin registers are the 96
+from the earliest to the latest register. The pin registers are the 99
 flops that ``fe_sample``, ``servo_bin``, ``servo_valid`` and ``fmt_ready``
 reach with no register between. The SRAM clock pins are given apart, since
 they are balanced on trees of their own. Earlier releases are compared in
@@ -209,27 +207,28 @@ In func and bist (identical figures), in ns:
 clock           registers      count   min            mean           max            skew
                                        slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  ======  =============  =============  =============  =============
-``clk_sample``  all            19,105  4.137 / 1.808  4.376 / 1.924  4.581 / 2.054  0.444 / 0.247
-``clk_sample``  top's own      3,761   4.235 / 1.844  4.380 / 1.912  4.497 / 1.970  0.262 / 0.126
-``clk_sample``  partition 0    3,836   4.177 / 1.820  4.401 / 1.930  4.581 / 2.047  0.404 / 0.227
-``clk_sample``  partition 1    3,836   4.144 / 1.828  4.367 / 1.937  4.547 / 2.054  0.404 / 0.226
-``clk_sample``  partition 2    3,836   4.137 / 1.815  4.361 / 1.925  4.541 / 2.042  0.404 / 0.227
-``clk_sample``  partition 3    3,836   4.146 / 1.808  4.370 / 1.917  4.550 / 2.035  0.404 / 0.227
-``clk_sample``  pin registers  96      4.239 / 1.844  4.359 / 1.904  4.476 / 1.944  0.237 / 0.100
-``clk_sample``  bypass         16      4.375 / 1.884  4.387 / 1.898  4.416 / 1.915  0.041 / 0.031
-``clk_sample``  SRAM pins      24      4.003 / 1.731  4.425 / 1.952  4.628 / 2.052  0.625 / 0.321
-``clk_fabric``  top's own      110     1.325 / 0.549  1.345 / 0.557  1.412 / 0.574  0.087 / 0.025
+``clk_sample``  all            19,534  4.024 / 1.768  4.271 / 1.876  4.491 / 1.999  0.467 / 0.231
+``clk_sample``  top's own      4,190   4.060 / 1.774  4.275 / 1.867  4.392 / 1.913  0.332 / 0.139
+``clk_sample``  partition 0    3,836   4.088 / 1.769  4.311 / 1.878  4.491 / 1.995  0.403 / 0.226
+``clk_sample``  partition 1    3,836   4.033 / 1.768  4.257 / 1.878  4.437 / 1.995  0.404 / 0.227
+``clk_sample``  partition 2    3,836   4.024 / 1.768  4.248 / 1.877  4.428 / 1.995  0.404 / 0.227
+``clk_sample``  partition 3    3,836   4.041 / 1.773  4.265 / 1.882  4.445 / 1.999  0.403 / 0.226
+``clk_sample``  pin registers  99      4.181 / 1.826  4.289 / 1.866  4.350 / 1.898  0.169 / 0.072
+``clk_sample``  bypass         16      4.259 / 1.843  4.272 / 1.856  4.289 / 1.869  0.031 / 0.026
+``clk_sample``  SRAM pins      24      3.960 / 1.716  4.326 / 1.906  4.539 / 1.997  0.579 / 0.281
+``clk_fabric``  top's own      110     1.244 / 0.514  1.278 / 0.528  1.320 / 0.538  0.075 / 0.025
 ==============  =============  ======  =============  =============  =============  =============
 
 Every register group meets the bounds of the Dandelion-PRML plan, section
 "Clock trees": the top's own ``clk_sample`` registers and ``clk_fabric``'s
 within 0.50 ns at slow and none farther than 0.25 ns from their mean, the
 partitions' means within 0.10 ns of each other and the top's within
-0.05 ns of each, at slow and fast. The top's own ``clk_sample`` registers now include the 27 spare
-flops, and the bypass registers lie -0.005 to +0.036 ns from the top's
-mean at slow after the ECO's trim (release 1.3: -0.088 to +0.143 ns).
+0.05 ns of each, at slow and fast. The top's own ``clk_sample`` registers
+include the 27 spare flops, and the bypass registers lie -0.016 to
++0.014 ns from the top's mean at slow after the ECO's trim.
 
-In capture and shift (identical figures), in ns. Each partition domain
+In capture, in ns (shift gives the same figures but one, the latest
+``scan_part0`` bypass register 0.001 ns later). Each partition domain
 also clocks that partition's four bypass registers in the top, and the
 fabric rows are the AHB slave's registers, which ``scan_top`` reaches
 through the fabric mux:
@@ -238,30 +237,30 @@ through the fabric mux:
 clock           registers      count  min            mean           max            skew
                                       slow / fast    slow / fast    slow / fast    slow / fast
 ==============  =============  =====  =============  =============  =============  =============
-``clk_scan``    top's own      12     0.395 / 0.170  0.405 / 0.174  0.411 / 0.177  0.016 / 0.007
-``scan_top``    top's own      3,855  6.350 / 2.776  6.495 / 2.844  6.612 / 2.902  0.262 / 0.126
-``scan_top``    fabric         110    6.474 / 2.811  6.495 / 2.819  6.561 / 2.836  0.087 / 0.025
-``scan_top``    pin registers  96     6.354 / 2.776  6.474 / 2.836  6.591 / 2.876  0.237 / 0.100
-``scan_top``    SRAM pins      4      6.118 / 2.664  6.174 / 2.690  6.230 / 2.717  0.112 / 0.053
-``scan_part0``  partition 0    3,836  6.216 / 2.722  6.440 / 2.831  6.620 / 2.948  0.404 / 0.227
-``scan_part0``  bypass         4      6.420 / 2.804  6.420 / 2.804  6.420 / 2.804  0.000 / 0.000
-``scan_part1``  partition 1    3,836  6.183 / 2.730  6.407 / 2.839  6.587 / 2.956  0.404 / 0.226
-``scan_part1``  bypass         4      6.450 / 2.812  6.452 / 2.814  6.456 / 2.816  0.006 / 0.005
-``scan_part2``  partition 2    3,836  6.177 / 2.717  6.401 / 2.826  6.581 / 2.944  0.404 / 0.227
-``scan_part2``  bypass         4      6.420 / 2.795  6.420 / 2.795  6.420 / 2.795  0.000 / 0.000
-``scan_part3``  partition 3    3,836  6.188 / 2.710  6.412 / 2.819  6.592 / 2.937  0.404 / 0.227
-``scan_part3``  bypass         4      6.417 / 2.786  6.417 / 2.786  6.417 / 2.787  0.000 / 0.000
+``clk_scan``    top's own      12     0.399 / 0.172  0.408 / 0.177  0.413 / 0.179  0.014 / 0.007
+``scan_top``    top's own      4,284  6.210 / 2.720  6.426 / 2.812  6.542 / 2.858  0.332 / 0.139
+``scan_top``    fabric         110    6.387 / 2.795  6.421 / 2.809  6.463 / 2.819  0.075 / 0.025
+``scan_top``    pin registers  99     6.332 / 2.771  6.440 / 2.812  6.501 / 2.844  0.169 / 0.072
+``scan_top``    SRAM pins      4      6.111 / 2.661  6.136 / 2.672  6.161 / 2.684  0.051 / 0.022
+``scan_part0``  partition 0    3,836  6.163 / 2.683  6.386 / 2.792  6.566 / 2.910  0.403 / 0.226
+``scan_part0``  bypass         4      6.333 / 2.774  6.333 / 2.774  6.334 / 2.774  0.000 / 0.000
+``scan_part1``  partition 1    3,836  6.108 / 2.683  6.332 / 2.793  6.512 / 2.910  0.404 / 0.227
+``scan_part1``  bypass         4      6.349 / 2.784  6.349 / 2.784  6.350 / 2.784  0.000 / 0.000
+``scan_part2``  partition 2    3,836  6.103 / 2.684  6.326 / 2.793  6.506 / 2.910  0.404 / 0.227
+``scan_part2``  bypass         4      6.367 / 2.769  6.367 / 2.769  6.368 / 2.769  0.000 / 0.000
+``scan_part3``  partition 3    3,836  6.122 / 2.689  6.345 / 2.798  6.525 / 2.915  0.403 / 0.226
+``scan_part3``  bypass         4      6.345 / 2.759  6.346 / 2.759  6.346 / 2.760  0.000 / 0.000
 ==============  =============  =====  =============  =============  =============  =============
 
-``scan_top`` spreads 0.262 ns over the top's registers at slow, and its
-farthest register lies 0.145 ns from the mean (release 1.3: 0.318 and
-0.170 ns). The fabric's mean lies 0.000 ns (0.026 ns at fast) from the
-other top registers' mean, inside the plan's 0.10 ns, and each domain's
-partition register mean lies within 0.094 ns (0.025 ns at fast) of
-``scan_top``'s top register mean, inside the plan's 0.25 ns.
+``scan_top`` spreads 0.332 ns over the top's registers at slow, and its
+farthest register lies 0.216 ns from the mean. The fabric's mean lies
+0.005 ns (0.003 ns at fast) from the other top registers' mean, inside
+the plan's 0.10 ns, and each domain's partition register mean lies within
+0.100 ns (0.020 ns at fast) of ``scan_top``'s top register mean, inside
+the plan's 0.25 ns.
 
 The partition read alone, with its ``clk`` port driven as its constraints
-say, gives the same figures in all four modes (run part-24), in ns:
+say, gives the same figures in all four modes (run part-26), in ns:
 
 =======  =========  =====  =============  =============  =============  =============
 clock    registers  count  min            mean           max            skew
@@ -275,13 +274,12 @@ The top's own means agree with the top's sign-off, and the partition's
 with its own (1.699 ns at slow). The sign-off's ``clocks`` check finds
 every port register within its limit of the clock's mean (0.5 ns for the
 functional clocks and ``clk_scan``, 1.2 ns for the domain clocks). The
-farthest are ``fe_sample_q[48]``, 0.142 ns before the ``clk_sample`` mean,
-``u_ahb.settle[2]``, 0.067 ns after the ``clk_fabric`` mean, and
-``fe_sample_q[48]`` again, 0.141 ns before the ``scan_top`` mean in
-capture and shift, at the slow corner in run top-36 (run top-32:
-``fe_sample_q[42]`` 0.149 ns, ``u_ahb.hreadyout`` 0.033 ns). In the
+farthest are ``bist_done``, 0.101 ns before the ``clk_sample`` mean,
+``u_ahb.request``, 0.042 ns after the ``clk_fabric`` mean, and
+``u_deskew.link[3].u_fifo.dec_credit``, 0.206 ns before the ``scan_top``
+mean in capture and shift, at the slow corner in run top-38. In the
 partition the farthest port register, ``table_control.tbl_rdata[13]``,
-lies 0.113 ns before the mean in func (run part-24; run part-20: 0.086 ns).
+lies 0.113 ns before the mean in func (run part-26).
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -299,8 +297,8 @@ pin, the partitions' included, midway between early and late so that the
 derates cancel. They count from the pin driven by the constraints'
 ``sg13g2_buf_4``, whose transition each view states in a comment at its
 head (``clk_sample`` 0.055 / 0.024 ns at slow / fast, rise,
-``clk_fabric`` 0.147 / 0.052 ns). OpenSTA's ``write_timing_model`` does
-not give these. It picks the earliest and latest sink counting a
+``clk_fabric`` 0.209 / 0.070 ns in run top-38). OpenSTA's
+``write_timing_model`` does not give these. It picks the earliest and latest sink counting a
 partition view's own clock tree path, then writes the arrival at that
 sink's pin without it, and it starts at an ideal pin, so in release 1.2's
 top view the minimum of ``clk_sample`` lay above the maximum (3.805
@@ -316,13 +314,15 @@ in its code, constraints and netlists, not in its extraction.
 view and pin                           slow, min / max (ns)            typical, min / max (ns)         fast, min / max (ns)
 =====================================  ==============================  ==============================  ==============================
 ``prml_part`` ``clk`` (part-20)        1.187, 1.179 / 1.637, 1.723     0.783, 0.783 / 1.079, 1.150     0.549, 0.547 / 0.782, 0.813
-``prml_top`` ``clk_sample`` (top-32)   3.857, 3.988 / 4.529, 4.692     2.452, 2.572 / 2.897, 3.049     1.677, 1.746 / 2.011, 2.088
-``prml_top`` ``clk_fabric`` (top-32)   1.330, 1.305 / 1.375, 1.410     0.837, 0.822 / 0.858, 0.883     0.551, 0.540 / 0.569, 0.581
+``prml_top`` ``clk_sample`` (top-38)   3.960, 4.047 / 4.538, 4.710     2.518, 2.607 / 2.898, 3.052     1.716, 1.767 / 1.999, 2.087
+``prml_top`` ``clk_fabric`` (top-38)   1.242, 1.224 / 1.318, 1.343     0.784, 0.770 / 0.821, 0.839     0.513, 0.507 / 0.538, 0.551
 =====================================  ==============================  ==============================  ==============================
 
-Each cell gives rise and fall. The earliest ``clk_sample`` sink is a
-deskew buffer's clock pin and the latest a partition's survivor memory at
-slow and typical, and a partition flop at fast. The partition's own paths
+Each cell gives rise and fall. The top's rows are read from the view
+check of run top-38, which found each within 0.002 ns of its flat
+reading. In that run's clock tree table the earliest ``clk_sample`` sink
+is an SRAM clock pin at slow and fast, and the latest an SRAM clock pin
+at slow and a partition flop at fast. The partition's own paths
 are the writer's, from an ideal edge at ``clk``; the partition has no
 block inside. The views are written under the flow's constraints, which
 are those of func, so ``clk_scan`` has no arc in ``prml_top``'s views and
@@ -340,45 +340,44 @@ mean clock arrival of the block's registers (``at_mean_arrival`` in the
 constraints). In the top's sign-off that mean is over the top's own
 registers of each clock, and for a partition domain over its four bypass
 registers. The table gives it after the clock pin, driven as the view
-states, from the sign-off of run top-36, written by
+states, from the sign-off of run top-38, written by
 ``scripts/mean_table.py`` from the sign-off's ``clocks`` items (release
-1.3's table, from run top-32, is in this file at its release commit).
+1.4's table, from run top-36, is in this file at its release commit).
 
 ==============  ===================  =========  ============  =========
 clock           counted over         slow (ns)  typical (ns)  fast (ns)
 ==============  ===================  =========  ============  =========
-``clk_sample``  top's own registers  4.380      2.794         1.912
-``clk_fabric``  top's own registers  1.345      0.846         0.557
-``clk_scan``    its own registers    0.405      0.256         0.174
-``scan_top``    top's own registers  6.495      4.143         2.844
-``scan_part0``  bypass registers     6.420      4.095         2.804
-``scan_part1``  bypass registers     6.452      4.105         2.814
-``scan_part2``  bypass registers     6.420      4.088         2.795
-``scan_part3``  bypass registers     6.417      4.084         2.786
+``clk_sample``  top's own registers  4.275      2.725         1.867
+``clk_fabric``  top's own registers  1.278      0.807         0.528
+``clk_scan``    its own registers    0.408      0.259         0.177
+``scan_top``    top's own registers  6.426      4.096         2.812
+``scan_part0``  bypass registers     6.333      4.046         2.774
+``scan_part1``  bypass registers     6.349      4.053         2.784
+``scan_part2``  bypass registers     6.367      4.053         2.769
+``scan_part3``  bypass registers     6.346      4.041         2.759
 ==============  ===================  =========  ============  =========
 
-Against release 1.3 (run top-32) the ``clk_sample`` mean is 0.092 ns
-later at slow (4.380 against 4.288 ns) and 0.042 ns at fast, ``scan_top``'s
-0.070 ns, with the trunks, the spares and the trims of this release;
-``clk_fabric``'s moves by 0.003 ns. The partition domains' means follow
-their bypass registers, which the ECO now trims to the top's mean: they
-lie within 0.035 ns of one another at slow (release 1.3: 0.231 ns).
+Against release 1.4 (run top-36) the ``clk_sample`` mean is 0.105 ns
+earlier at slow (4.275 against 4.380 ns) and 0.045 ns at fast,
+``scan_top``'s 0.069 ns and ``clk_fabric``'s 0.067 ns at slow. The
+partition domains' means follow their bypass registers, which the ECO
+trims to the top's mean, and lie within 0.034 ns of one another at slow.
 
 For the budgets to hold as signed off, the chip's registers that drive or
 capture the block's ports must be clocked at the pin's arrival plus that
 mean, so the chip's tree must give the pin the mean as its insertion
-delay, at the transition stated in the view. The view's paths lie on
-either side of it:
+delay, at the transition stated in the view. The view's paths (rise)
+lie on either side of it in run top-38:
 
 ============  =======  =============  =============  =============  =============
 clock         corner   earliest (ns)  mean (ns)      latest (ns)    latest - mean
 ============  =======  =============  =============  =============  =============
-clk_sample    slow     3.857          4.288          4.529          0.241
-clk_sample    typical  2.452          2.730          2.897          0.167
-clk_sample    fast     1.677          1.870          2.011          0.141
-clk_fabric    slow     1.330          1.342          1.375          0.033
-clk_fabric    typical  0.837          0.844          0.858          0.014
-clk_fabric    fast     0.551          0.556          0.569          0.013
+clk_sample    slow     3.960          4.275          4.538          0.263
+clk_sample    typical  2.518          2.725          2.898          0.173
+clk_sample    fast     1.716          1.867          1.999          0.132
+clk_fabric    slow     1.242          1.278          1.318          0.040
+clk_fabric    typical  0.784          0.807          0.821          0.014
+clk_fabric    fast     0.513          0.528          0.538          0.010
 ============  =======  =============  =============  =============  =============
 
 A tree builder takes a single figure as a block pin's insertion delay.
@@ -642,21 +641,21 @@ functional reset.
 
 =====  ===================  ===========  ==================  ===================
 chain  partition segment    top segment  at the ports        all four bypassed
-       (part-19)            (top-31)     (``scan_bypass``    (``scan_bypass``
+       (part-26)            (top-38)     (``scan_bypass``    (``scan_bypass``
                                          0)                  f)
 =====  ===================  ===========  ==================  ===================
-0      952                  957          4,765               961
-1      952                  957          4,765               961
-2      951                  957          4,761               961
-3      951                  957          4,761               961
+0      952                  1,065        4,873               1,069
+1      952                  1,064        4,872               1,068
+2      951                  1,064        4,868               1,068
+3      951                  1,064        4,868               1,068
 =====  ===================  ===========  ==================  ===================
 
-The lengths are those of the chain descriptions of both levels (release
-1.0's top segments were 937, 936, 936 and 936; release 1.1's erasure
-select stage adds 91 flops to the top). The top's chains are stitched at
-placement. The staggered shift simulation of the clean run measured the
-last two columns on the final netlists of runs part-19 and top-31. A full
-load of the longest chain takes 4,765 frames, 190.6 us at 8 ns.
+The lengths are those of the chain descriptions of both levels. The
+top's chains are stitched at placement. The staggered shift simulation of
+the clean run measured the last two columns on the final netlists of runs
+part-26 and top-38. A full load of the longest chain takes 4,873 frames
+of five 8 ns scan clock periods, 194.92 us, and 1,069 frames, 42.76 us,
+with all four partitions bypassed.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -667,8 +666,8 @@ BIST runs in func, with ``test_mode`` low and both resets released.
    hold it. The five engines test all 14 SRAMs. ``fmt_valid`` stays low and
    table accesses get ERROR.
 #. Wait for ``bist_done``. It rose 3,088 and 3,089 ``clk_sample`` cycles
-   after ``bist_mode`` (two seeds, on the final netlists of runs part-13
-   and top-19). The sign-off's netlist bench on run top-18 passed its BIST
+   after ``bist_mode`` (two seeds, on the final netlists of runs part-26
+   and top-38). The sign-off's netlist bench on run top-38 passed its BIST
    runs, with and without an injected SRAM fault.
    ``bist_fail`` rises with it if any engine found a fault.
 #. Read both, or STATUS over AHB. They stay until ``bist_mode`` falls.
@@ -678,8 +677,9 @@ BIST runs in func, with ``test_mode`` low and both resets released.
 Staggered shift simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/netlist_sim.sh shift`` runs the testbench ``tb/netlist/prml_shift_tb.v`` on the
-final netlists of runs part-19 and top-31 without delays, with the cells
+``scripts/netlist_sim.sh shift`` runs the testbench
+``tb/netlist/prml_shift_tb.v`` on the final netlists of runs part-26 and
+top-38 without delays, with the cells
 modelled from the typical library. Each run powers up in func, raises
 ``test_mode`` and checks the first phase 0 on edge 7, then shifts random
 bits through every chain, captures, and shifts again. It checks that one
@@ -691,13 +691,13 @@ break a shift. The capture frames change ``scan_en`` in every phase.
 ===  ===============  ====  ============  =======  ==================================
 run  ``scan_bypass``  seed  resets        capture  chain lengths found
 ===  ===============  ====  ============  =======  ==================================
-1    0                1     held          yes      4,765, 4,765, 4,761, 4,761
-2    f                2     released      yes      961, 961, 961, 961
-3    5                3     held          yes      2,863, 2,863, 2,861, 2,861
+1    0                1     held          yes      4,873, 4,872, 4,868, 4,868
+2    f                2     released      yes      1,069, 1,068, 1,068, 1,068
+3    5                3     held          yes      2,971, 2,970, 2,968, 2,968
 ===  ===============  ====  ============  =======  ==================================
 
-All three runs passed on the final netlists of runs part-19 and top-31 in
-the clean run of release 1.2. The same script fails with every domain
+All three runs passed on the final netlists of runs part-26 and top-38 in
+the clean run of release 1.5. The same script fails with every domain
 gate held open and with one flop left out of a chain description (the
 same clean run).
 
@@ -713,42 +713,42 @@ partitions at their own run's power.
 =========  ===================================  ====================================
 level      functional (sign-off)                shift (own script)
 =========  ===================================  ====================================
-partition  48.69 mW (part-12)                   45.21 mW (part-12)
-top        225.92 mW, of which 31.16 mW in the  216.0 mW, of which 35.22 mW in the
-           top's own cells and SRAMs (top-18)   top's own cells and SRAMs (top-18)
+partition  48.76 mW (part-26)                   45.47 mW (part-26)
+top        230.5 mW, of which 35.45 mW in the   220.1 mW, of which 38.21 mW in the
+           top's own cells and SRAMs (top-38)   top's own cells and SRAMs (top-38)
 =========  ===================================  ====================================
 
 Static IR drop is computed per level with ideal supplies at the level's
-pins, so the two levels' drops add. The sign-off reads 0.093% (VDD) and
-0.152% (VSS) in the partition (part-12, at most 0.6%) and 0.705% and 0.698%
-in the top (top-18, at most 0.9%), at 1x the functional power. Our own
+pins, so the two levels' drops add. The sign-off reads 0.094% (VDD) and
+0.136% (VSS) in the partition (part-26, at most 0.6%) and 0.703% and 0.692%
+in the top (top-38, at most 0.9%), at 1x the functional power. Our own
 scripts run at 1.25 times each power, at 1.2 V.
 
 =========================  =================  =================  =================  =================
 figure at 1.25x            func VDD           func VSS           shift VDD          shift VSS
 =========================  =================  =================  =================  =================
-partition (part-12)        1.393 mV, 0.116%   2.281 mV, 0.190%   2.905 mV, 0.242%   2.151 mV, 0.179%
-top (top-18)               10.572 mV, 0.881%  10.463 mV, 0.872%  13.263 mV, 1.105%  11.675 mV, 0.973%
-block, the sum             11.965 mV, 0.997%  12.744 mV, 1.062%  16.168 mV, 1.347%  13.826 mV, 1.152%
-left of 2% (24 mV)         12.0 mV, 1.00%     11.3 mV, 0.94%     7.8 mV, 0.65%      10.2 mV, 0.85%
+partition (part-26)        1.409 mV, 0.117%   2.046 mV, 0.171%   2.391 mV, 0.199%   2.242 mV, 0.187%
+top (top-38)               10.541 mV, 0.878%  10.386 mV, 0.866%  10.448 mV, 0.871%  9.553 mV, 0.796%
+block, the sum             11.950 mV, 0.996%  12.432 mV, 1.036%  12.839 mV, 1.070%  11.795 mV, 0.983%
+left of 2% (24 mV)         12.1 mV, 1.00%     11.6 mV, 0.96%     11.2 mV, 0.93%     12.2 mV, 1.02%
 =========================  =================  =================  =================  =================
 
 The specification splits the drop at 1.25 times into 0.75% for the
 partition and 1.125% for the top. A block that used its whole share would
 leave 0.125% (1.5 mV) per rail to the chip's grid and package. The block as
-built leaves 0.65% or more. The top's VDD drop in shift (13.263 mV) comes
-closest to its share of 13.5 mV, and it is the figure to watch if the
-shift power rises.
+built leaves 0.93% or more. The top's VDD drop in func (10.541 mV) comes
+closest to its share of 13.5 mV.
 
 What is signed off
 ------------------
 
-Both levels pass their own sign-off: SIGNOFF PASS for the partition in
-run part-12 (28 checks passed) and for the top in run top-18 (31 checks
-passed). The sign-off covers slack at three corners in all four modes,
-clocks, electrical rules, parasitics, power, static IR, DRC, LVS,
-antennas, the benches, coverage and mutants. Its list of open items is
-empty.
+Both levels pass their own sign-off in release 1.5's clean run: SIGNOFF
+PASS for the partition in run part-26 (29 checks passed) and for the top
+in run top-38 (31 checks passed). The sign-off covers slack at three
+corners in all four modes, clocks, electrical rules, parasitics, power,
+static IR, DRC, LVS, antennas, the benches on the RTL and the netlists,
+coverage and mutants. Its list of open items is empty. The table below is
+from the first signed-off runs, part-12 and top-18.
 
 ======================  ===============================  ===============================
 item                    partition (part-12)              top (top-18)
@@ -773,15 +773,14 @@ in the block, so fill and density are left to the chip. The top's
 TopMetal2 straps, 12 um at 50.4 um per rail, cover 47% of the area, and the
 kit allows 25 to 70%.
 
-The release runs (``signoff run --release``) on the part-12 and top-18
+The release runs (``signoff run --release``) on the part-26 and top-38
 layouts end with::
 
     SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both leave out the kit's extra DRC rules, as the command does for a
-release of over 10,000 cells, so the partition's extra decks were run only
-in its sign-off run part-12.
+The top's leaves out the kit's extra DRC rules, as the command does for
+a design of over 10,000 cells (see the README, "State").
 
 These figures rest on a typical-only or an abstract model:
 
@@ -793,8 +792,8 @@ These figures rest on a typical-only or an abstract model:
 - Our clock tree script covers the slow and fast corners only.
 - The netlist simulations (shift, BIST, four-state) have no delays and
   model the cells from the typical library.
-- The top's sign-off times each partition by its Liberty view of run
-  part-12, and the top's IR takes each partition as a block drawing its own
+- The top's sign-off times each partition by its Liberty view of its
+  own run, and the top's IR takes each partition as a block drawing its own
   run's power. Only our flat timing sees both levels' netlists together.
 - The top's Liberty views carry func only (see "Liberty views").
 - The SRAM views at the fast corner are the kit's for -55 C, against
@@ -803,32 +802,28 @@ These figures rest on a typical-only or an abstract model:
 Flat timing
 ~~~~~~~~~~~
 
-Our flat run times the top and four partition netlists of runs part-20
-and top-32 together in sta, with the sign-off runs' extracted parasitics.
+Our flat run times the top and four partition netlists of runs part-26
+and top-38 together in sta, with the sign-off runs' extracted parasitics.
 All eight sessions pass.
 
 =======  ==================  ===============  ==============
 mode     corner              setup (ns)       hold (ns)
 =======  ==================  ===============  ==============
-func     slow                +0.219           +0.198
-bist     slow                +0.219           +0.198
-capture  slow                +2.711           +0.198
-shift    slow                +2.807           +0.198
-func     fast                +2.992           +0.059
-bist     fast                +2.992           +0.059
-capture  fast                +3.840           +0.042
-shift    fast                +4.162           +0.042
+func     slow                +0.167           +0.211
+bist     slow                +0.167           +0.211
+capture  slow                +2.626           +0.211
+shift    slow                +3.181           +0.211
+func     fast                +2.818           +0.056
+bist     fast                +2.818           +0.056
+capture  fast                +3.818           +0.056
+shift    fast                +4.146           +0.056
 =======  ==================  ===============  ==============
 
-The worst setup and hold equal the top's sign-off's figures. The setup
-path is the deskew write side's horizon update
-(``u_deskew.write[0].u_arbiter.word_track[1]`` to
-``u_deskew.write[0].update_horizon[4]``), and the hold path in capture and
-shift the scan clock's wait count into the top domain gate's enable
-(``u_scan_clock.wait_count[0]`` to ``u_scan_clock.u_top_gate``). In func
-and bist at fast the flat view reads +0.059 ns where the top's sign-off,
-with the partitions as views, reads +0.065 ns (the write data of deskew
-buffer 1); the flat reports' own paths were not read for this note. The
+The worst setup equals the top's sign-off's (``haddr[14]`` into
+``u_ahb.hresp``, func and bist at slow). The worst hold, +0.056 ns at
+fast in every mode, lies 0.004 ns under the top's sign-off's +0.060 ns
+(the write data of deskew buffer 0), which times the partitions as their
+views; the flat reports' own paths were not read for this note. The
 sample and servo inputs that missed hold in the flat view of runs part-11
 and top-14 (down to -0.051 ns on ``servo_bin[5]``) are repaired in the
 top's tree step against the mean clock arrival of the whole block.
@@ -839,8 +834,7 @@ Hand-off views
 ``make handoff`` writes both levels' views from the flow's results into
 one folder per level, with a listing of sizes and SHA-256 checksums
 (``MANIFEST``). The views that go with this note are those of release
-1.3's clean run, runs part-20 and top-32 (commit ``66ad2bb``). The
-partition's database is identical to run part-12's.
+1.5's clean run, runs part-26 and top-38 (commit ``c7fcb0d``).
 
 ===============================  ===============================  ==================================================
 ``prml_part``                    ``prml_top``                     content
@@ -867,14 +861,14 @@ complete.
 The chain description is plain text, one record a line:
 
 - ``design prml_top``
-- ``chain 0 from scan_in[0] to scan_out[0] flops 4765 bypassed 961``, per
+- ``chain 0 from scan_in[0] to scan_out[0] flops 4873 bypassed 1069``, per
   chain, with its length at the ports and with all four partitions
   bypassed.
 - ``segment 0 1 part[1].u_part domain scan_part1 phase 3 flops 952 bypass
   part[1].bypass[0]$_DFFE_PN0P_ select scan_bypass[1]``, per chain and
   partition, with the segment's domain, its shift phase, its length, the
   bypass register that replaces it and the port bit that selects it. The
-  top's segment is ``segment 0 4 top domain scan_top phase 0 flops 937``.
+  top's segment is ``segment 0 4 top domain scan_top phase 0 flops 1065``.
 - ``flop 0 0 0 part[0].u_part/bist_run_q$_DFF_P_``, per flop, giving the
   chain, the position counted from ``scan_in`` (0 is the flop next to
   ``scan_in``), the segment (0 to 3 a partition, 4 the top) and the

@@ -23,6 +23,71 @@ on trees of their own. The pin registers are the flops that
 no register between: 79 input registers of the samples and the servo
 report, and 17 flops behind ``fmt_ready``.
 
+Release 1.5 (runs part-26 and top-38)
+--------------------------------------
+
+These are the final runs of release 1.5, from the clean ``make signoff``
+of commit ``c7fcb0d`` (``build/own/clock_tree``): release 1.4's structure
+with the deskew read of release 1.5, which adds 429 top registers. The
+script finds 99 pin registers (release 1.4: 96); which three were added
+was not read. The tables were written by ``scripts/clock_tables.py`` from
+the script's table.
+
+The partition read alone, every mode, in ns:
+
+=======  =========  =====  =============  =============  =============  =============
+clock    registers  count  min            mean           max            skew
+                           slow / fast    slow / fast    slow / fast    slow / fast
+=======  =========  =====  =============  =============  =============  =============
+``clk``  all        3,836  1.481 / 0.640  1.699 / 0.748  1.878 / 0.865  0.396 / 0.225
+``clk``  SRAM pins  5      1.639 / 0.716  1.829 / 0.813  1.933 / 0.864  0.294 / 0.148
+=======  =========  =====  =============  =============  =============  =============
+
+The top read flat with its partitions, func and bist (identical), in ns:
+
+==============  =============  ======  =============  =============  =============  =============
+clock           registers      count   min            mean           max            skew
+                                       slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  ======  =============  =============  =============  =============
+``clk_sample``  all            19,534  4.024 / 1.768  4.271 / 1.876  4.491 / 1.999  0.467 / 0.231
+``clk_sample``  top's own      4,190   4.060 / 1.774  4.275 / 1.867  4.392 / 1.913  0.332 / 0.139
+``clk_sample``  partition 0    3,836   4.088 / 1.769  4.311 / 1.878  4.491 / 1.995  0.403 / 0.226
+``clk_sample``  partition 1    3,836   4.033 / 1.768  4.257 / 1.878  4.437 / 1.995  0.404 / 0.227
+``clk_sample``  partition 2    3,836   4.024 / 1.768  4.248 / 1.877  4.428 / 1.995  0.404 / 0.227
+``clk_sample``  partition 3    3,836   4.041 / 1.773  4.265 / 1.882  4.445 / 1.999  0.403 / 0.226
+``clk_sample``  pin registers  99      4.181 / 1.826  4.289 / 1.866  4.350 / 1.898  0.169 / 0.072
+``clk_sample``  bypass         16      4.259 / 1.843  4.272 / 1.856  4.289 / 1.869  0.031 / 0.026
+``clk_sample``  SRAM pins      24      3.960 / 1.716  4.326 / 1.906  4.539 / 1.997  0.579 / 0.281
+``clk_fabric``  top's own      110     1.244 / 0.514  1.278 / 0.528  1.320 / 0.538  0.075 / 0.025
+==============  =============  ======  =============  =============  =============  =============
+
+Capture, in ns (shift gives the same figures but one, the latest
+``scan_part0`` bypass register 0.001 ns later):
+
+==============  =============  =====  =============  =============  =============  =============
+clock           registers      count  min            mean           max            skew
+                                      slow / fast    slow / fast    slow / fast    slow / fast
+==============  =============  =====  =============  =============  =============  =============
+``clk_scan``    top's own      12     0.399 / 0.172  0.408 / 0.177  0.413 / 0.179  0.014 / 0.007
+``scan_top``    top's own      4,284  6.210 / 2.720  6.426 / 2.812  6.542 / 2.858  0.332 / 0.139
+``scan_top``    fabric         110    6.387 / 2.795  6.421 / 2.809  6.463 / 2.819  0.075 / 0.025
+``scan_top``    pin registers  99     6.332 / 2.771  6.440 / 2.812  6.501 / 2.844  0.169 / 0.072
+``scan_top``    SRAM pins      4      6.111 / 2.661  6.136 / 2.672  6.161 / 2.684  0.051 / 0.022
+``scan_part0``  partition 0    3,836  6.163 / 2.683  6.386 / 2.792  6.566 / 2.910  0.403 / 0.226
+``scan_part0``  bypass         4      6.333 / 2.774  6.333 / 2.774  6.334 / 2.774  0.000 / 0.000
+``scan_part1``  partition 1    3,836  6.108 / 2.683  6.332 / 2.793  6.512 / 2.910  0.404 / 0.227
+``scan_part1``  bypass         4      6.349 / 2.784  6.349 / 2.784  6.350 / 2.784  0.000 / 0.000
+``scan_part2``  partition 2    3,836  6.103 / 2.684  6.326 / 2.793  6.506 / 2.910  0.404 / 0.227
+``scan_part2``  bypass         4      6.367 / 2.769  6.367 / 2.769  6.368 / 2.769  0.000 / 0.000
+``scan_part3``  partition 3    3,836  6.122 / 2.689  6.345 / 2.798  6.525 / 2.915  0.403 / 0.226
+``scan_part3``  bypass         4      6.345 / 2.759  6.346 / 2.759  6.346 / 2.760  0.000 / 0.000
+==============  =============  =====  =============  =============  =============  =============
+
+Every bound of the plan is met. Against release 1.4 the ``clk_sample``
+skew over the top's registers rose from 0.262 to 0.332 ns at slow and the
+farthest top register from the mean from 0.145 to 0.215 ns, against
+bounds of 0.50 and 0.25 ns; the top's mean moved 0.105 ns earlier.
+
 Release 1.4 (runs part-24 and top-36)
 --------------------------------------
 

@@ -75,7 +75,8 @@ top but one::
 
 The scan flow put 4,257 top flops on the four chains (1,065, 1,064, 1,064
 and 1,064), 429 more than release 1.4's 3,828: 396 in the output FIFO's
-eleven new entries and the rest in the sequencer, pointers and credits. The locked bench looks
+eleven new entries and the rest in the sequencer, pointers and credits.
+The locked bench looks
 for a chain's length up to 1,004 frames, four bypass registers and at
 most 1,000 top flops. Our shift simulation on the same netlists found
 each chain 1,068 or 1,069 frames long with the partitions bypassed and
@@ -110,3 +111,38 @@ registers (release 1.4: 0.262), the farthest 0.215 ns from the mean
 (0.145), 0.467 ns over all registers (0.444); partition means 0.063 /
 0.005 ns apart at slow / fast, the top within 0.036 / 0.015 ns; in capture
 0.100 / 0.020 ns, the fabric 0.005 ns.
+
+Runs part-26 and top-38
+-----------------------
+
+The locked top bench's scan run now looks for a chain's length up to
+2,004 frames, four bypass registers and at most 2,000 top flops, and
+keeps 4,096 frames of history. Nothing else in the bench changed. Before
+a clean run, ``gatesim`` alone was run with it on run top-37's databases
+(a checkout of commit ``c7fcb0d``, a folder of its own, cores 8 to 11)::
+
+    PASS  gatesim      22 of 22 items passed, 404 s
+
+One ``make signoff`` of commit ``c7fcb0d`` from a clean checkout and an
+empty build folder (cores 0 to 7, 03:05 to 08:07) then rebuilt both
+levels. The final databases and netlists of both levels are byte for byte
+those of runs part-25 and top-37, and their GDS files differ only in the
+dates of the library and structure records, so the layout and the figures
+of run top-37 stand. The sign-off ended::
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+======================================  ====================  ====================
+item                                    run top-37            run top-38
+======================================  ====================  ====================
+bench's chain search, top flops         1,000                 2,000
+``gatesim`` items passed                21 of 22              22 of 22
+top verdict                             SIGNOFF FAIL          SIGNOFF PASS
+======================================  ====================  ====================
+
+Every own script passed and rejected its bad input, and ``signoff run
+--release`` passed at both levels, each in a folder of its own. The kit's
+extra DRC rules ran on run top-37's GDS from 03:07 (cores 12 to 14):
+``extra1`` and ``extra2`` ended with no marker after 7,313 and 6,560 s,
+and the other decks had not finished when this record was written.

@@ -92,3 +92,7 @@ top-36-extra,prml_top,drc,,,,,,,"the kit's extra DRC rules on run top-36's GDS (
 part-25,prml_part,sign-off,0.863,,0.056,0,0,554472,"partition of the clean run of commit 2d08c6a (deskew drain): RTL and flow of release 1.4, same figures as run part-24; SIGNOFF PASS (29 passed); power 48.76 mW"
 top-37,prml_top,sign-off,0.167,,0.060,0,0,538438,"clean run of commit 2d08c6a: the deskew read overlaps slots and the output FIFO holds two slots (switch run 256 words in the 256 cycles after its stall, was 156); SIGNOFF FAIL on gatesim alone, the locked bench's scan run on the final netlist, which searches chains of at most 1,000 top flops while the top's hold 1,065 and 1,064 (4,257 scan flops, was 3,828); listed in signoff/pending (OPEN); worst setup haddr[14] into u_ahb.hresp; every clock bound met (clk_sample 0.332 ns over the top's registers, farthest 0.215 ns, all 0.467 ns); flat timing setup +0.167, hold +0.056 ns; power 230.5 mW; not signed off"
 top-37-extra,prml_top,drc,,,,,,,"the kit's extra DRC rules on run top-37's GDS, cores 11 to 14, started at 23:03 as soon as the GDS existed: extra2 ended with no marker after 6,098 s; the other decks still running when the records were committed; open"
+top-37-gatesim,prml_top,gatesim,,,,,,,"gatesim alone with the locked bench that searches chains of up to 2,000 top flops, on run top-37's databases (checkout of commit c7fcb0d, cores 8 to 11): 22 of 22 items passed, the scan run included"
+part-26,prml_part,sign-off,0.863,,0.056,0,0,554472,"release 1.5: clean run of commit c7fcb0d; final database byte for byte run part-25's; SIGNOFF PASS (29 passed); signoff run --release PASS"
+top-38,prml_top,sign-off,0.167,,0.060,0,0,538438,"release 1.5: clean run of commit c7fcb0d with the locked bench's scan run searching chains of up to 2,000 top flops; final database and netlist byte for byte run top-37's, GDS the same but for record dates; SIGNOFF PASS (31 passed, gatesim 22 of 22); signoff run --release PASS; every own script passed and rejected its bad input; every clock bound met; signed off"
+top-38-extra,prml_top,drc,,,,,,,"the kit's extra DRC rules on run top-37's GDS (run top-38's but for record dates), cores 12 to 14, from 03:07: extra1 (7,313 s) and extra2 (6,560 s) ended with no marker; extra0, extra3 and extra4 still running at the release commit, extra5 not started; open"

@@ -10,14 +10,15 @@ table and two survivor memories each) under the top `prml_top` (deskew
 buffers, links, AHB, memory BIST and staggered scan clocking): 12 tracks,
 14 SRAMs.
 
-![routed die of run top-37 (main, not signed off): four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue, the local trees in red as flight lines between buffers, gates, muxes and block pins, and the 27 spare groups of the top in green](runs/prml_top_die.png)
+![routed die of run top-38 (release 1.5): four partitions in a row under the top strip, fourteen SRAMs, TopMetal2 straps, the designed clock structure (trunks, taps, partition branches) in dark blue, the local trees in red as flight lines between buffers, gates, muxes and block pins, and the 27 spare groups of the top in green](runs/prml_top_die.png)
 
-The picture is drawn from the final GDS and database of run top-37 by
+The picture is drawn from the final GDS and database of run top-37,
+which are run top-38's (see "Releases"), by
 `scripts/die_picture.py` and `scripts/clock_segments.tcl`
 (`make runs/prml_top_die.png`). Register clock pins are left out of the
 clock tree, and each spare group is drawn 20 um larger than its row so
-that it shows at this scale. `runs/prml_part_die.png` shows the partition's routed layout
-with its clock tree in the same way (run part-15's database, before the
+that it shows at this scale. `runs/prml_part_die.png` shows the
+partition's routed layout with its clock tree in the same way (run part-15's database, before the
 spares). The other pictures in `runs/` are of earlier runs.
 
 ## RTL freeze and outline
@@ -38,57 +39,89 @@ strip of 442.20 um, with channels of 20 um.
 
 ## Releases
 
-The design on main is not signed off. Its deskew read lets a formatter
-stall's backlog leave at one word per cycle (see "RTL freeze and
-outline"), and its top's scan chains have grown past what the locked top
-bench's scan run searches. One `make signoff` of commit `2d08c6a` from a
-clean checkout and an empty build folder, with the locked targets and
-testbench beside it (runs part-25 and top-37, cores 0 to 7, 20:11 to
-01:33; the partition's stages from 20:11, the rest from 21:02), gave:
+Release 1.5 is the last signed-off release: the commit whose message
+begins "Release 1.5, signed off". It was built by one `make signoff` of
+commit `c7fcb0d` from a clean checkout and an empty build folder, with
+the locked targets and testbench beside it (runs part-26 and top-38,
+cores 0 to 7, 03:05 to 08:07, 5 h 2 min). Nothing was pulled into that
+checkout. The release commit differs from that commit only in the
+documents and the run records with `runs/runs.csv`. The clean
+run ended with every own script passing and rejecting its bad input
+(shift, BIST and four-state simulations, flat timing, the clock tree
+script with every bound of the plan met, the view check, IR at 1.25
+times, TopMetal2 spacing, the layout and spare checks):
 
     SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-    SIGNOFF FAIL prml_top (not signed off): 30 passed; failed: gatesim; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The partition's stages were built first by `make abstract` in the same
-checkout, and `make signoff` found their inputs unchanged. Two commits
-that change no file read by the flow were pulled into that checkout before
-the top's sign-off step read them: the plan's "Deskew" section, and
-`runs/signoff.csv` with the top's figures recorded from run top-37's
-database by `signoff run --record` in a clone (bench, size, placement,
-routing, power, slack, constrained, exceptions, goals). That record run,
-with no partition sign-off folder beside it, read the top's power alone
-(35.45 mW), so `power_mw` keeps release 1.4's 230.03 mW; the clean run
-read 230.5 mW and passed the record check.
+and `signoff run --release` on its databases, in its checkout and each
+in a folder of its own, gave:
 
-The one failing item is the scan run on the top's final netlist: the
-locked bench looks for each chain's length up to 1,004 frames (four
-bypass registers and at most 1,000 top flops), and the top's chains now
-hold 1,065, 1,064, 1,064 and 1,064 flops. The output FIFO and register
-must hold 20 words to keep one word per cycle, 252 flops more than
-release 1.4's 13, and 1,000 flops a chain leave room for 172, so the
-drain rate and this search limit cannot both be met with this read
-pipeline and the FIFO in flip-flops. The item stands in `signoff/pending`, and with it the top's
-verdict is SIGNOFF OPEN. The scan run passes on the RTL and the
-synthesized netlist, and the project's shift simulation carries every
-chain of the final netlists through (1,069 frames with the partitions
-bypassed). Every own script passed and rejected its bad input (shift, BIST and four-state simulations, flat timing, the clock tree script with every bound of the plan met, the view check, IR at 1.25 times, TopMetal2 spacing, the layout and spare checks). No ECO script or patch was written for this change:
-the layout is a full run of the changed RTL, and no earlier ECO script
-or patch exists that it no longer needs. The record is
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+It supersedes release 1.4. Release 1.5 keeps release 1.4's floorplan,
+constraints, clock structure and spare cells, and changes the deskew
+read: a formatter stall's backlog leaves at one word per cycle, and the
+output FIFO holds 23 words, two slots with the output register (see "RTL
+freeze and outline"). The top's four chains hold 1,065, 1,064, 1,064 and
+1,064 flops (release 1.4: 957 each), which the locked top bench's scan
+run finds, since it searches chains of up to 2,000 top flops. Runs
+part-26 and top-38 rebuilt the layout of runs part-25 and top-37 (commit
+`2d08c6a`, the same RTL and flow), whose sign-off had failed on the
+bench's earlier search limit of 1,000 top flops alone: the final
+databases and netlists are byte for byte the same, and the GDS files
+differ only in the dates of their library and structure records. No
+ECO script or patch was written for release 1.5, and no earlier one
+exists that its layout no longer needs. The record is
 `runs/deskew_drain.rst`.
 
-Release 1.4 is the last signed-off release: the commit whose message begins
-"Release 1.4, signed off". It was signed off against the locked bench of
-its time; the locked top bench now also measures the drain after its
-switch run's stall, and release 1.4's RTL fails that run with 156 words
-in the 256 cycles after the stall. It supersedes release 1.3 (commit `4c108cf`).
-It was built by one `make signoff` of commit `6b82a6b` from a clean
-checkout and an empty build folder, with the locked targets and testbench
-beside it (runs part-24 and top-36, cores 0 to 7, 00:55 to 05:55, 5 h 0 min, beside the
-kit's extra DRC rules and the release runs).
-Nothing was pulled into that checkout. The release commit differs from
-that commit only in the documents, the run records, `runs/runs.csv`,
-`runs/signoff.csv`, `signoff/pending` and the picture. The clean run
-ended with every own script passing and rejecting its bad input:
+| figure (slow corner unless stated) | release 1.4 (part-24, top-36) | release 1.5 (part-26, top-38) |
+|---|---|---|
+| top cells after synthesis | 16,314 | 17,347 |
+| top cell area | 495,592 um2 | 538,438 um2 |
+| top scan flops, chains | 3,828, four of 957 | 4,257: 1,065, 1,064, 1,064, 1,064 |
+| longest chain at the ports, full load | 4,765 frames, 190.6 us | 4,873 frames, 194.92 us |
+| top setup / hold (sign-off, worst mode) | +0.094 / +0.050 ns | +0.167 / +0.060 ns |
+| partition setup / hold | +0.863 / +0.056 ns | +0.863 / +0.056 ns |
+| `power_mw`, partition / top with partitions | 48.76 / 230.03 mW | 48.76 / 230.5 mW |
+| `clk_sample` insertion, top's register mean, slow / fast | 4.380 / 1.912 ns | 4.275 / 1.867 ns |
+| `clk_fabric` insertion, mean, slow / fast | 1.345 / 0.557 ns | 1.278 / 0.528 ns |
+| `clk_sample` over the top's registers, slow / fast (bound 0.50 at slow) | 0.262 / 0.126 ns | 0.332 / 0.139 ns |
+| top register farthest from the mean, slow (bound 0.25) | 0.145 ns | 0.215 ns |
+| `clk_sample` over all registers, slow (bound 0.90) | 0.444 ns | 0.467 ns |
+| bypass registers from the top's mean, slow | -0.005 to +0.036 ns | -0.016 to +0.014 ns |
+| `scan_top` over the top's registers, slow (bound 0.50) | 0.262 ns | 0.332 ns |
+| `clk_fabric` over its registers, slow / fast | 0.087 / 0.025 ns | 0.075 / 0.025 ns |
+| partition register means spread, slow / fast (bound 0.10) | 0.040 / 0.020 ns | 0.063 / 0.005 ns |
+| top from a partition's mean, slow / fast (bound 0.05) | 0.021 / 0.025 ns | 0.036 / 0.015 ns |
+| capture: domain partition means from `scan_top`'s top mean, slow / fast (bound 0.25) | 0.094 / 0.025 ns | 0.100 / 0.020 ns |
+| capture: fabric from the other top registers, slow (bound 0.10) | 0.000 ns | 0.005 ns |
+| top IR at 1.25x, func / shift VDD (share 1.125%) | 0.883% / 0.876% | 0.878% / 0.871% |
+| hold buffers, top | 1.93% (586 cells) | 1.92% (634 cells) |
+| flat timing, every mode | setup +0.100, hold +0.050 ns | setup +0.167, hold +0.056 ns |
+
+Clock figures are from `scripts/clock_tree.sh` on the sign-off netlists
+and extraction, the top read flat with its partitions (tables in
+`runs/clock_tree.rst` and `doc/integration.rst`). The worst setup path
+of release 1.5 runs from `haddr[14]` into `u_ahb.hresp` (func and bist),
+and the worst hold is the write data of deskew buffer 0 at fast; neither
+path was read further.
+
+Release 1.4 is the commit whose message begins "Release 1.4, signed off",
+and it was the signed-off release until release 1.5. It was signed off
+against the locked bench of its time; the locked top bench now also
+measures the drain after its switch run's stall, and release 1.4's RTL
+fails that run with 156 words in the 256 cycles after the stall. It
+superseded release 1.3 (commit `4c108cf`). It was built by one `make
+signoff` of commit `6b82a6b` from a clean checkout and an empty build
+folder, with the locked targets and testbench beside it (runs part-24
+and top-36, cores 0 to 7, 00:55 to 05:55, 5 h 0 min, beside the kit's
+extra DRC rules and the release runs). Nothing was pulled into that
+checkout. The release commit differs from that commit only in the
+documents, the run records, `runs/runs.csv`, `runs/signoff.csv`,
+`signoff/pending` and the picture. The clean run ended with every own
+script passing and rejecting its bad input:
 
     SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -209,7 +242,8 @@ build folder, so what brought this path below it and below release 1.3's
 not changed for it.
 
 Release 1.3 is the commit whose message begins "Release 1.3", and it was
-the signed-off release until release 1.4. It superseded release 1.0 (commit `0ef3c96`). It
+the signed-off release until release 1.4. It superseded release 1.0
+(commit `0ef3c96`). It
 was built by one `make signoff` of commit `66ad2bb` from a clean checkout
 and an empty build folder, with the locked targets and testbench beside
 it (runs part-20 and top-32, cores 0 to 7, 08:01 to 11:39, 3 h 38 min).
@@ -338,9 +372,10 @@ file at their release commits.
 
 ## Targets and results
 
-This table is main's, from runs part-25 and top-37, the clean
-`make signoff` of commit `2d08c6a`, which is not signed off (see
-"Releases"); release 1.4's is in this file at its release commit. Runs are listed in `runs/runs.csv` and described in
+This table is release 1.5's, from runs part-26 and top-38, the clean
+`make signoff` of commit `c7fcb0d` (see "Releases"); release 1.4's is in
+this file at its release commit. Runs are listed in `runs/runs.csv` and
+described in
 `runs/*.rst`. Sign-off figures are from `signoff run` on the final GDS,
 with extracted parasitics, at the slow and fast corners in func, bist,
 capture and shift. The SRAMs have the kit's Liberty views at all three
@@ -349,46 +384,48 @@ corners.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 12 bits per cycle at 3 channels a partition (goal `bench_bits_per_cycle` >= 12) | 12.0 bits per cycle, 12 tracks | top bench workload |
-| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.863 ns, hold +0.056 ns (worst of all modes and corners) | part-25 |
-| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.167 ns (func and bist, slow, `haddr[14]` into `u_ahb.hresp`), hold +0.060 ns (every mode, fast, deskew buffer 0's write data) | top-37 |
-| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.167 ns (func and bist, slow), hold +0.056 ns (every mode, fast) | part-25, top-37 |
-| partition utilization | 52% (our band 51% to 53%) | 52.5% (554,472 um2 of cells in 1,056,965 um2 of core less macros) | part-25 |
-| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-37 |
-| static IR drop, `signoff ir` at 1x | within each level's share | passed at both levels | part-25, top-37 |
-| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.17% (func), 0.20% and 0.19% (shift); top 0.88% and 0.87% (func), 0.87% and 0.80% (shift), VDD and VSS | part-25, top-37 |
-| hold buffers | under 10% of cell area | partition 0.85%, top 1.92% of cell area | part-25, top-37 |
-| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 1,065, 1,064, 1,064, 1,064 | part-25, top-37 |
-| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-25, top-37 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-37 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off); the kit's extra rules on the top's GDS: not finished (see "State") | part-25, top-37 |
-| spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 194.6 um (top) | part-25, top-37 |
-| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | met: `clk_sample` 0.332 ns, farthest 0.215 ns, all 0.467 ns; `scan_top` 0.332 ns, farthest 0.216 ns; `clk_fabric` 0.075 ns, farthest 0.042 ns; partitions 0.063 / 0.005 ns apart, top within 0.036 / 0.015 ns; capture 0.100 / 0.020 ns, fabric 0.005 ns | top-37 |
-| benches | every run passes | partition 15 of 15 and top 16 of 16 bench items on the RTL; on the netlists the partition passes and the top 21 of 22 (the scan run on the final netlist, listed in `signoff/pending`, see "Releases") | `signoff run`, top-37 |
+| partition setup and hold, every mode, slow and fast | slack >= 0 | setup +0.863 ns, hold +0.056 ns (worst of all modes and corners) | part-26 |
+| top setup and hold, every mode, slow and fast | slack >= 0 | setup +0.167 ns (func and bist, slow, `haddr[14]` into `u_ahb.hresp`), hold +0.060 ns (every mode, fast, deskew buffer 0's write data) | top-38 |
+| flat timing of both levels together, every mode and corner | slack >= 0 | setup +0.167 ns (func and bist, slow), hold +0.056 ns (every mode, fast) | part-26, top-38 |
+| partition utilization | 52% (our band 51% to 53%) | 52.5% (554,472 um2 of cells in 1,056,965 um2 of core less macros) | part-26 |
+| die | 2:1 outline within the locked 7,230,000 um2, channels at most 30 um | 3,802.56 x 1,901.28 um, 7,229,731 um2, channels 20 um | top-38 |
+| static IR drop, `signoff ir` at 1x | within each level's share | passed at both levels | part-26, top-38 |
+| static IR drop at 1.25x, functional and shift | under 2% in all, 0.75% partition and 1.125% top | partition 0.12% and 0.17% (func), 0.20% and 0.19% (shift); top 0.88% and 0.87% (func), 0.87% and 0.80% (shift), VDD and VSS | part-26, top-38 |
+| hold buffers | under 10% of cell area | partition 0.85%, top 1.92% of cell area | part-26, top-38 |
+| chains | four per level, balanced to one flop | partition 952, 952, 951, 951; top 1,065, 1,064, 1,064, 1,064 | part-26, top-38 |
+| staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-26, top-38 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-38 |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off); the kit's extra rules on the top's GDS: not finished (see "State") | part-26, top-38 |
+| spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 194.6 um (top) | part-26, top-38 |
+| clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | met: `clk_sample` 0.332 ns, farthest 0.215 ns, all 0.467 ns; `scan_top` 0.332 ns, farthest 0.216 ns; `clk_fabric` 0.075 ns, farthest 0.042 ns; partitions 0.063 / 0.005 ns apart, top within 0.036 / 0.015 ns; capture 0.100 / 0.020 ns, fabric 0.005 ns | top-38 |
+| benches | every run passes | partition 15 of 15 and top 16 of 16 bench items on the RTL; on the synthesized and final netlists the partition 24 of 24 and the top 22 of 22 | `signoff run`, part-26, top-38 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.8% | `signoff run` |
 | mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 20 of 20, top 27 of 30 and 18 of 20; the survivors are argued in `runs/mutants.rst` | `signoff run` |
 
 ## State
 
-Main is not signed off (see "Releases"). Its clean run (runs part-25 and
-top-37) gave SIGNOFF PASS for the partition and every item of the top but
-the scan run on the top's final netlist, which stands in
-`signoff/pending`: the locked bench searches chains of at most 1,000 top
-flops, and the output FIFO that keeps a stall's backlog leaving at one
-word per cycle puts 1,064 or 1,065 on each. Every own script passed and rejected its bad input. Release 1.4 is the
-last signed-off release.
+Release 1.5 is signed off (see "Releases"), and main holds it.
 
 Open on main:
 
-- The top's scan run on the final netlist (above). The ways out that were
-  seen, none tried: a FIFO that holds its words outside flip-flops, a
-  shorter path from the read step to the FIFO with fewer words added
-  (still about 180 flops, against room for 172), or a bench that searches
-  longer chains.
-- The kit's extra DRC rules on run top-37's GDS: started at 23:03, as
-  soon as the GDS existed (cores 11 to 14, beside the sign-off); at 01:20
-  `extra2` had ended after 1 h 42 min (release 1.3's GDS: 527 s) and the
-  other decks were still running. They run many times longer than on
-  release 1.3's GDS, as on release 1.4's, and the cause was not found.
+- The kit's extra DRC rules on release 1.5's GDS. They run on run
+  top-37's GDS, which is run top-38's but for the dates in its records
+  (`signoff/prml_top.extra_rules.toml`, `--only drc`, a folder of its
+  own, cores 12 to 14, from 03:07). When the release commit was made,
+  `extra1` (7,313 s) and `extra2` (6,560 s) had ended with no marker,
+  `extra0` and `extra4` were still running and `extra3` had begun at
+  07:10; `extra5` and the main deck's tiled parts had not started. On
+  release 1.3's GDS every deck passed in 7,566 s, and why they run so
+  much longer on the GDS of releases 1.4 and 1.5 was not found.
+
+Closed in release 1.5:
+
+- The top's scan run on the final netlist. The locked bench now searches
+  chains of up to 2,000 top flops, and gatesim passes 22 of 22 items in
+  run top-38, the scan run included on the synthesized and final
+  netlists from every start.
+- A stall's backlog leaves at one word per cycle (the locked switch run,
+  256 words in the 256 cycles after its stall).
 
 Closed in release 1.4, each by the clean run or by the trial named:
 
@@ -410,16 +447,6 @@ Closed in release 1.4, each by the clean run or by the trial named:
   marker in any deck (`extra4`, `LU.c` and `LU.c1`, 7,109 s). Clips of that
   GDS put 77% of `extra4`'s time in the band between the partitions and the
   deskew buffers, where the standard-cell rows run unbroken for 3.78 mm.
-- The kit's extra DRC rules on release 1.4's GDS: not finished, so
-  open. They started at 03:02 on run top-36's GDS, as soon as it existed
-  (`signoff/prml_top.extra_rules.toml`, `--only drc`, a folder of its own,
-  cores 9 to 14), beside the clean run's sign-off and own checks and the
-  release runs. When the release commit was made (06:00), `extra1` (9,026
-  s) and `extra2` (7,511 s) and the kit's well tables (1,690 s) had ended
-  with no marker; `extra0` and `extra4` had run 2 h 45 min, the main
-  deck's two tiled parts had begun, and `extra3` and `extra5` had not
-  started. On release 1.3's GDS `extra1` and `extra2` took 1,170 and 527
-  s; why these decks run 8 to 14 times longer on this GDS was not found.
 - Hold: the ECO's test-mode passes read a fresh extraction of their own
   input database (the earlier extraction missed four rerouted nets and a
   hold buffer of the path); the top's worst hold at sign-off is +0.050 ns
@@ -431,10 +458,10 @@ Closed in release 1.4, each by the clean run or by the trial named:
 
 Open points:
 
-- Release 1.4's top setup margin was +0.094 ns (release 1.3: +0.219 ns),
-  on the formatter's ready input into the output word's clock gate, and
-  what moved it was not found (see "Releases"). In run top-37 the margin
-  is +0.167 ns, on `haddr[14]` into `u_ahb.hresp`.
+- Release 1.5's top setup margin is +0.167 ns, on `haddr[14]` into
+  `u_ahb.hresp`. Release 1.4's was +0.094 ns (release 1.3: +0.219 ns), on
+  the formatter's ready input into the output word's clock gate, and what
+  moved it was not found.
 - The tree step balances on placement estimates; the ECO corrects the
   partitions and their bypass registers on the extraction by resizing
   alone, which leaves the top's own groups as the estimate put them.
