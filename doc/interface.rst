@@ -246,8 +246,11 @@ loads are the newest copy of the bin:
 
 After the switch sample, the old bin's taps, as used for the sample before
 the switch sample, are written back to the table, unless the live taps were
-not valid. The live taps are not valid after a sample-domain reset and after
-BIST, and become valid at the first switch sample.
+not valid. The old bin is written one channel a cycle, channel 0 first, from
+the cycle after the switch sample, and a sample reset in those cycles leaves
+the words not yet written as they were. The live taps are not valid after a
+sample-domain reset and after BIST, and become valid at the first switch
+sample.
 
 Target table accesses
 ---------------------
