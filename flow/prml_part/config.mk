@@ -49,6 +49,7 @@ export SPARE_KEEPOUT = 0 0 930.24 152  0 1420 930.24 1443.96
 # the upper survivor memory, where Metal2 kept two gcells of overflow at an
 # adjustment of 0.5 once the grid's straps moved onto the cut grid.
 export GRT_METAL2_ADJUSTMENT = 0.45
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/block_antennas.tcl
 
 # ECO
 # Setup margin of the repair on the extracted routed database

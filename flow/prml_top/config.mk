@@ -61,7 +61,7 @@ export TEST_CLOCKS_TCL = $(FLOW_DIR)/prml_top/test_clocks.tcl
 
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/prml_top/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/prml_top/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/block_antennas.tcl
 
 # SCAN
 # The top's segment of each chain follows the partitions' segments and their
