@@ -263,6 +263,10 @@ signoff: all
 	@$(call own,tm2,$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/prml_top/base/6_final.gds)
 	@$(call rejects,tm2_bad,$(PYTHON_EXE) scripts/tm2_spacing.py --inject $(OWN)/tm2_bad.gds,^TM2 SPACING FAIL)
 	@for level in prml_part prml_top; do \
+	  $(call own,antenna_$$level,scripts/antenna_strict.sh $$level $(OWN)/antenna_$$level); \
+	done
+	@$(call rejects,antenna_bad,scripts/antenna_strict.sh --inject $(OWN)/antenna_bad,^ANTENNA STRICT FAIL bad_gate: .*Ant.b_Metal1 1)
+	@for level in prml_part prml_top; do \
 	  $(call own,layout_$$level,env LAYOUT_ODB=$(RESULTS)/$$level/base/6_final.odb openroad -no_init -threads 3 -exit scripts/check_layout.tcl); \
 	  $(call rejects,layout_$${level}_bad,env LAYOUT_INJECT=1 LAYOUT_ODB=$(RESULTS)/$$level/base/6_final.odb openroad -no_init -threads 3 -exit scripts/check_layout.tcl,^CHECK LAYOUT .* FAIL); \
 	done

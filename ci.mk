@@ -4,13 +4,20 @@
 # the early constraint runs of both levels.
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-early
+.PHONY: ci ci-model ci-bench ci-early ci-antenna
 
-ci: ci-model proof ci-bench ci-flow ci-early
+ci: ci-model proof ci-antenna ci-bench ci-flow ci-early
 
 ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+
+# The strict antenna check of make signoff, on its bad input alone, since
+# CI builds no GDS
+ci-antenna:
+	! scripts/antenna_strict.sh --inject $(CI_OUT)/antenna_bad > $(CI_OUT)/antenna_bad.log 2>&1
+	grep -q '^ANTENNA STRICT FAIL bad_gate: .*Ant.b_Metal1 1' $(CI_OUT)/antenna_bad.log
+	@echo "ci-antenna: the strict antenna check rejects its bad input"
 
 ci-bench:
 	rm -rf $(CI_OUT)/prml_part $(CI_OUT)/prml_top
