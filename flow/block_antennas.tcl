@@ -4,7 +4,8 @@
 # takes up to 41% of the kit's limit. A net that ends on a block input, or on
 # a gate that a partition output drives, can then break the rule in the GDS
 # while check_antennas passes, so each such pin gets a diode beside it before
-# routing. A constant input needs none, since its tie cell stands beside it.
+# routing. Constant inputs get one too, because global placement can take
+# their tie cells far from the pin (329 um at the top's deskew buffers).
 # The flow sources this inside a procedure, so the counts are global.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,15 +18,6 @@ proc add_block_diode { net x y } {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
   incr ::block_diodes
-}
-
-proc tie_driven { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Just outside the block edge nearest the pin; detailed placement then takes
@@ -45,7 +37,6 @@ proc edge_point { box x y offset } {
 
 set offset [expr {round(2 * $dbu)}]
 set block_inputs 0
-set tied_inputs 0
 set partition_loads 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -59,10 +50,6 @@ foreach inst [$block getInsts] {
       continue
     }
     if { [$iterm isInputSignal] } {
-      if { [tie_driven $net] } {
-        incr tied_inputs
-        continue
-      }
       lassign [$iterm getAvgXY] found x y
       add_block_diode $net {*}[edge_point $box $x $y $offset]
       incr block_inputs
@@ -77,7 +64,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Block antenna diodes: $::block_diodes ($block_inputs block inputs, $partition_loads gates on partition outputs; $tied_inputs tied inputs left to their tie cells)"
+puts "Block antenna diodes: $::block_diodes ($block_inputs block inputs, $partition_loads gates on partition outputs)"
 
 global_connect
 detailed_placement
