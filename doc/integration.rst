@@ -773,6 +773,17 @@ in the block, so fill and density are left to the chip. The top's
 TopMetal2 straps, 12 um at 50.4 um per rail, cover 47% of the area, and the
 kit allows 25 to 70%.
 
+The sign-off's antenna check and the router's read neither an SRAM's own
+wire nor a partition's wiring behind its pins. A strict copy of the kit's
+antenna deck, which counts both, finds one net of release 1.5's top GDS
+over the limit: deskew buffer 1's ``A_BIST_ADDR[7]``, at 261 on Metal4
+against 200. Main places a diode beside every SRAM input at both levels
+and beside every partition pin at the top, and the same deck finds no
+marker in its top GDS (run top-40, ``runs/block_antennas.rst``). The
+block's LEF carries no antenna figures either, so the chip should place a
+diode beside each input pin of ``prml_top`` and beside each gate that an
+output pin drives, as the top does for its partitions.
+
 The release runs (``signoff run --release``) on the part-26 and top-38
 layouts end with::
 

@@ -739,11 +739,19 @@ the top's horizontal nets did not fit at 0.4 once the strip came down to
 pass the gaps beside the upper survivor memory, which set its Metal2 figure
 (record ``runs/prml_part_routing.rst``).
 
-A partition's abstract carries no antenna figures, so the top places an
-``sg13g2_antennanp`` beside each partition input and beside each gate that
-a partition output drives, before global routing (701 diodes in run
-top-14, 679 in run top-16). The filler is plain, since decap cells placed after routing broke
-spacing to the wires.
+The router's antenna check sees no metal or gate behind a block's pin. A
+partition's abstract carries no antenna figures, and an SRAM's own wire
+behind an input reaches a cumulative ratio of 82 (the macros' LEF), 41% of
+the kit's limit of 200. Before global routing each level therefore places
+an ``sg13g2_antennanp`` beside each SRAM input, constant inputs included,
+and the top also beside each partition input and each gate that a
+partition output drives (``flow/block_antennas.tcl``; 770 diodes in run
+part-28, 1,316 in run top-40). A tie cell does not serve in place of the
+diode, since global placement moves it away from the pin (up to 329 um
+at the deskew buffers in run top-39). Our strict antenna check
+(``scripts/antenna_strict.sh``, in ``make signoff``) reads each level's
+final GDS with the macros' contents. The filler is plain, since decap cells placed after
+routing broke spacing to the wires.
 
 The partition's setup is repaired once more on the routed database by an
 ECO stage (``flow/eco_extract.tcl``, ``flow/eco.tcl``). It extracts the

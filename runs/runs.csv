@@ -96,3 +96,7 @@ top-37-gatesim,prml_top,gatesim,,,,,,,"gatesim alone with the locked bench that 
 part-26,prml_part,sign-off,0.863,,0.056,0,0,554472,"release 1.5: clean run of commit c7fcb0d; final database byte for byte run part-25's; SIGNOFF PASS (29 passed); signoff run --release PASS"
 top-38,prml_top,sign-off,0.167,,0.060,0,0,538438,"release 1.5: clean run of commit c7fcb0d with the locked bench's scan run searching chains of up to 2,000 top flops; final database and netlist byte for byte run top-37's, GDS the same but for record dates; SIGNOFF PASS (31 passed, gatesim 22 of 22); signoff run --release PASS; every own script passed and rejected its bad input; every clock bound met; signed off"
 top-38-extra,prml_top,drc,,,,,,,"the kit's extra DRC rules on run top-37's GDS (run top-38's but for record dates), cores 12 to 14, from 03:07: extra1 (7,313 s) and extra2 (6,560 s) ended with no marker; extra0, extra3 and extra4 still running at the release commit, extra5 not started; open"
+part-27,prml_part,sign-off,0.902,,0.064,0,0,556270,"commit f5c2367 in stages from an empty build folder: 293 diodes beside the SRAMs' inputs that no tie cell drives, before global routing; SIGNOFF PASS (29 passed); strict antenna deck on its GDS: no marker"
+top-39,prml_top,final,,,,0,,,"commit f5c2367 on run part-27: 912 diodes before global routing (564 block inputs, 348 gates on partition outputs), 404 constant inputs left to tie cells placed up to 329 um from their pins; strict antenna deck on its GDS: no marker (18 min); not signed off, superseded by top-40"
+part-28,prml_part,sign-off,0.762,,0.061,0,0,559026,"commit ddbe563, from part-27's tree database: 770 diodes, one beside every SRAM input; utilization 52.9%; SIGNOFF PASS (29 passed); strict antenna deck on its GDS alone: one net, input port tbl_wdata[1] at 202 from Metal3 up, listed in signoff/pending"
+top-40,prml_top,sign-off,0.506,,0.055,0,0,541241,"commit ddbe563 on run part-28: 1,316 diodes before global routing (968 block inputs, every SRAM input included, 348 gates on partition outputs); SIGNOFF PASS (31 passed) after runs/signoff.csv was recorded again from it; every own script passed and rejected its bad input but the strict antenna check on the partition's GDS alone (one net at 202, listed); strict antenna deck on the top's GDS: no marker; not a clean make signoff"

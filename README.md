@@ -396,6 +396,7 @@ corners.
 | staggered shift, BIST and four-state check on the final netlists | pass | all three pass | part-26, top-38 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | no violation | top-38 |
 | DRC, LVS, antennas | clean | clean at both levels (sign-off); the kit's extra rules on the top's GDS: not finished (see "State") | part-26, top-38 |
+| antennas with the metal and gates inside the SRAMs and partitions (the kit's limit of 200; our strict antenna check, see "State") | no marker | not met: deskew buffer 1's `A_BIST_ADDR[7]` at 261 on Metal4, from a run of the strict deck on the same layout built from `f71e8fa` (`runs/block_antennas.rst`) | top-38 layout |
 | spare cells (the plan, section "Spare cells") | 30 groups in the partition and 27 at the top, every input tied in its group, no output loaded, none on a chain, every register within 155 um (partition) and 210 um (top) of a spare of each kind | as planned; farthest register 145.1 um (partition) and 194.6 um (top) | part-26, top-38 |
 | clock skew and balance (the plan, section "Clock trees") | at slow, `clk_sample`, `scan_top` and `clk_fabric` at most 0.50 ns over the top's registers and none farther than 0.25 ns from the mean, `clk_sample` 0.90 ns over all; partition means within 0.10 ns, the top's within 0.05 ns of each, slow and fast; in capture each domain's partition mean within 0.25 ns of `scan_top`'s, and the fabric's mean within 0.10 ns of the other top registers' at slow | met: `clk_sample` 0.332 ns, farthest 0.215 ns, all 0.467 ns; `scan_top` 0.332 ns, farthest 0.216 ns; `clk_fabric` 0.075 ns, farthest 0.042 ns; partitions 0.063 / 0.005 ns apart, top within 0.036 / 0.015 ns; capture 0.100 / 0.020 ns, fabric 0.005 ns | top-38 |
 | benches | every run passes | partition 15 of 15 and top 16 of 16 bench items on the RTL; on the synthesized and final netlists the partition 24 of 24 and the top 22 of 22 | `signoff run`, part-26, top-38 |
@@ -404,7 +405,39 @@ corners.
 
 ## State
 
-Release 1.5 is signed off (see "Releases"), and main holds it.
+Release 1.5 is the last signed-off release (see "Releases"). Its top GDS
+breaks the kit's antenna rule on one net once the metal and gates inside
+the SRAMs are counted (table above), which neither the sign-off's antenna
+check nor the router's sees. Main puts a diode beside every SRAM input at
+both levels, besides the partition pins at the top, and `make signoff`
+now runs our strict antenna check on both GDS files, which stands in for
+that part of the antenna rule (`scripts/antenna_strict.sh`,
+`runs/block_antennas.rst`).
+
+Main was built in stages from an empty build folder at commit `ddbe563`
+(runs part-28 and top-40, cores 0 to 7), not by a clean `make signoff`,
+and is not signed off:
+
+    SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+(the top after `runs/signoff.csv` was recorded again from run top-40,
+whose setup slack had moved beyond the 2% that `record` allows). Every
+own script of `make signoff`, run by its own lines on these databases,
+passed and rejected its bad input, but for our strict antenna check on
+the partition's own GDS (see "Open on main").
+
+| figure | release 1.5 (part-26, top-38) | main (part-28, top-40) |
+|---|---|---|
+| strict antenna deck, top GDS with the partitions | one net, 261 on Metal4 (a run on the same layout built from `f71e8fa`) | no marker |
+| strict antenna deck, partition GDS alone | not run | one net, 202 from Metal3 up (listed) |
+| diodes placed before routing, partition / top | none / 701 | 770 / 1,316 |
+| partition utilization | 52.5% | 52.9% |
+| partition setup / hold (sign-off) | +0.863 / +0.056 ns | +0.762 / +0.061 ns |
+| top setup / hold (sign-off) | +0.167 / +0.060 ns | +0.506 / +0.055 ns |
+| `power_mw`, top with partitions | 230.5 mW | 230.62 mW |
+| flat timing, every mode | setup +0.167, hold +0.056 ns | setup +0.506, hold +0.055 ns |
+| `clk_sample` over the top's registers, farthest from the mean, over all, slow | 0.332, 0.215, 0.467 ns | 0.244, 0.149, 0.451 ns |
 
 Open on main:
 
@@ -417,6 +450,14 @@ Open on main:
   07:10; `extra5` and the main deck's tiled parts had not started. On
   release 1.3's GDS every deck passed in 7,566 s, and why they run so
   much longer on the GDS of releases 1.4 and 1.5 was not found.
+- Our strict antenna check on the partition's own GDS finds the input
+  port `tbl_wdata[1]` into a hold delay cell at 202 against 200 from
+  Metal3 up (run part-28, listed in `signoff/pending`). An input port has
+  no driver in the partition alone, and in the top's GDS the same net has
+  no marker. A diode beside the first gate of each partition input would
+  clear it, and was not tried.
+- The kit's extra DRC rules were not run on main's GDS, and `signoff run
+  --release` was not run on main.
 
 Closed in release 1.5:
 
@@ -536,6 +577,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, the reference model's own checks, the proof of the scan enable,
+the strict antenna check on its bad input,
 the partition flow through global placement with its constraint, macro,
 supply, floorplan and scan checks, and `signoff run --early` at both
 levels.
