@@ -15,6 +15,7 @@ ci-model:
 # The strict antenna check of make signoff, on its bad input alone, since
 # CI builds no GDS
 ci-antenna:
+	mkdir -p $(CI_OUT)
 	! scripts/antenna_strict.sh --inject $(CI_OUT)/antenna_bad > $(CI_OUT)/antenna_bad.log 2>&1
 	grep -q '^ANTENNA STRICT FAIL bad_gate: .*Ant.b_Metal1 1' $(CI_OUT)/antenna_bad.log
 	@echo "ci-antenna: the strict antenna check rejects its bad input"
