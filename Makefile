@@ -35,10 +35,10 @@ PART_FLOORPLAN_IN := $(STAMPS)/part-synth flow/prml_part/config.mk flow/prml_par
   flow/prml_part/floorplan.tcl flow/prml_part/pdn.tcl $(FLOORPLAN_FLOW)
 PART_PLACE_IN := $(STAMPS)/part-floorplan flow/prml_part/config.mk $(PLACE_FLOW)
 CTS_FLOW := flow/common.mk flow/derates.tcl flow/post_cts.tcl flow/spare_clocks.tcl
-ROUTE_FLOW := flow/common.mk flow/derates.tcl flow/fastroute.tcl flow/block_antennas.tcl
+ROUTE_FLOW := flow/common.mk flow/derates.tcl flow/fastroute.tcl flow/block_antennas.tcl flow/port_antennas.tcl
 PART_CTS_IN := $(STAMPS)/part-place flow/prml_part/config.mk sdc/prml_part.sdc $(CTS_FLOW)
 PART_ROUTE_IN := $(STAMPS)/part-cts flow/prml_part/config.mk $(ROUTE_FLOW)
-PART_ECO_IN := $(STAMPS)/part-route flow/prml_part/config.mk flow/eco_extract.tcl flow/eco.tcl
+PART_ECO_IN := $(STAMPS)/part-route flow/prml_part/config.mk flow/eco_extract.tcl flow/eco.tcl flow/port_antennas.tcl
 PART_FINAL_IN := $(STAMPS)/part-eco flow/prml_part/config.mk
 PART_ABSTRACT_IN := $(STAMPS)/part-final flow/abstract.tcl sdc/prml_part.sdc
 
@@ -110,7 +110,7 @@ TOP_PLACE_IN := $(STAMPS)/top-floorplan flow/prml_top/config.mk flow/prml_top/gl
 TOP_CTS_IN := $(STAMPS)/top-place flow/prml_top/config.mk sdc/prml_top.sdc flow/test_hold.tcl \
   flow/prml_top/pre_cts.tcl flow/prml_top/clock_trunk.tcl flow/prml_top/post_cts.tcl flow/prml_top/test_clocks.tcl $(CTS_FLOW)
 TOP_ROUTE_IN := $(STAMPS)/top-cts flow/prml_top/config.mk flow/prml_top/fastroute.tcl $(ROUTE_FLOW)
-TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl flow/prml_top/test_clock_trim.tcl \
+TOP_ECO_IN := $(STAMPS)/top-route flow/prml_top/config.mk flow/eco_extract.tcl flow/eco.tcl flow/port_antennas.tcl flow/prml_top/test_clock_trim.tcl \
   scripts/clock_tree.tcl
 TOP_FINAL_IN := $(STAMPS)/top-eco flow/prml_top/config.mk
 

@@ -66,6 +66,8 @@ foreach inst [$block getInsts] {
 }
 puts "Block antenna diodes: $::block_diodes ($block_inputs block inputs, $partition_loads gates on partition outputs)"
 
+source $::env(FLOW_DIR)/port_antennas.tcl
+
 global_connect
 detailed_placement
 check_placement

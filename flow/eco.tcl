@@ -434,6 +434,7 @@ if { !$test_pass } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
 }
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
+source $::env(FLOW_DIR)/port_antennas.tcl
 
 # Legalisation may move any cell: a cell locked around it, as new and
 # resized cells alone should move, fires the incremental global router's
