@@ -742,16 +742,24 @@ pass the gaps beside the upper survivor memory, which set its Metal2 figure
 The router's antenna check sees no metal or gate behind a block's pin. A
 partition's abstract carries no antenna figures, and an SRAM's own wire
 behind an input reaches a cumulative ratio of 82 (the macros' LEF), 41% of
-the kit's limit of 200. Before global routing each level therefore places
-an ``sg13g2_antennanp`` beside each SRAM input, constant inputs included,
-and the top also beside each partition input and each gate that a
-partition output drives (``flow/block_antennas.tcl``; 770 diodes in run
-part-28, 1,316 in run top-40). A tie cell does not serve in place of the
-diode, since global placement moves it away from the pin (up to 329 um
-at the deskew buffers in run top-39). Our strict antenna check
-(``scripts/antenna_strict.sh``, in ``make signoff``) reads each level's
-final GDS with the macros' contents. The filler is plain, since decap cells placed after
-routing broke spacing to the wires.
+the kit's limit of 200. In a level's own GDS an input port has no driver,
+so the wire from the pin is protected only by a diode at its gates.
+Before global routing each level therefore places an ``sg13g2_antennanp``:
+
+- beside each SRAM input, constant inputs included, since global
+  placement can take a tie cell far from its pin;
+- beside each gate that one of the level's input ports feeds;
+- at the top, beside each partition input and each gate that a partition
+  output drives.
+
+The ECO gives a diode to any gate that its hold repair puts on an input
+port's net with none within 40 um (``flow/block_antennas.tcl``,
+``flow/port_antennas.tcl``; 856 diodes in run part-29, 1,528 in run
+top-41). Our strict antenna check (``scripts/antenna_strict.sh``, in
+``make signoff``) reads each level's final GDS with the macros' contents.
+
+The filler is plain, since decap cells placed after routing broke spacing
+to the wires.
 
 The partition's setup is repaired once more on the routed database by an
 ECO stage (``flow/eco_extract.tcl``, ``flow/eco.tcl``). It extracts the
