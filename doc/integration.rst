@@ -777,12 +777,14 @@ The sign-off's antenna check and the router's read neither an SRAM's own
 wire nor a partition's wiring behind its pins. A strict copy of the kit's
 antenna deck, which counts both, finds one net of release 1.5's top GDS
 over the limit: deskew buffer 1's ``A_BIST_ADDR[7]``, at 261 on Metal4
-against 200. Main places a diode beside every SRAM input at both levels
-and beside every partition pin at the top, and the same deck finds no
-marker in its top GDS (run top-40, ``runs/block_antennas.rst``). The
-block's LEF carries no antenna figures either, so the chip should place a
-diode beside each input pin of ``prml_top`` and beside each gate that an
-output pin drives, as the top does for its partitions.
+against 200. Main places a diode beside every SRAM input, every gate
+that an input port of the level feeds, every partition input and every
+gate that a partition output drives, and the same deck finds no marker in
+either level's GDS (runs part-29 and top-41, ``runs/block_antennas.rst``).
+Main is not signed off (README, "State"). The block's LEF carries no
+antenna figures, so the chip should place a diode beside each gate that
+an output pin of ``prml_top`` drives. The gates behind the block's input
+pins have their diodes inside the block.
 
 The release runs (``signoff run --release``) on the part-26 and top-38
 layouts end with::

@@ -374,9 +374,9 @@ file at their release commits.
 
 This table is release 1.5's, from runs part-26 and top-38, the clean
 `make signoff` of commit `c7fcb0d` (see "Releases"); release 1.4's is in
-this file at its release commit. Runs are listed in `runs/runs.csv` and
-described in
-`runs/*.rst`. Sign-off figures are from `signoff run` on the final GDS,
+this file at its release commit. Main's figures (runs part-29 and
+top-41) are in "State". Runs are listed in `runs/runs.csv` and
+described in `runs/*.rst`. Sign-off figures are from `signoff run` on the final GDS,
 with extracted parasitics, at the slow and fast corners in func, bist,
 capture and shift. The SRAMs have the kit's Liberty views at all three
 corners.
@@ -407,120 +407,80 @@ corners.
 
 Release 1.5 is the last signed-off release (see "Releases"). Its top GDS
 breaks the kit's antenna rule on one net once the metal and gates inside
-the SRAMs are counted (table above), which neither the sign-off's antenna
-check nor the router's sees. Main puts a diode beside every SRAM input at
-both levels, besides the partition pins at the top, and `make signoff`
-now runs our strict antenna check on both GDS files, which stands in for
-that part of the antenna rule (`scripts/antenna_strict.sh`,
-`runs/block_antennas.rst`).
+the SRAMs are counted (deskew buffer 1's `A_BIST_ADDR[7]`, 261 on Metal4
+against 200), which neither the sign-off's antenna check nor the
+router's sees.
 
-Main was built in stages from an empty build folder at commit `ddbe563`
-(runs part-28 and top-40, cores 0 to 7), not by a clean `make signoff`,
-and is not signed off:
+Main places an `sg13g2_antennanp` before global routing beside every
+SRAM input at both levels, constant inputs included, and beside every
+gate that one of the level's input ports feeds, and at the top beside
+every partition input and every gate that a partition output drives. The
+ECO gives a diode to a gate that its hold repair puts on an input port's
+net (plan, "Routing"). `make signoff` runs our strict antenna check on
+both GDS files, which stands in for that part of the antenna rule
+(`scripts/antenna_strict.sh`, `runs/block_antennas.rst`).
+
+Main is not signed off. One clean `make signoff` of commit `c6223c6`,
+from a clean checkout and an empty build folder with the locked targets
+and testbench beside it (runs part-29 and top-41, 07:05 to 10:43), gave:
 
     SIGNOFF PASS prml_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-    SIGNOFF PASS prml_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL prml_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
 
-(the top after `runs/signoff.csv` was recorded again from run top-40,
-whose setup slack had moved beyond the 2% that `record` allows). Every
-own script of `make signoff`, run by its own lines on these databases,
-passed and rejected its bad input, but for our strict antenna check on
-the partition's own GDS (see "Open on main").
+The top failed `record` alone: its setup slack of +0.238 ns lies beyond
+0.174 ns of the figure recorded from run top-40 (+0.506 ns), and it
+has 9,804 excepted endpoints where 9,798 were recorded. `runs/signoff.csv` was then recorded
+from that run's databases at both levels (commit `f78774d`). Every own
+script passed and rejected its bad input, but for the view check of the
+top, which is listed in `signoff/pending`: the top's slow view states
+`clk_fabric`'s pin transition 0.007 ns (rise) and 0.006 ns (fall) under
+the flat reading, against 0.005 ns. `signoff run --release` on the
+partition's databases gave SIGNOFF PASS (29 passed); on the top's,
+in a checkout of `f78774d` with the recorded figures, it gave
+SIGNOFF PASS (31 passed). A clean `make signoff` of the recorded commit was not run.
 
-| figure | release 1.5 (part-26, top-38) | main (part-28, top-40) |
+| figure | release 1.5 (part-26, top-38) | main (part-29, top-41) |
 |---|---|---|
-| strict antenna deck, top GDS with the partitions | one net, 261 on Metal4 (a run on the same layout built from `f71e8fa`) | no marker |
-| strict antenna deck, partition GDS alone | not run | one net, 202 from Metal3 up (listed) |
-| diodes placed before routing, partition / top | none / 701 | 770 / 1,316 |
-| partition utilization | 52.5% | 52.9% |
-| partition setup / hold (sign-off) | +0.863 / +0.056 ns | +0.762 / +0.061 ns |
-| top setup / hold (sign-off) | +0.167 / +0.060 ns | +0.506 / +0.055 ns |
-| `power_mw`, top with partitions | 230.5 mW | 230.62 mW |
-| flat timing, every mode | setup +0.167, hold +0.056 ns | setup +0.506, hold +0.055 ns |
-| `clk_sample` over the top's registers, farthest from the mean, over all, slow | 0.332, 0.215, 0.467 ns | 0.244, 0.149, 0.451 ns |
+| strict antenna deck, top GDS with the partitions | one net, 261 on Metal4 (a run on the same layout built from `f71e8fa`) | no marker (31 rules) |
+| strict antenna deck, partition GDS alone | not run | no marker (31 rules) |
+| diodes placed before routing, partition / top | none / 701 | 856 / 1,528 |
+| partition utilization | 52.5% | 52.9% (559,467 um2 of cells in 1,056,965 um2) |
+| partition setup / hold (sign-off) | +0.863 / +0.056 ns | +0.726 / +0.065 ns |
+| top setup / hold (sign-off) | +0.167 / +0.060 ns | +0.238 / +0.051 ns |
+| `power_mw`, partition / top with partitions | 48.76 / 230.5 mW | 48.77 / 230.65 mW |
+| flat timing, every mode | setup +0.167, hold +0.056 ns | setup +0.238, hold +0.051 ns |
+| `clk_sample` over the top's registers, farthest from the mean, over all, slow | 0.332, 0.215, 0.467 ns | 0.297, 0.186, 0.471 ns |
+| top IR at 1.25x, func / shift VDD (share 1.125%) | 0.878% / 0.871% | 0.892% / 0.838% |
+| the kit's extra DRC rules on the top's GDS | not finished | PASS, no marker (7,474 s) |
 
-Open on main:
-
-- The kit's extra DRC rules on release 1.5's GDS. They run on run
-  top-37's GDS, which is run top-38's but for the dates in its records
-  (`signoff/prml_top.extra_rules.toml`, `--only drc`, a folder of its
-  own, cores 12 to 14, from 03:07). When the release commit was made,
-  `extra1` (7,313 s) and `extra2` (6,560 s) had ended with no marker,
-  `extra0` and `extra4` were still running and `extra3` had begun at
-  07:10; `extra5` and the main deck's tiled parts had not started. On
-  release 1.3's GDS every deck passed in 7,566 s, and why they run so
-  much longer on the GDS of releases 1.4 and 1.5 was not found.
-- Our strict antenna check on the partition's own GDS finds the input
-  port `tbl_wdata[1]` into a hold delay cell at 202 against 200 from
-  Metal3 up (run part-28, listed in `signoff/pending`). An input port has
-  no driver in the partition alone, and in the top's GDS the same net has
-  no marker. A diode beside the first gate of each partition input would
-  clear it, and was not tried.
-- The kit's extra DRC rules were not run on main's GDS, and `signoff run
-  --release` was not run on main.
-
-Closed in release 1.5:
-
-- The top's scan run on the final netlist. The locked bench now searches
-  chains of up to 2,000 top flops, and gatesim passes 22 of 22 items in
-  run top-38, the scan run included on the synthesized and final
-  netlists from every start.
-- A stall's backlog leaves at one word per cycle (the locked switch run,
-  256 words in the 256 cycles after its stall).
-
-Closed in release 1.4, each by the clean run or by the trial named:
-
-- Spare cells at both levels, in the final netlists, hand-off views, LVS
-  and GDS, with equivalence and every sign-off item passing with them in,
-  and the spare check passing at both levels.
-- Every clock bound of the plan with the spares in: the spare flops on
-  leaf nets of flops alone, the trunks on the default rule, and the
-  bypass registers trimmed by the ECO (`clk_sample` 0.262 ns over the
-  top's registers, the farthest 0.145 ns from the mean; the fabric 0.000
-  ns from the other top registers in capture; run top-36).
-- The trunks' spaced rule: built from a clean checkout through every
-  stage with no routing error (run top-33), and what it buys read on one
-  tree-step database routed with and without it (trial top-32-ndr-b): the
-  trunks' capacitance 4,737 to 3,083 fF, `clk_sample`'s insertion 0.219 ns
-  earlier at slow. It is not in the release, for the balance (see
-  "Releases").
-- The kit's extra DRC rules on release 1.3's GDS: PASS in 7,566 s, no
-  marker in any deck (`extra4`, `LU.c` and `LU.c1`, 7,109 s). Clips of that
-  GDS put 77% of `extra4`'s time in the band between the partitions and the
-  deskew buffers, where the standard-cell rows run unbroken for 3.78 mm.
-- Hold: the ECO's test-mode passes read a fresh extraction of their own
-  input database (the earlier extraction missed four rerouted nets and a
-  hold buffer of the path); the top's worst hold at sign-off is +0.050 ns
-  (release 1.3: +0.042 ns), on the same class of path, the scan clock's
-  wait count into partition 1's domain gate enable.
-- The ECO's partition estimate: the trim's own estimate was right; the
-  0.072 ns came from rerouting the resized buffers' nets, and the ECO now
-  reads the partitions again on its routed result.
+The worst setup path of run top-41 (+0.238 ns, func and bist at slow)
+runs from `fmt_ready` into `u_deskew.u_output.fmt_channel[1]`, through
+the placement buffer `place11378` (`sg13g2_buf_1`), which drives 271 fF
+in 1.49 ns. It was not read further.
 
 Open points:
 
-- Release 1.5's top setup margin is +0.167 ns, on `haddr[14]` into
-  `u_ahb.hresp`. Release 1.4's was +0.094 ns (release 1.3: +0.219 ns), on
-  the formatter's ready input into the output word's clock gate, and what
-  moved it was not found.
-- The tree step balances on placement estimates; the ECO corrects the
+- The view check of the top (`signoff/pending`); its cause was not read.
+- A clean `make signoff` of a commit that holds the recorded figures.
+- The tree step balances on placement estimates. The ECO corrects the
   partitions and their bypass registers on the extraction by resizing
   alone, which leaves the top's own groups as the estimate put them.
-- A test-mode pass still reads its own repairs on the extraction it began
-  with; the next pass and the sign-off read them fresh.
+- A test-mode pass of the ECO reads its own repairs on the extraction it
+  began with. The next pass and the sign-off read them fresh.
 - A tree builder that takes the view's maximum clock tree path as the
   block's insertion delay would clock the block early against its port
-  budgets; the integration notes ("What the chip's tree must balance to")
+  budgets. The integration notes ("What the chip's tree must balance to")
   give the mean to use instead and the cost of an error.
+- The block's LEF carries no antenna figures, so the chip must place a
+  diode beside each gate that a `prml_top` output drives.
 - Neither level turns on the kit's density rules, and the block carries no
   metal fill, which is left to the chip.
 - An overrun drop can fall while a slot is still being read, when a
   track at the lead limit gets both words of a decoded block within that
   slot's 14 cycles of reads, and the drop's write then takes the row of a
-  word still to be read. Release 1.4's RTL has the same exposure. A probe
-  over 128 stall lengths on both RTLs found no failing case
-  (`runs/deskew_drain.rst`); it was found by reasoning and is neither
-  shown nor ruled out.
+  word still to be read. A probe over 128 stall lengths on the RTL of
+  releases 1.4 and 1.5 found no failing case (`runs/deskew_drain.rst`).
+  It was found by reasoning and is neither shown nor ruled out.
 - Known weaknesses of our own checks: the flat script sees only the
   endpoints that `check_setup` lists, so a false path set directly on an
   endpoint, or a cut D input on a partition output net, can go unseen
